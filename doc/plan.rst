@@ -1,0 +1,889 @@
+========================
+Kahayan-RBF design plan
+========================
+
+Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound
+front end, built on ASAP7. The probe's micro-beamformers sum small groups of
+elements. One block takes 64 of the resulting subaperture channels from the
+link PHY and forms four receive beams by delay-and-sum with dynamic receive
+focusing, as described in Section II of "The Delay Multiply and Sum
+Beamforming Algorithm in Ultrasound B-Mode Medical Imaging" (Matrone et al.).
+The multiply-and-sum variant of that paper is not carried. The ASIC carries two
+blocks for a 128-channel probe.
+
+The block, ``kahayan_rbf``, contains four placements of one hardened
+partition, ``rbf_part`` (instances ``u_part0`` to ``u_part3`` from west to
+east). Each partition serves 16 channels for all four beams. The top adds the
+four partial beams, applies a depth gain and buffers the output stream. Ports,
+the register ring and the register map are specified in the interface specification.
+
+Every size below is an estimate until trial synthesis. The partition parameter
+``TAPS`` (3, 4 or 5, default 4) sets the taps of each interpolator. The trial
+synthesis sets ``TAPS`` to the value that comes nearest the planned size, and
+throughput does not depend on it.
+
+.. list-table:: Planned size (estimates)
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - cells per partition
+     - 28,000
+   * - cells at the top
+     - 16,000
+   * - placed cells in the block
+     - 128,000
+   * - SRAM macros
+     - 26
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - macro
+     - count
+     - where
+     - size (um)
+     - use
+   * - ``fakeram_256x64``
+     - 16
+     - 4 per partition
+     - 16.72 x 42.0
+     - sample history
+   * - ``fakeram_32x46``
+     - 8
+     - 2 per partition
+     - 6.08 x 11.2
+     - filter coefficients
+   * - ``fakeram7_2048x39``
+     - 1
+     - top
+     - 20.33 x 166.6
+     - line table
+   * - ``fakeram_256x128``
+     - 1
+     - top
+     - 16.72 x 84.0
+     - output buffer
+
+Every macro has its signal pins on the west edge on M4. The kit gives typical
+timing views only, so timing through a macro takes a 10% derate and any figure
+that rests on a macro's timing is an estimate. Each macro sits behind a
+wrapper in the RTL. The kit's simulation models OR a write into the old word
+and start unknown, so our simulations use models of our own with plain writes
+under the macros' names.
+
+
+Data flow and rates
+===================
+
+Each lane delivers at most one 10-bit word per 20 cycles of ``clk``, so a
+channel carries at most 55 Msample/s. Each output step of a beam advances the
+read position by two input samples. We call the processing of one output index
+``m`` a frame. A frame takes at least 40 cycles, and at the full input rate a
+frame starts every 40 cycles. Each frame gives one output word of four beams.
+
+In one frame a partition forms 64 interpolated samples (16 subapertures times
+4 beams). Its two interpolators each serve eight subapertures, so each runs 32
+read slots and leaves 8 cycles of every 40 for history writes.
+
+.. list-table:: Slots of a frame, counted from ``frame_start``
+   :header-rows: 1
+
+   * - slot ``t``
+     - work
+   * - 0 to 31
+     - beam ``t[4:3]``, subaperture ``8u + t[2:0]`` on interpolator ``u``
+       (0 or 1)
+   * - 32 to 39
+     - no read, history banks free for writes
+
+The slots run beam by beam, so each beam collects eight products from each
+interpolator.
+
+
+Lane words and sample positions
+===============================
+
+Samples are 14-bit two's complement, and each lane word carries at most one.
+
+.. list-table:: Lane word codes
+   :header-rows: 1
+
+   * - bits 9 to 0
+     - meaning
+   * - ``0 d8..d0``
+     - delta, sample = previous sample + signed ``d``, modulo 2^14 (wraps
+       without error)
+   * - ``1 0 h7..h0``
+     - absolute high, holds ``h`` as bits 13:6 of the next absolute sample, no
+       sample
+   * - ``1 1 0 x l5..l0``
+     - absolute low, sample = ``{h, l}``, valid only directly after an
+       absolute high on the same lane
+   * - ``1 1 1 0 xxxxxx``
+     - line marker, no sample
+   * - ``1 1 1 1 xxxxxx``
+     - bad word
+
+The previous sample of a lane is 0 after a marker. A bad word, or an absolute
+low that does not directly follow an absolute high, counts as a sample equal to
+the previous one, which keeps positions aligned, and pulses ``stat_error[0]``.
+An absolute high followed by anything other than an absolute low is dropped,
+``stat_error[0]`` pulses, and the following word is processed normally.
+
+Each lane keeps a 16-bit running sample position. Before the first marker
+after reset every word is ignored, without samples or errors. The first marker
+sets the position to 0. From then on the position counts every sample and
+wraps, and later markers never move it. Line ``k`` starts at position
+``S_k = k * N`` (mod 2^16), where ``N`` is ``LINE_SAMPLES``. Sample ``i`` of
+line ``k`` has running position ``S_k + i`` and history slot
+``(S_k + i) mod 256``. Lane skew therefore only delays the frame trigger.
+
+The marker check runs only when ``N`` is not 0. A lane expects its next marker
+at position ``X``, first ``N`` after the first marker. A marker that arrives
+just before the sample that would get position ``X`` is correct and advances
+``X`` by ``N``. A marker at any other position is early and pulses
+``stat_error[1]`` with no other effect. If a sample gets position ``X`` and no
+correct marker came first, the marker is missing, ``stat_error[1]`` pulses and
+``X`` advances by ``N``. Lines are placed by count alone, so marker errors
+never move data. Several bad words or marker errors in one cycle of a
+partition give one pulse.
+
+
+Sample history
+==============
+
+Each partition holds four ``fakeram_256x64`` banks. ``E0`` and ``O0`` hold
+subapertures 0 to 7, ``E1`` and ``O1`` hold 8 to 15. The 256 samples of each
+subaperture form a ring indexed by history slot.
+
+* Word index ``w = slot[7:2]``, 64 words per subaperture.
+* Bank ``w[0]``, even words in ``E``, odd words in ``O``.
+* Address ``{subaperture[2:0], w[5:1]}``.
+* Data bits 13:0 hold sample ``4w``, 27:14 sample ``4w+1``, 41:28 sample
+  ``4w+2`` and 55:42 sample ``4w+3``. Bits 63:56 are written as zero.
+
+A window of up to five consecutive samples therefore lies in one even and one
+odd word, read in the same cycle.
+
+Reads have priority. A bank is free for writes in the eight cycles of each
+frame that carry no read, and in every cycle with no frame running. A free
+cycle writes a complete word of any lane of its half first. Otherwise it
+writes a lane's partly gathered word that has new samples since its last
+write, with its unfilled samples as zero, and the word is written again as it
+fills. A lane's partial word is written only when that lane has no complete
+word waiting. A lane's words alternate between the banks, and its next word
+for a bank begins at least 100 cycles after the previous one there is
+complete. A bank has eight free cycles in every frame, so no lane ever has two
+words waiting for one bank, and each free window writes every lane that waits
+for it.
+
+A lane's written count is the position of its first sample not yet written.
+The partition reports the minimum over its 16 lanes as ``stat_ready_count``,
+comparing counts by their signed 16-bit difference. A line's samples continue
+the ring where the last line ended, so lines follow each other without a gap in
+the history and the last frames of one line never meet the first writes of the
+next on a slot.
+
+
+Delay recursion
+===============
+
+Geometry
+--------
+
+For subaperture ``s`` and beam ``b`` the host computes
+``a = d_b . X_s`` in samples, with ``d_b`` the unit beam direction and
+``X_s`` the subaperture position relative to the block's aperture origin, and
+``b2 = |X_s|^2``. It programs the integers ``A = round(32a)`` and
+``B = round(1024 * b2)``. The programmed squared receive length in units of (1/32
+sample)^2 is then ``S(m) = 1024 m^2 - 64 m A + B``, with the step
+``D(m) = S(m+1) - S(m) = 1024(2m + 1) - 64A``, and ``D`` grows by 2048 each
+frame. The receive length is ``R = sqrt(S)/32`` samples, and the read
+position of frame ``m`` is ``n = m + R``.
+
+State
+-----
+
+Each partition keeps 64 states (16 subapertures times 4 beams) in flops, each
+behind its own clock gate. A state is loaded for the line's first output
+``m0`` and updated once per frame.
+
+.. list-table:: Recursion state, 65 bits
+   :header-rows: 1
+
+   * - field
+     - width
+     - value
+   * - ``U``
+     - 18, unsigned
+     - ``round(sqrt(S(m)))``, about ``32R``
+   * - ``K``
+     - 7, signed
+     - ``U(m) - U(m-1)``, the last step
+   * - ``E``
+     - 19, signed
+     - ``U^2 - S(m)``
+   * - ``G``
+     - 21, signed
+     - ``2KU - D(m)``
+
+The host loads ``U(m0)``, ``K = U(m0) - U(m0 - 1)``, ``E`` and ``G`` for
+``m0``. Within the stated range (``|X| <= 112`` samples, ``m <= 4095``) ``U``
+stays below 134,700, ``|K|`` at most 33, ``|E|`` at most ``U`` and ``|G|``
+below 2^19, which the widths above hold.
+
+Read position
+-------------
+
+Frame ``m`` reads with ``U`` before its update. The integer part of ``n`` is
+``m + U[17:5]`` and the filter phase is ``p = U[4:0]``. Tap ``j`` (0 to
+``TAPS - 1``) reads history slot
+``(frame_offset + U[12:5] + j + j0) mod 256`` with ``frame_offset = (S_k + m)
+mod 256``, and ``j0`` is -1 for ``TAPS`` 3 and 4 and -2 for ``TAPS`` 5.
+
+Update
+------
+
+The update reads a state, computes the next state and writes it back in one
+cycle (stage S0). With ``W = U + K`` and ``T = E + G + K^2``, a correction
+``c`` gives
+
+* ``U' = W + c``
+* ``K' = K + c``
+* ``E' = T + 2cW + c^2``
+* ``G' = G + 2cU + 2(K + c)^2 - 2048``
+
+These follow from expanding ``(U + K + c)^2 - S(m) - D(m)`` and
+``2K'U' - D(m+1)``. Only adders, comparators and a 6-bit square of ``|K|`` lie
+on the path.
+
+``U'`` is the nearest integer to ``sqrt(S(m+1))`` exactly when
+``(U' - 1/2)^2 <= S(m+1) < (U' + 1/2)^2``, which in integers is
+``-U' <= E' <= U' - 1``. Both limits move with ``U'``, so the choice compares
+``E'`` against plus and minus ``U'``. The sign of ``E'`` alone would only
+choose between the root's floor and ceiling and leave an error of up to one
+unit (1/32 sample).
+
+We call ``c`` too big when ``E' >= U'``, that is when
+``T + (2c - 1)W + c^2 - c >= 0``. Because ``W`` is large, a ``c`` above a too
+big one is too big as well, and the correction applied is the largest ``c`` in -2 to +2 that is not
+too big. The largest ``c`` that is not too big always meets the lower limit,
+because ``c + 1`` is too big. The six comparisons needed are the signs of
+``T - 5W + 6``, ``T - 3W + 2``, ``T - W``, ``T + W``, ``T + 3W + 2`` and
+``T + 5W + 6`` (``c`` from -2 to 3). Within the stated range every
+intermediate sum fits in 22 bits signed.
+
+Bound and range
+---------------
+
+The correction is the second difference of ``U``. The second difference of
+``32R`` is below ``32h^2/R^3 <= 32/R``, with ``h`` the subaperture's distance
+from the beam axis, so it is below 1 wherever ``R >= 33`` samples. Rounding
+each of the three terms adds at most 2, and the correction is an integer, so
+it stays within -2 to +2. Within that range the update is exact nearest
+rounding and ``|U - 32R| <= 1/2``, that is 1/64 sample against the programmed
+geometry. The host's rounding of ``a`` to 1/32 sample adds up to
+``m / (64R)`` samples against the true geometry, which is 1/64 sample where
+``R`` is close to ``m``.
+
+``R >= 33`` holds along the whole line when ``m0 >= |X| + 33``. The model
+test checks the bound against the programmed geometry, and reports the error
+against the exact geometry, for ``|X| <= 112`` samples, every beam direction
+and ``m`` from ``m0`` up to 4095.
+
+Outside this range the needed correction can fall outside -2 to +2. The block
+then applies the extreme correction (-2 when even -2 is too big, +2 when 3 is
+not too big) and pulses ``stat_error[2]``, which sets the ``RANGE`` bit in
+``STATUS`` and counts in ``ERR_RANGE``. The outputs of that line no longer
+meet the bound.
+
+Line table
+----------
+
+The line table (``fakeram7_2048x39``) holds two line records of 1024 words,
+record ``r`` at words ``1024r`` to ``1024r + 1023``, so the host fills one
+record while the other runs. Within a record, word ``j = 4(64p + q) + w``
+belongs to partition ``p``, state ``q = {beam[1:0], subaperture[3:0]}`` (the
+partition's own subaperture, global subaperture ``16p + subaperture``) and
+word ``w``.
+
+.. list-table:: Line table words of one state
+   :header-rows: 1
+
+   * - ``w``
+     - contents
+   * - 0
+     - bits 17:0 ``U``, bits 24:18 ``K``, the rest 0
+   * - 1
+     - bits 18:0 ``E``
+   * - 2
+     - bits 20:0 ``G``
+   * - 3
+     - not used, loaded and ignored
+
+The loader sends word ``j`` to partition ``j[9:8]`` with ``prm_addr = j[7:0]``,
+one word a cycle, with ``prm_valid`` high only at that partition. The start
+depth, output count and lag are registers, given in the interface specification.
+
+
+Interpolation and accumulation
+==============================
+
+Two ``fakeram_32x46`` macros per partition, one for each interpolator, hold
+identical coefficients. Word ``p`` holds the signed taps of phase ``p``.
+
+.. list-table:: Coefficient word formats
+   :header-rows: 1
+
+   * - ``TAPS``
+     - fields
+     - fraction bits
+     - interpolated sample ``y``
+   * - 3
+     - ``c0`` [14:0], ``c1`` [30:15], ``c2`` [45:31]
+     - 14
+     - ``sat17((sum + 2^11) >>> 12)``
+   * - 4
+     - ``c0`` [10:0], ``c1`` [22:11], ``c2`` [34:23], ``c3`` [45:35]
+     - 10
+     - ``sat17((sum + 2^7) >>> 8)``
+   * - 5
+     - ``c_j`` [9j+8:9j], bit 45 unused
+     - 7
+     - ``sat17((sum + 2^4) >>> 5)``
+
+``sum`` is the sum of ``c_j x_j`` over the taps, with ``x_j`` the sample at
+the tap's slot given under Read position. ``>>>`` is an arithmetic shift, so
+rounding is half up. ``y`` is 17-bit signed with two fraction bits. The
+crossbar orders the even and odd words and picks the ``TAPS`` samples at
+offset ``n mod 4`` out of the eight.
+
+The default coefficients are the Lagrange polynomial through the ``TAPS``
+points at fraction ``p/32``, rounded to the format half away from zero. For
+example ``TAPS`` 4 at phase 16 gives (-64, 576, 576, -64), with 1.0 as 1024.
+The model gives the interpolation error of each ``TAPS`` value.
+
+Each interpolator has ``TAPS`` multipliers of 14 by up to 16 bits and an adder
+tree. A full-scale alternating input overshoots. At phase 16 with four taps the
+samples 8191, -8192, -8192 and 8191 give -10240, outside the 16-bit range of a
+sample with two fraction bits, so ``y`` has 17 bits and saturates. A beam's
+partial sum over the 16 subapertures needs 21 bits and does not saturate. The
+top's sum over four partitions needs 23 bits.
+
+
+Line sequencing
+===============
+
+Writing ``LINE_GO`` queues one line for a record. Lines bind to consecutive
+acquisition lines, so the ``k``-th line accepted since reset runs line ``k``
+with start ``S_k``. A line with an output count of 0 is loaded like any
+other, issues no frames and keeps its place in the sequence, which lets the
+host skip an acquisition line.
+
+A queued line starts its load when no line is running, or when the running
+line's last frame was issued 40 cycles ago, so that the last frame has updated
+every state. The load sends the record's 1024 words over ``prm_``, and no
+frame runs during it. Frames ``m = m0`` to ``m0 + M - 1`` follow. Frame ``m``
+is issued when, for every partition, ``stat_ready_count - S_k`` (signed
+16-bit) exceeds ``2m + L``, that is when sample ``2m + L`` is written in every
+lane, and at least 40 cycles after the previous ``frame_start``. ``L`` is the
+line's lag in samples, the programmed focusing delay. ``frame_start`` reaches
+the four partitions in the same cycle.
+
+Minimum start
+-------------
+
+The new line's first frame cannot start before the load has ended.
+
+.. list-table:: From the old line's last frame to the new line's first (estimate)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last frame updates every state
+     - 40
+   * - loader, one word a cycle
+     - 1,024
+   * - table read, port and strip registers
+     - about 10
+   * - total
+     - about 1,100
+
+At the full rate a lane delivers a sample every 20 cycles, so 1,100 cycles are
+55 sample times. With lines back to back at the full rate we therefore require
+``2*m0 + L >= 56``, one sample of margin, or an idle gap in the lanes that
+makes up the difference. A second copy of the 4,160 state flops would remove
+the limit and is not used.
+
+When the load ends and the first frame's condition already holds, the line is
+late. ``STATUS`` bit 3 is set and ``ERR_LINE_LATE`` counts, and the frames
+still run. A late line can read history that has already been overwritten.
+
+Host rules
+----------
+
+.. list-table:: Rules the host keeps for each line
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - ``2(m0 + M - 1) + L <= N - 1``
+     - the last frame's trigger lies in the line
+   * - every tap of frame ``m`` lies in ``[2m + L - 228, 2m + L]``
+     - history depth
+   * - ``2*m0 + L >= 56``, or an equal idle gap
+     - state load between lines
+   * - ``m0 + M - 1 <= 4095``
+     - state widths
+   * - ``m0 >= |X| + 33``, ``|X| <= 112`` samples
+     - recursion bound
+   * - lane skew at most 16 samples
+     - history depth
+
+
+History depth
+=============
+
+A frame reads from the lowest tap of its earliest subaperture up to sample
+``2m + L``. Meanwhile the fastest lane may already write ahead. The oldest tap
+of frame ``m`` is safe until a lane writes position ``2m + L + 28``.
+
+.. list-table:: History depth budget
+   :header-rows: 1
+
+   * - item
+     - samples
+   * - delay spread of the read positions (224) and the tap span of five taps
+     - 229
+   * - lane skew tolerance
+     - 16
+   * - frame in flight, about 88 cycles from the trigger sample to the frame's
+       last read (see Latency)
+     - 4
+   * - rest of the fastest lane's gathered word, written as zero
+     - 3
+   * - total
+     - 252 of 256
+
+The four slots left cover a frame that starts a few cycles late. A late line
+(``LINE_LATE``) is outside this budget.
+
+
+Top datapath
+============
+
+The beam summer adds the four partial sums of each beam in two pipeline stages.
+The depth gain is an unsigned Q4.12 factor ``g`` (4096 is 1.0), linear in depth
+in up to eight programmed segments held in flops. For output ``m`` the active
+segment ``k`` is the highest with ``START_k <= m``, and with no active segment
+``g`` is 0. Then
+
+* ``g(m) = clamp(GAIN_k + ((SLOPE_k * (m - START_k)) >>> 8), 0, 65535)``
+* ``out_b = sat24((sum_b * g + 2^11) >>> 12)``
+
+Four 23 by 16 bit multipliers apply the gain in two stages. One output word of
+the four ``out_b`` leaves per frame, in frame order, laid out as given in
+the interface specification.
+
+The output buffer is one ``fakeram_256x128`` used as a FIFO with a small flop
+prefetch buffer, so ``out_valid`` and ``out_ready`` run at one word a cycle.
+It holds 256 words in all. A word that arrives while 256 are held is dropped,
+``STATUS`` bit 4 is set and ``ERR_OVERFLOW`` counts.
+
+
+Latency
+=======
+
+The block must offer output ``m`` on ``out_valid`` within 192 cycles of the
+cycle in which the last lane delivers sample ``2m + L``, with ``out_ready``
+high, at every lane rate up to the maximum and at the end of a line followed by
+a pause.
+
+.. list-table:: Latency budget (estimate)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - lane pin register and decode
+     - 3
+   * - wait for a free write cycle of the bank
+     - 47
+   * - written count to the top, minimum and compare, ``frame_start`` back at
+       the partition pins
+     - 4
+   * - ``frame_start`` to ``psum_valid`` at the partition pins
+     - 41
+   * - south strip register and beam summer
+     - 3
+   * - depth gain
+     - 3
+   * - output buffer, empty, to ``out_valid``
+     - 3
+   * - total
+     - 104
+
+Eight lanes share a bank, and a bank has eight free cycles in each frame.
+Every lane that waits is written in the next free window, as shown under
+Sample history. The worst case is a sample decoded in the cycle after its
+lane's write in one window. It is counted as written after the last cycle of
+the next window, 47 cycles later. Because partly gathered words are written,
+the wait does not depend on the lane rate, and a line that ends part way
+through a word completes its frames. A lane delivers the trigger samples of
+consecutive frames at least 40 cycles apart, so the 40-cycle minimum between
+frame starts adds nothing. At a line change the minimum start keeps the state
+load out of this budget.
+
+The total leaves 88 cycles of margin. The bench's sustained run reports the
+largest latency as ``FIGURE latency_cycles`` and the mean output interval as
+``FIGURE output_interval_cycles``, which must not exceed 40.
+
+
+Partition pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - state select, delay update and write back, one cycle
+   * - S1
+     - history and coefficient addresses to the SRAMs
+   * - S2
+     - SRAM access (218 ps), wire and bank swap into the window register
+   * - S3
+     - crossbar rotation into the tap register
+   * - S4, S5
+     - multiply
+   * - S6
+     - adder tree and rounding
+   * - S7
+     - beam accumulate
+
+The last slot of a frame reaches the accumulator 39 cycles after
+``frame_start`` arrives at the pin. A state load on ``prm_`` writes the state
+flops directly and happens only while no frame runs. A coefficient write is held until a cycle
+with no coefficient read (slots 32 to 39, or no frame), so a frame running
+during the write uses the old or the new word of that phase.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - drives
+   * - ``clk``
+     - 1.1 GHz (period 0.909 ns)
+     - partitions and every top unit except the ring interface
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - ring interface
+
+``clk`` enters on the south edge under the partition row. The top's tree
+drives the four partitions' ``clk`` pins and its own flops, and is balanced
+against each partition's insertion delay from its abstract. ``ring_clk``
+enters on the south edge under the east strip and drives only the ring
+interface. Clock gates are the kit's ICG behind the ``rbf_clock_gate``
+wrapper, and each recursion state has its own.
+
+The ring crosses to the core by a toggle handshake with held address and data,
+and read data come back the same way. Each toggle passes a two-flop
+synchronizer. The held data carry a bounded delay of one core period, never a
+false path.
+
+Resets are active low. ``rst_n`` passes a two-flop synchronizer with
+asynchronous assertion and synchronous release, and ``scan_mode`` bypasses it.
+The partitions take the synchronized reset and register it once at the pin.
+``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``. Each side
+of the ring crossing also receives the other side's synchronized reset through
+a two-flop synchronizer and holds its own handshake state in reset meanwhile.
+The kit's scan flops have no asynchronous reset, so every flop outside the
+reset synchronizers has a synchronous reset. What each reset clears is given
+in the interface specification.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - 1.1 GHz
+     - 100 MHz
+     - 0
+     - 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1
+     - 1
+
+Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
+FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. We
+expect these paths to bind:
+
+* the delay update (state mux, a four-input add, six compares and a select in
+  one cycle)
+* the history read (218 ps plus the 10% derate, the wire to the window
+  register and the bank swap)
+* the crossbar rotation, the multipliers and adder trees
+* the four partial-sum buses
+* ``out_ready``, which drives only the prefetch buffer's pop
+
+Flops and clock buffers are LVT. Other cells may be RVT or SLVT, and SLVT
+stays at most 25% of the cells.
+
+
+Partition port budgets
+======================
+
+Every partition port is registered next to its pin. A path between a partition
+and the top has 200 ps inside the partition, from the pin to the first flop or
+from the last flop to the pin. The rest of the period, less the uncertainty,
+belongs to the top's wire. The partition constraints therefore put 709 ps of
+external delay on every data port. No path runs from one partition straight to
+another.
+
+At the top this leaves about 680 ps for a single wire with repeaters and the
+capturing flop. The longest such wire runs from the east strip to ``u_part0``
+along the south strip, about 300 um (estimate). The lanes have 320 ps of input
+delay at the block edge, which leaves about 360 ps for the top's port buffer
+and the few microns to the partition pin.
+
+
+Floorplan
+=========
+
+Block
+-----
+
+The lanes come in on the north edge in lane order, so the partitions stand in
+one row along it, ``u_part0`` at the west, all in R0, each under its own 176
+lane pins. The link PLL keep-out takes the north-east corner, a square one
+fifth of the block width, with no cells and no metal on any layer. The row
+fills the western four fifths of the width.
+
+* A strip about 5 um high along the north edge holds the top's lane port
+  buffers.
+* Channels between partitions are 5 um wide, with no rows, and carry only the
+  power grid.
+* The east strip lies under the keep-out. The line table, 166.6 um high and
+  not turnable because its pins are on M4, stands on the east edge in R0 with
+  its pins facing west. The output buffer stands in MY on the strip's west
+  side with its pins facing east. The logic between them holds the beam
+  summer, the depth gain, the output control, the line and frame control, the
+  register file and the ring interface.
+* A south strip 30 um high under the partitions carries the four partial-sum
+  buses and the ready counts eastward, with one register stage on each
+  partial-sum bus, and the ``prm_``, ``coef_`` and ``frame_`` buses westward.
+* The output stream, the ring, ``ring_clk`` and ``ring_rst_n`` leave on the
+  south edge under the east strip. ``clk``, ``rst_n`` and the scan pins lie on
+  the south edge under the partition row.
+
+.. list-table:: Block floorplan (estimate, fixed at RTL freeze)
+   :header-rows: 1
+
+   * - object
+     - lower left (um)
+     - size (um)
+     - orientation
+   * - block
+     - 0, 0
+     - 345 x 275
+     -
+   * - ``u_part0`` to ``u_part3``
+     - 0, 70, 140, 210 at y 30
+     - 65 x 240 each
+     - R0
+   * - keep-out
+     - 276, 206
+     - 69 x 69
+     -
+   * - east strip
+     - 276, 0
+     - 69 x 206
+     -
+   * - line table
+     - on the east edge
+     - 20.33 x 166.6
+     - R0
+   * - output buffer
+     - on the east strip's west side
+     - 16.72 x 84.0
+     - MY
+   * - south strip
+     - 0, 0
+     - 276 x 30
+     -
+
+The south strip carries about 540 east-west nets at its east end (four
+partitions of 104 eastward plus 125 westward). Its 30 um give about 1,090 M4
+and M6 tracks, of which we count about 760 as usable with the grid and the
+register stage in place (estimate). The top's own cells, about 2,300 um2 by
+estimate, have about 18,800 um2 of rows in the east, south and north strips.
+
+Partition
+---------
+
+The inner floorplan follows the data flow from the north pins to the south
+pins.
+
+* The lane front ends fill a north band under their pins, with the gathering
+  registers and the write arbiter.
+* The four history banks stand in two facing columns in the middle, ``E0``
+  above ``O0`` on the west edge in MY and ``E1`` above ``O1`` on the east edge
+  in R0, with their pins toward the centre.
+* The spine between the columns (about 31.6 um) holds the bank swap and the
+  crossbars. The two coefficient memories stand at its south end, each beside
+  its interpolator, the west one in MY and the east one in R0, with pins
+  toward the centre.
+* The recursion states, the update units, the interpolators and the
+  accumulators fill the south band, and the partial-sum registers sit at the
+  south pins.
+
+Outline estimate
+----------------
+
+The outline is sized at RTL freeze from 52% partition utilization, using the
+cell area with scan flops in. The flow swaps flops for scan flops after the
+floorplan, which adds about 660 um2 a partition, so an outline sized from the
+synthesized netlist would overfill.
+
+.. list-table:: First outline estimate
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - flops a partition, as counted for the estimate
+     - about 9,000, at 0.365 um2 as scan flops
+   * - other cells a partition
+     - about 19,000, at about 0.1 um2
+   * - cell area a partition
+     - about 5,200 um2
+   * - macro area a partition
+     - 2,945 um2
+   * - partition at 52%
+     - about 15,700 um2, for example 65 x 240 um
+   * - partition row, with 5 um channels
+     - about 275 um wide
+   * - block, row plus the east strip
+     - about 345 x 275 um, aspect 1.25
+   * - keep-out
+     - 69 x 69 um
+   * - east strip
+     - 69 x 206 um
+
+The flop count above assumed a 94-bit recursion state (6,016 flops). The state
+fixed here has 65 bits (4,160 flops), so the estimate is about 500 um2 high
+until trial synthesis gives the count. Every figure in this section is an
+estimate and is fixed at RTL freeze from the placed partition.
+
+
+Layers and power
+================
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. Over a partition
+the top routes only on M7. M8 and M9 carry power.
+
+* Rails on M1 and M2.
+* Straps on M5 and M6 inside partitions, with the partition's power pins on
+  M6, and in the top's own area.
+* Straps on M8 and M9 over the whole block, with via stacks down to the
+  partition pins.
+* Macro grids over the SRAMs' M4 power pins.
+
+The static drop limit of 2% per rail is shared, 0.5% inside a partition and
+1.5% at the top, because the drops add. The top is fed at points on its M9
+straps at a pitch of about 50 um, as the chip's grid above will feed it. SRAM
+power for the analysis is 1.5 mW per ``fakeram_256x64``, 0.6 mW per
+``fakeram_32x46``, 2.5 mW for the line table and 2.0 mW for the output
+buffer (estimates).
+
+
+Scan
+====
+
+Scan uses the kit's scan flops. The flow swaps flops after the floorplan and
+stitches chains by location after global placement.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - clock
+     - chains
+     - top ``scan_in`` and ``scan_out`` bits
+   * - each partition
+     - ``clk``
+     - 4
+     - ``4p + c`` for partition ``p``, chain ``c``
+   * - top
+     - ``clk``
+     - 2
+     - 16, 17
+   * - top
+     - ``ring_clk``
+     - 1
+     - 18
+
+The block brings out 19 chains in all. In shift mode ``scan_en`` is high by
+case analysis and both clocks run at 100 MHz. Clock gates take their test
+enable from ``scan_en``, and ``scan_mode`` bypasses the reset synchronizers.
+
+
+Kit update
+==========
+
+After block sign-off the kit release withdraws every fractional-drive cell and
+every SLVT sequential cell, and raises wire capacitance 10% on M1 to M3 and 6%
+on M4 to M7. The ECO works on the frozen routed databases of both levels, one
+partition master serving all four placements, and must change under 6% of each
+level's instances. At the planned counts that is about 1,680 instances in the
+partition and 960 at the top.
+
+We design for it from the first synthesis.
+
+* Flops and clock buffers are LVT, so no SLVT sequential cell is used.
+* Fractional-drive cells (drive names with a fractional part, such as
+  ``xp33``, ``xp67``, ``x1p5`` or ``x2p67``) are kept out of synthesis and
+  every optimization step.
+* The flow reports the count of cells that the update withdraws at every
+  stage, which must stay at zero.
+* Spare cells are placed after global placement.
+* Timing closes with a setup margin that covers the higher capacitance. The
+  margin is taken from an extraction of the routed partition with the raised
+  capacitance (planned).
+
+
+Figures set by runs
+===================
+
+No run has been made yet. These figures come from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - set by
+   * - ``TAPS``, cell counts
+     - trial synthesis
+   * - outline, partition and block size
+     - RTL-freeze sizing from the placed partition with scan flops
+   * - interpolation error of each ``TAPS`` value
+     - model test for each ``TAPS`` value
+   * - recursion bound over the stated range
+     - model test of the recursion
+   * - latency and output interval
+     - bench sustained run at the full input rate
+   * - south strip use
+     - global-route congestion report of the top
+   * - capacitance margin
+     - extraction of the routed partition with the raised capacitance

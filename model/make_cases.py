@@ -1,0 +1,589 @@
+import argparse
+import math
+import os
+
+import numpy as np
+
+from . import block, casefiles, interp, recursion
+from .lanes import (bad_word, delta_word, high_word, low_word, marker_word, wrap_sample)
+
+LANES = block.LANES
+FORMAT_VERSION = 1
+PREAMBLE_SLOTS = 3
+LATE_GAP = 56
+
+
+# GEOMETRY
+
+def grid_positions(pitch, origin=(0.0, 0.0)):
+    positions = []
+    for lane in range(LANES):
+        column, row = lane % 8, lane // 8
+        positions.append(((column - 3.5) * pitch - origin[0], (row - 3.5) * pitch - origin[1], 0.0))
+    return positions
+
+
+def steered(azimuth_degrees, elevation_degrees):
+    x = math.sin(math.radians(azimuth_degrees))
+    y = math.sin(math.radians(elevation_degrees))
+    return (x, y, math.sqrt(1.0 - x * x - y * y))
+
+
+def record_states(positions, directions, m0):
+    states = []
+    for p in range(block.PARTITIONS):
+        for q in range(block.STATES):
+            lane = 16 * p + (q & 15)
+            A, B = recursion.geometry_integers(positions[lane], directions[q >> 4])
+            states.append(recursion.initial_state(A, B, m0))
+    return states
+
+
+def record_words(states):
+    words = []
+    for state in states:
+        words.extend(recursion.state_words(state))
+        words.append(None)   # word 3 is not used
+    return words
+
+
+def trace_line(states, m0, count, taps):
+    """Newest and oldest tap offsets from 2m over a line, and its range events."""
+    first_tap = interp.FIRST_TAP[taps]
+    newest, oldest, events = -10 ** 9, 10 ** 9, 0
+    states = list(states)
+    for m in range(m0, m0 + count):
+        for i, state in enumerate(states):
+            base = m + (state.U >> 5)
+            newest = max(newest, base + first_tap + taps - 1 - 2 * m)
+            oldest = min(oldest, base + first_tap - 2 * m)
+            step = recursion.update(state)
+            if step.wrapped:
+                raise ValueError("state wraps a field")
+            events += step.out_of_range
+            states[i] = step.state
+    return newest, oldest, events
+
+
+def tight_count(line_samples, m0, lag):
+    return (line_samples - 1 - lag) // 2 - m0 + 1
+
+
+# SIGNALS
+
+def echo_signal(rng, positions, directions, length, amplitude, noise, scatterers, frequency=0.08):
+    """Echoes of point scatterers on the four beams, per lane, with receive delays from the geometry."""
+    time = np.arange(length, dtype=float)
+    signals = rng.normal(0.0, noise, size=(LANES, length))
+    for _ in range(scatterers):
+        beam = rng.integers(0, 4)
+        depth = rng.uniform(40, max(41, length / 2 - 20))
+        strength = amplitude * rng.uniform(0.2, 1.0) * rng.choice((-1, 1))
+        phase = rng.uniform(0, 2 * math.pi)
+        d = directions[beam]
+        for lane in range(LANES):
+            x = positions[lane]
+            a = sum(xi * di for xi, di in zip(x, d))
+            b2 = sum(xi * xi for xi in x)
+            arrival = depth + math.sqrt(max(depth * depth - 2 * depth * a + b2, 0.0))
+            t = time - arrival
+            window = np.abs(t) < 30
+            signals[lane, window] += strength * np.cos(2 * math.pi * frequency * t[window] + phase) * np.exp(-(t[window] / 7.0) ** 2)
+    return np.clip(np.rint(signals), -8192, 8191).astype(int)
+
+
+# LANE ENCODING
+
+def sample_words(sample, previous, absolute, rng):
+    delta = wrap_sample(sample - previous)
+    if not absolute and -256 <= delta <= 255:
+        return [delta_word(delta)]
+    return [high_word(sample), low_word(sample, int(rng.integers(0, 2)))]
+
+
+def needs_absolute(samples):
+    previous = 0
+    count = 0
+    for sample in samples:
+        if not -256 <= wrap_sample(sample - previous) <= 255:
+            count += 1
+        previous = sample
+    return count
+
+
+def encode_lines(rng, lane_samples, injections, pauses):
+    """Lane words for every line, with the same slot count per line on every lane.
+
+    lane_samples[line][lane] holds the samples of that line. injections maps
+    (line, lane, index) to a fault placed at that sample. pauses maps a line to
+    idle slots appended after it.
+    """
+    streams = [[] for _ in range(LANES)]
+    for lane in range(LANES):
+        for _ in range(PREAMBLE_SLOTS):
+            kind = int(rng.integers(0, 4))
+            junk = int(rng.integers(0, 256))
+            streams[lane].append([delta_word(junk - 128), high_word(junk << 6), low_word(junk), bad_word(junk)][kind])
+
+    for line, per_lane in enumerate(lane_samples):
+        required = [needs_absolute(samples) for samples in per_lane]
+        target = max(required) + 1
+        for lane, samples in enumerate(per_lane):
+            forced = set()
+            candidates = [i for i in range(1, len(samples))]
+            rng.shuffle(candidates)
+            extra = target - required[lane]
+            for i in candidates:
+                if len(forced) >= extra:
+                    break
+                forced.add(i)
+
+            words = streams[lane]
+            if injections.get((line, lane, "skip_marker")) is None:
+                words.append(marker_word(int(rng.integers(0, 64))))
+            previous = 0
+            for i, sample in enumerate(samples):
+                fault = injections.get((line, lane, i))
+                if fault == "bad_word":
+                    words.append(bad_word(int(rng.integers(0, 64))))
+                    continue
+                if fault == "lone_low":
+                    words.append(low_word(sample, 0))
+                    continue
+                if fault == "dropped_high":
+                    words.append(high_word(int(rng.integers(0, 1 << 14))))
+                absolute = i in forced
+                if fault == "early_marker":
+                    words.append(marker_word(int(rng.integers(0, 64))))
+                    previous = 0
+                    absolute = True
+                words.extend(sample_words(sample, previous, absolute, rng))
+                previous = sample
+        if line in pauses:
+            for words in streams:
+                words.extend([None] * pauses[line])
+
+    slots = max(len(words) for words in streams)
+    for words in streams:
+        words.extend([None] * (slots - len(words)))
+    return streams
+
+
+# PROGRAM
+
+class ProgramBuilder:
+    def __init__(self):
+        self.entries = []
+        self.staging = [0] * 5
+
+    def write(self, address, data):
+        if not 0 <= data <= 0xFF:
+            raise ValueError("byte out of range")
+        self.entries.append((address << 8) | data)
+
+    def write_value(self, address, value, nbytes):
+        for i in range(nbytes):
+            self.write(address + i, (value >> (8 * i)) & 0xFF)
+
+    def coefficients(self, words):
+        self.write(block.COEF_ADDR, 0)
+        for word in words:
+            self.write_value(block.COEF_DATA, word, 6)
+
+    def table(self, address, words):
+        self.write_value(block.TABLE_ADDR, address, 2)
+        for word in words:
+            # only staging bytes that change are written, word 3 keeps whatever is staged
+            if word is not None:
+                for i in range(4):
+                    byte = (word >> (8 * i)) & 0xFF
+                    if byte != self.staging[i]:
+                        self.write(block.TABLE_DATA + i, byte)
+                        self.staging[i] = byte
+                self.staging[4] = word >> 32
+            self.write(block.TABLE_DATA + 4, self.staging[4])
+
+    def gain(self, segments):
+        for k, (start, gain, slope) in enumerate(segments):
+            if not (0 <= start < 4096 and 0 <= gain < 65536 and -32768 <= slope < 32768):
+                raise ValueError("gain segment %d out of range" % k)
+            base = block.GAIN_BASE + 6 * k
+            self.write_value(base, start, 2)
+            self.write_value(base + 2, gain, 2)
+            self.write_value(base + 4, slope & 0xFFFF, 2)
+
+    def record(self, record, m0, count, lag):
+        base = block.RECORD_BASE[record]
+        self.write_value(base, m0, 2)
+        self.write_value(base + 2, count, 2)
+        self.write_value(base + 4, lag, 2)
+
+    def wait(self, mask):
+        self.entries.append((block.COMMAND_WAIT << 8) | mask)
+
+    def start_lanes(self):
+        self.entries.append(block.COMMAND_START_LANES << 8)
+
+    def line_go(self, record):
+        self.write(block.LINE_GO, record)
+
+    def end(self):
+        self.entries.append(block.PROGRAM_END)
+
+
+# CASE ASSEMBLY
+
+class Case:
+    def __init__(self, name, taps, line_samples, seed, slot_cycles=20, lane_delay_slots=16):
+        self.name = name
+        self.taps = taps
+        self.line_samples = line_samples
+        self.rng = np.random.default_rng(seed)
+        self.slot_cycles = slot_cycles
+        self.lane_delay_slots = lane_delay_slots
+        self.program = ProgramBuilder()
+        self.program.write_value(block.LINE_SAMPLES, line_samples, 2)
+        self.lines = []           # (record, m0, count, lag)
+        self.expected_late = 0
+        self.notes = []
+
+    def finish(self, lane_samples, injections=None, pauses=None):
+        lanes = encode_lines(self.rng, lane_samples, injections or {}, pauses or {})
+        result = block.run_case(self.taps, lanes, self.program.entries, keep_phase_hits=True)
+        if result.wrapped_states:
+            raise ValueError("%s: a state field wrapped" % self.name)
+        if result.smallest_step_base < 64:
+            raise ValueError("%s: W below the monotone range of the correction" % self.name)
+        check_separation(self.name, result)
+
+        counts = result.error_counts()
+        errors = {
+            "bad_word": 0x100 | counts["bad_word"],
+            "marker": 0x100 | counts["marker"],
+            "range": 0x100 | counts["range"],
+            "line_late": 0x100 | self.expected_late,
+            "overflow": 0x100,
+        }
+        line_fields = []
+        for setup, first in zip(result.program.lines, result.line_first_output):
+            line_fields.append({"record": setup.record, "m0": setup.m0, "count": setup.count, "lag": setup.lag,
+                                "start": setup.start & 0xFFFF, "first_output": first})
+        params = {
+            "format": FORMAT_VERSION, "taps": self.taps, "lanes": LANES, "slots": len(lanes[0]),
+            "program_entries": len(self.program.entries), "lines": len(line_fields),
+            "outputs": len(result.outputs), "line_samples": self.line_samples,
+            "slot_cycles": self.slot_cycles, "lane_delay_slots": self.lane_delay_slots,
+        }
+        return params, lanes, self.program.entries, line_fields, result.outputs, errors, result
+
+
+def check_separation(name, result):
+    """Error pulses must fall in distinct cycles under any lane delay up to 16 slots."""
+    slots = sorted([s for t in result.lanes for s in t.bad_events] + [s for t in result.lanes for s in t.marker_events])
+    for first, second in zip(slots, slots[1:]):
+        if second - first <= 40:
+            raise ValueError("%s: lane error events too close (%d, %d)" % (name, first, second))
+    seen = set()
+    for event in result.range_events:
+        key = (event.line, event.m, event.slot)
+        if key in seen:
+            raise ValueError("%s: two range events in one cycle" % name)
+        seen.add(key)
+
+
+def line_signals(case, positions, directions, lines_samples, amplitude=450, noise=25, scatterers=14):
+    return [echo_signal(case.rng, positions, directions, length, amplitude, noise, scatterers).tolist()
+            for length in lines_samples]
+
+
+def lengths(line_samples, lines, last_needed):
+    return [line_samples] * (lines - 1) + [last_needed + 1]
+
+
+def standard_start(case, record_list):
+    case.program.line_go(record_list[0])
+    case.program.wait(0x06)
+    case.program.start_lanes()
+    for record in record_list[1:]:
+        case.program.wait(0x04)
+        case.program.line_go(record)
+
+
+def ramp_gain(m0, count):
+    step = max(count // 8, 1)
+    segments = []
+    for k in range(8):
+        start = m0 + k * step if k else 0
+        segments.append((start, 2048 + 768 * k, 24))
+    return segments
+
+
+# CASES
+
+def case_workload(taps):
+    positions = grid_positions(14.0)
+    directions = [steered(-12, -4), steered(-4, 4), steered(4, -4), steered(12, 4)]
+    m0, count = 103, 150
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    assert oldest >= lag - block.HISTORY_REACH and events == 0
+    line_samples = 2 * (m0 + count - 1) + lag + 1
+    case = Case("workload", taps, line_samples, seed=101)
+
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0, 0])
+    case.program.end()
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1))
+    return case, case.finish(per_lane(samples))
+
+
+def per_lane(samples):
+    return [[list(map(int, lane)) for lane in line] for line in samples]
+
+
+def case_minimum_gap(taps):
+    positions = grid_positions(0.5)
+    directions = [steered(-10, 0), steered(10, 0), steered(0, -10), steered(0, 10)]
+    m0, lag = 20, LATE_GAP - 40
+    line_samples = 121
+    count = tight_count(line_samples, m0, lag)
+    case = Case("minimum_gap", taps, line_samples, seed=202)
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    assert newest <= lag and events == 0
+
+    late_lag = newest + ((line_samples - 1 - newest) & 1)
+    late_count = tight_count(line_samples, m0, late_lag)
+    assert 2 * m0 + late_lag <= LATE_GAP - 10
+    assert trace_line(states, m0, late_count, taps)[2] == 0
+
+    case.program.gain([(0, 4096, 0)] + [(40 + 2 * k, 4096 + 512 * k, -64) for k in range(1, 8)])
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0, 0, 0])
+
+    # last line below the minimum gap, LINE_LATE expected at the full lane rate
+    case.program.wait(0x06)
+    case.program.record(0, m0, late_count, late_lag)
+    case.program.wait(0x04)
+    case.program.line_go(0)
+    case.program.end()
+    case.expected_late = 1
+    case.lane_delay_slots = 0
+
+    samples = line_signals(case, positions, directions, lengths(line_samples, 5, line_samples - 1),
+                           amplitude=300, scatterers=6)
+    return case, case.finish(per_lane(samples))
+
+
+def case_slow_lanes(taps):
+    positions = grid_positions(8.0, origin=(3.0, -2.0))
+    directions = [steered(-15, 5), steered(-5, -5), steered(5, 5), steered(15, -5)]
+    m0, count = 73, 70
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    line_samples = 2 * (m0 + count - 1) + lag + 1
+    assert line_samples % 2 == 1 and events == 0
+    case = Case("slow_lanes", taps, line_samples, seed=303, slot_cycles=40)
+
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0])
+    case.program.end()
+
+    samples = line_signals(case, positions, directions, lengths(line_samples, 2, line_samples - 1), scatterers=8)
+    return case, case.finish(per_lane(samples), pauses={0: 150})
+
+
+def case_skew(taps):
+    positions = grid_positions(22.0)
+    directions = [steered(-45, -15), steered(-15, 15), steered(15, -15), steered(45, 15)]
+    m0, count = 142, 110
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    assert oldest >= lag - block.HISTORY_REACH and events == 0
+    line_samples = 2 * (m0 + count - 1) + lag + 1
+    case = Case("skew", taps, line_samples, seed=404)
+    case.notes.append("tap spread %d of %d" % (lag - oldest, block.HISTORY_REACH))
+
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0, 0])
+    case.program.end()
+
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1), scatterers=10)
+    return case, case.finish(per_lane(samples))
+
+
+OVERSIZED = {3: (-16384, 32767, 16383), 4: (-1024, 2047, 2047, -1024), 5: (-256, 255, 255, 255, -256)}
+
+
+def case_full_scale(taps):
+    spread = grid_positions(14.0)
+    positions = [(0.0, 0.0, 0.0)] * 48 + spread[48:]
+    directions = [steered(-14, 3), steered(-3, -9), steered(6, 9), steered(17, -3)]
+    m0, count = 103, 100
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    assert events == 0
+    line_samples = 2 * (m0 + count - 1) + lag + 1
+    case = Case("full_scale", taps, line_samples, seed=505)
+
+    # segment 4 saturates, segment 5 ramps down through zero, segment 7 ramps past 65535
+    case.program.gain([(0, 4096, 0), (120, 2048, 0), (135, 8192, 0), (150, 4096, 0),
+                       (160, 65535, 0), (170, 600, -30000), (180, 1024, 0), (190, 65000, 32767)])
+    table = interp.default_table(taps)
+    table[0] = interp.pack_coefficients(taps, OVERSIZED[taps])
+    case.program.coefficients(table)
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0])
+    case.program.end()
+
+    pattern = (8191, -8192, -8192, 8191)
+    samples = []
+    start = 0
+    for length in lengths(line_samples, 2, line_samples - 1):
+        line = [pattern[(start + i) % 4] for i in range(length)]
+        samples.append([line] * LANES)
+        start += line_samples
+    outcome = case.finish(samples)
+    hits = sum(n for (phase, window), n in outcome[-1].phase_hits.items()
+               if phase == 16 and taps == 4 and window == pattern)
+    case.notes.append("phase 16 on the overshoot window: %d interpolations" % hits)
+    return case, outcome
+
+
+def case_wraps(taps):
+    positions = grid_positions(10.0)
+    directions = [steered(-10, -10), steered(-10, 10), steered(10, -10), steered(10, 10)]
+    directions_b = [steered(-20, 0), steered(-7, 0), steered(7, 0), steered(20, 0)]
+    directions_c = [steered(0, -18), steered(0, -6), steered(0, 6), steered(0, 18)]
+    m0, m0_b, count = 83, 90, 80
+
+    states_a = record_states(positions, directions, m0)
+    states_b = record_states(positions, directions_b, m0_b)
+    states_c = record_states(positions, directions_c, m0)
+    rewritten = states_c[:block.STATES] + states_a[block.STATES:]
+    traces = [trace_line(states_a, m0, count, taps), trace_line(rewritten, m0, count, taps),
+              trace_line(states_b, m0_b, count, taps)]
+    assert all(t[2] == 0 for t in traces)
+    lag = max(t[0] for t in traces[:2])
+    lag += lag & 1
+    lag_b = traces[2][0]
+    line_samples = max(2 * (m0 + count - 1) + lag, 2 * (m0_b + count - 1) + lag_b) + 1
+    line_samples += 1 - (line_samples & 1)
+    lag_b += (line_samples - 1 - lag_b) & 1
+    count_b = tight_count(line_samples, m0_b, lag_b)
+    count_a = tight_count(line_samples, m0, lag)
+    assert traces[2][1] >= lag_b - block.HISTORY_REACH
+    case = Case("wraps", taps, line_samples, seed=606)
+    for states, start, n in ((states_a, m0, count_a), (rewritten, m0, count_a), (states_b, m0_b, count_b)):
+        assert trace_line(states, start, n, taps)[2] == 0
+
+    case.program.gain(ramp_gain(m0, count_a))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states_a))
+    case.program.table(block.RECORD_WORDS, record_words(states_b))
+    case.program.record(0, m0, count_a, lag)
+    case.program.record(1, m0_b, count_b, lag_b)
+    standard_start(case, [0, 1])
+
+    # partition 0 of record 0 is written again while line 1 runs from record 1
+    case.program.table(0, record_words(states_c[:block.STATES]))
+    case.program.wait(0x04)
+    case.program.line_go(0)
+    case.program.wait(0x04)
+    case.program.line_go(1)
+    case.program.end()
+
+    samples = line_signals(case, positions, directions, lengths(line_samples, 4, line_samples - 1),
+                           amplitude=900, noise=60, scatterers=12)
+    return case, case.finish(per_lane(samples))
+
+
+def case_errors(taps):
+    positions = grid_positions(12.0, origin=(-4.0, 2.0))
+    directions = [steered(-9, 2), steered(-3, -6), steered(3, 6), steered(9, -2)]
+    m0, count = 93, 80
+    states = record_states(positions, directions, m0)
+
+    # one state loaded with a step 5 units too long, otherwise consistent, so the correction runs past +-2
+    victim = 2 * block.STATES + 16 * 1 + 5
+    state = states[victim]
+    step_length = state.K + 5
+    increment = 2 * state.K * state.U - state.G
+    states[victim] = recursion.State(state.U, step_length, state.E, 2 * step_length * state.U - increment)
+
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + 1
+    lag += lag & 1
+    assert oldest >= lag - block.HISTORY_REACH and events > 0
+    line_samples = 2 * (m0 + count - 1) + lag + 1
+    case = Case("errors", taps, line_samples, seed=707)
+
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0, 0])
+    case.program.end()
+
+    injections = {
+        (0, 5, 40): "bad_word",
+        (0, 21, 120): "lone_low",
+        (1, 40, 60): "dropped_high",
+        (1, 33, 150): "early_marker",
+        (2, 60, "skip_marker"): True,
+    }
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1), scatterers=10)
+    outcome = case.finish(per_lane(samples), injections=injections)
+    counts = outcome[-1].error_counts()
+    assert counts["bad_word"] == 3 and counts["marker"] == 2, counts
+    return case, outcome
+
+
+CASES = {
+    "workload": case_workload,
+    "minimum_gap": case_minimum_gap,
+    "slow_lanes": case_slow_lanes,
+    "skew": case_skew,
+    "full_scale": case_full_scale,
+    "wraps": case_wraps,
+    "errors": case_errors,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join("tests", "cases"))
+    parser.add_argument("--taps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--only", nargs="*", default=None)
+    options = parser.parse_args()
+
+    for name, build in CASES.items():
+        if options.only and name not in options.only:
+            continue
+        case, (params, lanes, program, lines, expected, errors, result) = build(options.taps)
+        casefiles.write_case(os.path.join(options.out, name), params, lanes, program, lines, expected, errors)
+        print("%-12s slots %5d  program %5d  lines %d  outputs %4d  errors bad %d marker %d range %d late %d" % (
+            name, params["slots"], params["program_entries"], params["lines"], params["outputs"],
+            errors["bad_word"] & 0xFF, errors["marker"] & 0xFF, errors["range"] & 0xFF, errors["line_late"] & 0xFF))
+        for note in case.notes:
+            print("%-12s %s" % ("", note))
+
+
+if __name__ == "__main__":
+    main()
