@@ -1,0 +1,60 @@
+// Port registers and macro of one history bank, reads ahead of writes.
+module rbf_history_bank #(
+    parameter PARITY = 0
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        read_valid,
+    input  wire [2:0]  read_subaperture,
+    input  wire [5:0]  read_word,          // word of the first tap
+    input  wire        write_valid,
+    input  wire [7:0]  write_address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    // READ ADDRESS
+    // The window spans the first tap's word and the next one, so the even bank
+    // moves to the next pair when the first word is odd
+    wire [4:0] read_pair = (PARITY == 0) ? read_word[5:1] + {4'd0, read_word[0]} : read_word[5:1];
+
+    // PORT REGISTERS
+    reg        enable;
+    reg        write_enable;
+    reg [7:0]  address;
+    reg [63:0] data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            enable       <= 1'b0;
+            write_enable <= 1'b0;
+        end else begin
+            enable       <= read_valid | write_valid;
+            write_enable <= ~read_valid & write_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_valid) begin
+            address <= {read_subaperture, read_pair};
+        end else if (write_valid) begin
+            address <= write_address;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~read_valid & write_valid) begin
+            data <= write_data;
+        end
+    end
+
+    rbf_sram_256x64 u_sram (
+        .clk          (clk),
+        .enable       (enable),
+        .write_enable (write_enable),
+        .address      (address),
+        .write_data   (data),
+        .read_data    (read_data)
+    );
+
+endmodule

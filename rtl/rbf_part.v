@@ -1,0 +1,383 @@
+// Beamformer partition for 16 lanes: history, delay recursion, two interpolators and beam sums.
+module rbf_part #(
+    parameter TAPS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [15:0]  lane_valid,
+    input  wire [159:0] lane_data,
+    input  wire         frame_start,
+    input  wire [7:0]   frame_offset,
+    input  wire [15:0]  frame_samples,
+    input  wire         prm_valid,
+    input  wire [7:0]   prm_addr,
+    input  wire [38:0]  prm_data,
+    input  wire         coef_we,
+    input  wire [4:0]   coef_addr,
+    input  wire [45:0]  coef_data,
+    output wire         psum_valid,
+    output wire [83:0]  psum_data,
+    output wire [15:0]  stat_ready_count,
+    output reg  [2:0]   stat_error,
+    input  wire         scan_en,
+    input  wire [3:0]   scan_in,
+    output wire [3:0]   scan_out
+);
+
+    // INPUT PORT REGISTERS
+    // These take no reset, so a lane word sampled at the edge where the registered
+    // reset first reads high reaches a lane that has just left reset
+    reg         reset_n;
+    reg [15:0]  lane_valid_q;
+    reg [159:0] lane_data_q;
+    reg         frame_start_q;
+    reg [7:0]   frame_offset_q;
+    reg [15:0]  frame_samples_q;
+    reg         prm_valid_q;
+    reg [7:0]   prm_addr_q;
+    reg [38:0]  prm_data_q;
+    reg         coef_we_q;
+    reg [4:0]   coef_addr_q;
+    reg [45:0]  coef_data_q;
+
+    always @(posedge clk) begin
+        reset_n         <= rst_n;
+        lane_valid_q    <= lane_valid;
+        lane_data_q     <= lane_data;
+        frame_start_q   <= frame_start;
+        frame_offset_q  <= frame_offset;
+        frame_samples_q <= frame_samples;
+        prm_valid_q     <= prm_valid;
+        prm_addr_q      <= prm_addr;
+        prm_data_q      <= prm_data;
+        coef_we_q       <= coef_we;
+    end
+
+    // The coefficient word is held until its write finds a free cycle
+    always @(posedge clk) begin
+        if (coef_we) begin
+            coef_addr_q <= coef_addr;
+            coef_data_q <= coef_data;
+        end
+    end
+
+    // LANE FRONT ENDS
+    wire [15:0]  complete_valid;
+    wire [15:0]  partial_dirty;
+    wire [895:0] complete_data;
+    wire [895:0] partial_data;
+    wire [95:0]  word_index;
+    wire [255:0] written;
+    wire [15:0]  bad_event;
+    wire [15:0]  marker_event;
+    wire [15:0]  grant_complete;
+    wire [15:0]  grant_partial;
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            rbf_lane_frontend u_frontend (
+                .clk            (clk),
+                .rst_n          (reset_n),
+                .word_valid     (lane_valid_q[lane]),
+                .word           (lane_data_q[10 * lane +: 10]),
+                .line_samples   (frame_samples_q),
+                .grant_complete (grant_complete[lane]),
+                .grant_partial  (grant_partial[lane]),
+                .complete_valid (complete_valid[lane]),
+                .complete_data  (complete_data[56 * lane +: 56]),
+                .partial_dirty  (partial_dirty[lane]),
+                .partial_data   (partial_data[56 * lane +: 56]),
+                .word_index     (word_index[6 * lane +: 6]),
+                .written        (written[16 * lane +: 16]),
+                .bad_event      (bad_event[lane]),
+                .marker_event   (marker_event[lane])
+            );
+        end
+    endgenerate
+
+    // FRAME CONTROL
+    wire [31:0] select;
+    wire [7:0]  offset;
+    wire        slot_valid;
+    wire [2:0]  subaperture;
+    wire        read_valid;
+    wire        window_valid;
+    wire        tap_valid;
+    wire        sum_valid;
+    wire [4:0]  sum_slot;
+
+    rbf_frame_control u_frame (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .frame_start  (frame_start_q),
+        .frame_offset (frame_offset_q),
+        .select       (select),
+        .offset       (offset),
+        .slot_valid   (slot_valid),
+        .subaperture  (subaperture),
+        .read_valid   (read_valid),
+        .window_valid (window_valid),
+        .tap_valid    (tap_valid),
+        .sum_valid    (sum_valid),
+        .sum_slot     (sum_slot)
+    );
+
+    // DELAY RECURSION
+    wire [64:0] state0;
+    wire [64:0] state1;
+    wire [64:0] next_state0;
+    wire [64:0] next_state1;
+    wire [5:0]  read_word0;
+    wire [5:0]  read_word1;
+    wire [4:0]  phase0;
+    wire [4:0]  phase1;
+    wire [2:0]  window_select0;
+    wire [2:0]  window_select1;
+    wire        range_event0;
+    wire        range_event1;
+
+    rbf_delay_states u_states (
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .scan_en      (scan_en),
+        .select       (select),
+        .load_valid   (prm_valid_q),
+        .load_address (prm_addr_q),
+        .load_data    (prm_data_q),
+        .next_state0  (next_state0),
+        .next_state1  (next_state1),
+        .state0       (state0),
+        .state1       (state1)
+    );
+
+    rbf_delay_update #(
+        .TAPS (TAPS)
+    ) u_update0 (
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .valid         (slot_valid),
+        .frame_offset  (offset),
+        .state         (state0),
+        .next_state    (next_state0),
+        .read_word     (read_word0),
+        .phase         (phase0),
+        .window_select (window_select0),
+        .range_event   (range_event0)
+    );
+
+    rbf_delay_update #(
+        .TAPS (TAPS)
+    ) u_update1 (
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .valid         (slot_valid),
+        .frame_offset  (offset),
+        .state         (state1),
+        .next_state    (next_state1),
+        .read_word     (read_word1),
+        .phase         (phase1),
+        .window_select (window_select1),
+        .range_event   (range_event1)
+    );
+
+    // HISTORY WRITE ARBITERS
+    // Bank order is even0, odd0, even1, odd1; lanes 0 to 7 write bank pair 0
+    wire [3:0]   write_valid;
+    wire [31:0]  write_address;
+    wire [255:0] write_data;
+    wire [31:0]  bank_grant_complete;
+    wire [31:0]  bank_grant_partial;
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_writer
+            localparam integer HALF = bank / 2;
+
+            rbf_history_writer #(
+                .PARITY (bank % 2)
+            ) u_writer (
+                .clk            (clk),
+                .rst_n          (reset_n),
+                .allowed        (~slot_valid),
+                .complete_valid (complete_valid[8 * HALF +: 8]),
+                .partial_dirty  (partial_dirty[8 * HALF +: 8]),
+                .word_index     (word_index[48 * HALF +: 48]),
+                .complete_data  (complete_data[448 * HALF +: 448]),
+                .partial_data   (partial_data[448 * HALF +: 448]),
+                .grant_complete (bank_grant_complete[8 * bank +: 8]),
+                .grant_partial  (bank_grant_partial[8 * bank +: 8]),
+                .write_valid    (write_valid[bank]),
+                .write_address  (write_address[8 * bank +: 8]),
+                .write_data     (write_data[64 * bank +: 64])
+            );
+        end
+    endgenerate
+
+    assign grant_complete = {bank_grant_complete[31:24] | bank_grant_complete[23:16], bank_grant_complete[15:8] | bank_grant_complete[7:0]};
+    assign grant_partial  = {bank_grant_partial[31:24] | bank_grant_partial[23:16], bank_grant_partial[15:8] | bank_grant_partial[7:0]};
+
+    // HISTORY BANKS
+    wire [63:0] even_data0;
+    wire [63:0] odd_data0;
+    wire [63:0] even_data1;
+    wire [63:0] odd_data1;
+
+    rbf_history_bank #(
+        .PARITY (0)
+    ) u_even0 (
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .read_valid       (slot_valid),
+        .read_subaperture (subaperture),
+        .read_word        (read_word0),
+        .write_valid      (write_valid[0]),
+        .write_address    (write_address[7:0]),
+        .write_data       (write_data[63:0]),
+        .read_data        (even_data0)
+    );
+
+    rbf_history_bank #(
+        .PARITY (1)
+    ) u_odd0 (
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .read_valid       (slot_valid),
+        .read_subaperture (subaperture),
+        .read_word        (read_word0),
+        .write_valid      (write_valid[1]),
+        .write_address    (write_address[15:8]),
+        .write_data       (write_data[127:64]),
+        .read_data        (odd_data0)
+    );
+
+    rbf_history_bank #(
+        .PARITY (0)
+    ) u_even1 (
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .read_valid       (slot_valid),
+        .read_subaperture (subaperture),
+        .read_word        (read_word1),
+        .write_valid      (write_valid[2]),
+        .write_address    (write_address[23:16]),
+        .write_data       (write_data[191:128]),
+        .read_data        (even_data1)
+    );
+
+    rbf_history_bank #(
+        .PARITY (1)
+    ) u_odd1 (
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .read_valid       (slot_valid),
+        .read_subaperture (subaperture),
+        .read_word        (read_word1),
+        .write_valid      (write_valid[3]),
+        .write_address    (write_address[31:24]),
+        .write_data       (write_data[255:192]),
+        .read_data        (odd_data1)
+    );
+
+    // WINDOW CROSSBARS
+    wire [14*TAPS-1:0] taps0;
+    wire [14*TAPS-1:0] taps1;
+
+    rbf_window_crossbar #(
+        .TAPS (TAPS)
+    ) u_crossbar0 (
+        .clk           (clk),
+        .window_select (window_select0),
+        .load_window   (window_valid),
+        .load_taps     (tap_valid),
+        .even_data     (even_data0[55:0]),
+        .odd_data      (odd_data0[55:0]),
+        .taps          (taps0)
+    );
+
+    rbf_window_crossbar #(
+        .TAPS (TAPS)
+    ) u_crossbar1 (
+        .clk           (clk),
+        .window_select (window_select1),
+        .load_window   (window_valid),
+        .load_taps     (tap_valid),
+        .even_data     (even_data1[55:0]),
+        .odd_data      (odd_data1[55:0]),
+        .taps          (taps1)
+    );
+
+    // COEFFICIENTS
+    wire [45:0] coefficients0;
+    wire [45:0] coefficients1;
+
+    rbf_coef_memory u_coef (
+        .clk               (clk),
+        .rst_n             (reset_n),
+        .read_valid        (read_valid),
+        .phase0            (phase0),
+        .phase1            (phase1),
+        .load_coefficients (tap_valid),
+        .write_request     (coef_we_q),
+        .write_address     (coef_addr_q),
+        .write_data        (coef_data_q),
+        .coefficients0     (coefficients0),
+        .coefficients1     (coefficients1)
+    );
+
+    // INTERPOLATORS
+    wire [16:0] sample0;
+    wire [16:0] sample1;
+
+    rbf_interpolator #(
+        .TAPS (TAPS)
+    ) u_interpolator0 (
+        .clk          (clk),
+        .taps         (taps0),
+        .coefficients (coefficients0),
+        .sample       (sample0)
+    );
+
+    rbf_interpolator #(
+        .TAPS (TAPS)
+    ) u_interpolator1 (
+        .clk          (clk),
+        .taps         (taps1),
+        .coefficients (coefficients1),
+        .sample       (sample1)
+    );
+
+    // BEAM SUMS
+    rbf_beam_accumulator u_accumulator (
+        .clk        (clk),
+        .rst_n      (reset_n),
+        .valid      (sum_valid),
+        .slot       (sum_slot),
+        .sample0    (sample0),
+        .sample1    (sample1),
+        .psum_valid (psum_valid),
+        .psum_data  (psum_data)
+    );
+
+    // STATUS
+    rbf_ready_count u_ready (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .written     (written),
+        .ready_count (stat_ready_count)
+    );
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            stat_error <= 3'd0;
+        end else begin
+            stat_error[0] <= |bad_event;
+            stat_error[1] <= |marker_event;
+            stat_error[2] <= range_event0 | range_event1;
+        end
+    end
+
+    // Chains are stitched by the flow
+    assign scan_out = 4'd0;
+
+endmodule
