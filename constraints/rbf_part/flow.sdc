@@ -1,0 +1,56 @@
+# CORE CLOCK
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]   ;# about 20 um of top wire and one register input
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The history and coefficient SRAMs have typical views only, so their delays take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
+
+# PORT BUDGETS
+# Every port is registered next to its pin and keeps 200 ps of the period inside the partition.
+# The minimum delays credit no outside delay, so hold at the port registers is closed here
+# whatever wire the top adds.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_max [expr {909 - 200}]
+
+# LANES
+set lanes [get_ports {lane_valid* lane_data*}]
+set_input_delay {*}$outside -max $port_max $lanes
+set_input_delay {*}$outside -min 0 $lanes
+
+# FRAME CONTROL AND STATE LOAD
+set control [get_ports {rst_n frame_* prm_*}]
+set_input_delay {*}$outside -max $port_max $control
+set_input_delay {*}$outside -min 0 $control
+
+# COEFFICIENT WRITE
+set coefficients [get_ports coef_*]
+set_input_delay {*}$outside -max $port_max $coefficients
+set_input_delay {*}$outside -min 0 $coefficients
+
+# PARTIAL SUMS AND STATUS
+set results [get_ports {psum_* stat_*}]
+set_output_delay {*}$outside -max $port_max $results
+set_output_delay {*}$outside -min 0 $results
+
+# SCAN CHAINS
+# The scan enable is left free here so that the flow repairs the shift paths along with the
+# functional ones. It changes only while the tester holds the clock, so it gets the whole period.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $port_max [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $port_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

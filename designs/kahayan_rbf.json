@@ -1,0 +1,108 @@
+{
+  "top": "kahayan_rbf",
+  "files": [
+    "rtl/rbf_part.v",
+    "rtl/rbf_lane_frontend.v",
+    "rtl/rbf_history_writer.v",
+    "rtl/rbf_ready_count.v",
+    "rtl/rbf_history_bank.v",
+    "rtl/rbf_frame_control.v",
+    "rtl/rbf_delay_states.v",
+    "rtl/rbf_delay_update.v",
+    "rtl/rbf_window_crossbar.v",
+    "rtl/rbf_coef_memory.v",
+    "rtl/rbf_interpolator.v",
+    "rtl/rbf_beam_accumulator.v",
+    "rtl/rbf_clock_gate.v",
+    "rtl/rbf_sram_256x64.v",
+    "rtl/rbf_sram_32x46.v",
+    "rtl/kahayan_rbf.v",
+    "rtl/rbf_reset_sync.v",
+    "rtl/rbf_sync_bit.v",
+    "rtl/rbf_ring_interface.v",
+    "rtl/rbf_ring_handshake.v",
+    "rtl/rbf_register_file.v",
+    "rtl/rbf_line_table.v",
+    "rtl/rbf_line_control.v",
+    "rtl/rbf_beam_summer.v",
+    "rtl/rbf_depth_gain.v",
+    "rtl/rbf_output_buffer.v",
+    "rtl/rbf_sram_2048x39.v",
+    "rtl/rbf_sram_256x128.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kahayan_rbf_tb",
+    "files": [
+      "tb/kahayan_rbf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=minimum_gap",
+      "+test=slow_lanes_40",
+      "+test=slow_lanes_100",
+      "+test=skew",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_contention",
+      "+test=backpressure",
+      "+test=full_scale",
+      "+test=wraps",
+      "+test=errors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/block.py",
+  "macros": [
+    "rbf_part",
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeram7_2048x39",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kahayan_rbf/config.mk",
+    "sdc": [
+      "constraints/kahayan_rbf/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Delay Multiply and Sum Beamforming Algorithm in Ultrasound B-Mode Medical Imaging (Matrone et al.), Section II"
+    ]
+  }
+}

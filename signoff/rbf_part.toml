@@ -1,0 +1,62 @@
+include = "signoff/rbf_part.limits.toml"
+design = "designs/rbf_part.json"
+
+[vars]
+results = "build/flow/rbf_part"
+
+[files]
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rbf_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbf_part/shift.sdc"]
+
+# PORT BUDGETS
+# Every port keeps 200 ps of the core period inside the partition, the rest is the top's.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.709]
+output_ns = [0.0, 0.709]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.8]
+output_ns = [0.0, 9.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.v"]
+
+# The top's memories stand in the testbench's files.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement; scan_in is unread and scan_out tied low in the RTL"
