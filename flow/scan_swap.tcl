@@ -1,0 +1,31 @@
+# Every plain flop becomes its scan twin with the same name and nets. SE goes
+# to scan_en, SI stays open until the chains are stitched after placement.
+# The reset synchronizers' asynchronous flops have no twin and stay as they are.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  dict for {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+utl::info FLW 40 "swapped $swapped flops for scan flops"
+global_connect

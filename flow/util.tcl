@@ -1,0 +1,89 @@
+proc master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# The kit's scan flops have only QN, like the flops that they replace
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_[LR])$} $master_name -> edge drive suffix]} {
+    return SDF${edge}x${drive}_$suffix
+  }
+  return ""
+}
+
+# Port names matching each pattern, buses in bit order
+proc bus_bits {patterns} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
+        lappend bits [list $index $name]
+      }
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend names [lindex $bit 1]
+    }
+  }
+  return $names
+}
+
+# Evenly spaced on the layer's tracks, west to east
+proc place_edge_pins {names edge layer margin {x_from ""} {x_to ""}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+  set offset [ord::dbu_to_microns [$tech_layer getOffset]]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  if {$x_from eq ""} {
+    set x_from [expr {[ord::dbu_to_microns [$die xMin]] + $margin}]
+    set x_to [expr {[ord::dbu_to_microns [$die xMax]] - $margin}]
+  }
+  set y [ord::dbu_to_microns [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]]
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($x_to - $x_from) / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set x [expr {$x_from + $index * $step}]
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.2] \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+proc remove_rows_without_taps {tap_cell} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+      lappend taps [$inst getBBox]
+    }
+  }
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    foreach tap $taps {
+      if {[$tap yMin] == [$box yMin] && [$tap xMin] >= [$box xMin] && [$tap xMax] <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+    if {!$tapped} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::info FLW 10 "removed $removed rows without a tap"
+}
+
+proc report_figure {file name value} {
+  set stream [open $file a]
+  puts $stream "$name $value"
+  close $stream
+  puts "FIGURE $name $value"
+}
