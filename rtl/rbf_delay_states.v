@@ -1,29 +1,59 @@
-// Recursion states of the 64 subaperture and beam pairs, each field group on its own clock gate.
+// Recursion states of the 64 subaperture and beam pairs, each on its own clock gate.
 module rbf_delay_states (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        scan_en,
-    input  wire [31:0] select,          // one-hot slot in S0
-    input  wire        load_valid,
-    input  wire [7:0]  load_address,    // {state, word}
-    input  wire [38:0] load_data,
-    input  wire [64:0] next_state0,     // {G, E, K, U}
-    input  wire [64:0] next_state1,
-    output reg  [64:0] state0,
-    output reg  [64:0] state1
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire [255:0] select,         // one-hot slot in S0, copy 4u+h for unit u and field quarter h
+    input  wire         load_valid,
+    input  wire [7:0]   load_address,   // {state, word}
+    input  wire [38:0]  load_data,
+    input  wire [95:0]  next_state0,    // {W, Q[12:2], G, E, K, U}
+    input  wire [95:0]  next_state1,
+    output reg  [95:0]  state0,
+    output reg  [95:0]  state1
 );
 
+    // LOAD ASSEMBLY
+    // Words 0 to 2 of a state are gathered here and the whole state, with Q and W,
+    // is written when word 3 arrives. The loader always sends the four words of a
+    // state on consecutive cycles, so W and Q have a cycle to settle.
+    reg  [24:0] load_uk;
+    reg  [18:0] load_e;
+    reg  [20:0] load_g;
+    reg  [19:0] load_w;
+    reg  [10:0] load_q;
+    wire        load_word0 = load_valid & (load_address[1:0] == 2'd0);
+    wire        load_word1 = load_valid & (load_address[1:0] == 2'd1);
+    wire        load_word2 = load_valid & (load_address[1:0] == 2'd2);
+    wire        load_write = load_valid & (load_address[1:0] == 2'd3);
+
+    wire signed [6:0]  load_k        = load_uk[24:18];
+    wire signed [13:0] load_k_square = load_k * load_k;
+
+    always @(posedge clk) begin
+        if (load_word0) begin
+            load_uk <= load_data[24:0];
+        end
+        if (load_word1) begin
+            load_e <= load_data[18:0];
+        end
+        if (load_word2) begin
+            load_g <= load_data[20:0];
+        end
+        load_w <= {2'b00, load_uk[17:0]} + {{13{load_uk[24]}}, load_uk[24:18]};
+        load_q <= load_k_square[12:2];
+    end
+
+    wire [95:0] load_state = {load_w, load_q, load_g, load_e, load_uk};
+
     // WRITE DATA
-    // Every field group sees the load word at its own position, and only the
-    // addressed group's clock gate opens
-    wire [64:0] load_state = {load_data[20:0], load_data[18:0], load_data[24:0]};
-    wire [64:0] unit_next0 = load_valid ? load_state : next_state0;
-    wire [64:0] unit_next1 = load_valid ? load_state : next_state1;
-    wire [64:0] write_state0 = rst_n ? unit_next0 : 65'd0;
-    wire [64:0] write_state1 = rst_n ? unit_next1 : 65'd0;
+    wire [95:0] unit_next0   = load_write ? load_state : next_state0;
+    wire [95:0] unit_next1   = load_write ? load_state : next_state1;
+    wire [95:0] write_state0 = rst_n ? unit_next0 : 96'd0;
+    wire [95:0] write_state1 = rst_n ? unit_next1 : 96'd0;
 
     // STATE FLOPS
-    wire [64*65-1:0] stored;
+    wire [64*96-1:0] stored;
     genvar q;
 
     generate
@@ -32,66 +62,41 @@ module rbf_delay_states (
             localparam integer SLOT = (q / 16) * 8 + (q % 8);
             localparam [5:0] INDEX = q;
 
-            wire        load_here = load_valid & (load_address[7:2] == INDEX);
-            wire        update    = ~rst_n | select[SLOT];
-            wire        enable_uk = update | (load_here & (load_address[1:0] == 2'd0));
-            wire        enable_e  = update | (load_here & (load_address[1:0] == 2'd1));
-            wire        enable_g  = update | (load_here & (load_address[1:0] == 2'd2));
-            wire [64:0] write_state = (UNIT == 0) ? write_state0 : write_state1;
-            wire        clock_uk;
-            wire        clock_e;
-            wire        clock_g;
-            reg  [24:0] field_uk;
-            reg  [18:0] field_e;
-            reg  [20:0] field_g;
+            wire        load_here   = load_write & (load_address[7:2] == INDEX);
+            wire        enable      = ~rst_n | select[128 * UNIT + SLOT] | load_here;
+            wire [95:0] write_state = (UNIT == 0) ? write_state0 : write_state1;
+            wire        state_clock;
+            reg  [95:0] field;
 
-            rbf_clock_gate u_gate_uk (
+            rbf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (enable_uk),
+                .enable      (enable),
                 .test_enable (scan_en),
-                .gated_clk   (clock_uk)
+                .gated_clk   (state_clock)
             );
 
-            rbf_clock_gate u_gate_e (
-                .clk         (clk),
-                .enable      (enable_e),
-                .test_enable (scan_en),
-                .gated_clk   (clock_e)
-            );
-
-            rbf_clock_gate u_gate_g (
-                .clk         (clk),
-                .enable      (enable_g),
-                .test_enable (scan_en),
-                .gated_clk   (clock_g)
-            );
-
-            always @(posedge clock_uk) begin
-                field_uk <= write_state[24:0];
+            always @(posedge state_clock) begin
+                field <= write_state;
             end
 
-            always @(posedge clock_e) begin
-                field_e <= write_state[43:25];
-            end
-
-            always @(posedge clock_g) begin
-                field_g <= write_state[64:44];
-            end
-
-            assign stored[65 * q +: 65] = {field_g, field_e, field_uk};
+            assign stored[96 * q +: 96] = field;
         end
     endgenerate
 
     // STATE SELECT
-    // Slot t serves state {t[4:3], unit, t[2:0]} in each unit
+    // Slot t serves state {t[4:3], unit, t[2:0]} in each unit. Each quarter of a
+    // unit's fields has its own copy of the slot flops to keep their load down.
     integer slot;
+    integer part;
 
     always @* begin
-        state0 = 65'd0;
-        state1 = 65'd0;
+        state0 = 96'd0;
+        state1 = 96'd0;
         for (slot = 0; slot < 32; slot = slot + 1) begin
-            state0 = state0 | ({65{select[slot]}} & stored[65 * ((slot / 8) * 16 + (slot % 8)) +: 65]);
-            state1 = state1 | ({65{select[slot]}} & stored[65 * ((slot / 8) * 16 + 8 + (slot % 8)) +: 65]);
+            for (part = 0; part < 4; part = part + 1) begin
+                state0[24 * part +: 24] = state0[24 * part +: 24] | ({24{select[32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + (slot % 8)) + 24 * part +: 24]);
+                state1[24 * part +: 24] = state1[24 * part +: 24] | ({24{select[128 + 32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + 8 + (slot % 8)) + 24 * part +: 24]);
+            end
         end
     end
 

@@ -1,19 +1,48 @@
 // Slot sequence of a frame and the valid flags of its pipeline stages.
-module rbf_frame_control (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        frame_start,
-    input  wire [7:0]  frame_offset,
-    output reg  [31:0] select,          // one-hot slot in S0
-    output reg  [7:0]  offset,
-    output wire        slot_valid,      // S0
-    output wire [2:0]  subaperture,     // S0
-    output wire        read_valid,      // S1
-    output wire        window_valid,    // S2
-    output wire        tap_valid,       // S3
-    output wire        sum_valid,       // S7
-    output wire [4:0]  sum_slot         // S7
+module rbf_frame_control #(
+    parameter TAPS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         frame_start,
+    input  wire [7:0]   frame_offset,
+    output wire [255:0] select,         // eight copies of the one-hot slot in S0
+    output reg  [7:0]   offset_even,    // first tap slot plus one word
+    output reg  [7:0]   offset_odd,     // first tap slot
+    output wire         slot_valid,     // S0
+    output wire [2:0]   subaperture,    // S0
+    output wire         read_valid,     // S1
+    output wire         window_valid,   // S2
+    output wire         tap_valid,      // S3
+    output wire         sum_valid,      // S7
+    output wire [4:0]   sum_slot        // S7
 );
+
+    localparam [7:0] TAP_OFFSET = (TAPS == 5) ? 8'd254 : 8'd255;
+
+    // SLOT SELECT COPIES
+    // Each copy drives a quarter of the state fields of one update unit. The copies are
+    // kept apart so that synthesis does not merge them back into one register.
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < 8; copy = copy + 1) begin : g_copy
+            reg [31:0] slots;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    slots <= 32'd0;
+                end else if (frame_start) begin
+                    slots <= 32'd1;
+                end else begin
+                    slots <= {slots[30:0], 1'b0};
+                end
+            end
+
+            assign select[32 * copy +: 32] = slots;
+        end
+    endgenerate
 
     // SLOT COUNT AND STAGE FLAGS
     reg [7:0]  stage_valid;             // S0 to S7
@@ -21,16 +50,9 @@ module rbf_frame_control (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            select      <= 32'd0;
             stage_valid <= 8'd0;
             stage_slot  <= 40'd0;
         end else begin
-            if (frame_start) begin
-                select <= 32'd1;
-            end else begin
-                select <= {select[30:0], 1'b0};
-            end
-
             if (frame_start) begin
                 stage_valid[0] <= 1'b1;
                 stage_slot[4:0] <= 5'd0;
@@ -46,7 +68,8 @@ module rbf_frame_control (
 
     always @(posedge clk) begin
         if (frame_start) begin
-            offset <= frame_offset;
+            offset_odd  <= frame_offset + TAP_OFFSET;
+            offset_even <= frame_offset + TAP_OFFSET + 8'd4;
         end
     end
 

@@ -1,22 +1,15 @@
 // Port registers and macro of one history bank, reads ahead of writes.
-module rbf_history_bank #(
-    parameter PARITY = 0
-) (
+module rbf_history_bank (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        read_valid,
     input  wire [2:0]  read_subaperture,
-    input  wire [5:0]  read_word,          // word of the first tap
+    input  wire [4:0]  read_pair,          // word pair that holds this bank's part of the window
     input  wire        write_valid,
     input  wire [7:0]  write_address,
     input  wire [63:0] write_data,
     output wire [63:0] read_data
 );
-
-    // READ ADDRESS
-    // The window spans the first tap's word and the next one, so the even bank
-    // moves to the next pair when the first word is odd
-    wire [4:0] read_pair = (PARITY == 0) ? read_word[5:1] + {4'd0, read_word[0]} : read_word[5:1];
 
     // PORT REGISTERS
     reg        enable;

@@ -18,7 +18,7 @@ module rbf_history_writer #(
 );
 
     // REQUESTS
-    // A complete word is the one before the word that is gathering, so its bank is the other one
+    // A complete word is the one earlier the word that is gathering, so its bank is the other one
     reg [7:0] complete_request;
     reg [7:0] partial_request;
     integer lane;
@@ -30,29 +30,53 @@ module rbf_history_writer #(
         end
     end
 
-    wire       complete_first = |complete_request;
-    wire [7:0] request        = complete_first ? complete_request : partial_request;
+    wire complete_first = |complete_request;
 
     // ROUND ROBIN
-    reg  [2:0] pointer;
-    wire [7:0] upper       = request & (8'hff << pointer);
-    wire [7:0] candidates  = (|upper) ? upper : request;
-    wire [7:0] winner      = candidates & (~candidates + 8'd1);
+    // The lanes at and above the pointer come first. Complete and partial words
+    // are arbitrated side by side, and the complete winner is taken when there is one.
+    reg  [7:0] eligible;                // lanes at and above the pointer
+    wire [7:0] complete_winner;
+    wire [7:0] partial_winner;
+
+    function [7:0] first_from;
+        input [7:0] requests;
+        input [7:0] mask;
+        reg   [15:0] ordered;
+        reg   [15:0] earlier;
+        reg   [15:0] first;
+        integer bit_index;
+        begin
+            ordered = {requests, requests & mask};
+            earlier[0] = 1'b0;
+            for (bit_index = 1; bit_index < 16; bit_index = bit_index + 1) begin
+                earlier[bit_index] = earlier[bit_index - 1] | ordered[bit_index - 1];
+            end
+            first = ordered & ~earlier;
+            first_from = first[15:8] | first[7:0];
+        end
+    endfunction
+
+    assign complete_winner = first_from(complete_request, eligible);
+    assign partial_winner  = first_from(partial_request, eligible);
+
+    wire [7:0] winner = complete_first ? complete_winner : partial_winner;
     wire [2:0] winner_index;
 
     assign winner_index[0] = |(winner & 8'b1010_1010);
     assign winner_index[1] = |(winner & 8'b1100_1100);
     assign winner_index[2] = |(winner & 8'b1111_0000);
 
-    assign write_valid    = allowed & (|request);
-    assign grant_complete = (allowed & complete_first) ? winner : 8'd0;
-    assign grant_partial  = (allowed & ~complete_first) ? winner : 8'd0;
+    assign write_valid    = allowed & (complete_first | (|partial_request));
+    assign grant_complete = (allowed & complete_first) ? complete_winner : 8'd0;
+    assign grant_partial  = (allowed & ~complete_first) ? partial_winner : 8'd0;
 
+    // The lanes above the winner go first next time
     always @(posedge clk) begin
         if (!rst_n) begin
-            pointer <= 3'd0;
+            eligible <= 8'hff;
         end else if (write_valid) begin
-            pointer <= winner_index + 3'd1;
+            eligible <= {|winner[6:0], |winner[5:0], |winner[4:0], |winner[3:0], |winner[2:0], |winner[1:0], winner[0], 1'b0};
         end
     end
 
@@ -67,8 +91,8 @@ module rbf_history_writer #(
         selected_partial  = 56'd0;
         selected_pair     = 5'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            selected_complete = selected_complete | ({56{winner[lane]}} & complete_data[56 * lane +: 56]);
-            selected_partial  = selected_partial | ({56{winner[lane]}} & partial_data[56 * lane +: 56]);
+            selected_complete = selected_complete | ({56{complete_winner[lane]}} & complete_data[56 * lane +: 56]);
+            selected_partial  = selected_partial | ({56{partial_winner[lane]}} & partial_data[56 * lane +: 56]);
             selected_pair     = selected_pair | ({5{winner[lane]}} & word_index[6 * lane + 1 +: 5]);
         end
     end

@@ -5,6 +5,7 @@ module rbf_lane_frontend (
     input  wire        word_valid,
     input  wire [9:0]  word,
     input  wire [15:0] line_samples,
+    input  wire        check_on,       // line_samples is not zero
     input  wire        grant_complete,
     input  wire        grant_partial,
     output reg         complete_valid,
@@ -22,6 +23,8 @@ module rbf_lane_frontend (
     reg [7:0]  high_bits;
     reg [13:0] previous;
     reg [15:0] next_marker;
+    reg        at_marker;
+    reg        advance;
     reg [15:0] position;               // position of the next sample
     reg [13:0] gather0;
     reg [13:0] gather1;
@@ -48,8 +51,9 @@ module rbf_lane_frontend (
     wire [13:0] sample       = is_delta ? delta_sample : kept_sample;
 
     // MARKER CHECK
-    wire check_on     = line_samples != 16'd0;
-    wire at_marker    = position == next_marker;
+    // The position comparison and the step to the next expected marker each take a
+    // cycle of their own. Words come at most once in 20 cycles, so both are settled
+    // before the next word of the lane.
     wire marker_right = accept & is_marker & check_on & at_marker;
     wire marker_early = accept & is_marker & check_on & ~at_marker;
     wire marker_miss  = take_sample & check_on & at_marker;
@@ -61,14 +65,19 @@ module rbf_lane_frontend (
             high_pending <= 1'b0;
             previous     <= 14'd0;
             next_marker  <= 16'd0;
+            at_marker    <= 1'b0;
+            advance      <= 1'b0;
             position     <= 16'd0;
         end else begin
             if (take_marker & ~started) begin
                 started     <= 1'b1;
                 next_marker <= line_samples;
-            end else if (marker_right | marker_miss) begin
+            end else if (advance) begin
                 next_marker <= next_marker + line_samples;
             end
+
+            advance   <= marker_right | marker_miss;
+            at_marker <= position == next_marker;
 
             if (accept) begin
                 high_pending <= is_high;

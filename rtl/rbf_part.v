@@ -33,6 +33,7 @@ module rbf_part #(
     reg         frame_start_q;
     reg [7:0]   frame_offset_q;
     reg [15:0]  frame_samples_q;
+    reg         check_on;
     reg         prm_valid_q;
     reg [7:0]   prm_addr_q;
     reg [38:0]  prm_data_q;
@@ -47,18 +48,27 @@ module rbf_part #(
         frame_start_q   <= frame_start;
         frame_offset_q  <= frame_offset;
         frame_samples_q <= frame_samples;
+        check_on        <= frame_samples_q != 16'd0;
         prm_valid_q     <= prm_valid;
         prm_addr_q      <= prm_addr;
         prm_data_q      <= prm_data;
         coef_we_q       <= coef_we;
     end
 
-    // The coefficient word is held until its write finds a free cycle
-    always @(posedge clk) begin
-        if (coef_we) begin
-            coef_addr_q <= coef_addr;
-            coef_data_q <= coef_data;
-        end
+    // The coefficient word is held until its write finds a free cycle. Its
+    // registers take a gated clock so that the strobe has a single load at the pin.
+    wire coef_clock;
+
+    rbf_clock_gate u_coef_gate (
+        .clk         (clk),
+        .enable      (coef_we),
+        .test_enable (scan_en),
+        .gated_clk   (coef_clock)
+    );
+
+    always @(posedge coef_clock) begin
+        coef_addr_q <= coef_addr;
+        coef_data_q <= coef_data;
     end
 
     // LANE FRONT ENDS
@@ -82,6 +92,7 @@ module rbf_part #(
                 .word_valid     (lane_valid_q[lane]),
                 .word           (lane_data_q[10 * lane +: 10]),
                 .line_samples   (frame_samples_q),
+                .check_on       (check_on),
                 .grant_complete (grant_complete[lane]),
                 .grant_partial  (grant_partial[lane]),
                 .complete_valid (complete_valid[lane]),
@@ -97,9 +108,10 @@ module rbf_part #(
     endgenerate
 
     // FRAME CONTROL
-    wire [31:0] select;
-    wire [7:0]  offset;
-    wire        slot_valid;
+    wire [255:0] select;
+    wire [7:0]   offset_even;
+    wire [7:0]   offset_odd;
+    wire         slot_valid;
     wire [2:0]  subaperture;
     wire        read_valid;
     wire        window_valid;
@@ -107,13 +119,16 @@ module rbf_part #(
     wire        sum_valid;
     wire [4:0]  sum_slot;
 
-    rbf_frame_control u_frame (
+    rbf_frame_control #(
+        .TAPS (TAPS)
+    ) u_frame (
         .clk          (clk),
         .rst_n        (reset_n),
         .frame_start  (frame_start_q),
         .frame_offset (frame_offset_q),
         .select       (select),
-        .offset       (offset),
+        .offset_even  (offset_even),
+        .offset_odd   (offset_odd),
         .slot_valid   (slot_valid),
         .subaperture  (subaperture),
         .read_valid   (read_valid),
@@ -124,12 +139,14 @@ module rbf_part #(
     );
 
     // DELAY RECURSION
-    wire [64:0] state0;
-    wire [64:0] state1;
-    wire [64:0] next_state0;
-    wire [64:0] next_state1;
-    wire [5:0]  read_word0;
-    wire [5:0]  read_word1;
+    wire [95:0] state0;
+    wire [95:0] state1;
+    wire [95:0] next_state0;
+    wire [95:0] next_state1;
+    wire [4:0]  pair_even0;
+    wire [4:0]  pair_odd0;
+    wire [4:0]  pair_even1;
+    wire [4:0]  pair_odd1;
     wire [4:0]  phase0;
     wire [4:0]  phase1;
     wire [2:0]  window_select0;
@@ -151,34 +168,34 @@ module rbf_part #(
         .state1       (state1)
     );
 
-    rbf_delay_update #(
-        .TAPS (TAPS)
-    ) u_update0 (
-        .clk           (clk),
-        .rst_n         (reset_n),
-        .valid         (slot_valid),
-        .frame_offset  (offset),
-        .state         (state0),
-        .next_state    (next_state0),
-        .read_word     (read_word0),
-        .phase         (phase0),
-        .window_select (window_select0),
-        .range_event   (range_event0)
+    rbf_delay_update u_update0 (
+        .clk            (clk),
+        .rst_n          (reset_n),
+        .valid          (slot_valid),
+        .offset_even    (offset_even),
+        .offset_odd     (offset_odd),
+        .state          (state0),
+        .next_state     (next_state0),
+        .read_pair_even (pair_even0),
+        .read_pair_odd  (pair_odd0),
+        .phase          (phase0),
+        .window_select  (window_select0),
+        .range_event    (range_event0)
     );
 
-    rbf_delay_update #(
-        .TAPS (TAPS)
-    ) u_update1 (
-        .clk           (clk),
-        .rst_n         (reset_n),
-        .valid         (slot_valid),
-        .frame_offset  (offset),
-        .state         (state1),
-        .next_state    (next_state1),
-        .read_word     (read_word1),
-        .phase         (phase1),
-        .window_select (window_select1),
-        .range_event   (range_event1)
+    rbf_delay_update u_update1 (
+        .clk            (clk),
+        .rst_n          (reset_n),
+        .valid          (slot_valid),
+        .offset_even    (offset_even),
+        .offset_odd     (offset_odd),
+        .state          (state1),
+        .next_state     (next_state1),
+        .read_pair_even (pair_even1),
+        .read_pair_odd  (pair_odd1),
+        .phase          (phase1),
+        .window_select  (window_select1),
+        .range_event    (range_event1)
     );
 
     // HISTORY WRITE ARBITERS
@@ -223,56 +240,48 @@ module rbf_part #(
     wire [63:0] even_data1;
     wire [63:0] odd_data1;
 
-    rbf_history_bank #(
-        .PARITY (0)
-    ) u_even0 (
+    rbf_history_bank u_even0 (
         .clk              (clk),
         .rst_n            (reset_n),
         .read_valid       (slot_valid),
         .read_subaperture (subaperture),
-        .read_word        (read_word0),
+        .read_pair        (pair_even0),
         .write_valid      (write_valid[0]),
         .write_address    (write_address[7:0]),
         .write_data       (write_data[63:0]),
         .read_data        (even_data0)
     );
 
-    rbf_history_bank #(
-        .PARITY (1)
-    ) u_odd0 (
+    rbf_history_bank u_odd0 (
         .clk              (clk),
         .rst_n            (reset_n),
         .read_valid       (slot_valid),
         .read_subaperture (subaperture),
-        .read_word        (read_word0),
+        .read_pair        (pair_odd0),
         .write_valid      (write_valid[1]),
         .write_address    (write_address[15:8]),
         .write_data       (write_data[127:64]),
         .read_data        (odd_data0)
     );
 
-    rbf_history_bank #(
-        .PARITY (0)
-    ) u_even1 (
+    rbf_history_bank u_even1 (
         .clk              (clk),
         .rst_n            (reset_n),
         .read_valid       (slot_valid),
         .read_subaperture (subaperture),
-        .read_word        (read_word1),
+        .read_pair        (pair_even1),
         .write_valid      (write_valid[2]),
         .write_address    (write_address[23:16]),
         .write_data       (write_data[191:128]),
         .read_data        (even_data1)
     );
 
-    rbf_history_bank #(
-        .PARITY (1)
-    ) u_odd1 (
+    rbf_history_bank u_odd1 (
         .clk              (clk),
         .rst_n            (reset_n),
         .read_valid       (slot_valid),
         .read_subaperture (subaperture),
-        .read_word        (read_word1),
+        .read_pair        (pair_odd1),
         .write_valid      (write_valid[3]),
         .write_address    (write_address[31:24]),
         .write_data       (write_data[255:192]),

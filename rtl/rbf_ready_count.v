@@ -16,18 +16,31 @@ module rbf_ready_count (
         end
     endfunction
 
-    // GROUPS OF FOUR LANES
-    reg [63:0] group_count;
-    integer group;
+    // MINIMUM TREE
+    // One comparison a stage, because the count only feeds the frame trigger
+    // and a few cycles of lag cost nothing there
+    reg [127:0] pair_count;
+    reg [63:0]  quad_count;
+    reg [31:0]  half_count;
+    reg [15:0]  all_count;
+    integer index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            group_count <= 64'd0;
+            pair_count <= 128'd0;
+            quad_count <= 64'd0;
+            half_count <= 32'd0;
+            all_count  <= 16'd0;
         end else begin
-            for (group = 0; group < 4; group = group + 1) begin
-                group_count[16 * group +: 16] <= lower(lower(written[64 * group +: 16], written[64 * group + 16 +: 16]),
-                                                       lower(written[64 * group + 32 +: 16], written[64 * group + 48 +: 16]));
+            for (index = 0; index < 8; index = index + 1) begin
+                pair_count[16 * index +: 16] <= lower(written[32 * index +: 16], written[32 * index + 16 +: 16]);
             end
+            for (index = 0; index < 4; index = index + 1) begin
+                quad_count[16 * index +: 16] <= lower(pair_count[32 * index +: 16], pair_count[32 * index + 16 +: 16]);
+            end
+            half_count[15:0]  <= lower(quad_count[15:0], quad_count[31:16]);
+            half_count[31:16] <= lower(quad_count[47:32], quad_count[63:48]);
+            all_count         <= lower(half_count[15:0], half_count[31:16]);
         end
     end
 
@@ -36,7 +49,7 @@ module rbf_ready_count (
         if (!rst_n) begin
             ready_count <= 16'd0;
         end else begin
-            ready_count <= lower(lower(group_count[15:0], group_count[31:16]), lower(group_count[47:32], group_count[63:48]));
+            ready_count <= all_count;
         end
     end
 
