@@ -132,6 +132,9 @@ def encode_lines(rng, lane_samples, injections, pauses):
             forced = set()
             candidates = [i for i in range(1, len(samples))]
             rng.shuffle(candidates)
+            # The first sample after the marker takes the spare absolute pair, so that a lane
+            # needing none keeps one word a sample through the line
+            candidates.insert(0, 0)
             extra = target - required[lane]
             for i in candidates:
                 if len(forced) >= extra:
