@@ -91,6 +91,7 @@ module kahayan_rbf (
     wire [11:0]  stat_error;
 
     // OUTPUT PATH
+    wire         sum_ahead;
     wire         sum_valid;
     wire [91:0]  sum_data;
     wire         word_valid;
@@ -346,6 +347,7 @@ module kahayan_rbf (
         .rst_n      (core_rst_n),
         .psum_valid (psum_valid[0]),
         .psum_data  (psum_data),
+        .sum_ahead  (sum_ahead),
         .sum_valid  (sum_valid),
         .sum_data   (sum_data)
     );
@@ -358,6 +360,7 @@ module kahayan_rbf (
         .gain_start  (gain_start),
         .gain_value  (gain_value),
         .gain_slope  (gain_slope),
+        .sum_ahead   (sum_ahead),
         .sum_valid   (sum_valid),
         .sum_data    (sum_data),
         .word_valid  (word_valid),

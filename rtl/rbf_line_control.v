@@ -28,10 +28,13 @@ module rbf_line_control (
 );
 
     localparam [5:0] FRAME_SPACING = 6'd40;
+    localparam [5:0] FIRST_FRAME_DELAY = 6'd56;
 
     wire        spacing_done;
     wire        all_written;
     wire        load_begin;
+    wire        frame_ready;
+    wire        first_wait_done;
     wire        frame_due;
     wire [11:0] next_start_depth;
     wire [11:0] next_count;
@@ -44,16 +47,25 @@ module rbf_line_control (
     reg  [11:0] frames_left;
     reg  [13:0] frame_target;                 // 2m + L of the next frame
     reg  [5:0]  frame_spacing;
+    reg         first_frame;                  // the next frame is the line's first
+    reg  [5:0]  first_wait;
     reg  [63:0] ready_count;
     reg  [63:0] ready_ahead;
     reg  [3:0]  sample_written;
 
     // READY COUNTS
     // The test of min(count - S) > 2m + L is made on each partition and the
-    // results are ANDed, which is the same test without the minimum tree.
+    // results are ANDed, which is the same test without the minimum tree. The
+    // subtraction is split in bytes, with the upper byte formed for both
+    // borrows, to keep the carry chains short.
     genvar partition;
     generate
         for (partition = 0; partition < 4; partition = partition + 1) begin : g_partition
+            wire [15:0] count = ready_count[16*partition +: 16];
+            wire [8:0]  ahead_low = {1'b0, count[7:0]} - {1'b0, line_start[7:0]};
+            wire [7:0]  ahead_high = count[15:8] - line_start[15:8];
+            wire [7:0]  ahead_high_borrow = count[15:8] + ~line_start[15:8];
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     ready_count[16*partition +: 16] <= 16'd0;
@@ -61,7 +73,7 @@ module rbf_line_control (
                     sample_written[partition] <= 1'b0;
                 end else begin
                     ready_count[16*partition +: 16] <= stat_ready_count[16*partition +: 16];
-                    ready_ahead[16*partition +: 16] <= ready_count[16*partition +: 16] - line_start;
+                    ready_ahead[16*partition +: 16] <= {ahead_low[8] ? ahead_high_borrow : ahead_high, ahead_low[7:0]};
                     sample_written[partition] <= $signed(ready_ahead[16*partition +: 16]) > $signed({2'b00, frame_target});
                 end
             end
@@ -73,7 +85,9 @@ module rbf_line_control (
     // ISSUE CONDITIONS
     assign spacing_done = (frame_spacing == FRAME_SPACING);
     assign load_begin = line_queued & ~line_running & spacing_done;
-    assign frame_due = line_running & ~line_loading & spacing_done & all_written;
+    assign frame_ready = line_running & ~line_loading & all_written;
+    assign first_wait_done = (first_wait == FIRST_FRAME_DELAY);
+    assign frame_due = frame_ready & (first_frame ? first_wait_done : spacing_done);
 
     assign next_start_depth = queued_record ? record_start_depth[23:12] : record_start_depth[11:0];
     assign next_count = queued_record ? record_count[23:12] : record_count[11:0];
@@ -115,6 +129,8 @@ module rbf_line_control (
             frames_left <= 12'd0;
             frame_target <= 14'd0;
             frame_spacing <= FRAME_SPACING;
+            first_frame <= 1'b0;
+            first_wait <= 6'd0;
         end else begin
             load_start <= load_begin;
             frame_start <= frame_due;
@@ -159,6 +175,19 @@ module rbf_line_control (
                 frame_spacing <= 6'd1;
             end else if (!spacing_done) begin
                 frame_spacing <= frame_spacing + 6'd1;
+            end
+
+            // A line's first frame waits 56 cycles after it could first be
+            // issued. Before frames run every cycle is free for history
+            // writes, so without the wait the later frames would find their
+            // samples written up to 48 cycles later and fall behind.
+            if (load_begin) begin
+                first_frame <= 1'b1;
+                first_wait <= 6'd0;
+            end else if (frame_due) begin
+                first_frame <= 1'b0;
+            end else if (first_frame & frame_ready & ~first_wait_done) begin
+                first_wait <= first_wait + 6'd1;
             end
         end
     end

@@ -27,13 +27,14 @@ module rbf_ring_interface (
     wire       request_pending;
     wire       read_ready_now;
     wire [7:0] read_data_now;
+    wire [1:0] parse_index;
     wire       packet_header;
     wire [4:0] hop_next;
     wire       request_here;
     wire       fetch_here;
     wire       request_accept;
 
-    reg  [7:0] in_byte;
+    reg  [7:0] forward_byte;
     reg  [7:0] out_byte;
     reg  [1:0] byte_index;                // 0 header, 1 address, 2 data, 3 status
     reg        packet_local;
@@ -48,13 +49,6 @@ module rbf_ring_interface (
 
     // The handshake state stays in reset while either domain is in reset
     assign handshake_rst_n = ring_rst_n & core_rst_n;
-
-    // INPUT REGISTER
-    // This register has no reset. The byte it samples at the last edge of
-    // the ring reset is the first one that the parser handles.
-    always @(posedge ring_clk) begin
-        in_byte <= ring_in;
-    end
 
     // ACKNOWLEDGE FROM THE CORE
     rbf_sync_bit #(
@@ -75,74 +69,93 @@ module rbf_ring_interface (
     assign read_data_now = read_ready ? read_data : response_data;
 
     // PACKET DECODE
-    assign packet_header = in_byte[7];
-    assign hop_next = in_byte[4:0] - 5'd1;
+    // The parser works on ring_in itself. While the ring reset is asserted it
+    // stays at the header byte, so the byte sampled at the edge that releases
+    // the reset is already taken as a header.
+    assign parse_index = byte_index & {2{ring_rst_n}};
+    assign packet_header = ring_in[7];
+    assign hop_next = ring_in[4:0] - 5'd1;
     assign request_here = packet_local & ((packet_op == OP_WRITE) | (packet_op == OP_READ));
     assign fetch_here = packet_local & (packet_op == OP_FETCH);
-    assign request_accept = (byte_index == 2'd3) & request_here & ~request_pending & core_rst_n;
+    assign request_accept = (parse_index == 2'd3) & request_here & ~request_pending & core_rst_n;
 
-    // PARSER AND FORWARDING
+    // FORWARDED BYTE
+    always @(*) begin
+        forward_byte = ring_in;
+        case (parse_index)
+            2'd0: begin
+                if (packet_header) begin
+                    forward_byte = {ring_in[7:5], hop_next};
+                end
+            end
+            2'd2: begin
+                if (fetch_here) begin
+                    forward_byte = (core_rst_n & read_ready_now) ? read_data_now : 8'h00;
+                end
+            end
+            2'd3: begin
+                if (request_here) begin
+                    forward_byte = {6'd0, request_accept ? STATUS_ACCEPTED : STATUS_BUSY};
+                end else if (fetch_here) begin
+                    forward_byte = {6'd0, fetch_status};
+                end
+            end
+            default: ;
+        endcase
+    end
+
+    // FORWARDING REGISTER
+    // This is the only register between ring_in and ring_out. It has no
+    // reset, because it must take the byte at the edge that releases the
+    // ring reset. The output is forced to idle for as long as the ring reset
+    // is asserted.
+    always @(posedge ring_clk) begin
+        out_byte <= forward_byte;
+    end
+
+    assign ring_out = out_byte & {8{ring_rst_n}};
+
+    // PARSER
+    always @(posedge ring_clk) begin
+        case (parse_index)
+            2'd0: begin
+                byte_index <= {1'b0, packet_header};
+                packet_local <= packet_header & (ring_in[4:0] == 5'd0);
+                packet_op <= ring_in[6:5];
+            end
+            2'd1: begin
+                byte_index <= 2'd2;
+            end
+            2'd2: begin
+                byte_index <= 2'd3;
+            end
+            default: begin
+                byte_index <= 2'd0;
+            end
+        endcase
+    end
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            out_byte <= 8'h00;
-            byte_index <= 2'd0;
-            packet_local <= 1'b0;
-            packet_op <= 2'd0;
             packet_address <= 8'h00;
             packet_data <= 8'h00;
             fetch_status <= STATUS_NOT_READY;
         end else begin
-            out_byte <= in_byte;
-            case (byte_index)
-                2'd0: begin
-                    if (packet_header) begin
-                        out_byte <= {in_byte[7:5], hop_next};
-                        byte_index <= 2'd1;
-                        packet_local <= (in_byte[4:0] == 5'd0);
-                        packet_op <= in_byte[6:5];
-                    end
+            if (parse_index == 2'd1) begin
+                packet_address <= ring_in;
+            end
+            if (parse_index == 2'd2) begin
+                packet_data <= ring_in;
+                if (!core_rst_n) begin
+                    fetch_status <= STATUS_BUSY;
+                end else if (read_ready_now) begin
+                    fetch_status <= STATUS_ACCEPTED;
+                end else begin
+                    fetch_status <= STATUS_NOT_READY;
                 end
-                2'd1: begin
-                    packet_address <= in_byte;
-                    byte_index <= 2'd2;
-                end
-                2'd2: begin
-                    packet_data <= in_byte;
-                    byte_index <= 2'd3;
-                    if (!core_rst_n) begin
-                        fetch_status <= STATUS_BUSY;
-                    end else if (read_ready_now) begin
-                        fetch_status <= STATUS_ACCEPTED;
-                    end else begin
-                        fetch_status <= STATUS_NOT_READY;
-                    end
-                    if (fetch_here) begin
-                        if (core_rst_n & read_ready_now) begin
-                            out_byte <= read_data_now;
-                        end else begin
-                            out_byte <= 8'h00;
-                        end
-                    end
-                end
-                default: begin
-                    byte_index <= 2'd0;
-                    if (request_here) begin
-                        if (request_accept) begin
-                            out_byte <= {6'd0, STATUS_ACCEPTED};
-                        end else begin
-                            out_byte <= {6'd0, STATUS_BUSY};
-                        end
-                    end else if (fetch_here) begin
-                        out_byte <= {6'd0, fetch_status};
-                    end
-                end
-            endcase
+            end
         end
     end
-
-    // The output is forced to idle for as long as the ring reset is
-    // asserted, before the first ring_clk edge reaches the register.
-    assign ring_out = out_byte & {8{ring_rst_n}};
 
     // RING SIDE OF THE HANDSHAKE
     always @(posedge ring_clk) begin
