@@ -58,18 +58,23 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[18]}]
 
 # TEST CONTROLS
-# Scan enable and scan mode are left free so that the flow repairs the shift paths along with the
-# functional ones. Both are static in operation and reach both clock domains, so they are bounded
-# to one core period instead of being timed against either clock, and their hold is not checked.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {scan_en scan_mode}]
-set_false_path -hold -from [get_ports {scan_en scan_mode}]
+# Scan mode only bypasses the reset synchronizers, so the flow holds it low like the functional
+# mode does. Scan enable is left free so that the flow repairs the shift paths along with the
+# functional ones. It is static in operation and reaches both clock domains, so its paths to the
+# registers are bounded to one core period instead of being timed against either clock, and their
+# hold is not checked.
+set_case_analysis 0 [get_ports scan_mode]
+set_max_delay -ignore_clock_latency 909 -from [get_ports scan_en] -to [all_registers -data_pins]
+set_false_path -hold -from [get_ports scan_en]
 
 # RESET INPUTS
 # Each raw reset is asynchronous and reaches the two-flop synchronizers of both clock domains,
 # and here also the logic behind the scan bypass. Its delay is bounded to one core period instead
 # of being cut, and its hold is not checked.
+# The bound covers the paths into registers. The ring reset also clears ring_out at once through a
+# gate after its register, a path with no clock at either end that the flow leaves untimed.
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency 909 -from $resets
+set_max_delay -ignore_clock_latency 909 -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
 # RING TO CORE
