@@ -14,8 +14,8 @@ module rbf_frame_control #(
     output wire         read_valid,     // S1
     output wire         window_valid,   // S2
     output wire         tap_valid,      // S3
-    output wire         sum_valid,      // S7
-    output wire [4:0]   sum_slot        // S7
+    output wire         sum_valid,      // S6
+    output wire [4:0]   sum_slot        // S6
 );
 
     localparam [7:0] TAP_OFFSET = (TAPS == 5) ? 8'd254 : 8'd255;
@@ -45,13 +45,13 @@ module rbf_frame_control #(
     endgenerate
 
     // SLOT COUNT AND STAGE FLAGS
-    reg [7:0]  stage_valid;             // S0 to S7
-    reg [39:0] stage_slot;              // S0 to S7, five bits each
+    reg [6:0]  stage_valid;             // S0 to S6
+    reg [34:0] stage_slot;              // S0 to S6, five bits each
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid <= 8'd0;
-            stage_slot  <= 40'd0;
+            stage_valid <= 7'd0;
+            stage_slot  <= 35'd0;
         end else begin
             if (frame_start) begin
                 stage_valid[0] <= 1'b1;
@@ -61,8 +61,8 @@ module rbf_frame_control #(
                 stage_slot[4:0] <= stage_slot[4:0] + 5'd1;
             end
 
-            stage_valid[7:1] <= stage_valid[6:0];
-            stage_slot[39:5] <= stage_slot[34:0];
+            stage_valid[6:1] <= stage_valid[5:0];
+            stage_slot[34:5] <= stage_slot[29:0];
         end
     end
 
@@ -78,7 +78,7 @@ module rbf_frame_control #(
     assign read_valid   = stage_valid[1];
     assign window_valid = stage_valid[2];
     assign tap_valid    = stage_valid[3];
-    assign sum_valid    = stage_valid[7];
-    assign sum_slot     = stage_slot[39:35];
+    assign sum_valid    = stage_valid[6];
+    assign sum_slot     = stage_slot[34:30];
 
 endmodule

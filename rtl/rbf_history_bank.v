@@ -27,16 +27,18 @@ module rbf_history_bank (
         end
     end
 
+    // Address and data follow the writer in every cycle without a read, because
+    // the macro ignores them unless enabled, and the late grant stays off their paths
     always @(posedge clk) begin
         if (read_valid) begin
             address <= {read_subaperture, read_pair};
-        end else if (write_valid) begin
+        end else begin
             address <= write_address;
         end
     end
 
     always @(posedge clk) begin
-        if (~read_valid & write_valid) begin
+        if (~read_valid) begin
             data <= write_data;
         end
     end

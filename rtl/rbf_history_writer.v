@@ -82,24 +82,22 @@ module rbf_history_writer #(
 
     // WORD SELECT
     // An odd complete word lies one word pair below the even word that is gathering
-    reg [55:0] selected_complete;
-    reg [55:0] selected_partial;
+    // Each lane's word is chosen ahead of the winner, so a single AND-OR follows it
+    reg [55:0] selected_word;
     reg [4:0]  selected_pair;
 
     always @* begin
-        selected_complete = 56'd0;
-        selected_partial  = 56'd0;
-        selected_pair     = 5'd0;
+        selected_word = 56'd0;
+        selected_pair = 5'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            selected_complete = selected_complete | ({56{complete_winner[lane]}} & complete_data[56 * lane +: 56]);
-            selected_partial  = selected_partial | ({56{partial_winner[lane]}} & partial_data[56 * lane +: 56]);
-            selected_pair     = selected_pair | ({5{winner[lane]}} & word_index[6 * lane + 1 +: 5]);
+            selected_word = selected_word | ({56{winner[lane]}} & (complete_first ? complete_data[56 * lane +: 56] : partial_data[56 * lane +: 56]));
+            selected_pair = selected_pair | ({5{winner[lane]}} & word_index[6 * lane + 1 +: 5]);
         end
     end
 
     wire [4:0] written_pair = (complete_first & (PARITY == 1)) ? selected_pair - 5'd1 : selected_pair;
 
     assign write_address = {winner_index, written_pair};
-    assign write_data    = {8'd0, complete_first ? selected_complete : selected_partial};
+    assign write_data    = {8'd0, selected_word};
 
 endmodule

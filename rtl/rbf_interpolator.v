@@ -183,8 +183,34 @@ module rbf_interpolator #(
         end
     endgenerate
 
+    // The last two rows are added by a Kogge-Stone carry network, five levels for every width
+    wire [SUM_WIDTH-1:0] sum_a = sum_tree[SUM_WIDTH * SUM_ROWS * SUM_LEVELS +: SUM_WIDTH];
+    wire [SUM_WIDTH-1:0] sum_b = sum_tree[SUM_WIDTH * SUM_ROWS * SUM_LEVELS + SUM_WIDTH +: SUM_WIDTH];
+    wire [SUM_WIDTH-1:0] carry_generate  [0:5];
+    wire [SUM_WIDTH-1:0] carry_propagate [0:5];
+    genvar bit_index;
+
+    assign carry_generate[0]  = sum_a & sum_b;
+    assign carry_propagate[0] = sum_a ^ sum_b;
+
+    generate
+        for (level = 1; level < 6; level = level + 1) begin : g_carry_level
+            localparam integer SPAN = 1 << (level - 1);
+
+            for (bit_index = 0; bit_index < SUM_WIDTH; bit_index = bit_index + 1) begin : g_bit
+                if (bit_index >= SPAN) begin : g_node
+                    assign carry_generate[level][bit_index]  = carry_generate[level - 1][bit_index] | (carry_propagate[level - 1][bit_index] & carry_generate[level - 1][bit_index - SPAN]);
+                    assign carry_propagate[level][bit_index] = carry_propagate[level - 1][bit_index] & carry_propagate[level - 1][bit_index - SPAN];
+                end else begin : g_pass
+                    assign carry_generate[level][bit_index]  = carry_generate[level - 1][bit_index];
+                    assign carry_propagate[level][bit_index] = carry_propagate[level - 1][bit_index];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        sum <= sum_tree[SUM_WIDTH * SUM_ROWS * SUM_LEVELS +: SUM_WIDTH] + sum_tree[SUM_WIDTH * SUM_ROWS * SUM_LEVELS + SUM_WIDTH +: SUM_WIDTH];
+        sum <= carry_propagate[0] ^ {carry_generate[5][SUM_WIDTH-2:0], 1'b0};
     end
 
     // S6 SATURATION

@@ -376,13 +376,18 @@ module rbf_part #(
         .ready_count (stat_ready_count)
     );
 
+    // The error pulses take one stage on their way to the south pins
+    reg [2:0] error_event;
+
     always @(posedge clk) begin
         if (!reset_n) begin
-            stat_error <= 3'd0;
+            error_event <= 3'd0;
+            stat_error  <= 3'd0;
         end else begin
-            stat_error[0] <= |bad_event;
-            stat_error[1] <= |marker_event;
-            stat_error[2] <= range_event0 | range_event1;
+            error_event[0] <= |bad_event;
+            error_event[1] <= |marker_event;
+            error_event[2] <= range_event0 | range_event1;
+            stat_error     <= error_event;
         end
     end
 

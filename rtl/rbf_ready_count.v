@@ -45,11 +45,16 @@ module rbf_ready_count (
     end
 
     // PORT REGISTER
+    // One more stage carries the count from the lanes' side to the south pins
+    reg [15:0] south_count;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            south_count <= 16'd0;
             ready_count <= 16'd0;
         end else begin
-            ready_count <= all_count;
+            south_count <= all_count;
+            ready_count <= south_count;
         end
     end
 
