@@ -59,16 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=minimum_gap",
-      "+test=slow_lanes_40",
-      "+test=slow_lanes_100",
+      "+test=slow_lanes",
       "+test=skew",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_contention",
-      "+test=backpressure",
       "+test=full_scale",
       "+test=wraps",
-      "+test=errors"
+      "+test=errors",
+      "+test=ring_registers"
     ]
   },
   "spec": "doc/plan.rst",

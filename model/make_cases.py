@@ -132,9 +132,11 @@ def encode_lines(rng, lane_samples, injections, pauses):
             forced = set()
             candidates = [i for i in range(1, len(samples))]
             rng.shuffle(candidates)
-            # The first sample after the marker takes the spare absolute pair, so that a lane
-            # needing none keeps one word a sample through the line
-            candidates.insert(0, 0)
+            # Spare absolute pairs go to the first samples of the line that do not need one
+            # anyway, so that every lane has spent its extra words before the first frame is due
+            # and the trigger samples of a line at the full rate arrive exactly 40 cycles apart
+            candidates = [i for i in range(len(samples))
+                          if -256 <= wrap_sample(samples[i] - (samples[i - 1] if i else 0)) <= 255]
             extra = target - required[lane]
             for i in candidates:
                 if len(forced) >= extra:

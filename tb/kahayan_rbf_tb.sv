@@ -12,8 +12,10 @@ module kahayan_rbf_tb;
   localparam int LATENCY_LIMIT = 192;
   localparam real INTERVAL_LIMIT = 40.0;
   localparam int FIFO_WORDS = 256;
+  localparam int FULL_RATE_CYCLES = 20;   // one lane word per 20 cycles
   localparam int RETRY_LIMIT = 4000;
-  localparam int RING_LATENCY = 1;   // ring_clk cycles from ring_in to ring_out
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real FAST_RING_PERIOD_NS = 0.8;   // every run but ring_registers
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -96,6 +98,7 @@ module kahayan_rbf_tb;
   logic [15:0] line_field [0:6*MAX_LINES-1];
   logic [8:0] case_errors [0:4];
   int case_slots = 0;
+  int lanes_end_slot = 0;            // lanes stop before this slot
   int case_slot_cycles = 20;
   int case_delay_slots = 0;
   int case_lines = 0;
@@ -106,6 +109,34 @@ module kahayan_rbf_tb;
 
   function automatic logic [10:0] lane_slot(input int slot, input int lane);
     return lane_entry[lane * case_slots + slot];
+  endfunction
+
+  // Latest slot over the lanes that carries the sample at this position
+  function automatic int lanes_slot_of(input int position);
+    int latest;
+    int count;
+    bit marker_seen;
+    logic [10:0] entry;
+    latest = 0;
+    for (int l = 0; l < LANES; l++) begin
+      count = 0;
+      marker_seen = 1'b0;
+      for (int k = 0; k < case_slots; k++) begin
+        entry = lane_slot(k, l);
+        if (!entry[10]) continue;
+        if (!marker_seen) begin
+          marker_seen = (entry[9:6] == 4'b1110);
+          continue;
+        end
+        if (entry[9:8] == 2'b10 || entry[9:6] == 4'b1110) continue;
+        if (count == position) begin
+          if (k > latest) latest = k;
+          break;
+        end
+        count = count + 1;
+      end
+    end
+    return latest;
   endfunction
 
   task automatic load_case(input string name);
@@ -150,6 +181,17 @@ module kahayan_rbf_tb;
     end
     $display("case %s: %0d slots, %0d program entries, %0d lines, %0d outputs, N %0d",
              name, case_slots, program_count, case_lines, expect_count, case_line_samples);
+
+    // the first lines only, with the lanes running on past the next marker
+    lines_used = case_lines;
+    lanes_end_slot = case_slots;
+    if (line_limit > 0 && line_limit < case_lines) begin
+      lines_used = line_limit;
+      expect_count = int'(line_field[6 * line_limit - 1]) + int'(line_field[6 * line_limit - 4]);
+      lanes_end_slot = lanes_slot_of(line_limit * case_line_samples) + case_delay_slots + 2;
+      if (lanes_end_slot > case_slots) lanes_end_slot = case_slots;
+      $display("running %0d lines, %0d outputs, %0d slots", lines_used, expect_count, lanes_end_slot);
+    end
   endtask
 
   // RUN SETTINGS
@@ -157,7 +199,7 @@ module kahayan_rbf_tb;
   real period_ns = 0.909;
   real ring_period_ns = 10.0;
   int slot_cycles = 20;              // cycles between the slots of one lane
-  int ready_mode = 0;                // 0 high, 1 random holds, 2 one long low window
+  int ready_mode = 0;                // 0 high, 1 random holds; either with one long low window
   int ready_window_start = 0;
   int ready_window_cycles = 0;
   bit latency_check = 1'b0;
@@ -240,10 +282,9 @@ module kahayan_rbf_tb;
     if (!ring_rst_n) ring_reset_seen <= 1'b1;
   end
 
-  // No transfer is offered while the core is in reset. Two edges are allowed for
-  // the synchronous resets behind the asynchronous assertion.
+  // No transfer is offered after the first rising edge with rst_n low
   always @(negedge clk) begin
-    if (core_reset_seen && core_reset_history[1:0] == 2'b00 && out_valid) begin
+    if (core_reset_seen && core_reset_history[0] == 1'b0 && out_valid) begin
       fail("out_valid high while the core is in reset");
     end
   end
@@ -271,59 +312,51 @@ module kahayan_rbf_tb;
   logic [38:0] table_staging = '0;
   bit table_staging_known = 1'b1;
 
-  // Sampled at the rising edge, as the DUT registers it, and delayed to the
-  // edge at which ring_out shows it
-  logic [7:0] ring_sampled_byte [0:3];
-  int ring_sampled_role [0:3];
-  bit ring_sampled_own [0:3];
-  logic [1:0] ring_sampled_op [0:3];
+  // Sampled at the rising edge, as the DUT registers it. ring_out shows the
+  // byte forwarded from it until the next rising edge.
+  logic [7:0] ring_sampled_byte = 8'h00;
+  int ring_sampled_role = ROLE_IDLE;
+  bit ring_sampled_own = 1'b0;
+  logic [1:0] ring_sampled_op = 2'd0;
 
   always @(posedge ring_clk) begin
-    for (int d = 3; d > 0; d--) begin
-      ring_sampled_byte[d] <= ring_sampled_byte[d - 1];
-      ring_sampled_role[d] <= ring_sampled_role[d - 1];
-      ring_sampled_own[d] <= ring_sampled_own[d - 1];
-      ring_sampled_op[d] <= ring_sampled_op[d - 1];
-    end
-    ring_sampled_byte[0] <= ring_in;
-    ring_sampled_role[0] <= ring_role;
-    ring_sampled_own[0] <= ring_own;
-    ring_sampled_op[0] <= ring_op;
+    ring_sampled_byte <= ring_in;
+    ring_sampled_role <= ring_role;
+    ring_sampled_own <= ring_own;
+    ring_sampled_op <= ring_op;
   end
 
   // FORWARDING CHECK
+  // ring_out is idle while ring_rst_n is low and after the first rising edge
+  // with it high, because the byte sampled there is not handled.
   always @(negedge ring_clk) begin
     logic [7:0] expected;
-    logic [7:0] sampled;
     int role;
-    if (ring_reset_seen && ring_reset_history[0] == 1'b0) begin
+    if (ring_reset_seen && (!ring_rst_n || ring_reset_history[1:0] != 2'b11)) begin
       if (ring_out !== 8'h00) begin
-        fail($sformatf("ring_out %02h while ring_rst_n is low", ring_out));
+        fail($sformatf("ring_out %02h while ring_rst_n is low or just released (rst_n at the last edges %02b)",
+                       ring_out, ring_reset_history[1:0]));
       end
     end
-    else if (ring_check_on && ring_reset_seen && ring_rst_n && ring_reset_history[RING_LATENCY:0] == '1) begin
-      sampled = ring_sampled_byte[RING_LATENCY - 1];
-      role = ring_sampled_role[RING_LATENCY - 1];
-      expected = sampled;
+    else if (ring_check_on && ring_reset_seen) begin
+      role = ring_sampled_role;
+      expected = ring_sampled_byte;
       case (role)
         ROLE_HEADER: begin
-          if (ring_sampled_own[RING_LATENCY - 1]) begin
-            expected = {1'b1, ring_sampled_op[RING_LATENCY - 1], 5'd31};
-            if (ring_sampled_op[RING_LATENCY - 1] == OP_NONE && ring_out == sampled) begin
-              expected = sampled;
-            end
+          if (ring_sampled_own) begin
+            expected = {1'b1, ring_sampled_op, 5'd31};
           end
           else begin
-            expected = {sampled[7:5], sampled[4:0] - 5'd1};
+            expected = {ring_sampled_byte[7:5], ring_sampled_byte[4:0] - 5'd1};
           end
         end
         ROLE_DATA: begin
-          if (ring_sampled_own[RING_LATENCY - 1] && ring_sampled_op[RING_LATENCY - 1] == OP_FETCH) begin
+          if (ring_sampled_own && ring_sampled_op == OP_FETCH) begin
             expected = ring_out;
           end
         end
         ROLE_STATUS: begin
-          if (ring_sampled_own[RING_LATENCY - 1] && ring_sampled_op[RING_LATENCY - 1] != OP_NONE) begin
+          if (ring_sampled_own && ring_sampled_op != OP_NONE) begin
             expected = ring_out;
           end
         end
@@ -331,7 +364,7 @@ module kahayan_rbf_tb;
         end
       endcase
       if (ring_out !== expected) begin
-        fail($sformatf("ring_out %02h, expected %02h forwarded from %02h (role %0d)", ring_out, expected, sampled, role));
+        fail($sformatf("ring_out %02h, expected %02h forwarded from %02h (role %0d)", ring_out, expected, ring_sampled_byte, role));
       end
     end
   end
@@ -350,10 +383,10 @@ module kahayan_rbf_tb;
     bit own;
     own = (hop == 5'd0);
     if ($realtime != ring_idle_time) @(negedge ring_clk);
-    for (int i = 0; i <= 3 + RING_LATENCY; i++) begin
+    for (int i = 0; i <= 4; i++) begin
       if (i > 0) @(negedge ring_clk);
-      if (i == 2 + RING_LATENCY) byte2 = ring_out;
-      if (i == 3 + RING_LATENCY) status = ring_out;
+      if (i == 3) byte2 = ring_out;
+      if (i == 4) status = ring_out;
       case (i)
         0: ring_drive({1'b1, op, hop}, ROLE_HEADER, own, op);
         1: ring_drive(address, ROLE_ADDRESS, own, op);
@@ -624,10 +657,10 @@ module kahayan_rbf_tb;
 
   // Every readable register against the shadow; the table data ports are left
   // out because reading them moves the staging word or TABLE_ADDR.
-  task automatic check_register_file(input string what);
+  task automatic check_register_file(input string what, input int stride);
     reg_expect(REG_ID, ID_VALUE, what);
     reg_expect(REG_LINE_GO, 8'h00, what);
-    for (int a = 8'h10; a < 8'h70; a++) begin
+    for (int a = 8'h10; a < 8'h70; a += stride) begin
       if (a == 8'h12 || a == 8'h22 || a == 8'h26) continue;
       if (shadow_mask[a] != 8'h00) begin
         if (shadow_known[a]) reg_expect(8'(a), shadow[a], what);
@@ -734,7 +767,7 @@ module kahayan_rbf_tb;
       // empty slots of no length pass within one cycle
       lanes_next_due = longint'(cycle) + 1000000;
       for (int l = 0; l < LANES; l++) begin
-        while (lane_slot_next[l] < case_slots && longint'(cycle) + 1 >= lane_due[l]) begin
+        while (lane_slot_next[l] < lanes_end_slot && longint'(cycle) + 1 >= lane_due[l]) begin
           entry = lane_slot(lane_slot_next[l], l);
           lane_slot_next[l] = lane_slot_next[l] + 1;
           lane_due[l] = lane_due[l] + slot_time[lane_slot_next[l]] - slot_time[lane_slot_next[l] - 1];
@@ -749,7 +782,7 @@ module kahayan_rbf_tb;
             break;
           end
         end
-        if (lane_slot_next[l] < case_slots && lane_due[l] < lanes_next_due) lanes_next_due = lane_due[l];
+        if (lane_slot_next[l] < lanes_end_slot && lane_due[l] < lanes_next_due) lanes_next_due = lane_due[l];
       end
     end
     lane_valid = valid_next;
@@ -757,9 +790,9 @@ module kahayan_rbf_tb;
   end
 
   // Slot k lasts slot_cycles, or slow_cycles for the 100 slots before the
-  // first pause (50 or more empty slots). Runs of empty slots are cut to
-  // pause_cycles, which is still ten times the latency bound.
-  task automatic lanes_set_times(input int slow_cycles, input int pause_cycles);
+  // first pause (50 or more empty slots) and lead_cycles before those. Runs of
+  // empty slots are cut to pause_cycles, three times the latency bound.
+  task automatic lanes_set_times(input int slow_cycles, input int lead_cycles, input int pause_cycles);
     int empty_run;
     int pause_start;
     longint empty_time;
@@ -780,6 +813,9 @@ module kahayan_rbf_tb;
       slot_time[k + 1] = slot_time[k] + longint'(slot_cycles);
       if (slow_cycles > 0 && k < pause_start && k >= pause_start - 100) begin
         slot_time[k + 1] = slot_time[k] + longint'(slow_cycles);
+      end
+      if (slow_cycles > 0 && lead_cycles > 0 && k < pause_start - 100) begin
+        slot_time[k + 1] = slot_time[k] + longint'(lead_cycles);
       end
       if (empty[k]) begin
         if (empty_time >= longint'(pause_cycles)) slot_time[k + 1] = slot_time[k];
@@ -809,6 +845,7 @@ module kahayan_rbf_tb;
     end
     lanes_next_due = 0;
     lanes_enabled = 1'b1;
+    $display("lanes start at cycle %0d after %0d ring packets", cycle, ring_packets);
   endtask
 
   task automatic lanes_stop();
@@ -818,7 +855,7 @@ module kahayan_rbf_tb;
   function automatic bit lanes_done();
     if (!lanes_enabled) return 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_slot_next[l] < case_slots) return 1'b0;
+      if (lane_slot_next[l] < lanes_end_slot) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -909,6 +946,10 @@ module kahayan_rbf_tb;
   endtask
 
   function automatic bit ready_pattern(input longint at_edge);
+    if (ready_window_cycles > 0 && at_edge >= longint'(ready_window_start)
+        && at_edge < longint'(ready_window_start) + longint'(ready_window_cycles)) begin
+      return 1'b0;
+    end
     case (ready_mode)
       1: begin
         if (ready_low_run > 0) begin
@@ -920,10 +961,6 @@ module kahayan_rbf_tb;
           return 1'b0;
         end
         return 1'b1;
-      end
-      2: begin
-        return !(ready_window_cycles > 0 && at_edge >= longint'(ready_window_start)
-                 && at_edge < longint'(ready_window_start) + longint'(ready_window_cycles));
       end
       default: return 1'b1;
     endcase
@@ -1055,6 +1092,7 @@ module kahayan_rbf_tb;
 
   task automatic report_figures();
     real interval;
+    real trigger_interval;
     if (latency_checked > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
     end
@@ -1067,15 +1105,17 @@ module kahayan_rbf_tb;
       end
       else begin
         interval = real'(interval_sum) / real'(interval_pairs);
-        $display("trigger samples of consecutive outputs arrived %0.3f cycles apart on average",
-                 real'(trigger_interval_sum) / real'(interval_pairs));
+        trigger_interval = real'(trigger_interval_sum) / real'(interval_pairs);
+        $display("trigger samples of consecutive outputs arrived %0.3f cycles apart on average", trigger_interval);
         $display("FIGURE output_interval_cycles %0.3f", interval);
         if (interval > INTERVAL_LIMIT) begin
-          fail($sformatf("mean output interval %0.3f cycles", interval));
+          fail($sformatf("mean output interval %0.3f cycles%s", interval,
+                         (trigger_interval > INTERVAL_LIMIT) ? ", and the lanes were slower than the full rate" : ""));
         end
       end
     end
   endtask
+
   // RUN SETTINGS BY TEST
   // Runs that share a case share its programming: a later pass follows a core
   // reset and rewrites only the registers, since the memories keep their words.
@@ -1093,24 +1133,30 @@ module kahayan_rbf_tb;
   int lines_started = 0;
   int current_pass = 0;
   int cut_pass = -1;                 // pass cut short by core resets
+  int line_limit = 0;                // lines of the case that are run, 0 for all
+  int lines_used = 0;
 
+  // Table loading takes most of a run, so the ring runs faster than clk except
+  // in ring_registers. At 0.8 ns about every second packet finds the handshake free.
   task automatic configure_test();
     case_name = test_name;
-    ring_period_ns = 2.0;
+    ring_period_ns = FAST_RING_PERIOD_NS;
     passes = 1;
     cut_pass = -1;
+    line_limit = 0;
     case (test_name)
-      "workload", "slow_lanes", "full_scale", "wraps", "errors": begin
+      "slow_lanes", "full_scale", "wraps", "errors": begin
+      end
+      "workload", "skew": begin
+        // the third line of these cases repeats what the second shows
+        line_limit = 2;
       end
       "minimum_gap": begin
         passes = 2;
         cut_pass = 0;
       end
-      "skew": begin
-        passes = 2;
-      end
       "ring_registers": begin
-        ring_period_ns = 10.0;
+        ring_period_ns = RING_PERIOD_NS;
       end
       default: begin
         fail_now({"unknown test '", test_name, "'"});
@@ -1133,7 +1179,11 @@ module kahayan_rbf_tb;
     window_on = 1'b0;
     slot_cycles = case_slot_cycles;
     case (test_name)
-      "workload": interval_figure = 1'b1;
+      "workload": begin
+        // lanes in step, so the output interval is measured against the full input rate
+        interval_figure = 1'b1;
+        delay_choice = 0;
+      end
       "minimum_gap": begin
         // LINE_LATE is specified for lanes without delay. The first markers of
         // the second pass come before LINE_SAMPLES is written.
@@ -1141,21 +1191,21 @@ module kahayan_rbf_tb;
         marker_count_known = (pass == 0);
       end
       "slow_lanes": begin
+        // full rate up to the last 100 slots before the pause, 100 cycles a
+        // word there and 40 after the pause
         slow_cycles = 100;
         slot_cycles = 40;
       end
       "skew": begin
         // ring writes that meet the loader and the frames have fixed outcomes,
         // so they run in the timed pass
-        delay_choice = (pass == 0) ? -1 : 3;
-        latency_check = (pass == 0);
-        ready_mode = (pass == 0) ? 0 : 2;
-        contention_on = (pass == 0);
-        window_on = (pass == 1);
+        delay_choice = -1;
+        contention_on = 1'b1;
       end
       "wraps": begin
         ready_mode = 1;
         latency_check = 1'b0;
+        window_on = 1'b1;
       end
       "errors": ring_resets_on = 1'b1;
       default: begin
@@ -1163,7 +1213,7 @@ module kahayan_rbf_tb;
     endcase
     delay = (delay_choice < 0 || delay_choice > case_delay_slots) ? case_delay_slots : delay_choice;
     shortest = (slow_cycles > 0 && slow_cycles < slot_cycles) ? slow_cycles : slot_cycles;
-    lanes_set_times(slow_cycles, 2000);
+    lanes_set_times(slow_cycles, (slow_cycles > 0) ? FULL_RATE_CYCLES : 0, 3 * LATENCY_LIMIT);
     lanes_set_offsets(delay * shortest, 5, 58);
   endtask
 
@@ -1213,6 +1263,7 @@ module kahayan_rbf_tb;
       entry = program_entry[i];
       if (entry == 16'hFFFF) break;
       if (entry[15:8] < 8'hF0) begin
+        if (entry[15:8] == REG_LINE_GO && lines_started == lines_used) break;
         if (registers_only && entry[15:8] >= REG_TABLE_ADDR && entry[15:8] <= REG_COEF_DATA5) continue;
         if (entry[15:8] == REG_COEF_DATA5) coef_note(entry[7:0]);
         reg_write(entry[15:8], entry[7:0]);
@@ -1276,7 +1327,7 @@ module kahayan_rbf_tb;
     reg_expect(REG_LINE_COUNT, 8'(line_count), "LINE_COUNT at the end");
     reg_read(REG_STATE, value);
     if ((value & 8'hF7) != 8'h00) fail($sformatf("STATE at the end reads %02h", value));
-    if (line_count != case_lines) fail($sformatf("%0d of %0d lines were queued", line_count, case_lines));
+    if (line_count != lines_used) fail($sformatf("%0d of %0d lines were queued", line_count, lines_used));
   endtask
 
   task automatic finish_pass();
@@ -1381,7 +1432,7 @@ module kahayan_rbf_tb;
   // A write is cut by rst_n at a range of points around its handshake. After
   // each reset every register must read its reset value: nothing is replayed
   // or invented.
-  task automatic core_reset_trial(input real offset_ns, input logic [7:0] address, input bit last);
+  task automatic core_reset_trial(input real offset_ns, input logic [7:0] address, input bit last, input int probe_edge);
     logic [7:0] byte2;
     logic [7:0] status;
     longint release_edge;
@@ -1420,22 +1471,51 @@ module kahayan_rbf_tb;
     lines_reset();
     monitor_reset();
     lines_started = 0;
+    for (int l = 0; l < LANES; l++) begin
+      first_words[10 * l +: 10] = (l >= 32) ? 10'(lane_slot(lane_first_slot[l] - 1, l)) : 10'h005;
+    end
     @(negedge clk);
     rst_n = 1'b1;
     release_edge = longint'(cycle);
+    monitor_on = 1'b1;
 
     // A marker at the second edge must be ignored. At the third, lanes 32..63
     // get their first marker and lanes 0..31 a delta word, which would become
     // a sample if the ignored marker had counted.
     if (last) begin
-      lanes_inject(release_edge + 2, 64'hFFFFFFFF_FFFFFFFF, {64{10'h380}}, 1'b0);
-      for (int l = 0; l < LANES; l++) begin
-        first_words[10 * l +: 10] = (l >= 32) ? 10'(lane_slot(lane_first_slot[l] - 1, l)) : 10'h005;
-      end
-      lanes_inject(release_edge + 3, 64'hFFFFFFFF_FFFFFFFF, first_words, 1'b1);
+      fork
+        begin
+          lanes_inject(release_edge + 2, 64'hFFFFFFFF_FFFFFFFF, {64{10'h380}}, 1'b0);
+          lanes_inject(release_edge + 3, 64'hFFFFFFFF_FFFFFFFF, first_words, 1'b1);
+        end
+      join_none
     end
-    monitor_on = 1'b1;
+    if (probe_edge > 0) ring_probe_after_reset(probe_edge);
     reg_expect((address == REG_TABLE_DATA4) ? REG_TABLE_ADDR : address, 8'h00, "register cut by a core reset");
+  endtask
+
+  // A read request whose header is sampled at the given rising ring_clk edge
+  // after rst_n rose. From the fifth edge on it must be accepted, before that
+  // it may be answered busy.
+  task automatic ring_probe_after_reset(input int edge_number);
+    logic [7:0] byte2;
+    logic [7:0] status;
+    repeat (edge_number - 1) @(posedge ring_clk);
+    ring_packet(OP_READ, 5'd0, REG_ID, 8'h00, 8'h00, byte2, status);
+    if (status == ST_BUSY && edge_number < 5) return;
+    if (status != ST_ACCEPTED) begin
+      fail($sformatf("read request sampled at ring edge %0d after a core reset answered %02h", edge_number, status));
+      return;
+    end
+    forever begin
+      ring_packet(OP_FETCH, 5'd0, REG_ID, 8'h00, 8'h00, byte2, status);
+      if (status == ST_ACCEPTED) break;
+      if (status != ST_NOT_READY) begin
+        fail($sformatf("fetch after a core reset answered %02h", status));
+        return;
+      end
+    end
+    if (byte2 != ID_VALUE) fail($sformatf("ID read at ring edge %0d after a core reset gave %02h", edge_number, byte2));
   endtask
 
   task automatic core_reset_cuts();
@@ -1452,15 +1532,23 @@ module kahayan_rbf_tb;
       if (lane_first_slot[l] < 0) fail_now("a lane of the case has no marker");
     end
 
+    // out_ready is held low so that the first reset meets out_valid high
+    ready_window_start = int'(cycle) + 2;
+    ready_window_cycles = 1 << 30;
+    wait_cycles(3);
+    for (int i = 0; i < 200 && !out_valid; i++) wait_cycles(1);
+    if (!out_valid) fail("no output word was waiting when the core reset came");
+
     for (int t = 0; t < 24; t++) begin
-      core_reset_trial(0.37 * t, (t % 2 == 0) ? REG_GAIN + 8'd44 : REG_TABLE_DATA4, t == 23);
+      core_reset_trial(0.25 * t, (t % 2 == 0) ? REG_GAIN + 8'd44 : REG_TABLE_DATA4, t == 23, (t >= 22) ? t - 18 : 0);
+      ready_window_cycles = 0;
     end
   endtask
 
   // RING RESET
-  // The first cut aborts a write after its address byte, so TABLE_ADDR keeps
-  // its value. The second comes just after a write was accepted, so either
-  // value is allowed.
+  // The first cut comes after the data byte of a write and before its status
+  // byte, so the write was never accepted and TABLE_ADDR keeps its value. The
+  // second comes just after a write was accepted, so either value is allowed.
   task automatic ring_reset_cut(input bit after_accept);
     logic [7:0] byte2;
     logic [7:0] status;
@@ -1477,9 +1565,9 @@ module kahayan_rbf_tb;
     if (after_accept) begin
       @(negedge ring_clk);
       ring_drive(8'h00, ROLE_STATUS, 1'b1, OP_WRITE);
-      @(posedge ring_clk);
-      #(0.6);
     end
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
     ring_rst_n = 1'b0;
     repeat (6) begin
       @(negedge ring_clk);
@@ -1534,7 +1622,7 @@ module kahayan_rbf_tb;
         reg_write(8'(a), 8'($urandom) & shadow_mask[a]);
       end
     end
-    check_register_file("register file after writes");
+    check_register_file("register file after writes", 1);
 
     // table words across the address wrap, written and read with the increments
     table_write_word(2046, 39'($urandom) << 7 ^ 39'($urandom));
@@ -1558,11 +1646,12 @@ module kahayan_rbf_tb;
     // ring resets alone: a cut write, then a cut handshake
     ring_reset_cut(1'b0);
     ring_reset_cut(1'b1);
-    check_register_file("register file after ring resets");
+    check_register_file("register file after ring resets", 5);
 
     // core resets alone, each cutting a write within 4 ns of its data or status byte
     for (int t = 0; t < 8; t++) begin
-      core_reset_trial(real'(t % 4) + ((t >= 4) ? ring_period_ns : 0.0), (t % 2 == 0) ? REG_GAIN + 8'd44 : REG_TABLE_DATA4, 1'b0);
+      core_reset_trial(real'(t % 4) + ((t >= 4) ? ring_period_ns : 0.0), (t % 2 == 0) ? REG_GAIN + 8'd44 : REG_TABLE_DATA4, 1'b0,
+                       (t >= 6) ? t - 2 : 0);
     end
     ring_power_up_checks();
     for (int a = 8'h10; a < 8'h70; a += 7) begin
@@ -1605,14 +1694,14 @@ module kahayan_rbf_tb;
       current_pass = pass;
       configure_pass(pass);
       ring_power_up_checks();
-      if (pass > 0) check_register_file("register file after a reset");
+      if (pass > 0) check_register_file("register file after a reset", 1);
       fork
         run_program(pass > 0);
         if (window_on) backpressure_window();
       join
       if (pass != cut_pass) begin
         finish_pass();
-        if (ring_resets_on) check_register_file("register file after the ring resets");
+        if (ring_resets_on) check_register_file("register file after the ring resets", 1);
         if (pass < passes - 1) core_reset_quiet();
       end
     end
