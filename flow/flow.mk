@@ -4,9 +4,9 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 6
 FLOW_RTL ?= rtl
 
-PART_SDC ?= constraints/rbf_part.sdc
-TOP_SDC ?= constraints/kahayan_rbf.sdc
-PART_ABSTRACT_SDC ?= $(PART_SDC)
+PART_SDC ?= constraints/rbf_part/flow.sdc
+TOP_SDC ?= constraints/kahayan_rbf/flow.sdc
+PART_ABSTRACT_SDC ?= constraints/rbf_part/views.sdc
 
 PART_DIR = $(FLOW_BUILD)/rbf_part
 TOP_DIR = $(FLOW_BUILD)/kahayan_rbf
@@ -72,7 +72,7 @@ $(PART_DIR)/3_1_global_place.odb: $(PART_DIR)/2_2_scan.odb flow/part_global_plac
 $(PART_DIR)/3_2_place.odb: $(PART_DIR)/3_1_global_place.odb flow/part_place.tcl $(FLOW_COMMON) \
   $(PART_SDC)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
-	  flow/part_place.tcl > $(PART_DIR)/logs/3_2_place.log 2>&1,detailed_place)
+	  flow/part_place.tcl > $(PART_DIR)/logs/3_2_detailed_place.log 2>&1,detailed_place)
 
 # One session for each corner, from constraints without a driving cell
 $(PART_DIR)/rbf_part.lef $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_fast.lib &: \

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The outline is sized with the scan flops in, because the swap comes after
-# the floorplan and adds about a quarter to every flop.
+# the floorplan and adds about 30% to every flop.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -55,8 +55,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Two facing columns, pins toward the spine: E0 and O0 on the west edge in MY,
 # E1 and O1 on the east edge in R0. The lane front ends take the band above
 # the columns, the recursion and interpolators the band below.
-set bank_height 42.0
-set bank_width 16.72
+set bank_master [$db findMaster fakeram_256x64]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set north_band $::env(PART_NORTH_BAND)
 set bank_top [expr {floor(($part_height - $margin_y - $north_band) / 0.048) * 0.048}]
 
@@ -92,8 +93,7 @@ foreach {bank x_edge row orient} {E0 west 0 MY  O0 west 1 MY  E1 east 0 R0  O1 e
 
 # COEFFICIENT MEMORIES
 # Back to back at the foot of the spine, each facing its own interpolator
-set coefficient_width 6.08
-set coefficient_height 11.2
+set coefficient_width [ord::dbu_to_microns [[$db findMaster fakeram_32x46] getWidth]]
 set spine_centre [expr {$part_width / 2.0}]
 set coefficient_y [expr {$bank_top - 2 * $bank_height}]
 foreach {copy x orient} [list 0 [expr {$spine_centre - $coefficient_width}] R0 1 $spine_centre MY] {
@@ -135,12 +135,12 @@ if {$placed_pins != [llength [$block getBTerms]]} {
 }
 
 # ROWS AND TAPS
-# A 2 um halo keeps rows clear of the SRAM pins. Rows that are left without a
-# tap beside a macro are removed, since their cells would break the well rule.
+# A 2 um halo keeps rows clear of the SRAM pins. Rows under 14 um beside a
+# macro are removed, since their cells would sit too far from a tap.
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
-remove_rows_without_taps $tap_cell
+remove_short_rows $tap_cell 14.0
 
 # POWER
 source $::env(FLOW_DIR)/part_pdn.tcl

@@ -25,6 +25,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 check_macros
 check_supplies

@@ -43,48 +43,30 @@ proc new_net {name} {
   return [odb::dbNet_create $block $unique]
 }
 
-# The register behind a flop's D pin, through buffers and inverters
-proc data_source {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [$driver getMaster]
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-      return ""
-    }
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
-}
-
 set flops_by_clock {}
-set sync_first_stages {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    set clock [flop_clock $inst]
-    dict lappend flops_by_clock $clock $inst
-    set source [data_source $inst]
-    if {$source ne "" && [flop_clock $source] ne $clock} {
-      lappend sync_first_stages $inst
+    dict lappend flops_by_clock [flop_clock $inst] $inst
+  }
+}
+
+# A flop that captures data launched on another clock, such as a
+# synchronizer's first stage, never ends a chain
+set crossing_flops {}
+if {[dict size $flops_by_clock] > 1} {
+  dict for {clock insts} $flops_by_clock {
+    foreach inst $insts {
+      foreach pin [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock] &&
+            [get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+          lappend crossing_flops $inst
+          break
+        }
+      }
     }
   }
 }
+utl::info FLW 53 "[llength $crossing_flops] flops capture data from another clock"
 
 # STRIPS
 set chains_by_clock {}
@@ -114,9 +96,9 @@ dict for {clock chains} $chains_by_clock {
     set south [lsort -integer -decreasing -index 2 [lrange $flops $middle $last]]
     set order [lmap flop [concat $north $south] {lindex $flop 0}]
 
-    # A synchronizer's first stage never ends a chain
+    # Chain end off a crossing flop
     set index [expr {[llength $order] - 1}]
-    while {$index > 0 && [lindex $order $index] in $sync_first_stages} {
+    while {$index > 0 && [lindex $order $index] in $crossing_flops} {
       incr index -1
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

@@ -80,9 +80,9 @@ set row_end [expr {$margin_x + $row_width}]
 # SRAMS
 # The line table stands on the east edge under the keep-out, pins facing west.
 # The output buffer stands on the east strip's west side, pins facing east.
-set line_table_width 20.33
-set line_table_height 166.6
-set output_buffer_width 16.72
+set line_table_master [$db findMaster fakeram7_2048x39]
+set line_table_width [ord::dbu_to_microns [$line_table_master getWidth]]
+set line_table_height [ord::dbu_to_microns [$line_table_master getHeight]]
 set sram_gap 2.0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -143,36 +143,37 @@ foreach index {0 1 2 3} {
   place_edge_pins $chains south M5 0 [expr {$x + 2.0}] [expr {$x + 12.0}]
   incr south_pins [llength $chains]
 }
-set middle_pins [bus_bits {rst_n scan_en scan_mode scan_in\[1[6-8]\] clk scan_out\[1[6-8]\]}]
+set middle_pins [bus_bits {rst_n scan_en scan_mode {scan_in\[1[6-8]\]} clk {scan_out\[1[6-8]\]}}]
 set middle [expr {$margin_x + $row_width / 2}]
 place_edge_pins $middle_pins south M5 0 [expr {$middle - 8.0}] [expr {$middle + 8.0}]
 incr south_pins [llength $middle_pins]
 
 if {$lane_count + $south_pins != [llength [$block getBTerms]]} {
-  utl::error FLW 63 "placed [expr {$lane_count + $south_pins}] pins of [llength [$block getBTerms]]"
+  set unplaced [lmap bterm [$block getBTerms] {expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]}}]
+  utl::error FLW 63 "placed [expr {$lane_count + $south_pins}] pins of [llength [$block getBTerms]], not [lrange $unplaced 0 9]"
 }
 
 # ROWS AND TAPS
-# Rows stop short of the keep-out, and the channels between partitions get none
-set site [$db findSite asap7sc7p5t]
-set site_width [$site getWidth]
+# Rows stop 1 um short of the keep-out, so that the rails at its edge still
+# reach an M5 strap. The channels between partitions get no rows.
+set clearance 1.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [ord::microns_to_dbu $keep_out_y]} {
+  if {[$box yMax] <= [ord::microns_to_dbu [expr {$keep_out_y - $clearance}]]} {
     continue
   }
-  set sites [expr {([ord::microns_to_dbu $keep_out_x] - [$box xMin]) / $site_width}]
+  set site [$row getSite]
+  set sites [expr {([ord::microns_to_dbu [expr {$keep_out_x - $clearance}]] - [$box xMin]) / [$site getWidth]}]
   set name [$row getName]
-  set origin [$row getOrigin]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_width
+  odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
 }
 
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
-remove_rows_without_taps $tap_cell
+remove_short_rows $tap_cell 14.0
 
 # POWER
 source $::env(FLOW_DIR)/top_pdn.tcl

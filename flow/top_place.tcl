@@ -18,9 +18,11 @@ remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # GLOBAL PLACEMENT
-# The top's own cells fill the south strip, the lane strip and the east strip
+# The top's own cells fill the south strip, the lane strip and the east strip.
+# Routability mode is left out, because the partitions block M1 to M6 and its
+# congestion estimate then reads a third of the block as overflowed.
 set place_density 0.62
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Chains 16 and 17 on clk and 18 on ring_clk. Chains 0 to 15 run through the
@@ -47,6 +49,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 check_macros
 check_supplies

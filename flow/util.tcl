@@ -55,30 +55,37 @@ proc place_edge_pins {names edge layer margin {x_from ""} {x_to ""}} {
   }
 }
 
-proc remove_rows_without_taps {tap_cell} {
+# Rows shorter than the tap rule can serve, or left without a tap, go with
+# the taps in them
+proc remove_short_rows {tap_cell min_width} {
   set block [ord::get_db_block]
-  set taps {}
+  set taps_by_row {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} {
-      lappend taps [$inst getBBox]
+      dict lappend taps_by_row [[$inst getBBox] yMin] $inst
     }
   }
+  set min_width [ord::microns_to_dbu $min_width]
   set removed 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set tapped 0
+    set inside {}
+    set taps [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]
     foreach tap $taps {
-      if {[$tap yMin] == [$box yMin] && [$tap xMin] >= [$box xMin] && [$tap xMax] <= [$box xMax]} {
-        set tapped 1
-        break
+      set tap_box [$tap getBBox]
+      if {[$tap_box yMin] == [$box yMin] && [$tap_box xMin] >= [$box xMin] && [$tap_box xMax] <= [$box xMax]} {
+        lappend inside $tap
       }
     }
-    if {!$tapped} {
+    if {[$box dx] < $min_width || [llength $inside] == 0} {
+      foreach tap $inside {
+        odb::dbInst_destroy $tap
+      }
       odb::dbRow_destroy $row
       incr removed
     }
   }
-  utl::info FLW 10 "removed $removed rows without a tap"
+  utl::info FLW 10 "removed $removed rows shorter than [ord::dbu_to_microns $min_width] um or without a tap"
 }
 
 proc report_figure {file name value} {

@@ -1,0 +1,38 @@
+Top-level placement
+===================
+
+The first global placement of ``kahayan_rbf`` (run top-1) reported a WNS of
+-3,482 ps. The path ran from the ``scan_mode`` port through the bypass of the
+ring reset synchronizer and the reset mask to ``ring_out``:
+
+.. code-block:: text
+
+   Startpoint: scan_mode (input port)
+   Endpoint: ring_out[1] (output port clocked by ring_clk)
+                         909.0  909.0   max_delay
+                       -4000.0 -3091.0   output external delay
+                               -3481.9   slack (VIOLATED)
+
+The flow's constraints bounded ``scan_mode`` and the raw resets by a
+one-period ``set_max_delay`` to every endpoint, and the 4 ns output budget of
+the ring then left a negative requirement. The fix is in the flow
+constraints: ``scan_mode`` is held low as in the functional mode, and the
+bounds on ``scan_en`` and the resets cover their paths into registers.
+
+Run top-2 reached detailed placement with -88.5 ps. Its netlist was
+synthesized before the top RTL was pipelined, and every failing path lay in
+the depth gain, from the gain queue into the 23 by 16 bit products:
+
+.. code-block:: text
+
+   -88.5  u_depth_gain.queue_gain[2]/QN -> u_depth_gain.multiply_low[29]/D
+   -71.7  u_depth_gain.queue_gain[14]/QN -> u_depth_gain.multiply_high[31]/D
+   -56.5  u_beam_summer.input_data[21]/QN -> u_beam_summer.pair_west[42]/D
+
+The pipelined top RTL reduces each product and its rounding constant to two
+rows in one stage and adds them in the next, splits the beam summer's adds
+into halves, and copies the gain per beam one cycle early. Its own
+register-to-register paths were all positive after placement in a separate
+run on the same partition abstract (worst +55 ps in the depth gain); the
+ports ``out_ready`` (+27 ps) and ``out_data`` (+4 ps) have the least margin.
+A full top run on the current RTL and partition abstract is still to come.
