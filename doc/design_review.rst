@@ -2,11 +2,14 @@
 Kahayan-RBF design review
 ===========================
 
-The plan was reviewed against the statement of work before design work began,
-by reviewers who had no part in it. They worked concrete cases through the
-plan and reported only faults they could show, each with its failing case.
-The plan was then fixed as listed below. A serious finding needs a test or a
-run that covers it. Bench runs and other runs marked planned do not exist yet.
+The plan was reviewed against the statement of work before design work began.
+Concrete cases were worked through it, and only faults that could be shown
+were kept, each with its failing case. The plan was then fixed as listed
+below. A serious finding needs a test or a run that covers it.
+
+The bench runs named below all pass against the model in the sign-off run of
+``kahayan_rbf`` (bench check, 12 of 12 items). Runs marked planned have not
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +33,9 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
        equal idle gap, and ``LINE_LATE`` for a line whose first frame is due
        before its load ends. A second copy of the states was rejected for its
        flop count.
-     - Bench run ``minimum_gap`` (back-to-back lines at the smallest allowed
-       ``2*m0 + L`` with the latency check on) and bench run
-       ``below_minimum_gap`` (must set ``LINE_LATE``), planned.
+     - Bench run ``minimum_gap``: four lines back to back at
+       ``2*m0 + L = 56`` with the latency check on, then a line at 42 that
+       must set ``LINE_LATE`` once.
    * - R2
      - One lane word per 40 or 50 cycles. The sample that opens a history
        word waits three sample times for the word to fill, and output ``m``
@@ -43,8 +46,9 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - Free write cycles also write partly gathered words, complete words
        first, and samples count as written one at a time. The latency then
        does not depend on the lane rate.
-     - Bench runs ``slow_lanes_40``, ``slow_lanes_100`` and ``line_end_pause``
-       with the latency check on, planned.
+     - Bench run ``slow_lanes``: one word per 100 cycles over the end of a
+       line that stops part way through a word, a pause, then one word per
+       40 cycles, with the latency check on.
    * - R3
      - Lines of 4,000 samples with lane 0 leading lane 15 by 16 samples.
        Lane 0 restarts its count at the next line marker, the partition
@@ -53,8 +57,9 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - serious
      - Lane positions run on across lines, each lane checks its markers by
        count, and the top subtracts the line's start.
-     - Bench run ``skew_at_tolerance`` (leading lane past the next marker
-       while the old line's last frames are due), planned.
+     - Bench run ``skew``: lane delays at the 16-sample tolerance with lines
+       back to back, so the leading lane passes the next marker while the
+       old line's last frames are due.
    * - R4
      - An auto-incrementing line table write at address 517 is held by the
        ring side with both toggles at 1. A core reset alone clears the
@@ -66,9 +71,11 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - Each side receives the other's reset through a synchronizer and holds
        its handshake state in reset meanwhile. While the core is in reset the
        ring interface forwards packets and answers the block's own with busy.
-     - Bench runs ``core_reset_alone`` and ``ring_reset_alone`` (each in the
-       middle of a ring write and of lane traffic) and
-       ``first_access_after_reset``, planned.
+     - Core resets in mid-traffic and in the middle of ring writes, with the
+       first lane word and ring requests after each, in bench run
+       ``minimum_gap``. Ring resets in mid-traffic in ``errors``, and each
+       reset alone at the 100 MHz ring rate, with the first request after
+       it, in ``ring_registers``.
    * - R5
      - About 9,000 flops a partition take 3,300 um2 as scan flops, of the
        4,000 um2 first planned, which leaves less than an inverter's area for
@@ -77,8 +84,10 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - serious
      - The cell estimate is about 5,200 um2 a partition, and the outline is
        sized at RTL freeze from the cell area with scan flops in.
-     - RTL-freeze sizing from the placed partition with scan flops, recorded
-       in runs/, planned.
+     - RTL-freeze sizing from the placed partition with scan flops,
+       planned. The outline is still the plan's first estimate. Synthesis
+       of ``rbf_part`` gives about 56,300 cells at ``TAPS`` 4, against
+       28,000 planned.
    * - R6
      - A broadside beam with the subaperture 60 samples off axis, depths 300
        to 1,800. With a correction chosen by the sign of the error alone,
@@ -88,16 +97,16 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - Nearest rounding, comparing the error with plus and minus ``U'``, with
        corrections from -2 to +2. The plan states the bound and where it
        holds.
-     - Model test of the recursion against the exact geometry over the
-       stated range, and the bench's bit-exact comparison of the RTL with the
-       model in every run, planned.
+     - Model recursion test: ``|U - sqrt(S)| <= 0.5`` unit over 3,000
+       random geometries in the stated range. The bit-exact comparison of
+       the RTL with the model in every bench run.
    * - R7
      - About 490 east-west nets at the east end of a 20 um south strip,
        against about 510 usable M4 and M6 tracks.
      - minor
      - The south strip is 30 um high.
      - Global-route congestion report of the top at the south strip,
-       planned.
+       planned. No top route has been run.
    * - R8
      - At phase 16 the kernel (-1/16, 9/16, 9/16, -1/16) on samples 8191,
        -8192, -8192, 8191 gives -10240, which a 16-bit sample with two
@@ -105,14 +114,14 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
      - minor
      - 17-bit saturating interpolated samples, 21-bit partial sums and a
        23-bit top sum.
-     - Bench run ``full_scale_alternating``, planned.
+     - Bench run ``full_scale`` and the model interpolation test.
    * - R9
      - Five taps do not fit the 46-bit coefficient word at the four-tap
        widths.
      - minor
      - A coefficient format for each ``TAPS`` value, and the model gives the
        interpolation error of each.
-     - Model test for each ``TAPS`` value, planned.
+     - Model interpolation test, for each ``TAPS`` value.
    * - R10
      - The kit's SRAM models OR each write into the old word. The first
        write to an unwritten word leaves its zero bits unknown, and every
@@ -120,6 +129,5 @@ run that covers it. Bench runs and other runs marked planned do not exist yet.
        into old.
      - minor
      - Our simulations use macro models of our own with plain writes.
-     - Bench runs ``sustained_full_rate`` (wraps the history),
-       ``output_overflow`` (wraps the output buffer) and ``record_rewrite``
-       (writes a line record twice), planned.
+     - Bench run ``wraps``: history, output buffer and line record wraps,
+       with output back-pressure to overflow.

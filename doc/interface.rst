@@ -167,9 +167,10 @@ Register ring
 =============
 
 The ring carries one byte per ``ring_clk`` cycle through every block of the
-ASIC, and 0x00 is the idle byte. The block registers ``ring_in`` and forwards
-every byte to ``ring_out`` one ``ring_clk`` cycle later, changed only as
-below. Blocks are addressed by hop count, so no address strap is needed.
+ASIC, and 0x00 is the idle byte. Exactly one register stage lies between
+``ring_in`` and ``ring_out``. The byte sampled at a rising ``ring_clk`` edge
+appears on ``ring_out`` after that edge, changed only as below, and stays for
+one cycle. Blocks are addressed by hop count, so no address strap is needed.
 
 A packet is four consecutive bytes. A byte with bit 7 set starts a packet when
 the parser expects a header. The next three bytes belong to the packet
@@ -224,9 +225,9 @@ with the read data held. A request gets busy while a previous request of this
 block is still in its handshake, or while the ring side sees the core in
 reset. An accepted read request clears the read data's ready flag, and the
 returning answer sets it. A fetch returns the data with 0x01 while the flag is
-set and does not clear it. It returns 0x00 and 0x03 while the flag is clear,
-and 0x02 while the ring side sees the core in reset. A write leaves the read
-data and the flag alone.
+set and does not clear it. It returns 0x00 and 0x03 while the flag is clear.
+While the ring side sees the core in reset a fetch returns 0x00 and 0x02
+(busy), whatever the flag. A write leaves the read data and the flag alone.
 
 Ring requests are performed one at a time in the order accepted, so two ring
 requests never meet. A request is performed a few ``clk`` cycles after it is
@@ -411,11 +412,11 @@ A reset of either domain may come alone, at any time, in mid-traffic.
        while it sees the core in reset, forwards every packet and answers
        this block's packets with busy
    * - ring (``ring_rst_n`` low)
-     - packet parser, ring output register, ring handshake state, read data
-       and its flag
+     - packet parser (it expects a header), ring handshake state, read data
+       and its flag. ``ring_out`` is held at 0x00
      - every core register and all core traffic
      - the core holds its own handshake state in reset while it sees the ring
-       in reset, and ``ring_out`` is 0x00
+       in reset
 
 Neither reset replays or invents a request. A request accepted before a core
 reset and not yet performed is lost. A request accepted before a ring reset is
@@ -445,13 +446,16 @@ First access after a reset
        ``rst_n`` is high. Words at the first two such edges are ignored. Each
        lane then waits for its first marker.
    * - core, seen from the ring
-     - a packet whose header is sampled at the fifth rising ``ring_clk`` edge
-       after ``rst_n`` rises, or later, is handled as usual. One sampled
-       earlier may be answered busy.
+     - the first request after the reset is accepted if its header is
+       sampled at the fifth rising ``ring_clk`` edge after ``rst_n`` rises,
+       or later. One sampled at the fourth edge or earlier may be answered
+       busy.
    * - ring
      - the header sampled at the second rising ``ring_clk`` edge at which
-       ``ring_rst_n`` is high. ``ring_out`` stays 0x00 until the byte sampled
-       at that edge is forwarded.
+       ``ring_rst_n`` is high. The byte sampled at the first such edge is
+       neither handled nor forwarded. ``ring_out`` is 0x00 while
+       ``ring_rst_n`` is low and until the second such edge, after which it
+       carries the byte sampled there.
 
 After a core reset the line sequence starts again. The first line accepted
 afterwards runs line 0 of the acquisition that starts at the lanes' next
@@ -560,7 +564,8 @@ the south edge.
    * - ``prm_valid``
      - in
      - 1
-     - state load word strobe, only while no frame runs
+     - state load word strobe, only while no frame runs. The four words of a
+       state come on consecutive cycles, word 0 first
    * - ``prm_addr``
      - in
      - 8
@@ -593,7 +598,8 @@ the south edge.
    * - ``stat_ready_count``
      - out
      - 16
-     - minimum over the 16 lanes of the written count, running, mod 2^16
+     - minimum over the 16 lanes of the written count as it stood 6 cycles
+       earlier, running, mod 2^16
    * - ``stat_error``
      - out
      - 3
@@ -615,6 +621,8 @@ the south edge.
 ``coef_we`` strobes come from ring writes, and one ring packet takes four
 ``ring_clk`` cycles (44 ``clk`` cycles), which sets their spacing. A partition
 holds one coefficient write until a cycle with no coefficient read, which
-comes within 40 cycles. While its registered reset is low a partition takes no
+comes within 40 cycles. A partition gathers words 0 to 2 of a state and
+writes the whole state when word 3 arrives, so a state load that stops before
+word 3 leaves the state unchanged. While its registered reset is low a partition takes no
 lane word, holds ``psum_valid`` and ``stat_error`` low and reports a ready
 count of 0.

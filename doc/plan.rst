@@ -17,24 +17,29 @@ east). Each partition serves 16 channels for all four beams. The top adds the
 four partial beams, applies a depth gain and buffers the output stream. Ports,
 the register ring and the register map are specified in the interface specification.
 
-Every size below is an estimate until trial synthesis. The partition parameter
-``TAPS`` (3, 4 or 5, default 4) sets the taps of each interpolator. The trial
-synthesis sets ``TAPS`` to the value that comes nearest the planned size, and
-throughput does not depend on it.
+The partition parameter ``TAPS`` (3, 4 or 5, default 4) sets the taps of each
+interpolator. Throughput does not depend on it. The trial synthesis sets it
+from the partition's cell counts at ``TAPS`` 3, 4 and 5. Sizes below are the
+plan's estimates unless a synthesis figure is given.
 
-.. list-table:: Planned size (estimates)
+.. list-table:: Size
    :header-rows: 1
 
    * - item
      - estimate
+     - synthesis
    * - cells per partition
      - 28,000
+     - about 56,300 at ``TAPS`` 4
    * - cells at the top
      - 16,000
+     -
    * - placed cells in the block
      - 128,000
+     -
    * - SRAM macros
      - 26
+     -
 
 .. list-table:: Memories
    :header-rows: 1
@@ -180,7 +185,9 @@ for it.
 
 A lane's written count is the position of its first sample not yet written.
 The partition reports the minimum over its 16 lanes as ``stat_ready_count``,
-comparing counts by their signed 16-bit difference. A line's samples continue
+comparing counts by their signed 16-bit difference. The minimum takes four
+compare stages and two registers on the way to the south pins, so the port
+shows the counts as they stood 6 cycles earlier. A line's samples continue
 the ring where the last line ended, so lines follow each other without a gap in
 the history and the last frames of one line never meet the first writes of the
 next on a slot.
@@ -207,9 +214,11 @@ State
 
 Each partition keeps 64 states (16 subapertures times 4 beams) in flops, each
 behind its own clock gate. A state is loaded for the line's first output
-``m0`` and updated once per frame.
+``m0`` and updated once per frame. The host programs ``U``, ``K``, ``E`` and
+``G``. The partition also stores ``Q`` and ``W``, which follow from ``U`` and
+``K``.
 
-.. list-table:: Recursion state, 65 bits
+.. list-table:: Recursion state, 96 bits
    :header-rows: 1
 
    * - field
@@ -227,6 +236,20 @@ behind its own clock gate. A state is loaded for the line's first output
    * - ``G``
      - 21, signed
      - ``2KU - D(m)``
+   * - ``Q``
+     - 11, bits 12:2 of ``K^2``
+     - ``K^2``, whose bit 1 is always 0 and bit 0 equals ``K[0]``
+   * - ``W``
+     - 20, signed
+     - ``U + K``
+
+The update must fit in one cycle, and it is the path that binds the
+partition's timing. With ``Q`` and ``W`` stored, every threshold of the
+correction is a short carry-save sum of stored fields and a constant, followed
+by a sign, and no carry-propagate add or square lies in front of the
+comparisons. ``W`` has 20 bits so that it equals ``U + K`` for any stored
+``U`` and ``K``, which keeps the update bit-exact with the model outside the
+stated range as well.
 
 The host loads ``U(m0)``, ``K = U(m0) - U(m0 - 1)``, ``E`` and ``G`` for
 ``m0``. Within the stated range (``|X| <= 112`` samples, ``m <= 4095``) ``U``
@@ -246,17 +269,20 @@ Update
 ------
 
 The update reads a state, computes the next state and writes it back in one
-cycle (stage S0). With ``W = U + K`` and ``T = E + G + K^2``, a correction
+cycle (stage S0). With ``W = U + K`` and ``T = E + G + Q``, a correction
 ``c`` gives
 
 * ``U' = W + c``
 * ``K' = K + c``
 * ``E' = T + 2cW + c^2``
 * ``G' = G + 2cU + 2(K + c)^2 - 2048``
+* ``Q' = Q + 2cK + c^2``
+* ``W' = W + K + 2c``
 
 These follow from expanding ``(U + K + c)^2 - S(m) - D(m)`` and
-``2K'U' - D(m+1)``. Only adders, comparators and a 6-bit square of ``|K|`` lie
-on the path.
+``2K'U' - D(m+1)``. Where ``K + c`` leaves the 7 bits of ``K``, ``K'`` wraps
+and ``Q'`` is the square of the wrapped value. The five candidate states are
+formed in parallel with the comparisons, and the correction selects one.
 
 ``U'`` is the nearest integer to ``sqrt(S(m+1))`` exactly when
 ``(U' - 1/2)^2 <= S(m+1) < (U' + 1/2)^2``, which in integers is
@@ -267,12 +293,15 @@ unit (1/32 sample).
 
 We call ``c`` too big when ``E' >= U'``, that is when
 ``T + (2c - 1)W + c^2 - c >= 0``. Because ``W`` is large, a ``c`` above a too
-big one is too big as well, and the correction applied is the largest ``c`` in -2 to +2 that is not
-too big. The largest ``c`` that is not too big always meets the lower limit,
-because ``c + 1`` is too big. The six comparisons needed are the signs of
-``T - 5W + 6``, ``T - 3W + 2``, ``T - W``, ``T + W``, ``T + 3W + 2`` and
-``T + 5W + 6`` (``c`` from -2 to 3). Within the stated range every
-intermediate sum fits in 22 bits signed.
+big one is too big as well. The correction ``c*`` is the largest ``c`` in -2
+to +2 that is not too big, and -2 if even -2 is too big. The largest ``c``
+that is not too big meets the lower limit, because ``c + 1`` is too big.
+
+The choice needs the signs of ``T - 3W + 2``, ``T - W``, ``T + W`` and
+``T + 3W + 2`` (``c`` from -1 to 2). The range check needs two more,
+``T - 5W + 6`` (-2 too big) and ``T + 5W + 6`` (3 not too big). Within the
+stated range every one of these sums fits in 22 bits signed. The partition
+forms them modulo 2^23, which holds them exactly for any stored fields.
 
 Bound and range
 ---------------
@@ -287,16 +316,19 @@ geometry. The host's rounding of ``a`` to 1/32 sample adds up to
 ``m / (64R)`` samples against the true geometry, which is 1/64 sample where
 ``R`` is close to ``m``.
 
-``R >= 33`` holds along the whole line when ``m0 >= |X| + 33``. The model
-test checks the bound against the programmed geometry, and reports the error
-against the exact geometry, for ``|X| <= 112`` samples, every beam direction
-and ``m`` from ``m0`` up to 4095.
+``R >= 33`` holds along the whole line when ``m0 >= |X| + 33``. The model's
+recursion test runs 3,000 random geometries with ``|X| <= 112`` samples and
+``m0 >= |X| + 33`` up to ``m = 4095``. It gives ``|U - sqrt(S)| <= 0.5`` unit
+at every step, so the 1/64-sample bound holds against the programmed
+(rounded) geometry. Against the unrounded geometry the error reaches 1.376
+units (0.043 sample), within the half unit plus the share of the rounding of
+``A`` given above.
 
-Outside this range the needed correction can fall outside -2 to +2. The block
-then applies the extreme correction (-2 when even -2 is too big, +2 when 3 is
-not too big) and pulses ``stat_error[2]``, which sets the ``RANGE`` bit in
-``STATUS`` and counts in ``ERR_RANGE``. The outputs of that line no longer
-meet the bound.
+Outside this range the needed correction can fall outside -2 to +2. A step
+is out of range when ``T - 5W + 6 >= 0`` or ``T + 5W + 6 < 0``. The block
+then still applies ``c*`` (-2 or +2) and pulses ``stat_error[2]``, which sets
+the ``RANGE`` bit in ``STATUS`` and counts in ``ERR_RANGE``. The outputs of
+that line no longer meet the bound.
 
 Line table
 ----------
@@ -323,8 +355,11 @@ word ``w``.
      - not used, loaded and ignored
 
 The loader sends word ``j`` to partition ``j[9:8]`` with ``prm_addr = j[7:0]``,
-one word a cycle, with ``prm_valid`` high only at that partition. The start
-depth, output count and lag are registers, given in the interface specification.
+one word a cycle, with ``prm_valid`` high only at that partition. The four
+words of a state therefore arrive on consecutive cycles in order, and the
+partition relies on this. It gathers words 0 to 2, computes ``Q`` and ``W``
+from word 0, and writes the whole state when word 3 arrives. The start depth,
+output count and lag are registers, given in the interface specification.
 
 
 Interpolation and accumulation
@@ -384,37 +419,58 @@ host skip an acquisition line.
 A queued line starts its load when no line is running, or when the running
 line's last frame was issued 40 cycles ago, so that the last frame has updated
 every state. The load sends the record's 1024 words over ``prm_``, and no
-frame runs during it. Frames ``m = m0`` to ``m0 + M - 1`` follow. Frame ``m``
-is issued when, for every partition, ``stat_ready_count - S_k`` (signed
-16-bit) exceeds ``2m + L``, that is when sample ``2m + L`` is written in every
-lane, and at least 40 cycles after the previous ``frame_start``. ``L`` is the
-line's lag in samples, the programmed focusing delay. ``frame_start`` reaches
-the four partitions in the same cycle.
+frame runs during it. Frames ``m = m0`` to ``m0 + M - 1`` follow. The frame
+condition of frame ``m`` holds when, for every partition,
+``stat_ready_count - S_k`` (signed 16-bit) exceeds ``2m + L``, that is when
+sample ``2m + L`` is written in every lane. ``L`` is the line's lag in
+samples, the programmed focusing delay.
+
+* A line's first frame is issued 56 cycles after its condition first holds.
+  The count starts in the first cycle in which the frame could be issued,
+  with its samples written and the load ended.
+* Every later frame is issued when its condition holds and 40 cycles have
+  passed since the previous ``frame_start``.
+
+``frame_start`` reaches the four partitions in the same cycle.
+
+The first frame waits because history writes happen only in the free cycles
+of running frames. Once frames run, a sample waits up to about 48 cycles for
+its write, against none before the first frame. Without the wait the later
+frames of a line would fall behind their first by that much, one frame at a
+time, and the output interval over a line would exceed 40 cycles. With it,
+frames at the full rate follow each other at exactly 40 cycles.
 
 Minimum start
 -------------
 
-The new line's first frame cannot start before the load has ended.
+The new line's first frame condition must not hold before its load has
+ended. We count from the cycle in which the old line's last trigger sample is
+on the lane pins.
 
-.. list-table:: From the old line's last frame to the new line's first (estimate)
+.. list-table:: From the old line's last trigger sample to the new line's
    :header-rows: 1
 
    * - step
      - cycles
-   * - last frame updates every state
+   * - old line's last ``frame_start``, at most (see Latency)
+     - 76
+   * - last frame updates every state, then the load starts
      - 40
    * - loader, one word a cycle
      - 1,024
-   * - table read, port and strip registers
-     - about 10
+   * - table read and end of load
+     - 4
+   * - less the new trigger sample's fastest path to the frame condition
+     - -12
    * - total
-     - about 1,100
+     - 1,132
 
-At the full rate a lane delivers a sample every 20 cycles, so 1,100 cycles are
-55 sample times. With lines back to back at the full rate we therefore require
-``2*m0 + L >= 56``, one sample of margin, or an idle gap in the lanes that
-makes up the difference. A second copy of the 4,160 state flops would remove
-the limit and is not used.
+The new line's first trigger sample comes ``2*m0 + L + 1`` samples after the
+old line's last, and at the full rate a lane delivers a sample every 20
+cycles. 1,132 cycles are 56.6 sample times, so with lines back to back at the
+full rate we require ``2*m0 + L >= 56`` (1,140 cycles, 8 cycles of margin), or
+an idle gap in the lanes that makes up the difference. A second copy of the
+6,144 state flops would remove the limit and is not used.
 
 When the load ends and the first frame's condition already holds, the line is
 late. ``STATUS`` bit 3 is set and ``ERR_LINE_LATE`` counts, and the frames
@@ -458,16 +514,20 @@ of frame ``m`` is safe until a lane writes position ``2m + L + 28``.
      - 229
    * - lane skew tolerance
      - 16
-   * - frame in flight, about 88 cycles from the trigger sample to the frame's
-       last read (see Latency)
-     - 4
+   * - frame in flight, up to 111 cycles from the trigger sample to the
+       frame's last read
+     - 5
    * - rest of the fastest lane's gathered word, written as zero
      - 3
    * - total
-     - 252 of 256
+     - 253 of 256
 
-The four slots left cover a frame that starts a few cycles late. A late line
-(``LINE_LATE``) is outside this budget.
+A frame at the full rate can start up to 76 cycles after its trigger sample
+is on the lane pins, the first frame's figure under Latency, because the
+first frame's 56-cycle wait carries along the line. Its last read follows 35
+cycles after ``frame_start``. In those 111 cycles a lane at the full rate
+delivers at most 5 samples after the trigger. A late line (``LINE_LATE``) is
+outside this budget.
 
 
 Top datapath
@@ -482,7 +542,7 @@ segment ``k`` is the highest with ``START_k <= m``, and with no active segment
 * ``g(m) = clamp(GAIN_k + ((SLOPE_k * (m - START_k)) >>> 8), 0, 65535)``
 * ``out_b = sat24((sum_b * g + 2^11) >>> 12)``
 
-Four 23 by 16 bit multipliers apply the gain in two stages. One output word of
+Four 23 by 16 bit multipliers apply the gain in three pipeline stages. One output word of
 the four ``out_b`` leaves per frame, in frame order, laid out as given in
 the interface specification.
 
@@ -500,43 +560,62 @@ cycle in which the last lane delivers sample ``2m + L``, with ``out_ready``
 high, at every lane rate up to the maximum and at the end of a line followed by
 a pause.
 
-.. list-table:: Latency budget (estimate)
+.. list-table:: Latency budget
    :header-rows: 1
 
    * - step
-     - cycles
+     - first frame of a line
+     - later frame
    * - lane pin register and decode
      - 3
-   * - wait for a free write cycle of the bank
+     - 3
+   * - wait for a write cycle of the bank
+     - 7
      - 47
-   * - written count to the top, minimum and compare, ``frame_start`` back at
-       the partition pins
+   * - written count to ``stat_ready_count`` (minimum tree and port
+       register)
+     - 6
+     - 6
+   * - ``stat_ready_count`` to ``frame_start`` at the partition pins
+     - 60
      - 4
    * - ``frame_start`` to ``psum_valid`` at the partition pins
      - 41
-   * - south strip register and beam summer
-     - 3
-   * - depth gain
-     - 3
-   * - output buffer, empty, to ``out_valid``
-     - 3
+     - 41
+   * - ``psum_valid`` to ``out_valid`` (strip register, beam summer, depth
+       gain, output buffer empty)
+     - 7
+     - 7
    * - total
-     - 104
+     - 124
+     - 108
 
-Eight lanes share a bank, and a bank has eight free cycles in each frame.
-Every lane that waits is written in the next free window, as shown under
-Sample history. The worst case is a sample decoded in the cycle after its
-lane's write in one window. It is counted as written after the last cycle of
-the next window, 47 cycles later. Because partly gathered words are written,
-the wait does not depend on the lane rate, and a line that ends part way
-through a word completes its frames. A lane delivers the trigger samples of
-consecutive frames at least 40 cycles apart, so the 40-cycle minimum between
-frame starts adds nothing. At a line change the minimum start keeps the state
-load out of this budget.
+Eight lanes share a bank. Before a line's first frame no frame runs, so every
+cycle is free for writes, and with the lanes in step the last of the eight is
+written 7 cycles late. Once frames run, a bank has eight free cycles in each
+frame, and every lane that waits is written in the next free window, as shown
+under Sample history. The worst case is a sample decoded in the cycle after
+its lane's write in one window. It is counted as written after the last cycle
+of the next window, 47 cycles later. Because partly gathered words are
+written, the wait does not depend on the lane rate, and a line that ends part
+way through a word completes its frames.
 
-The total leaves 88 cycles of margin. The bench's sustained run reports the
-largest latency as ``FIGURE latency_cycles`` and the mean output interval as
-``FIGURE output_interval_cycles``, which must not exceed 40.
+The top registers the four ready counts, subtracts the line start, compares
+and registers ``frame_start``, which reaches the partition pins 4 cycles after
+the count. The first frame of a line adds its 56-cycle wait, so
+it is issued 60 cycles after the count shows its condition.
+
+A later frame is issued either on its own condition, which the second column
+bounds, or 40 cycles after the previous frame. A lane delivers the trigger
+samples of consecutive frames at least 40 cycles apart, so in the second case
+the frame is no further behind its trigger sample than the frame before it.
+No frame of a line is therefore later than the first, and the first frame's
+column bounds the latency, with 68 cycles of margin. At a line change the
+minimum start keeps the state load out of this budget.
+
+In the sign-off run of ``kahayan_rbf`` the bench measures a largest latency
+of 124 cycles (``bench_latency_cycles``) and a mean output interval of 40
+cycles (``bench_output_interval_cycles``, limit 40).
 
 
 Partition pipeline
@@ -562,11 +641,13 @@ Partition pipeline
    * - S7
      - beam accumulate
 
-The last slot of a frame reaches the accumulator 39 cycles after
-``frame_start`` arrives at the pin. A state load on ``prm_`` writes the state
-flops directly and happens only while no frame runs. A coefficient write is held until a cycle
-with no coefficient read (slots 32 to 39, or no frame), so a frame running
-during the write uses the old or the new word of that phase.
+Slot 0 enters S0 two cycles after ``frame_start`` is high at the pin (pin
+register and slot register). The last slot leaves S7 31 slots and seven stages
+later, and the port register raises ``psum_valid`` 41 cycles after
+``frame_start``. A state load on ``prm_`` happens only while no frame runs. A
+coefficient write is held until a cycle with no coefficient read (slots 32 to
+39, or no frame), so a frame running during the write uses the old or the new
+word of that phase.
 
 
 Clocks, resets and modes
@@ -630,8 +711,8 @@ Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
 FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. We
 expect these paths to bind:
 
-* the delay update (state mux, a four-input add, six compares and a select in
-  one cycle)
+* the delay update (state mux, carry-save threshold sums, six signs and a
+  five-way select in one cycle)
 * the history read (218 ps plus the 10% derate, the wire to the window
   register and the bank swap)
 * the crossbar rotation, the multipliers and adder trees
@@ -781,10 +862,11 @@ synthesized netlist would overfill.
    * - east strip
      - 69 x 206 um
 
-The flop count above assumed a 94-bit recursion state (6,016 flops). The state
-fixed here has 65 bits (4,160 flops), so the estimate is about 500 um2 high
-until trial synthesis gives the count. Every figure in this section is an
-estimate and is fixed at RTL freeze from the placed partition.
+The flop count includes the recursion state, 96 bits for each of 64 states
+(6,144 flops). The synthesized partition has about 56,300 cells at ``TAPS`` 4,
+twice the planned 28,000, so this estimate is likely low. Every figure in this
+section is still the first estimate. The outline is sized at RTL freeze from
+the placed partition with scan flops.
 
 
 Layers and power
@@ -847,7 +929,8 @@ every SLVT sequential cell, and raises wire capacitance 10% on M1 to M3 and 6%
 on M4 to M7. The ECO works on the frozen routed databases of both levels, one
 partition master serving all four placements, and must change under 6% of each
 level's instances. At the planned counts that is about 1,680 instances in the
-partition and 960 at the top.
+partition and 960 at the top, and about 3,380 in a partition of the
+synthesized size.
 
 We design for it from the first synthesis.
 
@@ -863,26 +946,80 @@ We design for it from the first synthesis.
   capacitance (planned).
 
 
-Figures set by runs
-===================
+Verification
+============
 
-No run has been made yet. These figures come from the runs named.
+The bit-exact model comes first, and the bench checks every output word of
+``kahayan_rbf`` against the model's expected words. The bench has eight runs.
 
-.. list-table::
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - sustained full rate with the lanes in step, output interval and latency
+   * - ``minimum_gap``
+     - four lines back to back at ``2*m0 + L = 56``, then a line at 42 that
+       must set ``LINE_LATE`` once, and core resets in mid-traffic that cut
+       ring writes, with the first lane word and ring requests after each
+   * - ``slow_lanes``
+     - one lane word per 100 cycles over the last 100 slots of a line that
+       ends part way through a word, a pause, then one word per 40 cycles
+   * - ``skew``
+     - lane delays at the tolerance with lines back to back, and ring writes
+       to the table and coefficients that meet the loader and running frames
+   * - ``full_scale``
+     - full-scale alternating samples, interpolator overshoot and saturation,
+       gain clamping and output saturation
+   * - ``wraps``
+     - history, output buffer and line record wraps, and output back-pressure
+       to overflow
+   * - ``errors``
+     - bad words, marker errors and recursion range errors, and ring resets
+       in mid-traffic
+   * - ``ring_registers``
+     - every register at 100 MHz ring rate, table and coefficient address
+       increments and wraps, packets for other blocks, each reset alone
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - figure
+     - result
+     - run
+   * - bench against the model
+     - all eight runs pass (12 of 12 items)
+     - sign-off run of ``kahayan_rbf``, bench check
+   * - output interval
+     - 40 cycles (limit 40)
+     - same run, ``bench_output_interval_cycles``
+   * - latency
+     - 124 cycles (limit 192)
+     - same run, ``bench_latency_cycles``
+   * - recursion bound, programmed geometry
+     - ``|U - sqrt(S)| <= 0.5`` unit
+     - model recursion test, 3,000 geometries
+   * - recursion error, unrounded geometry
+     - up to 1.376 units
+     - model recursion test, 3,000 geometries
+   * - partition cells
+     - about 56,300 at ``TAPS`` 4 (plan 28,000)
+     - synthesis of ``rbf_part``
+
+These figures are still to come from the runs named.
+
+.. list-table:: Planned
    :header-rows: 1
 
    * - figure
      - set by
-   * - ``TAPS``, cell counts
-     - trial synthesis
+   * - ``TAPS``
+     - trial synthesis, from the cell counts at ``TAPS`` 3, 4 and 5
    * - outline, partition and block size
      - RTL-freeze sizing from the placed partition with scan flops
    * - interpolation error of each ``TAPS`` value
-     - model test for each ``TAPS`` value
-   * - recursion bound over the stated range
-     - model test of the recursion
-   * - latency and output interval
-     - bench sustained run at the full input rate
+     - model interpolation test
    * - south strip use
      - global-route congestion report of the top
    * - capacitance margin
