@@ -12,11 +12,10 @@ FLOW_THREADS = $(THREADS)
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: ci ci-lane lock bench-part bench-top model-test part-early top-early floorplan-check floorplan-check-top \
+.PHONY: ci ci-lane lock bench-part bench-top mutants-top model-test part-early top-early floorplan-check floorplan-check-top \
   floorplan-check-fails
 
 # SIGN-OFF CONFIGURATION
-# Add ",mutants" once the testbench passes at both levels.
 BENCH_CHECKS ?= lock,design,bench
 
 # A lock with nothing to compare against counts as a failure.
@@ -30,6 +29,10 @@ bench-part:
 
 bench-top:
 	$(SIGNOFF) run signoff/kahayan_rbf.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(CFG_BUILD)/top_bench
+
+# The top's draw takes mutants from every module, the partition's included.
+mutants-top:
+	$(SIGNOFF) run signoff/kahayan_rbf.toml --only mutants -j $(THREADS) --out $(CFG_BUILD)/top_mutants
 
 # MODEL
 model-test:
@@ -77,7 +80,7 @@ floorplan-check-fails:
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side: the sources, the partition's flow and the top's. The steps of a
 # lane run in order, every one of them, and the last line counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top model-test floorplan-check-fails
+CI_SOURCE_STEPS = lock bench-part bench-top model-test floorplan-check-fails mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early
 CI_LOGS = $(CFG_BUILD)/ci
