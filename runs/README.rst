@@ -98,6 +98,17 @@ stay empty until the first routed run.
      - 27,631
      - 3,727
      - ``top_placement.rst``
+   * - top-3
+     - kahayan_rbf
+     - detailed placement
+     - 0.0 (worst group +59.3)
+     - 0
+     -
+     -
+     -
+     - 23,544
+     - 3,401
+     - ``top_placement.rst``
    * - bench-1
      - kahayan_rbf
      - bench

@@ -90,3 +90,9 @@ trees and the candidate mux with kit cells, which synthesis keeps as they are,
 and to finish the range flag, which only feeds a status pulse, in the next
 cycle. The interpolator and accumulator paths (-125 ps) and the status port
 paths (-57 ps, a flop-to-pin distance) remain as well.
+
+The unit map of part-3 (``rbf_part_units.png``: lane front ends in yellow,
+recursion states in green) shows the 64 states spread over the whole south
+band, with the two update units in the grey areas between them. Each update
+unit reads and writes only its own 32 states, so grouping each unit with its
+states is the placement step to try with the hand-mapped logic.

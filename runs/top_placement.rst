@@ -35,4 +35,11 @@ into halves, and copies the gain per beam one cycle early. Its own
 register-to-register paths were all positive after placement in a separate
 run on the same partition abstract (worst +55 ps in the depth gain); the
 ports ``out_ready`` (+27 ps) and ``out_data`` (+4 ps) have the least margin.
-A full top run on the current RTL and partition abstract is still to come.
+Run top-3 placed the pipelined top RTL (23,240 cells at synthesis, 2,885
+flops) around the abstract of the part-3 partition. Global placement left
+-44.7 ps (TNS -1,478 ps), and after repair and detailed placement no path
+of the core clock was negative. The stage report clips WNS at zero; the
+worst path listed is a ``scan_en`` path bounded to one core period, with
++59.3 ps. Utilization of the top's own rows was 73.2% and SLVT 21.5% of its
+cells. These figures rest on the partition's placed timing views, so the
+paths inside the partitions are not part of them.

@@ -8,9 +8,26 @@ The design is **not signed off**. The RTL passes its testbench against the bit-e
 
 ## Targets and results
 
+Figures come from the runs named in the last column, which are described in `runs/README.rst`. Slack is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the 27 ps uncertainty, from placement parasitics with ideal clocks.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) | see `runs/README.rst` | |
+| output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check, workload run |
+| latency beyond the focusing delay | at most 192 cycles | 124 cycles | sign-off bench check |
+| bench against the model | every output word | 8 runs pass, 12 of 12 items | sign-off bench check at both levels |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | sign-off mutants check of the top |
+| setup at 1.1 GHz, partition | 0 ps (within 45 ps at placement) | -208.8 ps | part-3, after placement repair |
+| setup at 1.1 GHz, top | 0 ps (within 45 ps at placement) | no negative path after placement (-44.7 ps at global placement), on the partition's timing views | top-3 |
+| SLVT share | at most 25% of cells | 9.4% partition, 21.5% top | part-3, top-3 |
+| cells that the kit update withdraws | none wanted | 0 at both levels | part-3, top-3 |
+| partition utilization | 52% | 53.9% placed (outline sized at 51.9%) | part-3 |
+| block aspect ratio | at most 1.5 | 1.83 (506.7 x 276.5 um): missed | top-2 floorplan |
+| channels between partitions | at most 12 um | 5.2 um | top-2 floorplan |
+| PLL keep-out | square of one fifth of the width, no cells or metal | 101.3 um square, placement and routing blockage on every layer | top-2 floorplan |
+| cells | 28,000 a partition, 16,000 top (estimates) | 56,281 a partition, 23,240 top (synthesis) | part-3 synthesis, top synthesis |
+| hold, IR drop, DRC, LVS, antennas, power | sign-off limits | not run yet: no clock tree or routing | |
+
+What is open: the partition misses setup in its one-cycle recursion update (about 209 ps) and in the interpolator (about 125 ps); the block outline must be re-derived, since partitions at 52% utilization and 240 um high give the block an aspect ratio of 1.83 (a partition height of about 270 um or more brings the aspect under 1.5); clock trees, routing and the sign-off runs are still to come. The bench runs take about 44 s together under load, over the 40 s the bench check asks for.
 
 ## Tools
 
