@@ -65,6 +65,17 @@ stay empty until the first routed run.
      - 54,483
      -
      - ``part_recursion.rst``
+   * - part-4
+     - rbf_part
+     - global placement
+     - -361.2
+     - -1,942,749
+     -
+     -
+     -
+     - 60,403
+     -
+     - ``part_recursion.rst``
    * - part-hier
      - rbf_part
      - global placement

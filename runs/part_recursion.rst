@@ -81,15 +81,36 @@ ABC period (600 ps instead of 909, run part-abc) gave the identical netlist,
 cell for cell. Hierarchical synthesis with every module kept (run part-hier)
 gave 73,582 cells at global placement and -284.6 ps, no better than flat.
 
+Run part-4 hand-mapped the carry tree of each choice sign (five levels of
+``AO21`` and ``AND2`` kit cells, which synthesis keeps as written) and the
+pick and candidate mux in four copies per unit, and finished the range flag
+in the next cycle. The tree itself took 132 ps instead of about 330, but
+global placement got worse, -361.2 ps against -260.9:
+
+.. code-block:: text
+
+    305  32:1 select done
+    734  carry-save rows and tree leaves (mostly RVT XNOR2, 52 to 79 ps each)
+    866  five AO21 levels
+   1003  sign and pick
+   1195  candidate mux and write-back fan-out
+
+With the kit cells in place, synthesis no longer saw the logic in front of
+them as part of a long path and mapped the carry-save rows with slower cells,
+which cost more than the tree saved. An ABC period of 450 ps gave a netlist
+identical to the one at 909 ps. The part-4 RTL was not kept; the range flag
+change (finishing it one cycle later) is worth taking on its own.
+
 Open
 ----
 
 The update path is still 209 ps short after placement repair, which is 23% of
-the period against the aim of about 5%. The next step is to hand-map the sign
-trees and the candidate mux with kit cells, which synthesis keeps as they are,
-and to finish the range flag, which only feeds a status pulse, in the next
-cycle. The interpolator and accumulator paths (-125 ps) and the status port
-paths (-57 ps, a flop-to-pin distance) remain as well.
+the period against the aim of about 5%. Hand-mapping helps only if it covers
+the whole S0 path, select and candidate adders included, or if repair can
+swap the slower cells in front of it. Finishing the range flag, which only
+feeds a status pulse, in the next cycle is the other step. The interpolator
+and accumulator paths (-125 ps) and the status port paths (-57 ps, a
+flop-to-pin distance) remain as well.
 
 The unit map of part-3 (``rbf_part_units.png``: lane front ends in yellow,
 recursion states in green) shows the 64 states spread over the whole south
