@@ -1,5 +1,4 @@
-# Stage figures: slack at the slow corner, utilization, cell counts by Vt and
-# the cells that the kit update withdraws. Each goes to reports/STAGE.txt.
+# STAGE FIGURES
 proc report_stage {stage} {
   set block [ord::get_db_block]
   set file $::env(STAGE_DIR)/reports/$stage.txt
@@ -7,7 +6,7 @@ proc report_stage {stage} {
 
   set wns [sta::worst_slack_scene [sta::find_scene slow] max]
   set tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
-  report_figure $file wns_slow_ps [format %.1f [expr {min(0, $wns) * 1e12}]]
+  report_figure $file wns_slow_ps [format %.1f [expr {$wns * 1e12}]]
   report_figure $file tns_slow_ps [format %.1f [expr {$tns * 1e12}]]
 
   set cells 0

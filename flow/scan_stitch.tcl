@@ -1,9 +1,3 @@
-# Chains are stitched by location after global placement. The caller sets
-# scan_chains, a list of {chain clock} with the chain's port index. The flops
-# of one clock are cut into vertical strips, one a chain, from west to east. A
-# chain runs north through the west half of its strip and back south through
-# the east half, so that both of its ends lie near the south edge.
-# The kit's scan flops have only QN, so every link inverts.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -69,6 +63,10 @@ if {[dict size $flops_by_clock] > 1} {
 utl::info FLW 53 "[llength $crossing_flops] flops capture data from another clock"
 
 # STRIPS
+# The flops of one clock are cut into vertical strips, one a chain, from west
+# to east. A chain runs north through the west half of its strip and back
+# south through the east half, so that both of its ends lie near the south
+# edge. scan_chains lists {chain clock} pairs.
 set chains_by_clock {}
 foreach chain_clock $scan_chains {
   lassign $chain_clock chain clock
@@ -104,6 +102,7 @@ dict for {clock chains} $chains_by_clock {
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
     # LINKS
+    # The scan flops have only QN, so every link inverts
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set in_net [$scan_in getNet]

@@ -1,10 +1,10 @@
-# Every plain flop becomes its scan twin with the same name and nets. SE goes
-# to scan_en, SI stays open until the chains are stitched after placement.
-# The reset synchronizers' asynchronous flops have no twin and stay as they are.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The same name and nets, SE on scan_en and SI open until the chains are
+# stitched. The asynchronous flops of the reset synchronizers have no twin
+# and stay as they are.
 set swapped 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [[$inst getMaster] getName]]
