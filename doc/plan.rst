@@ -18,9 +18,13 @@ four partial beams, applies a depth gain and buffers the output stream. Ports,
 the register ring and the register map are specified in the interface specification.
 
 The partition parameter ``TAPS`` (3, 4 or 5, default 4) sets the taps of each
-interpolator. Throughput does not depend on it. The trial synthesis sets it
-from the partition's cell counts at ``TAPS`` 3, 4 and 5. Sizes below are the
-plan's estimates unless a synthesis figure is given.
+interpolator. Throughput does not depend on it. The trial synthesis of the
+partition gave 57,504 cells at ``TAPS`` 3, 56,281 at ``TAPS`` 4 and 56,235 at
+``TAPS`` 5, all about twice the estimate and within 2.3% of each other. The
+count therefore does not separate the values, and ``TAPS`` stays 4, which has
+the lowest interpolation error at 0.1 of the sample rate (the model's
+interpolation test). Sizes below are the plan's estimates unless a synthesis
+figure is given.
 
 .. list-table:: Size
    :header-rows: 1
@@ -30,10 +34,10 @@ plan's estimates unless a synthesis figure is given.
      - synthesis
    * - cells per partition
      - 28,000
-     - about 56,300 at ``TAPS`` 4
+     - 56,281 at ``TAPS`` 4
    * - cells at the top
      - 16,000
-     -
+     - 23,240
    * - placed cells in the block
      - 128,000
      -
@@ -397,7 +401,31 @@ offset ``n mod 4`` out of the eight.
 The default coefficients are the Lagrange polynomial through the ``TAPS``
 points at fraction ``p/32``, rounded to the format half away from zero. For
 example ``TAPS`` 4 at phase 16 gives (-64, 576, 576, -64), with 1.0 as 1024.
-The model gives the interpolation error of each ``TAPS`` value.
+The model's interpolation test gives the error of each ``TAPS`` value on a
+sine of amplitude 8000 over all 32 phases (worst case, dBFS):
+
+.. list-table:: Interpolation error
+   :header-rows: 1
+
+   * - ``TAPS``
+     - 0.1 fs
+     - 0.2 fs
+     - 0.3 fs
+   * - 3
+     - -36.5
+     - -18.9
+     - -9.6
+   * - 4
+     - -47.9
+     - -26.0
+     - -13.6
+   * - 5
+     - -42.4
+     - -29.8
+     - -15.2
+
+With 9-bit coefficients, ``TAPS`` 5 is limited by coefficient rounding at
+0.1 fs (-60.1 dBFS with exact weights).
 
 Each interpolator has ``TAPS`` multipliers of 14 by up to 16 bits and an adder
 tree. A full-scale alternating input overshoots. At phase 16 with four taps the
@@ -1014,12 +1042,8 @@ These figures are still to come from the runs named.
 
    * - figure
      - set by
-   * - ``TAPS``
-     - trial synthesis, from the cell counts at ``TAPS`` 3, 4 and 5
    * - outline, partition and block size
      - RTL-freeze sizing from the placed partition with scan flops
-   * - interpolation error of each ``TAPS`` value
-     - model interpolation test
    * - south strip use
      - global-route congestion report of the top
    * - capacitance margin
