@@ -84,10 +84,13 @@ been made.
      - serious
      - The cell estimate is about 5,200 um2 a partition, and the outline is
        sized at RTL freeze from the cell area with scan flops in.
-     - RTL-freeze sizing from the placed partition with scan flops,
-       planned. The outline is still the plan's first estimate. Synthesis
-       of ``rbf_part`` gives about 56,300 cells at ``TAPS`` 4, against
-       28,000 planned.
+     - The partition floorplan derives its width from the cell area with
+       scan flops at 52% (trial: 8,826 um2 of cells and 2,945 um2 of
+       macros give 97.2 x 239.8 um, 53.9% after placement repair). Synthesis
+       of ``rbf_part`` gives 56,281 cells at ``TAPS`` 4, against 28,000
+       planned, so the block comes out 506.7 x 276.5 um, aspect 1.83. The
+       final outline, with a taller partition to bring the aspect under 1.5,
+       is set at RTL freeze.
    * - R6
      - A broadside beam with the subaperture 60 samples off axis, depths 300
        to 1,800. With a correction chosen by the sign of the error alone,
