@@ -101,6 +101,13 @@ which cost more than the tree saved. An ABC period of 450 ps gave a netlist
 identical to the one at 909 ps. The part-4 RTL was not kept; the range flag
 change (finishing it one cycle later) is worth taking on its own.
 
+One more synthesis setting was tried on the part-2 RTL: ABC's area script
+(``ABC_AREA = 1``), which on this kit maps for delay. Global placement gave
+-196 ps and a TNS of -974 ns, against -284 ps and -1,398 ns, for 23% more
+cells and 8% more cell area (the outline widens from 97 to 101 um). It is the
+cheapest gain found so far and has not been adopted yet, because it was
+judged only at global placement and on the older RTL.
+
 Open
 ----
 
