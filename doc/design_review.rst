@@ -7,9 +7,14 @@ Concrete cases were worked through it, and only faults that could be shown
 were kept, each with its failing case. The plan was then fixed as listed
 below. A serious finding needs a test or a run that covers it.
 
-The bench runs named below all pass against the model in the sign-off run of
-``kahayan_rbf`` (bench check, 12 of 12 items). Runs marked planned have not
-been made.
+A second review of the fixed plan gave R11 to R16. Its cases came from reading
+the plan, with nothing run. Two of them (R12, R14) found the plan already
+right and only asked for a test or a sentence.
+
+The bench runs named for R1 to R10 passed against the model in the sign-off run
+of ``kahayan_rbf`` (bench check, 12 of 12 items), before the changes of R11 to
+R16. The runs and tests named for R11 to R16 have not been run on the RTL yet,
+and runs marked planned have not been made. The model tests pass.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +139,96 @@ been made.
      - Our simulations use macro models of our own with plain writes.
      - Bench run ``wraps``: history, output buffer and line record wraps,
        with output back-pressure to overflow.
+   * - R11
+     - A core reset ends while the lanes straddle a marker. Lane 0 has just
+       passed the marker of line ``j``, and lane 15, 3 samples behind, has
+       not. Lane 0 starts at line ``j + 1`` and lane 15 at line ``j``, so
+       every frame mixes two lines. And since markers never moved data, a
+       lane that lost one word stayed a sample behind for the rest of the
+       run (an extra word likewise a sample ahead).
+     - serious
+     - ``LINE_SAMPLES`` is a multiple of 4 and at least 64. The lanes start
+       only once every lane has seen a marker and 32 sample words since, each
+       on its next marker, so all start on the same one. After the start
+       every marker realigns its lane. An early marker completes the gathered
+       word with zeros and skips to the line start, and a late one moves the
+       lane back to the line start it passed. The model marks outputs that
+       read skipped positions as don't care.
+     - Bench run ``realign``: streams that begin inside a marker's skew
+       window with the skew at its tolerance, then a lost word and an extra
+       word in one line, with the later lines exact. Bench run ``errors``: an
+       early marker that skips the end of a line and runs into the next, with
+       9 don't-care words. Model lane tests of the start and of every marker
+       case.
+   * - R12
+     - Lane positions and ready counts are 16 bits and wrap every 65,536
+       samples. With the lanes of a partition at 65,530 to 3 around the
+       wrap, an unsigned minimum picks 3, a lane that has already wrapped.
+       For a line that starts at 65,500 the frame whose trigger is 35 samples
+       into the line would then run before the slowest lane has written it.
+     - serious, already handled
+     - None needed. The partition compares lanes by their signed 16-bit
+       difference, and the top subtracts the line start from each
+       partition's count and compares each one signed before combining them
+       (plan, Sample history and Line sequencing).
+     - Model ready-count test across the wrap. Unit bench ``ready_wrap`` of
+       ``rbf_ready_count`` and the top's frame condition with counts that
+       straddle 65,535 and 0. The block bench can't reach a wrap, which takes
+       1.3 million cycles.
+   * - R13
+     - Lines alternate between records 0 and 1 with different steering and
+       different gain curves. The lag is kept per record, but the gain curve
+       was global. The host had to rewrite it between lines while the last
+       outputs of the previous line were still passing the gain stage, so
+       either line could get part of the other's curve.
+     - serious
+     - One gain curve per record, record 1 at 0x70 + 6k. The gain uses the
+       curve of the record whose load ended last. A line's outputs always
+       see their own curve, because the previous line's last output leaves
+       the gain stage over 1,000 cycles before the next load ends. The host
+       writes a record's curve only while no line of that record is queued
+       or running.
+     - Bench run ``wraps``: records 0, 1, 0, 1 with their own lags and gain
+       curves, record 0's curve written again while line 1 runs. Model gain
+       tests.
+   * - R14
+     - A read request to this block waits behind a state load of up to 1,024
+       cycles while packets for other blocks pass. An answer sent as a packet
+       of its own would collide with a forwarded one.
+     - none, already handled
+     - None needed. The block never sends a packet. It answers in bytes 2
+       and 3 of the request's own packet, and read data return in a fetch
+       that the host sends. The interface now says so.
+     - Bench run ``ring_registers``: a read request behind a state load, a
+       packet for another block forwarded meanwhile, then fetches until the
+       data come.
+   * - R15
+     - A core reset of 5 ``clk`` cycles falls between two ``ring_clk`` edges
+       after an odd number of requests. The ring side never sees it and
+       keeps its request toggle at 1, while the core's acknowledge toggle
+       goes back to 0, so the core performs the last request again. A read
+       request pending at a core reset is never answered, and its fetches
+       return not ready for good.
+     - serious
+     - Each side holds its handshake in reset until the other confirms
+       through a synchronizer that it has left reset. The ring side takes
+       the core reset through a synchronizer with asynchronous assertion, so
+       a short pulse is caught. A fetch with no read request accepted since
+       the last reset of either domain is answered busy, and the host asks
+       again.
+     - Bench run ``ring_registers``: a 5-cycle core reset between two
+       ``ring_clk`` edges after an odd number of requests with no request
+       replayed, reads pending at a core reset and at a ring reset answered
+       busy, and an access in the first cycle after each reset.
+   * - R16
+     - The receiver holds ``out_ready`` low through an overflow. The dropped
+       words leave no trace in the stream, so the receiver can't tell which
+       outputs are missing, and every later word of that line lands at the
+       wrong depth.
+     - serious
+     - The output buffer counts the words it drops and writes a zero word
+       for each as soon as it has room, ahead of newer words, so every line
+       keeps its word count.
+     - Bench run ``wraps``: back-pressure to overflow, every word received
+       equal to the model's or zero, as many zero words as ``ERR_OVERFLOW``
+       counts, and every line with its full count.

@@ -146,7 +146,12 @@ these rules, and the block does not check them:
 * lane skew of at most 16 samples, counted as the difference of the lanes'
   sample positions at any time
 
-Bad words and marker errors are reported in ``STATUS`` and the error counters.
+After a core reset the lanes start together on the first marker that follows
+a point at which every lane has seen a marker and 32 sample words since its
+latest one, and only once ``LINE_SAMPLES`` is not 0. Until then no word has
+an effect. How the lanes start and how markers realign them is given in the
+design plan. Bad words and marker errors are reported in ``STATUS`` and the
+error counters.
 
 
 Output stream
@@ -158,9 +163,14 @@ low, ``out_data`` holds. With ``out_ready`` held high the buffer can deliver
 one word per cycle. Words leave in frame order, one for each frame of each
 line. A line with an output count of 0 gives none.
 
-The buffer holds 256 words. A word that arrives while 256 are held is dropped,
-which sets ``STATUS`` bit 4 and counts in ``ERR_OVERFLOW``. Words already held
-are not disturbed.
+The buffer holds 256 words. When it overflows, each dropped word sets
+``STATUS`` bit 4, counts in ``ERR_OVERFLOW`` and is owed. As soon as the buffer
+has room, a zero word (all 96 bits 0) is queued for each owed word, oldest
+first and ahead of any newer word, one a cycle. Every line therefore delivers
+exactly its output count, with a zero word in place of each dropped word, and
+the number of zero words that replace dropped ones equals ``ERR_OVERFLOW``
+while it has not saturated. Words already held are not disturbed. A core reset
+clears the owed count.
 
 
 Register ring
@@ -227,7 +237,17 @@ reset. An accepted read request clears the read data's ready flag, and the
 returning answer sets it. A fetch returns the data with 0x01 while the flag is
 set and does not clear it. It returns 0x00 and 0x03 while the flag is clear.
 While the ring side sees the core in reset a fetch returns 0x00 and 0x02
-(busy), whatever the flag. A write leaves the read data and the flag alone.
+(busy), whatever the flag. A fetch also returns 0x00 and 0x02 when no read
+request has been accepted since the last reset of either domain, so a read
+that was lost in a reset is answered busy and the host asks again. A write
+leaves the read data and the flag alone.
+
+The block never sends a packet of its own. A write or read request is
+answered in bytes 2 and 3 of the request's own packet as it passes, and read
+data return in a fetch packet that the host sends. An answer therefore never
+meets a forwarded packet, and any number of packets may be on the ring. A
+packet for another block is forwarded with its hop less one, also while a
+read request of this block waits for the core.
 
 Ring requests are performed one at a time in the order accepted, so two ring
 requests never meet. A request is performed a few ``clk`` cycles after it is
@@ -302,7 +322,9 @@ value shown on a core reset.
      - ``LINE_SAMPLES``
      - R/W
      - 0
-     - ``N``, line length in samples (16 bits), 0 disables the marker check
+     - ``N``, line length in samples (16 bits, a multiple of 4 from 64).
+       Bits 1:0 read 0 and ignore writes. While ``N`` is 0 the lanes do
+       not start
    * - 0x12
      - ``LINE_GO``
      - W
@@ -349,20 +371,25 @@ value shown on a core reset.
      - 0
      - 46-bit staging word, bits ``[8n+7:8n]`` in ``COEF_DATAn``
    * - 0x40 + 6k, 0x41 + 6k
-     - ``START_k``
+     - ``START_0_k``
      - R/W
      - 0
-     - gain segment ``k`` (0 to 7) start depth (12 bits)
+     - record 0 gain segment ``k`` (0 to 7) start depth (12 bits)
    * - 0x42 + 6k, 0x43 + 6k
-     - ``GAIN_k``
+     - ``GAIN_0_k``
      - R/W
      - 0
      - gain at the start, unsigned Q4.12
    * - 0x44 + 6k, 0x45 + 6k
-     - ``SLOPE_k``
+     - ``SLOPE_0_k``
      - R/W
      - 0
      - gain slope, signed, 1/256 of a gain step per output
+   * - 0x70 + 6k to 0x75 + 6k
+     - ``START_1_k``, ``GAIN_1_k``, ``SLOPE_1_k``
+     - R/W
+     - 0
+     - record 1 gain segment ``k``, same layout
 
 ``STATUS`` bits are set by events and cleared by writing 1. The error
 counters are 8-bit and saturate at 255. Each of ``ERR_BAD_WORD``,
@@ -405,23 +432,29 @@ A reset of either domain may come alone, at any time, in mid-traffic.
      - handshake
    * - core (``rst_n`` low)
      - every core flop: registers, line queue and state, loader, frame control,
-       lane positions and marker state, recursion states, output buffer,
-       ``STATUS`` and counters
+       ``frame_arm``, lane start, positions and marker state, recursion
+       states, output buffer and its owed count, ``STATUS`` and counters
      - SRAM contents (line table, coefficients, history)
      - the ring side holds its handshake state and read data flag in reset
        while it sees the core in reset, forwards every packet and answers
-       this block's packets with busy
+       this block's packets with busy. The core side holds its own until
+       the ring side has left reset
    * - ring (``ring_rst_n`` low)
      - packet parser (it expects a header), ring handshake state, read data
        and its flag. ``ring_out`` is held at 0x00
      - every core register and all core traffic
      - the core holds its own handshake state in reset while it sees the ring
-       in reset
+       in reset, and until the ring side has left reset
 
-Neither reset replays or invents a request. A request accepted before a core
+Neither reset replays or invents a request. Each side leaves its handshake
+reset only after the other side confirms, through a synchronizer, that it has
+left its own. The ring side sees the core reset through a synchronizer with
+asynchronous assertion, so even a core reset of a few ``clk`` cycles between
+two ``ring_clk`` edges resets both sides. A request accepted before a core
 reset and not yet performed is lost. A request accepted before a ring reset is
 performed once if the core saw its toggle before it saw the reset, and is lost
-otherwise. Read data waiting for a fetch are lost with either reset.
+otherwise. Read data waiting for a fetch are lost with either reset, and a
+fetch is then answered busy until a new read request is accepted.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -443,8 +476,8 @@ First access after a reset
      - first access taken
    * - core
      - the lane word sampled at the third rising ``clk`` edge at which
-       ``rst_n`` is high. Words at the first two such edges are ignored. Each
-       lane then waits for its first marker.
+       ``rst_n`` is high. Words at the first two such edges are ignored. The
+       lanes then settle and start as given under Lanes.
    * - core, seen from the ring
      - the first request after the reset is accepted if its header is
        sampled at the fifth rising ``ring_clk`` edge after ``rst_n`` rises,
@@ -458,7 +491,7 @@ First access after a reset
        carries the byte sampled there.
 
 After a core reset the line sequence starts again. The first line accepted
-afterwards runs line 0 of the acquisition that starts at the lanes' next
+afterwards runs line 0, the acquisition line that begins at the lanes' start
 marker.
 
 
@@ -493,23 +526,34 @@ Where requests meet
    * - ``LINE_GO`` for the record of the running line
      - queued as usual. The record is loaded again when the running line
        ends, with the words it then holds
-   * - output buffer full
-     - the newest word is dropped, ``STATUS`` bit 4 is set and
-       ``ERR_OVERFLOW`` counts
+   * - output word arrives while the buffer is full or words are owed
+     - the word is dropped and owed, ``STATUS`` bit 4 is set and
+       ``ERR_OVERFLOW`` counts. A zero word takes its place as soon as the
+       buffer has room, before any newer word. A word that arrives in the
+       cycle in which a zero word is written is dropped and owed as well
    * - early line marker
      - ``stat_error[1]`` pulses, ``STATUS`` bit 1 is set and ``ERR_MARKER``
-       counts. Positions and data do not move
+       counts. The lane completes its gathered word with zeros and moves on
+       to the expected line start
+   * - late line marker
+     - the same report. The lane moves back to the line start that it passed
+       without a marker, and that line's samples are written again
    * - missing line marker
-     - the same report when the sample that should follow the marker
-       arrives. Positions and data do not move
+     - the same report when the sample that would get the expected line
+       start arrives. The expected line start moves on by ``N`` and positions
+       continue
    * - write to ``LINE_SAMPLES`` while lanes run
-     - each lane's expected marker advances by the value in force when it
+     - each lane's expected line start advances by the value in force when it
        advances, and line ``k + 1`` starts ``N`` after line ``k`` with the
-       value in force when line ``k``'s load starts. The host writes ``N``
-       after a core reset and before the first marker
-   * - write to a gain segment during a line
+       value in force when line ``k``'s load starts. The lanes are not
+       realigned by the write. The host writes ``N`` after a core reset and
+       before the lanes start
+   * - write to a record's gain segments while a line of that record is
+       queued or running
      - outputs whose gain is computed after the write use the new byte. The
-       bytes of one field take effect separately (order free)
+       bytes of one field take effect separately (order free). The host
+       rules in the design plan exclude this. A write to the other record's
+       segments does not change the running line
    * - ``STATUS`` clear in the cycle of a new event
      - the event wins and the bit stays set
    * - counter clear in the cycle of a new event
@@ -560,7 +604,12 @@ the south edge.
    * - ``frame_samples``
      - in
      - 16
-     - ``N`` for the marker check, 0 disables it
+     - ``N`` for the lanes' marker realignment
+   * - ``frame_arm``
+     - in
+     - 1
+     - lanes may start, held high from the cycle the top arms until the next
+       core reset
    * - ``prm_valid``
      - in
      - 1
@@ -600,6 +649,11 @@ the south edge.
      - 16
      - minimum over the 16 lanes of the written count as it stood 6 cycles
        earlier, running, mod 2^16
+   * - ``stat_settled``
+     - out
+     - 1
+     - every one of the 16 lanes has seen a marker and 32 sample words since
+       its latest one
    * - ``stat_error``
      - out
      - 3
@@ -624,5 +678,5 @@ holds one coefficient write until a cycle with no coefficient read, which
 comes within 40 cycles. A partition gathers words 0 to 2 of a state and
 writes the whole state when word 3 arrives, so a state load that stops before
 word 3 leaves the state unchanged. While its registered reset is low a partition takes no
-lane word, holds ``psum_valid`` and ``stat_error`` low and reports a ready
-count of 0.
+lane word, holds ``psum_valid``, ``stat_settled`` and ``stat_error`` low and
+reports a ready count of 0.

@@ -140,24 +140,88 @@ the previous one, which keeps positions aligned, and pulses ``stat_error[0]``.
 An absolute high followed by anything other than an absolute low is dropped,
 ``stat_error[0]`` pulses, and the following word is processed normally.
 
-Each lane keeps a 16-bit running sample position. Before the first marker
-after reset every word is ignored, without samples or errors. The first marker
-sets the position to 0. From then on the position counts every sample and
-wraps, and later markers never move it. Line ``k`` starts at position
-``S_k = k * N`` (mod 2^16), where ``N`` is ``LINE_SAMPLES``. Sample ``i`` of
-line ``k`` has running position ``S_k + i`` and history slot
-``(S_k + i) mod 256``. Lane skew therefore only delays the frame trigger.
+Each lane keeps a 16-bit running sample position. Line ``k`` starts at
+position ``S_k = k * N`` (mod 2^16), where ``N`` is ``LINE_SAMPLES``. ``N`` is
+a multiple of 4, so every line starts on a history word. Sample ``i`` of line
+``k`` has running position ``S_k + i`` and history slot ``(S_k + i) mod 256``.
+Lane skew therefore only delays the frame trigger.
 
-The marker check runs only when ``N`` is not 0. A lane expects its next marker
-at position ``X``, first ``N`` after the first marker. A marker that arrives
-just before the sample that would get position ``X`` is correct and advances
-``X`` by ``N``. A marker at any other position is early and pulses
-``stat_error[1]`` with no other effect. If a sample gets position ``X`` and no
-correct marker came first, the marker is missing, ``stat_error[1]`` pulses and
-``X`` advances by ``N``. Lines are placed by count alone, so marker errors
-never move data. Several bad words or marker errors in one cycle of a
-partition give one pulse.
+Several bad words or marker errors in one cycle of a partition give one pulse.
 
+Lane start
+----------
+
+After a core reset a lane decodes nothing until its start marker, so it keeps
+no sample and reports no error. It still watches its words:
+
+* ``seen`` is set by its first marker
+* ``since`` counts the words that would give a sample (delta, absolute low and
+  bad words) since its latest marker, saturating at 32. Absolute highs and
+  markers do not count.
+
+A lane is settled when ``seen`` is set and ``since`` has reached 32. Each
+partition reports ``stat_settled`` when its 16 lanes are settled. The top
+raises ``frame_arm`` once all four partitions report it and ``N`` is not 0,
+and holds it until the next core reset. Each lane then starts at its first
+marker while armed. That marker sets its position to 0 and its next expected
+line start ``X`` to ``N``.
+
+This puts every lane on the same marker. Lane skew is at most 16 samples, so
+when the slowest lane is 32 samples past a marker, every lane has passed that
+same marker, and because ``N`` is at least 64, none is near the next one. A
+core reset that ends while the lanes straddle a marker therefore cannot start
+them on different lines. The lanes that had passed the marker before the reset
+ended see their first marker one line later, and the arm waits for them.
+
+Line 0 after a core reset is the acquisition line that begins at the start
+marker, the first marker after every lane has settled. ``N`` is written after
+a core reset and before the lanes start. A later write takes effect at the
+next advance of each lane's ``X`` and for the next line start at the top, and
+does not realign the lanes.
+
+Marker realignment
+------------------
+
+After the start every marker realigns its lane. ``P`` is the position that the
+next sample would get, ``X`` the next expected line start, and ``D = X - P``
+(mod 2^16). ``P <= X`` always holds, because a sample that would get ``X``
+advances ``X`` first.
+
+.. list-table:: What a marker does
+   :header-rows: 1
+
+   * - case
+     - condition
+     - action
+   * - correct
+     - ``D = 0``
+     - ``X`` advances by ``N``
+   * - early (words were lost)
+     - ``0 < D <= N/2``
+     - ``stat_error[1]`` pulses. If ``P[1:0]`` is not 0 the gathered word is
+       completed with zeros and written like a complete word. Then ``P``
+       becomes ``X`` and ``X`` advances by ``N``.
+   * - late (extra words)
+     - ``D > N/2``
+     - ``stat_error[1]`` pulses, the gathered word is dropped and ``P`` moves
+       back to ``X - N``, the line start that was already reported missing.
+       ``X`` is unchanged, and the samples from ``X - N`` on are written
+       again.
+   * - missing
+     - a sample would get position ``X`` with no marker first
+     - ``stat_error[1]`` pulses, ``X`` advances by ``N`` and the sample gets
+       position ``X``
+
+After an early marker the positions from the next word up to ``X - 1`` are not
+written, and they keep whatever the history held. The model treats them as
+unknown, and an output that reads one of them is a don't-care word.
+
+A lane's written count is still the position of its first sample not yet
+written. After an early marker it passes the skipped positions with the write
+of the zero-completed word, or with the lane's next write. After a late marker
+it follows the new position at the lane's next write. Frames of the line that
+a late marker moves back into cannot run on the overrun, as long as the
+overrun is shorter than that line's first trigger sample ``2*m0 + L``.
 
 Sample history
 ==============
@@ -461,6 +525,12 @@ samples, the programmed focusing delay.
 
 ``frame_start`` reaches the four partitions in the same cycle.
 
+Each record has its own depth gain curve. When a load ends the top notes the
+record of the line just loaded, and the depth gain uses that record's segments
+from then on. A line's outputs therefore use its own record's curve, because
+the previous line's last output leaves the gain stage about 50 cycles after
+its ``frame_start``, while the next load ends at least 1,064 cycles after it.
+
 The first frame waits because history writes happen only in the free cycles
 of running frames. Once frames run, a sample waits up to about 48 cycles for
 its write, against none before the first frame. Without the wait the later
@@ -493,9 +563,9 @@ on the lane pins.
    * - total
      - 1,132
 
-The new line's first trigger sample comes ``2*m0 + L + 1`` samples after the
-old line's last, and at the full rate a lane delivers a sample every 20
-cycles. 1,132 cycles are 56.6 sample times, so with lines back to back at the
+The new line's first trigger sample comes at least ``2*m0 + L + 1`` samples
+after the old line's last, and at the full rate a lane delivers a sample every
+20 cycles. 1,132 cycles are 56.6 sample times, so with lines back to back at the
 full rate we require ``2*m0 + L >= 56`` (1,140 cycles, 8 cycles of margin), or
 an idle gap in the lanes that makes up the difference. A second copy of the
 6,144 state flops would remove the limit and is not used.
@@ -507,11 +577,21 @@ still run. A late line can read history that has already been overwritten.
 Host rules
 ----------
 
-.. list-table:: Rules the host keeps for each line
+.. list-table:: Rules the host keeps
    :header-rows: 1
 
    * - rule
      - reason
+   * - ``N`` a multiple of 4 (bits 1:0 of ``LINE_SAMPLES`` read 0 and ignore
+       writes)
+     - line starts on a history word, zero completion of early markers
+   * - ``N >= 64``
+     - every lane starts on the same marker
+   * - ``N`` written after a core reset, before the lanes start
+     - no lane starts while ``N`` is 0, and realignment uses ``N``
+   * - a record's gain segments written only while no line of that record is
+       queued or running
+     - otherwise the line's outputs depend on when the write lands
    * - ``2(m0 + M - 1) + L <= N - 1``
      - the last frame's trigger lies in the line
    * - every tap of frame ``m`` lies in ``[2m + L - 228, 2m + L]``
@@ -563,9 +643,10 @@ Top datapath
 
 The beam summer adds the four partial sums of each beam in two pipeline stages.
 The depth gain is an unsigned Q4.12 factor ``g`` (4096 is 1.0), linear in depth
-in up to eight programmed segments held in flops. For output ``m`` the active
-segment ``k`` is the highest with ``START_k <= m``, and with no active segment
-``g`` is 0. Then
+in up to eight programmed segments held in flops. Each record has its own eight
+segments, and the gain uses those of the record whose load ended last (see Line
+sequencing). For output ``m`` the active segment ``k`` is the highest with
+``START_k <= m``, and with no active segment ``g`` is 0. Then
 
 * ``g(m) = clamp(GAIN_k + ((SLOPE_k * (m - START_k)) >>> 8), 0, 65535)``
 * ``out_b = sat24((sum_b * g + 2^11) >>> 12)``
@@ -576,8 +657,22 @@ the interface specification.
 
 The output buffer is one ``fakeram_256x128`` used as a FIFO with a small flop
 prefetch buffer, so ``out_valid`` and ``out_ready`` run at one word a cycle.
-It holds 256 words in all. A word that arrives while 256 are held is dropped,
-``STATUS`` bit 4 is set and ``ERR_OVERFLOW`` counts.
+It holds 256 words in all.
+
+When the receiver holds ``out_ready`` low too long the buffer drops words but
+keeps the count of each line. It keeps ``owed``, a 16-bit count of dropped
+words that saturates at 65535.
+
+* A word that arrives while 256 words are held, or while ``owed`` is not 0, is
+  dropped. ``STATUS`` bit 4 is set, ``ERR_OVERFLOW`` counts and ``owed`` grows
+  by one.
+* While ``owed`` is not 0 and the buffer has room, a zero word (all 96 bits 0)
+  is written in place of the oldest dropped word and ``owed`` falls by one, at
+  most one a cycle and ahead of any newer word. A word that arrives in a cycle
+  that writes a zero word is dropped and owed, so ``owed`` stays.
+
+The receiver therefore gets exactly one word per frame, with a zero word in
+place of each dropped one. A core reset clears ``owed``.
 
 
 Latency
@@ -709,9 +804,20 @@ false path.
 Resets are active low. ``rst_n`` passes a two-flop synchronizer with
 asynchronous assertion and synchronous release, and ``scan_mode`` bypasses it.
 The partitions take the synchronized reset and register it once at the pin.
-``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``. Each side
-of the ring crossing also receives the other side's synchronized reset through
-a two-flop synchronizer and holds its own handshake state in reset meanwhile.
+``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``.
+
+Each side of the ring crossing holds its handshake state in reset until the
+other side confirms that it has left reset.
+
+* The ring side holds it while ``ring_rst_n`` or the core reset is seen on
+  ``ring_clk``. The core reset reaches it through a reset synchronizer with
+  asynchronous assertion, so a core reset of a few ``clk`` cycles between two
+  ``ring_clk`` edges is still caught.
+* The core side holds it while the core or the ring is in reset, and also until
+  the end of the ring side's handshake reset has passed a two-flop synchronizer
+  to ``clk``. The ring side has then cleared its request toggle, so the core
+  can't take an old toggle for a new request.
+
 The kit's scan flops have no asynchronous reset, so every flop outside the
 reset synchronizers has a synchronous reset. What each reset clears is given
 in the interface specification.
@@ -978,7 +1084,9 @@ Verification
 ============
 
 The bit-exact model comes first, and the bench checks every output word of
-``kahayan_rbf`` against the model's expected words. The bench has eight runs.
+``kahayan_rbf`` against the model's expected words. A word that the model marks
+as don't care, because one of its taps reads a lane position that was never
+written, is skipped and counted. The bench has nine runs.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -988,12 +1096,13 @@ The bit-exact model comes first, and the bench checks every output word of
    * - ``workload``
      - sustained full rate with the lanes in step, output interval and latency
    * - ``minimum_gap``
-     - four lines back to back at ``2*m0 + L = 56``, then a line at 42 that
+     - four lines back to back at ``2*m0 + L = 56``, then a line at 43 that
        must set ``LINE_LATE`` once, and core resets in mid-traffic that cut
        ring writes, with the first lane word and ring requests after each
    * - ``slow_lanes``
-     - one lane word per 100 cycles over the last 100 slots of a line that
-       ends part way through a word, a pause, then one word per 40 cycles
+     - one lane word per 100 cycles up to the last trigger sample of a line,
+       which lies part way through a word, a pause, then one word per 40
+       cycles
    * - ``skew``
      - lane delays at the tolerance with lines back to back, and ring writes
        to the table and coefficients that meet the loader and running frames
@@ -1001,14 +1110,28 @@ The bit-exact model comes first, and the bench checks every output word of
      - full-scale alternating samples, interpolator overshoot and saturation,
        gain clamping and output saturation
    * - ``wraps``
-     - history, output buffer and line record wraps, and output back-pressure
-       to overflow
+     - lines on records 0, 1, 0, 1 with their own lags and gain curves, a
+       record's gain written while the other record's line runs, history,
+       output buffer and line record wraps, and output back-pressure to
+       overflow with zero words in place of the dropped ones
    * - ``errors``
-     - bad words, marker errors and recursion range errors, and ring resets
-       in mid-traffic
+     - bad words, an early marker that skips part of a line and runs into the
+       next, a missing marker, recursion range errors, don't-care words, and
+       ring resets in mid-traffic
+   * - ``realign``
+     - lane streams that begin inside a marker's skew window, as a core reset
+       leaves them, with lane skew at the tolerance, then a lost word and an
+       extra word in one line, with the lines after it exact
    * - ``ring_registers``
      - every register at 100 MHz ring rate, table and coefficient address
-       increments and wraps, packets for other blocks, each reset alone
+       increments and wraps, packets for other blocks while a read request
+       waits, each reset alone, a core reset of a few cycles between two
+       ``ring_clk`` edges, and a fetch after a read lost in a reset
+
+The model's own tests cover the lane start and every marker case, the gain
+per record and its write rule, the ready-count comparisons across the 16-bit
+wrap (the bench cannot reach a wrap, which takes 65,536 samples a lane), and
+don't-care words.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1017,14 +1140,18 @@ The bit-exact model comes first, and the bench checks every output word of
      - result
      - run
    * - bench against the model
-     - all eight runs pass (12 of 12 items)
+     - all eight runs passed (12 of 12 items), before the changes of the
+       second review
      - sign-off run of ``kahayan_rbf``, bench check
    * - output interval
-     - 40 cycles (limit 40)
+     - 40 cycles (limit 40), before the changes of the second review
      - same run, ``bench_output_interval_cycles``
    * - latency
-     - 124 cycles (limit 192)
+     - 124 cycles (limit 192), before the changes of the second review
      - same run, ``bench_latency_cycles``
+   * - model tests
+     - 47 pass
+     - ``python3 -m unittest discover -s model/tests -t .``
    * - recursion bound, programmed geometry
      - ``|U - sqrt(S)| <= 0.5`` unit
      - model recursion test, 3,000 geometries

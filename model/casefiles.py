@@ -8,6 +8,7 @@ PARAM_NAMES = (
 )
 COUNTER_NAMES = ("bad_word", "marker", "range", "line_late", "overflow")
 LINE_FIELDS = ("record", "m0", "count", "lag", "start", "first_output")
+DONT_CARE = 1 << 96
 
 
 def _write(path, lines):
@@ -17,7 +18,7 @@ def _write(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(directory, params, lanes, program, lines, expected, errors):
+def write_case(directory, params, lanes, program, lines, expected, errors, starts):
     os.makedirs(directory, exist_ok=True)
     _write(os.path.join(directory, "params.hex"),
            ["%08x // %s" % (params[name], name) for name in PARAM_NAMES])
@@ -38,9 +39,12 @@ def write_case(directory, params, lanes, program, lines, expected, errors):
     _write(os.path.join(directory, "program.hex"), ["%04x" % entry for entry in program])
     _write(os.path.join(directory, "lines.hex"),
            [" ".join("%04x" % line[name] for name in LINE_FIELDS) for line in lines])
-    _write(os.path.join(directory, "expected.hex"), ["%024x" % word for word in expected])
+    _write(os.path.join(directory, "expected.hex"),
+           ["%025x" % (DONT_CARE if word is None else word) for word in expected])
     _write(os.path.join(directory, "errors.hex"),
            ["%03x // %s" % (errors[name], name) for name in COUNTER_NAMES])
+    _write(os.path.join(directory, "starts.hex"),
+           ["%04x // lane %d" % (slot, lane) for lane, slot in enumerate(starts)])
 
 
 def _read_values(path):
@@ -66,6 +70,13 @@ def read_case(directory):
     program = _read_values(os.path.join(directory, "program.hex"))
     fields = _read_values(os.path.join(directory, "lines.hex"))
     lines = [dict(zip(LINE_FIELDS, fields[i:i + len(LINE_FIELDS)])) for i in range(0, len(fields), len(LINE_FIELDS))]
-    expected = _read_values(os.path.join(directory, "expected.hex"))
+    expected = []
+    for word in _read_values(os.path.join(directory, "expected.hex")):
+        if word & DONT_CARE and word != DONT_CARE:
+            raise ValueError("don't-care word with value bits set: %025x" % word)
+        expected.append(None if word & DONT_CARE else word)
     errors = dict(zip(COUNTER_NAMES, _read_values(os.path.join(directory, "errors.hex"))))
-    return params, lanes, program, lines, expected, errors
+    starts = _read_values(os.path.join(directory, "starts.hex"))
+    if len(starts) != params["lanes"]:
+        raise ValueError("starts.hex holds %d entries, expected %d" % (len(starts), params["lanes"]))
+    return params, lanes, program, lines, expected, errors, starts

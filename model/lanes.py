@@ -3,6 +3,8 @@ from dataclasses import dataclass, field
 DELTA, HIGH, LOW, MARKER, BAD = range(5)
 
 SAMPLE_BITS = 14
+POSITION_BITS = 16
+SETTLE_WORDS = 32
 
 
 def wrap_sample(value):
@@ -43,35 +45,87 @@ def bad_word(spare=0):
     return 0x3C0 | (spare & 0x3F)
 
 
+# ARM
+
+def settle_flags(entries):
+    """Per slot, whether the lane is settled at the end of that slot."""
+    flags = []
+    seen = False
+    since = 0
+    for word in entries:
+        if word is not None:
+            kind = word_kind(word)
+            if kind == MARKER:
+                seen = True
+                since = 0
+            elif kind != HIGH:
+                since = min(since + 1, SETTLE_WORDS)
+        flags.append(seen and since >= SETTLE_WORDS)
+    return flags
+
+
+def arm_slot(lanes, line_samples):
+    """First slot at whose end every lane is settled, or None."""
+    if line_samples == 0:
+        return None
+    flags = [settle_flags(entries) for entries in lanes]
+    for slot in range(min(len(f) for f in flags)):
+        if all(f[slot] for f in flags):
+            return slot
+    return None
+
+
+# DECODE
+
 @dataclass
 class LaneTrace:
-    samples: list = field(default_factory=list)       # value by running position
-    sample_slots: list = field(default_factory=list)  # slot that carried each sample
+    samples: dict = field(default_factory=dict)       # value by running position, latest write
+    sample_slots: dict = field(default_factory=dict)  # slot of the latest write by position
+    start_slot: int = None                            # slot of the marker that started the lane
+    end_position: int = 0                             # position the next sample would get
     bad_events: list = field(default_factory=list)    # slots with a bad-word pulse
     marker_events: list = field(default_factory=list) # slots with a marker-error pulse
-    marker_slots: list = field(default_factory=list)  # slots of every marker after the first
+    marker_slots: list = field(default_factory=list)  # slots of every marker after the start
+    rewrites: list = field(default_factory=list)      # (first, end) positions sent again after a late marker
+
+    def window(self, position, count):
+        """Values at count positions from position, or None when one of them is unknown."""
+        values = []
+        for p in range(position, position + count):
+            if p not in self.samples:
+                return None
+            values.append(self.samples[p])
+        return values
 
 
-def decode_lane(entries, line_samples):
-    """Decode one lane. entries holds a 10-bit word or None (no word) per slot."""
+def decode_lane(entries, line_samples, arm):
+    """Decode one lane that may start at its first marker after slot arm (None: never).
+
+    entries holds a 10-bit word or None (no word) per slot. Positions are kept
+    without the 16-bit wrap, which the cases never reach.
+    """
     trace = LaneTrace()
+    if arm is None or line_samples == 0:
+        return trace
+    half = line_samples // 2
     started = False
     previous = 0
     high = None
-    expected_marker = None
+    position = 0
+    expected = 0
 
     for slot, word in enumerate(entries):
         if word is None:
             continue
         kind = word_kind(word)
 
-        # ignored until the first marker
+        # waiting for the start marker
         if not started:
-            if kind == MARKER:
+            if kind == MARKER and slot > arm:
                 started = True
-                previous = 0
-                high = None
-                expected_marker = line_samples if line_samples else None
+                trace.start_slot = slot
+                position = 0
+                expected = line_samples
             continue
 
         bad = False
@@ -97,24 +151,38 @@ def decode_lane(entries, line_samples):
         elif kind == MARKER:
             previous = 0
             trace.marker_slots.append(slot)
-            if expected_marker is not None:
-                if len(trace.samples) == expected_marker:
-                    expected_marker += line_samples
-                else:
-                    trace.marker_events.append(slot)
+            distance = (expected - position) % (1 << POSITION_BITS)
+            if distance == 0:
+                expected += line_samples
+            elif distance <= half:
+                # early: the partly gathered word is completed with zeros
+                trace.marker_events.append(slot)
+                if position % 4:
+                    for p in range(position, (position | 3) + 1):
+                        trace.samples[p] = 0
+                        trace.sample_slots[p] = slot
+                position = expected
+                expected += line_samples
+            else:
+                # late: back to the line start that was reported missing
+                trace.marker_events.append(slot)
+                trace.rewrites.append((expected - line_samples, position))
+                position = expected - line_samples
         else:
             bad = True
             sample = previous
 
         if sample is not None:
-            if expected_marker is not None and len(trace.samples) == expected_marker:
+            if position == expected:
                 trace.marker_events.append(slot)
-                expected_marker += line_samples
-            trace.samples.append(sample)
-            trace.sample_slots.append(slot)
+                expected += line_samples
+            trace.samples[position] = sample
+            trace.sample_slots[position] = slot
+            position += 1
             previous = sample
 
         if bad:
             trace.bad_events.append(slot)
 
+    trace.end_position = position
     return trace

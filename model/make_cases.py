@@ -8,8 +8,9 @@ from . import block, casefiles, interp, recursion
 from .lanes import (bad_word, delta_word, high_word, low_word, marker_word, wrap_sample)
 
 LANES = block.LANES
-FORMAT_VERSION = 1
+FORMAT_VERSION = 2
 PREAMBLE_SLOTS = 3
+SETTLE_SAMPLES = 64
 LATE_GAP = 56
 
 
@@ -69,6 +70,10 @@ def tight_count(line_samples, m0, lag):
     return (line_samples - 1 - lag) // 2 - m0 + 1
 
 
+def round_line_samples(needed):
+    return max(block.LINE_SAMPLES_MIN, (needed + 3) & ~3)
+
+
 # SIGNALS
 
 def echo_signal(rng, positions, directions, length, amplitude, noise, scatterers, frequency=0.08):
@@ -111,67 +116,112 @@ def needs_absolute(samples):
     return count
 
 
-def encode_lines(rng, lane_samples, injections, pauses):
+def settle_prefix(rng):
+    """Junk words, a marker and enough samples for the lane to settle before line 0."""
+    words = []
+    for _ in range(PREAMBLE_SLOTS):
+        kind = int(rng.integers(0, 4))
+        junk = int(rng.integers(0, 256))
+        words.append([delta_word(junk - 128), high_word(junk << 6), low_word(junk), bad_word(junk)][kind])
+    words.append(marker_word(int(rng.integers(0, 64))))
+    words.extend(delta_word(int(d)) for d in rng.integers(-20, 21, SETTLE_SAMPLES))
+    return words
+
+
+def line_words(rng, samples, extra, faults, split):
+    """Words of one lane for one line, and the word count up to the end of sample split."""
+    lost = [i for i, fault in faults.items() if fault == "lost_word"]
+
+    # Spare absolute pairs go to the first samples of the line that do not need one
+    # anyway, so that every lane has spent its extra words before the first frame is due
+    # and the trigger samples of a line at the full rate arrive exactly 40 cycles apart
+    candidates = [i for i in range(len(samples))
+                  if -256 <= wrap_sample(samples[i] - (samples[i - 1] if i else 0)) <= 255 and i not in lost]
+    forced = set(candidates[:extra])
+
+    words = []
+    if not faults.get("skip_marker"):
+        words.append(marker_word(int(rng.integers(0, 64))))
+    previous = 0
+    split_words = None
+    for i, sample in enumerate(samples):
+        fault = faults.get(i)
+        if fault == "bad_word":
+            words.append(bad_word(int(rng.integers(0, 64))))
+        elif fault == "lone_low":
+            words.append(low_word(sample, 0))
+        elif fault == "lost_word":
+            if i in forced or not -256 <= wrap_sample(sample - previous) <= 255:
+                raise ValueError("the lost word must be a delta word")
+            words.append(None)
+            previous = sample
+        else:
+            if fault == "dropped_high":
+                words.append(high_word(int(rng.integers(0, 1 << 14))))
+            if fault == "extra_word":
+                words.append(delta_word(0))
+            absolute = i in forced
+            if fault == "early_marker":
+                words.append(marker_word(int(rng.integers(0, 64))))
+                previous = 0
+                absolute = True
+            words.extend(sample_words(sample, previous, absolute, rng))
+            previous = sample
+        if i == split:
+            split_words = len(words)
+    return words, split_words
+
+
+def align(streams):
+    slots = max(len(words) for words in streams)
+    for words in streams:
+        words.extend([None] * (slots - len(words)))
+
+
+def encode_lines(rng, lane_samples, injections, pauses, prefixes=None):
     """Lane words for every line, with the same slot count per line on every lane.
 
     lane_samples[line][lane] holds the samples of that line. injections maps
-    (line, lane, index) to a fault placed at that sample. pauses maps a line to
-    idle slots appended after it.
+    (line, lane, index) to a fault placed at that sample, or (line, lane,
+    "skip_marker") to True. pauses maps (line, index) to idle slots after that
+    sample of the line on every lane. prefixes holds the words sent ahead of
+    line 0 on each lane, by default a settle prefix.
     """
-    streams = [[] for _ in range(LANES)]
-    for lane in range(LANES):
-        for _ in range(PREAMBLE_SLOTS):
-            kind = int(rng.integers(0, 4))
-            junk = int(rng.integers(0, 256))
-            streams[lane].append([delta_word(junk - 128), high_word(junk << 6), low_word(junk), bad_word(junk)][kind])
+    if prefixes is None:
+        streams = [settle_prefix(rng) for _ in range(LANES)]
+    else:
+        if pauses:
+            raise ValueError("a pause would undo the lead of the given prefixes")
+        streams = [list(words) for words in prefixes]
 
     for line, per_lane in enumerate(lane_samples):
         required = [needs_absolute(samples) for samples in per_lane]
         target = max(required) + 1
+        pause = [(index, idle) for (paused_line, index), idle in pauses.items() if paused_line == line]
+        split, idle = pause[0] if pause else (None, 0)
+        parts = []
         for lane, samples in enumerate(per_lane):
-            forced = set()
-            candidates = [i for i in range(1, len(samples))]
-            rng.shuffle(candidates)
-            # Spare absolute pairs go to the first samples of the line that do not need one
-            # anyway, so that every lane has spent its extra words before the first frame is due
-            # and the trigger samples of a line at the full rate arrive exactly 40 cycles apart
-            candidates = [i for i in range(len(samples))
-                          if -256 <= wrap_sample(samples[i] - (samples[i - 1] if i else 0)) <= 255]
-            extra = target - required[lane]
-            for i in candidates:
-                if len(forced) >= extra:
-                    break
-                forced.add(i)
+            faults = {key[2]: fault for key, fault in injections.items() if key[:2] == (line, lane)}
+            parts.append(line_words(rng, samples, target - required[lane], faults, split))
 
-            words = streams[lane]
-            if injections.get((line, lane, "skip_marker")) is None:
-                words.append(marker_word(int(rng.integers(0, 64))))
-            previous = 0
-            for i, sample in enumerate(samples):
-                fault = injections.get((line, lane, i))
-                if fault == "bad_word":
-                    words.append(bad_word(int(rng.integers(0, 64))))
-                    continue
-                if fault == "lone_low":
-                    words.append(low_word(sample, 0))
-                    continue
-                if fault == "dropped_high":
-                    words.append(high_word(int(rng.integers(0, 1 << 14))))
-                absolute = i in forced
-                if fault == "early_marker":
-                    words.append(marker_word(int(rng.integers(0, 64))))
-                    previous = 0
-                    absolute = True
-                words.extend(sample_words(sample, previous, absolute, rng))
-                previous = sample
-        if line in pauses:
-            for words in streams:
-                words.extend([None] * pauses[line])
+        if split is None:
+            for words, (part, _) in zip(streams, parts):
+                words.extend(part)
+            continue
+        for words, (part, split_words) in zip(streams, parts):
+            words.extend(part[:split_words])
+        align(streams)
+        for words, (part, split_words) in zip(streams, parts):
+            words.extend([None] * idle + part[split_words:])
+        align(streams)
 
-    slots = max(len(words) for words in streams)
-    for words in streams:
-        words.extend([None] * (slots - len(words)))
+    align(streams)
     return streams
+
+
+def delayed_lanes(lanes, delays):
+    longest = max(delays)
+    return [[None] * d + list(entries) + [None] * (longest - d) for entries, d in zip(lanes, delays)]
 
 
 # PROGRAM
@@ -208,11 +258,11 @@ class ProgramBuilder:
                 self.staging[4] = word >> 32
             self.write(block.TABLE_DATA + 4, self.staging[4])
 
-    def gain(self, segments):
+    def gain(self, segments, record=0):
         for k, (start, gain, slope) in enumerate(segments):
             if not (0 <= start < 4096 and 0 <= gain < 65536 and -32768 <= slope < 32768):
                 raise ValueError("gain segment %d out of range" % k)
-            base = block.GAIN_BASE + 6 * k
+            base = block.GAIN_BASE[record] + 6 * k
             self.write_value(base, start, 2)
             self.write_value(base + 2, gain, 2)
             self.write_value(base + 4, slope & 0xFFFF, 2)
@@ -240,6 +290,9 @@ class ProgramBuilder:
 
 class Case:
     def __init__(self, name, taps, line_samples, seed, slot_cycles=20, lane_delay_slots=16):
+        if line_samples % 4 or line_samples < block.LINE_SAMPLES_MIN:
+            raise ValueError("%s: LINE_SAMPLES %d is not a multiple of 4 from %d" % (
+                name, line_samples, block.LINE_SAMPLES_MIN))
         self.name = name
         self.taps = taps
         self.line_samples = line_samples
@@ -248,18 +301,21 @@ class Case:
         self.lane_delay_slots = lane_delay_slots
         self.program = ProgramBuilder()
         self.program.write_value(block.LINE_SAMPLES, line_samples, 2)
-        self.lines = []           # (record, m0, count, lag)
         self.expected_late = 0
+        self.dont_care = False
         self.notes = []
 
-    def finish(self, lane_samples, injections=None, pauses=None):
-        lanes = encode_lines(self.rng, lane_samples, injections or {}, pauses or {})
+    def finish(self, lane_samples, injections=None, pauses=None, prefixes=None):
+        lanes = encode_lines(self.rng, lane_samples, injections or {}, pauses or {}, prefixes)
         result = block.run_case(self.taps, lanes, self.program.entries, keep_phase_hits=True)
         if result.wrapped_states:
             raise ValueError("%s: a state field wrapped" % self.name)
         if result.smallest_step_base < 64:
             raise ValueError("%s: W below the monotone range of the correction" % self.name)
+        if result.dont_care_count() and not self.dont_care:
+            raise ValueError("%s: %d outputs read unknown positions" % (self.name, result.dont_care_count()))
         check_separation(self.name, result)
+        check_delays(self, lanes, result)
 
         counts = result.error_counts()
         errors = {
@@ -279,21 +335,39 @@ class Case:
             "outputs": len(result.outputs), "line_samples": self.line_samples,
             "slot_cycles": self.slot_cycles, "lane_delay_slots": self.lane_delay_slots,
         }
-        return params, lanes, self.program.entries, line_fields, result.outputs, errors, result
+        starts = [trace.start_slot for trace in result.lanes]
+        return params, lanes, self.program.entries, line_fields, result.outputs, errors, starts, result
 
 
 def check_separation(name, result):
-    """Error pulses must fall in distinct cycles under any lane delay up to 16 slots."""
-    slots = sorted([s for t in result.lanes for s in t.bad_events] + [s for t in result.lanes for s in t.marker_events])
-    for first, second in zip(slots, slots[1:]):
-        if second - first <= 40:
-            raise ValueError("%s: lane error events too close (%d, %d)" % (name, first, second))
+    """Error pulses of one partition fall in distinct cycles under any lane delay up to 16 slots."""
+    for kind in ("bad_events", "marker_events"):
+        for partition in range(block.PARTITIONS):
+            events = sorted((slot, lane) for lane in range(16 * partition, 16 * partition + 16)
+                            for slot in getattr(result.lanes[lane], kind))
+            for (first, lane), (second, other) in zip(events, events[1:]):
+                if lane != other and second - first <= 40:
+                    raise ValueError("%s: lane error events too close (%d, %d)" % (name, first, second))
     seen = set()
     for event in result.range_events:
         key = (event.line, event.m, event.slot)
         if key in seen:
             raise ValueError("%s: two range events in one cycle" % name)
         seen.add(key)
+
+
+def check_delays(case, lanes, result):
+    """The expected words must not change when the bench delays lanes within the tolerance."""
+    most = case.lane_delay_slots
+    if most == 0:
+        return
+    patterns = [[most * (lane % 2) for lane in range(LANES)],
+                [most * (lane // 32) for lane in range(LANES)],
+                [int(d) for d in np.random.default_rng(len(case.name)).integers(0, most + 1, LANES)]]
+    for delays in patterns:
+        other = block.run_case(case.taps, delayed_lanes(lanes, delays), case.program.entries)
+        if other.outputs != result.outputs or other.error_counts() != result.error_counts():
+            raise ValueError("%s: lane delays %s change the expected results" % (case.name, delays[:8]))
 
 
 def line_signals(case, positions, directions, lines_samples, amplitude=450, noise=25, scatterers=14):
@@ -312,6 +386,11 @@ def standard_start(case, record_list):
     for record in record_list[1:]:
         case.program.wait(0x04)
         case.program.line_go(record)
+
+
+def falling_gain(m0, count):
+    step = max(count // 8, 1)
+    return [(0, 12288, 0)] + [(m0 + k * step, 12288 - 1280 * k, -40) for k in range(1, 8)]
 
 
 def ramp_gain(m0, count):
@@ -333,7 +412,8 @@ def case_workload(taps):
     newest, oldest, events = trace_line(states, m0, count, taps)
     lag = newest + (newest & 1)
     assert oldest >= lag - block.HISTORY_REACH and events == 0
-    line_samples = 2 * (m0 + count - 1) + lag + 1
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = round_line_samples(last + 1)
     case = Case("workload", taps, line_samples, seed=101)
 
     case.program.gain(ramp_gain(m0, count))
@@ -342,7 +422,7 @@ def case_workload(taps):
     case.program.record(0, m0, count, lag)
     standard_start(case, [0, 0, 0])
     case.program.end()
-    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1))
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, last))
     return case, case.finish(per_lane(samples))
 
 
@@ -354,7 +434,7 @@ def case_minimum_gap(taps):
     positions = grid_positions(0.5)
     directions = [steered(-10, 0), steered(10, 0), steered(0, -10), steered(0, 10)]
     m0, lag = 20, LATE_GAP - 40
-    line_samples = 121
+    line_samples = 124
     count = tight_count(line_samples, m0, lag)
     case = Case("minimum_gap", taps, line_samples, seed=202)
     states = record_states(positions, directions, m0)
@@ -393,8 +473,9 @@ def case_slow_lanes(taps):
     states = record_states(positions, directions, m0)
     newest, oldest, events = trace_line(states, m0, count, taps)
     lag = newest + (newest & 1)
-    line_samples = 2 * (m0 + count - 1) + lag + 1
-    assert line_samples % 2 == 1 and events == 0
+    last = 2 * (m0 + count - 1) + lag
+    assert last % 4 != 3 and events == 0
+    line_samples = round_line_samples(last + 1)
     case = Case("slow_lanes", taps, line_samples, seed=303, slot_cycles=40)
 
     case.program.gain(ramp_gain(m0, count))
@@ -404,8 +485,9 @@ def case_slow_lanes(taps):
     standard_start(case, [0, 0])
     case.program.end()
 
-    samples = line_signals(case, positions, directions, lengths(line_samples, 2, line_samples - 1), scatterers=8)
-    return case, case.finish(per_lane(samples), pauses={0: 150})
+    # the pause follows the last trigger sample of line 0, which lies part way through a word
+    samples = line_signals(case, positions, directions, lengths(line_samples, 2, last), scatterers=8)
+    return case, case.finish(per_lane(samples), pauses={(0, last): 150})
 
 
 def case_skew(taps):
@@ -416,7 +498,8 @@ def case_skew(taps):
     newest, oldest, events = trace_line(states, m0, count, taps)
     lag = newest + (newest & 1)
     assert oldest >= lag - block.HISTORY_REACH and events == 0
-    line_samples = 2 * (m0 + count - 1) + lag + 1
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = round_line_samples(last + 1)
     case = Case("skew", taps, line_samples, seed=404)
     case.notes.append("tap spread %d of %d" % (lag - oldest, block.HISTORY_REACH))
 
@@ -427,7 +510,7 @@ def case_skew(taps):
     standard_start(case, [0, 0, 0])
     case.program.end()
 
-    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1), scatterers=10)
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, last), scatterers=10)
     return case, case.finish(per_lane(samples))
 
 
@@ -443,7 +526,8 @@ def case_full_scale(taps):
     newest, oldest, events = trace_line(states, m0, count, taps)
     lag = newest + (newest & 1)
     assert events == 0
-    line_samples = 2 * (m0 + count - 1) + lag + 1
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = round_line_samples(last + 1)
     case = Case("full_scale", taps, line_samples, seed=505)
 
     # segment 4 saturates, segment 5 ramps down through zero, segment 7 ramps past 65535
@@ -457,13 +541,13 @@ def case_full_scale(taps):
     standard_start(case, [0, 0])
     case.program.end()
 
+    # Line 1 shifts the pattern by one sample, so the phase 0 windows of partitions 0 to 2 start on
+    # a full-scale pair there and saturate
     pattern = (8191, -8192, -8192, 8191)
     samples = []
-    start = 0
-    for length in lengths(line_samples, 2, line_samples - 1):
-        line = [pattern[(start + i) % 4] for i in range(length)]
+    for shift, length in enumerate(lengths(line_samples, 2, last)):
+        line = [pattern[(i + shift) % 4] for i in range(length)]
         samples.append([line] * LANES)
-        start += line_samples
     outcome = case.finish(samples)
     hits = sum(n for (phase, window), n in outcome[-1].phase_hits.items()
                if phase == 16 and taps == 4 and window == pattern)
@@ -488,17 +572,17 @@ def case_wraps(taps):
     lag = max(t[0] for t in traces[:2])
     lag += lag & 1
     lag_b = traces[2][0]
-    line_samples = max(2 * (m0 + count - 1) + lag, 2 * (m0_b + count - 1) + lag_b) + 1
-    line_samples += 1 - (line_samples & 1)
+    line_samples = round_line_samples(max(2 * (m0 + count - 1) + lag, 2 * (m0_b + count - 1) + lag_b) + 1)
     lag_b += (line_samples - 1 - lag_b) & 1
     count_b = tight_count(line_samples, m0_b, lag_b)
     count_a = tight_count(line_samples, m0, lag)
-    assert traces[2][1] >= lag_b - block.HISTORY_REACH
+    assert traces[2][1] >= lag_b - block.HISTORY_REACH and lag != lag_b
     case = Case("wraps", taps, line_samples, seed=606)
     for states, start, n in ((states_a, m0, count_a), (rewritten, m0, count_a), (states_b, m0_b, count_b)):
         assert trace_line(states, start, n, taps)[2] == 0
 
-    case.program.gain(ramp_gain(m0, count_a))
+    case.program.gain(ramp_gain(m0, count_a), record=0)
+    case.program.gain(falling_gain(m0_b, count_b), record=1)
     case.program.coefficients(interp.default_table(taps))
     case.program.table(0, record_words(states_a))
     case.program.table(block.RECORD_WORDS, record_words(states_b))
@@ -506,7 +590,9 @@ def case_wraps(taps):
     case.program.record(1, m0_b, count_b, lag_b)
     standard_start(case, [0, 1])
 
-    # partition 0 of record 0 is written again while line 1 runs from record 1
+    # record 0 gets a new gain curve and partition 0 of its table again while line 1 runs from record 1
+    case.program.wait(0x06)
+    case.program.gain([(0, 1024, 0)] + [(m0 + 10 * k, 1024 + 1536 * k, 160) for k in range(1, 8)], record=0)
     case.program.table(0, record_words(states_c[:block.STATES]))
     case.program.wait(0x04)
     case.program.line_go(0)
@@ -514,7 +600,7 @@ def case_wraps(taps):
     case.program.line_go(1)
     case.program.end()
 
-    samples = line_signals(case, positions, directions, lengths(line_samples, 4, line_samples - 1),
+    samples = line_signals(case, positions, directions, lengths(line_samples, 4, 2 * (m0_b + count_b - 1) + lag_b),
                            amplitude=900, noise=60, scatterers=12)
     return case, case.finish(per_lane(samples))
 
@@ -536,8 +622,10 @@ def case_errors(taps):
     lag = newest + 1
     lag += lag & 1
     assert oldest >= lag - block.HISTORY_REACH and events > 0
-    line_samples = 2 * (m0 + count - 1) + lag + 1
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = round_line_samples(last + 1)
     case = Case("errors", taps, line_samples, seed=707)
+    case.dont_care = True
 
     case.program.gain(ramp_gain(m0, count))
     case.program.coefficients(interp.default_table(taps))
@@ -546,17 +634,77 @@ def case_errors(taps):
     standard_start(case, [0, 0, 0])
     case.program.end()
 
+    # The early marker skips the rest of line 1 on lane 33, and the samples after it run into
+    # line 2 until the real marker moves the lane back. Line 2 can't issue a frame before that,
+    # because the overrun is shorter than its first trigger sample.
+    early = line_samples - 42
+    assert line_samples - early <= 2 * m0 + lag
     injections = {
         (0, 5, 40): "bad_word",
         (0, 21, 120): "lone_low",
         (1, 40, 60): "dropped_high",
-        (1, 33, 150): "early_marker",
+        (1, 33, early): "early_marker",
         (2, 60, "skip_marker"): True,
     }
-    samples = line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1), scatterers=10)
+    samples = line_signals(case, positions, directions, lengths(line_samples, 3, last), scatterers=10)
     outcome = case.finish(per_lane(samples), injections=injections)
     counts = outcome[-1].error_counts()
-    assert counts["bad_word"] == 3 and counts["marker"] == 2, counts
+    assert counts["bad_word"] == 3 and counts["marker"] == 3, counts
+    case.notes.append("don't-care words %d" % outcome[-1].dont_care_count())
+    return case, outcome
+
+
+def case_realign(taps):
+    positions = grid_positions(12.0, origin=(2.0, -3.0))
+    directions = [steered(-8, -8), steered(-8, 8), steered(8, -8), steered(8, 8)]
+    m0 = 93
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, 90, taps)
+    lag = newest + 1 - (newest & 1)
+    line_samples = round_line_samples(2 * (m0 + 89) + lag + 1)
+    count = tight_count(line_samples, m0, lag)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    assert newest <= lag and oldest >= lag - block.HISTORY_REACH and events == 0
+    case = Case("realign", taps, line_samples, seed=808, lane_delay_slots=13)
+
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    standard_start(case, [0, 0, 0])
+    case.program.end()
+
+    # The streams begin just after the marker of some line j on the leading lanes, while the
+    # lanes that trail by up to 3 samples still meet it in the first slots. Line j and the
+    # next line are never decoded, and every lane starts on the marker after them.
+    leads = [int(d) for d in case.rng.integers(0, 3, LANES)]
+    for lane in (0, 5, 11, 22, 37, 50):
+        leads[lane] = 3
+    leads[58] = 0
+    prefixes = []
+    for lane in range(LANES):
+        words = [delta_word(int(d)) for d in case.rng.integers(-20, 21, 3)]
+        for _ in range(2):
+            words.append(marker_word(int(case.rng.integers(0, 64))))
+            words.extend(delta_word(int(d)) for d in case.rng.integers(-20, 21, line_samples))
+        prefixes.append(words[1 + leads[lane]:])
+
+    samples = per_lane(line_signals(case, positions, directions, lengths(line_samples, 3, line_samples - 1)))
+
+    # one lane loses a delta word and another gets an extra word in line 1
+    lost_lane, extra_lane = 22, 50
+    line = samples[1][lost_lane]
+    lost = next(i for i in range(line_samples // 3, line_samples) if -256 <= wrap_sample(line[i] - line[i - 1]) <= 255)
+    injections = {(1, lost_lane, lost): "lost_word", (1, extra_lane, 2 * line_samples // 3): "extra_word"}
+    outcome = case.finish(samples, injections=injections, prefixes=prefixes)
+
+    result = outcome[-1]
+    for lane, trace in enumerate(result.lanes):
+        assert trace.start_slot == len(prefixes[lane]), (lane, trace.start_slot, len(prefixes[lane]))
+    counts = result.error_counts()
+    assert counts["marker"] == 3 and counts["bad_word"] == 0, counts
+    case.notes.append("armed at slot %d, lost word at sample %d of line 1 on lane %d, extra word on lane %d" % (
+        result.arm, lost, lost_lane, extra_lane))
     return case, outcome
 
 
@@ -568,6 +716,7 @@ CASES = {
     "full_scale": case_full_scale,
     "wraps": case_wraps,
     "errors": case_errors,
+    "realign": case_realign,
 }
 
 
@@ -581,11 +730,13 @@ def main():
     for name, build in CASES.items():
         if options.only and name not in options.only:
             continue
-        case, (params, lanes, program, lines, expected, errors, result) = build(options.taps)
-        casefiles.write_case(os.path.join(options.out, name), params, lanes, program, lines, expected, errors)
-        print("%-12s slots %5d  program %5d  lines %d  outputs %4d  errors bad %d marker %d range %d late %d" % (
-            name, params["slots"], params["program_entries"], params["lines"], params["outputs"],
-            errors["bad_word"] & 0xFF, errors["marker"] & 0xFF, errors["range"] & 0xFF, errors["line_late"] & 0xFF))
+        case, (params, lanes, program, lines, expected, errors, starts, result) = build(options.taps)
+        casefiles.write_case(os.path.join(options.out, name), params, lanes, program, lines, expected, errors, starts)
+        print("%-12s N %4d  slots %5d  program %5d  lines %d  outputs %4d (%d don't care)  "
+              "errors bad %d marker %d range %d late %d" % (
+                  name, params["line_samples"], params["slots"], params["program_entries"], params["lines"],
+                  params["outputs"], result.dont_care_count(), errors["bad_word"] & 0xFF, errors["marker"] & 0xFF,
+                  errors["range"] & 0xFF, errors["line_late"] & 0xFF))
         for note in case.notes:
             print("%-12s %s" % ("", note))
 

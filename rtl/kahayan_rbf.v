@@ -27,7 +27,7 @@ module kahayan_rbf (
     wire core_rst_n;
     wire ring_side_rst_n;
     wire ring_rst_n_core;
-    wire core_rst_n_ring;
+    wire handshake_rst_n_ring;
 
     // RING AND REGISTER ACCESS
     wire        request_toggle;
@@ -59,6 +59,7 @@ module kahayan_rbf (
     wire         line_queued;
     wire         line_record;
     wire [7:0]   line_count;
+    wire         gain_record;
     wire         buffer_overflow;
     wire         buffer_not_empty;
 
@@ -74,6 +75,7 @@ module kahayan_rbf (
     wire         load_done;
 
     // PARTITION BUSES
+    wire         frame_arm;
     wire         frame_start;
     wire [7:0]   frame_offset;
     wire [11:0]  frame_index;
@@ -89,6 +91,7 @@ module kahayan_rbf (
     wire [335:0] psum_data;
     wire [63:0]  stat_ready_count;
     wire [11:0]  stat_error;
+    wire [3:0]   stat_settled;
 
     // OUTPUT PATH
     wire         sum_ahead;
@@ -99,7 +102,9 @@ module kahayan_rbf (
 
     // RESET SYNCHRONIZERS
     // Each handshake side also takes the other domain's reset, synchronized
-    // to its own clock, so a reset of one side never replays a request.
+    // to its own clock, so a reset of one side never replays a request. The
+    // ring side's handshake reset asserts at once on either reset and so also
+    // catches a core reset of a few clk cycles between two ring_clk edges.
     rbf_reset_sync u_core_reset_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
@@ -121,18 +126,18 @@ module kahayan_rbf (
         .rst_n_out (ring_rst_n_core)
     );
 
-    rbf_reset_sync u_core_reset_ring_sync (
+    rbf_reset_sync u_handshake_reset_sync (
         .clk       (ring_clk),
-        .rst_n_in  (rst_n),
+        .rst_n_in  (rst_n & ring_rst_n),
         .scan_mode (scan_mode),
-        .rst_n_out (core_rst_n_ring)
+        .rst_n_out (handshake_rst_n_ring)
     );
 
     // RING
     rbf_ring_interface u_ring_interface (
         .ring_clk           (ring_clk),
         .ring_rst_n         (ring_side_rst_n),
-        .core_rst_n         (core_rst_n_ring),
+        .handshake_rst_n    (handshake_rst_n_ring),
         .ring_in            (ring_in),
         .ring_out           (ring_out),
         .request_toggle     (request_toggle),
@@ -147,6 +152,7 @@ module kahayan_rbf (
         .clk                (clk),
         .rst_n              (core_rst_n),
         .ring_rst_n         (ring_rst_n_core),
+        .ring_side_rst_n    (handshake_rst_n_ring),
         .request_toggle     (request_toggle),
         .request_write      (request_write),
         .request_address    (request_address),
@@ -180,6 +186,7 @@ module kahayan_rbf (
         .line_record        (line_record),
         .buffer_not_empty   (buffer_not_empty),
         .line_count         (line_count),
+        .gain_record        (gain_record),
         .line_samples       (line_samples),
         .line_go            (line_go),
         .line_go_record     (line_go_record),
@@ -229,9 +236,12 @@ module kahayan_rbf (
         .record_count       (record_count),
         .record_lag         (record_lag),
         .stat_ready_count   (stat_ready_count),
+        .stat_settled       (stat_settled),
+        .frame_arm          (frame_arm),
         .load_start         (load_start),
         .load_record        (load_record),
         .load_done          (load_done),
+        .gain_record        (gain_record),
         .frame_start        (frame_start),
         .frame_offset       (frame_offset),
         .frame_index        (frame_index),
@@ -252,6 +262,7 @@ module kahayan_rbf (
         .frame_start      (frame_start),
         .frame_offset     (frame_offset),
         .frame_samples    (line_samples),
+        .frame_arm        (frame_arm),
         .prm_valid        (prm_valid[0]),
         .prm_addr         (prm_addr),
         .prm_data         (prm_data),
@@ -262,6 +273,7 @@ module kahayan_rbf (
         .psum_data        (psum_data[83:0]),
         .stat_ready_count (stat_ready_count[15:0]),
         .stat_error       (stat_error[2:0]),
+        .stat_settled     (stat_settled[0]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[3:0]),
         .scan_out         (scan_out[3:0])
@@ -275,6 +287,7 @@ module kahayan_rbf (
         .frame_start      (frame_start),
         .frame_offset     (frame_offset),
         .frame_samples    (line_samples),
+        .frame_arm        (frame_arm),
         .prm_valid        (prm_valid[1]),
         .prm_addr         (prm_addr),
         .prm_data         (prm_data),
@@ -285,6 +298,7 @@ module kahayan_rbf (
         .psum_data        (psum_data[167:84]),
         .stat_ready_count (stat_ready_count[31:16]),
         .stat_error       (stat_error[5:3]),
+        .stat_settled     (stat_settled[1]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[7:4]),
         .scan_out         (scan_out[7:4])
@@ -298,6 +312,7 @@ module kahayan_rbf (
         .frame_start      (frame_start),
         .frame_offset     (frame_offset),
         .frame_samples    (line_samples),
+        .frame_arm        (frame_arm),
         .prm_valid        (prm_valid[2]),
         .prm_addr         (prm_addr),
         .prm_data         (prm_data),
@@ -308,6 +323,7 @@ module kahayan_rbf (
         .psum_data        (psum_data[251:168]),
         .stat_ready_count (stat_ready_count[47:32]),
         .stat_error       (stat_error[8:6]),
+        .stat_settled     (stat_settled[2]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[11:8]),
         .scan_out         (scan_out[11:8])
@@ -321,6 +337,7 @@ module kahayan_rbf (
         .frame_start      (frame_start),
         .frame_offset     (frame_offset),
         .frame_samples    (line_samples),
+        .frame_arm        (frame_arm),
         .prm_valid        (prm_valid[3]),
         .prm_addr         (prm_addr),
         .prm_data         (prm_data),
@@ -331,6 +348,7 @@ module kahayan_rbf (
         .psum_data        (psum_data[335:252]),
         .stat_ready_count (stat_ready_count[63:48]),
         .stat_error       (stat_error[11:9]),
+        .stat_settled     (stat_settled[3]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[15:12]),
         .scan_out         (scan_out[15:12])

@@ -7,6 +7,7 @@ module rbf_history_writer #(
     input  wire         allowed,          // bank not read in the next cycle
     input  wire [7:0]   complete_valid,
     input  wire [7:0]   partial_dirty,
+    input  wire [47:0]  complete_index,   // lane l at [6l+5:6l]
     input  wire [47:0]  word_index,       // lane l at [6l+5:6l], word of its next sample
     input  wire [447:0] complete_data,    // lane l at [56l+55:56l]
     input  wire [447:0] partial_data,
@@ -18,14 +19,13 @@ module rbf_history_writer #(
 );
 
     // REQUESTS
-    // A complete word is the one earlier the word that is gathering, so its bank is the other one
     reg [7:0] complete_request;
     reg [7:0] partial_request;
     integer lane;
 
     always @* begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            complete_request[lane] = complete_valid[lane] & (word_index[6 * lane] != PARITY[0]);
+            complete_request[lane] = complete_valid[lane] & (complete_index[6 * lane] == PARITY[0]);
             partial_request[lane]  = partial_dirty[lane] & ~complete_valid[lane] & (word_index[6 * lane] == PARITY[0]);
         end
     end
@@ -81,7 +81,6 @@ module rbf_history_writer #(
     end
 
     // WORD SELECT
-    // An odd complete word lies one word pair below the even word that is gathering
     // Each lane's word is chosen ahead of the winner, so a single AND-OR follows it
     reg [55:0] selected_word;
     reg [4:0]  selected_pair;
@@ -91,13 +90,11 @@ module rbf_history_writer #(
         selected_pair = 5'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
             selected_word = selected_word | ({56{winner[lane]}} & (complete_first ? complete_data[56 * lane +: 56] : partial_data[56 * lane +: 56]));
-            selected_pair = selected_pair | ({5{winner[lane]}} & word_index[6 * lane + 1 +: 5]);
+            selected_pair = selected_pair | ({5{winner[lane]}} & (complete_first ? complete_index[6 * lane + 1 +: 5] : word_index[6 * lane + 1 +: 5]));
         end
     end
 
-    wire [4:0] written_pair = (complete_first & (PARITY == 1)) ? selected_pair - 5'd1 : selected_pair;
-
-    assign write_address = {winner_index, written_pair};
+    assign write_address = {winner_index, selected_pair};
     assign write_data    = {8'd0, selected_word};
 
 endmodule

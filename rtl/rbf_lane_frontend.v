@@ -1,4 +1,4 @@
-// Lane word decoder with sample position, marker check and history word gathering.
+// Lane word decoder with sample position, marker realignment and history word gathering.
 module rbf_lane_frontend (
     input  wire        clk,
     input  wire        rst_n,
@@ -6,10 +6,13 @@ module rbf_lane_frontend (
     input  wire [9:0]  word,
     input  wire [15:0] line_samples,
     input  wire        check_on,       // line_samples is not zero
+    input  wire        armed,
     input  wire        grant_complete,
     input  wire        grant_partial,
+    output wire        settled,
     output reg         complete_valid,
     output reg  [55:0] complete_data,
+    output reg  [5:0]  complete_index,
     output reg         partial_dirty,
     output wire [55:0] partial_data,
     output wire [5:0]  word_index,     // word of the next sample
@@ -18,13 +21,17 @@ module rbf_lane_frontend (
     output reg         marker_event
 );
 
+    reg        seen;
+    reg [5:0]  since;
     reg        started;
     reg        high_pending;
     reg [7:0]  high_bits;
     reg [13:0] previous;
     reg [15:0] next_marker;
-    reg        at_marker;
+    reg [15:0] distance;               // next_marker - position
+    reg        late_side;              // distance above half a line
     reg        advance;
+    reg        marker_wait;
     reg [15:0] position;               // position of the next sample
     reg [13:0] gather0;
     reg [13:0] gather1;
@@ -37,12 +44,14 @@ module rbf_lane_frontend (
     wire is_marker = word[9:6] == 4'b1110;
     wire is_bad    = word[9:6] == 4'b1111;
 
-    wire accept      = word_valid & started;
-    wire take_marker = word_valid & is_marker;
-    wire take_sample = accept & (is_delta | is_low | is_bad);
-    wire low_valid   = is_low & high_pending;
-    wire word_bad    = accept & (is_bad | (is_low & ~high_pending) | (high_pending & ~is_low));
-    wire word_done   = take_sample & (position[1:0] == 2'd3);
+    wire gives_sample = is_delta | is_low | is_bad;
+    wire accept       = word_valid & started;
+    wire take_marker  = word_valid & is_marker;
+    wire take_start   = take_marker & armed & ~started;
+    wire take_sample  = accept & gives_sample;
+    wire low_valid    = is_low & high_pending;
+    wire word_bad     = accept & (is_bad | (is_low & ~high_pending) | (high_pending & ~is_low));
+    wire word_done    = take_sample & (position[1:0] == 2'd3);
 
     // SAMPLE VALUE
     wire [13:0] delta_sample = previous + {{5{word[8]}}, word[8:0]};
@@ -50,13 +59,44 @@ module rbf_lane_frontend (
     wire [13:0] kept_sample  = low_valid ? absolute : previous;
     wire [13:0] sample       = is_delta ? delta_sample : kept_sample;
 
+    // SETTLING
+    // Words are watched from the reset on, before the lane starts, so that
+    // the top can tell when every lane has passed the same marker.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            seen  <= 1'b0;
+            since <= 6'd0;
+        end else begin
+            if (take_marker) begin
+                seen  <= 1'b1;
+                since <= 6'd0;
+            end else if (word_valid & gives_sample & ~since[5]) begin
+                since <= since + 6'd1;
+            end
+        end
+    end
+
+    assign settled = seen & since[5];
+
     // MARKER CHECK
-    // The position comparison and the step to the next expected marker each take a
-    // cycle of their own. Words come at most once in 20 cycles, so both are settled
-    // before the next word of the lane.
-    wire marker_right = accept & is_marker & check_on & at_marker;
-    wire marker_early = accept & is_marker & check_on & ~at_marker;
+    // The distance to the expected marker and its comparison with half a line
+    // each take a cycle of their own. Words come at most once in 20 cycles, so
+    // both are settled before the next word of the lane.
+    wire at_marker    = distance == 16'd0;
+    wire marker_seen  = accept & is_marker & check_on;
     wire marker_miss  = take_sample & check_on & at_marker;
+
+    // An early marker that completes the gathered word with zeros waits until
+    // the lane's complete word has been taken. A complete word waits at most
+    // about one frame for a free cycle, and the sample that filled it is at
+    // least 40 cycles ahead of such a marker, so the wait ends well before the
+    // next word of the lane.
+    wire zero_needed = ~at_marker & ~late_side & (position[1:0] != 2'd0);
+    wire marker_act  = marker_wait & ~(zero_needed & complete_valid);
+    wire marker_move = marker_act & ~at_marker;
+    wire move_early  = marker_move & ~late_side;
+    wire move_late   = marker_move & late_side;
+    wire zero_fill   = marker_act & zero_needed;
 
     // LANE STATE
     always @(posedge clk) begin
@@ -65,19 +105,31 @@ module rbf_lane_frontend (
             high_pending <= 1'b0;
             previous     <= 14'd0;
             next_marker  <= 16'd0;
-            at_marker    <= 1'b0;
+            distance     <= 16'd0;
+            late_side    <= 1'b0;
             advance      <= 1'b0;
+            marker_wait  <= 1'b0;
             position     <= 16'd0;
         end else begin
-            if (take_marker & ~started) begin
-                started     <= 1'b1;
+            if (take_start) begin
+                started <= 1'b1;
+            end
+
+            if (take_start) begin
                 next_marker <= line_samples;
-            end else if (advance) begin
+            end else if (advance | (marker_act & ~move_late)) begin
                 next_marker <= next_marker + line_samples;
             end
 
-            advance   <= marker_right | marker_miss;
-            at_marker <= position == next_marker;
+            advance   <= marker_miss;
+            distance  <= next_marker - position;
+            late_side <= distance > {1'b0, line_samples[15:1]};
+
+            if (marker_seen) begin
+                marker_wait <= 1'b1;
+            end else if (marker_act) begin
+                marker_wait <= 1'b0;
+            end
 
             if (accept) begin
                 high_pending <= is_high;
@@ -89,7 +141,13 @@ module rbf_lane_frontend (
                 previous <= sample;
             end
 
-            if (take_sample) begin
+            if (take_start) begin
+                position <= 16'd0;
+            end else if (move_early) begin
+                position <= next_marker;
+            end else if (move_late) begin
+                position <= next_marker - line_samples;
+            end else if (take_sample) begin
                 position <= position + 16'd1;
             end
         end
@@ -108,7 +166,7 @@ module rbf_lane_frontend (
                 2'd0: gather0 <= sample;
                 2'd1: gather1 <= sample;
                 2'd2: gather2 <= sample;
-                default: complete_data <= {sample, gather2, gather1, gather0};
+                default: ;
             endcase
         end
     end
@@ -121,6 +179,17 @@ module rbf_lane_frontend (
     assign partial_data = {14'd0, partial2, partial1, partial0};
     assign word_index   = position[7:2];
 
+    // Complete word and its index
+    always @(posedge clk) begin
+        if (word_done) begin
+            complete_data  <= {sample, gather2, gather1, gather0};
+            complete_index <= position[7:2];
+        end else if (zero_fill) begin
+            complete_data  <= partial_data;
+            complete_index <= position[7:2];
+        end
+    end
+
     // WRITE TRACKING
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -128,13 +197,15 @@ module rbf_lane_frontend (
             partial_dirty  <= 1'b0;
             written        <= 16'd0;
         end else begin
-            if (word_done) begin
+            if (word_done | zero_fill) begin
                 complete_valid <= 1'b1;
             end else if (grant_complete) begin
                 complete_valid <= 1'b0;
             end
 
-            if (take_sample) begin
+            if (marker_move) begin
+                partial_dirty <= 1'b0;
+            end else if (take_sample) begin
                 partial_dirty <= ~word_done;
             end else if (grant_partial) begin
                 partial_dirty <= 1'b0;
@@ -155,7 +226,7 @@ module rbf_lane_frontend (
             marker_event <= 1'b0;
         end else begin
             bad_event    <= word_bad;
-            marker_event <= marker_early | marker_miss;
+            marker_event <= marker_move | marker_miss;
         end
     end
 

@@ -10,10 +10,14 @@ module rbf_line_control (
     input  wire [23:0] record_count,          // record r at [12r+11:12r]
     input  wire [17:0] record_lag,            // record r at [9r+8:9r]
     input  wire [63:0] stat_ready_count,      // partition p at [16p+15:16p]
+    input  wire [3:0]  stat_settled,
+
+    output reg         frame_arm,
 
     output reg         load_start,
     output reg         load_record,
     input  wire        load_done,
+    output reg         gain_record,
 
     output reg         frame_start,
     output reg  [7:0]  frame_offset,
@@ -52,6 +56,21 @@ module rbf_line_control (
     reg  [63:0] ready_count;
     reg  [63:0] ready_ahead;
     reg  [3:0]  sample_written;
+
+    // LANE ARM
+    reg [3:0] settled;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 4'd0;
+            frame_arm <= 1'b0;
+        end else begin
+            settled <= stat_settled;
+            if ((&settled) & (line_samples != 16'd0)) begin
+                frame_arm <= 1'b1;
+            end
+        end
+    end
 
     // READY COUNTS
     // The test of min(count - S) > 2m + L is made on each partition and the
@@ -115,6 +134,7 @@ module rbf_line_control (
         if (!rst_n) begin
             load_start <= 1'b0;
             load_record <= 1'b0;
+            gain_record <= 1'b0;
             frame_start <= 1'b0;
             frame_offset <= 8'd0;
             frame_index <= 12'd0;
@@ -151,6 +171,7 @@ module rbf_line_control (
             // Line late when the first frame is due as soon as the load ends
             if (load_done) begin
                 line_loading <= 1'b0;
+                gain_record <= load_record;
                 if (frames_left == 12'd0) begin
                     line_running <= 1'b0;
                     line_count <= line_count + 8'd1;

@@ -17,7 +17,11 @@ module rbf_output_buffer (
     localparam [8:0] CAPACITY = 9'd256;
 
     // Memory side
+    wire         owing;
+    wire         room;
     wire         accept;
+    wire         push;
+    wire [95:0]  push_data;
     wire         bypass;
     wire         memory_write;
     wire         memory_read;
@@ -33,6 +37,7 @@ module rbf_output_buffer (
     reg  [8:0]   memory_count;
     reg          read_returning;
     reg  [8:0]   total_count;
+    reg  [15:0]  owed;               // dropped words still to be replaced by zero words
 
     // Prefetch side
     reg  [383:0] prefetch_data;      // entry e at [96e+95:96e]
@@ -45,11 +50,19 @@ module rbf_output_buffer (
     wire [2:0]   count_if_pop;
 
     // ADMISSION
+    // While words are owed, an arriving word is dropped and owed as well, and
+    // a zero word is written in each cycle with room. Every frame therefore
+    // still gives one word, in frame order.
+    assign owing = owed != 16'd0;
+    assign room = total_count != CAPACITY;
+    assign accept = word_valid & room & ~owing;
+    assign push = room & (word_valid | owing);
+    assign push_data = owing ? 96'd0 : word_data;
+
     // Words go straight into the prefetch when nothing older is in the
     // macro or on its way out of it.
-    assign accept = word_valid & (total_count != CAPACITY);
-    assign bypass = accept & (memory_count == 9'd0) & ~read_returning & (prefetch_count != 3'd4);
-    assign memory_write = accept & ~bypass;
+    assign bypass = push & (memory_count == 9'd0) & ~read_returning & (prefetch_count != 3'd4);
+    assign memory_write = push & ~bypass;
 
     // A read is started only when its word is sure of a prefetch entry
     // without counting this cycle's pop, so out_ready stays off this path.
@@ -62,7 +75,7 @@ module rbf_output_buffer (
         .enable       (memory_enable),
         .write_enable (memory_write),
         .address      (memory_address),
-        .write_data   ({32'd0, word_data}),
+        .write_data   ({32'd0, push_data}),
         .read_data    (memory_read_data)
     );
 
@@ -75,7 +88,7 @@ module rbf_output_buffer (
             overflow <= 1'b0;
         end else begin
             read_returning <= memory_read;
-            overflow <= word_valid & (total_count == CAPACITY);
+            overflow <= word_valid & ~accept;
             if (memory_write) begin
                 memory_write_pointer <= memory_write_pointer + 8'd1;
                 memory_count <= memory_count + 9'd1;
@@ -87,9 +100,23 @@ module rbf_output_buffer (
         end
     end
 
+    // OWED WORDS
+    wire owed_up = word_valid & ~accept;
+    wire owed_down = owing & room;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            owed <= 16'd0;
+        end else if (owed_up & ~owed_down & ~(&owed)) begin
+            owed <= owed + 16'd1;
+        end else if (owed_down & ~owed_up) begin
+            owed <= owed - 16'd1;
+        end
+    end
+
     // PREFETCH FILL
     assign prefetch_fill = read_returning | bypass;
-    assign prefetch_word = read_returning ? memory_read_data[95:0] : word_data;
+    assign prefetch_word = read_returning ? memory_read_data[95:0] : push_data;
 
     genvar slot;
     generate
@@ -124,11 +151,11 @@ module rbf_output_buffer (
                 prefetch_read <= prefetch_read + 2'd1;
                 prefetch_count <= count_if_pop;
                 out_valid <= (count_if_pop != 3'd0);
-                total_count <= total_count + {8'd0, accept} - 9'd1;
+                total_count <= total_count + {8'd0, push} - 9'd1;
             end else begin
                 prefetch_count <= count_if_hold;
                 out_valid <= (count_if_hold != 3'd0);
-                total_count <= total_count + {8'd0, accept};
+                total_count <= total_count + {8'd0, push};
             end
         end
     end

@@ -8,7 +8,10 @@ module rbf_part #(
     input  wire [159:0] lane_data,
     input  wire         frame_start,
     input  wire [7:0]   frame_offset,
-    input  wire [15:0]  frame_samples,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  frame_samples,     // bits 1:0 are taken as zero
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         frame_arm,
     input  wire         prm_valid,
     input  wire [7:0]   prm_addr,
     input  wire [38:0]  prm_data,
@@ -19,6 +22,7 @@ module rbf_part #(
     output wire [83:0]  psum_data,
     output wire [15:0]  stat_ready_count,
     output reg  [2:0]   stat_error,
+    output reg          stat_settled,
     input  wire         scan_en,
     input  wire [3:0]   scan_in,
     output wire [3:0]   scan_out
@@ -32,8 +36,10 @@ module rbf_part #(
     reg [159:0] lane_data_q;
     reg         frame_start_q;
     reg [7:0]   frame_offset_q;
-    reg [15:0]  frame_samples_q;
+    reg [13:0]  frame_words_q;
+    reg         frame_arm_q;
     reg         check_on;
+    reg         lanes_armed;
     reg         prm_valid_q;
     reg [7:0]   prm_addr_q;
     reg [38:0]  prm_data_q;
@@ -47,8 +53,10 @@ module rbf_part #(
         lane_data_q     <= lane_data;
         frame_start_q   <= frame_start;
         frame_offset_q  <= frame_offset;
-        frame_samples_q <= frame_samples;
-        check_on        <= frame_samples_q != 16'd0;
+        frame_words_q   <= frame_samples[15:2];
+        frame_arm_q     <= frame_arm;
+        check_on        <= frame_words_q != 14'd0;
+        lanes_armed     <= frame_arm_q;
         prm_valid_q     <= prm_valid;
         prm_addr_q      <= prm_addr;
         prm_data_q      <= prm_data;
@@ -72,9 +80,12 @@ module rbf_part #(
     end
 
     // LANE FRONT ENDS
+    wire [15:0]  line_samples = {frame_words_q, 2'b00};
+    wire [15:0]  settled;
     wire [15:0]  complete_valid;
     wire [15:0]  partial_dirty;
     wire [895:0] complete_data;
+    wire [95:0]  complete_index;
     wire [895:0] partial_data;
     wire [95:0]  word_index;
     wire [255:0] written;
@@ -91,12 +102,15 @@ module rbf_part #(
                 .rst_n          (reset_n),
                 .word_valid     (lane_valid_q[lane]),
                 .word           (lane_data_q[10 * lane +: 10]),
-                .line_samples   (frame_samples_q),
+                .line_samples   (line_samples),
                 .check_on       (check_on),
+                .armed          (lanes_armed),
                 .grant_complete (grant_complete[lane]),
                 .grant_partial  (grant_partial[lane]),
+                .settled        (settled[lane]),
                 .complete_valid (complete_valid[lane]),
                 .complete_data  (complete_data[56 * lane +: 56]),
+                .complete_index (complete_index[6 * lane +: 6]),
                 .partial_dirty  (partial_dirty[lane]),
                 .partial_data   (partial_data[56 * lane +: 56]),
                 .word_index     (word_index[6 * lane +: 6]),
@@ -219,6 +233,7 @@ module rbf_part #(
                 .allowed        (~slot_valid),
                 .complete_valid (complete_valid[8 * HALF +: 8]),
                 .partial_dirty  (partial_dirty[8 * HALF +: 8]),
+                .complete_index (complete_index[48 * HALF +: 48]),
                 .word_index     (word_index[48 * HALF +: 48]),
                 .complete_data  (complete_data[448 * HALF +: 448]),
                 .partial_data   (partial_data[448 * HALF +: 448]),
@@ -388,6 +403,19 @@ module rbf_part #(
             error_event[1] <= |marker_event;
             error_event[2] <= range_event0 | range_event1;
             stat_error     <= error_event;
+        end
+    end
+
+    // The settled flags are ANDed next to the lanes and registered again at the south pin
+    reg lanes_settled;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            lanes_settled <= 1'b0;
+            stat_settled  <= 1'b0;
+        end else begin
+            lanes_settled <= &settled;
+            stat_settled  <= lanes_settled;
         end
     end
 

@@ -19,8 +19,9 @@ module rbf_register_file (
     input  wire         line_record,
     input  wire         buffer_not_empty,
     input  wire [7:0]   line_count,
+    input  wire         gain_record,
 
-    output reg  [15:0]  line_samples,
+    output wire [15:0]  line_samples,
     output reg          line_go,
     output reg          line_go_record,
     output reg  [23:0]  record_start_depth,  // record r at [12r+11:12r]
@@ -38,9 +39,9 @@ module rbf_register_file (
     output reg  [4:0]   coef_addr,
     output reg  [45:0]  coef_data,
 
-    output reg  [95:0]  gain_start,          // segment k at [12k+11:12k]
-    output reg  [127:0] gain_value,          // segment k at [16k+15:16k]
-    output reg  [127:0] gain_slope           // segment k at [16k+15:16k]
+    output wire [95:0]  gain_start,          // segment k at [12k+11:12k]
+    output wire [127:0] gain_value,          // segment k at [16k+15:16k]
+    output wire [127:0] gain_slope           // segment k at [16k+15:16k]
 );
 
     // ADDRESS MAP
@@ -98,27 +99,31 @@ module rbf_register_file (
         end
     endfunction
 
-    wire        write_strobe;
-    wire        read_strobe;
-    wire [2:0]  bad_word_events;
-    wire [2:0]  marker_events;
-    wire [2:0]  range_events;
-    wire [4:0]  status_events;
-    wire [63:0] segment_read;
+    wire         write_strobe;
+    wire         read_strobe;
+    wire [2:0]   bad_word_events;
+    wire [2:0]   marker_events;
+    wire [2:0]   range_events;
+    wire [4:0]   status_events;
+    wire [127:0] segment_read;         // record r segment k at [64r+8k+7:64r+8k]
 
-    reg  [1:0]  access_state;
-    reg  [11:0] error_flags;
-    reg  [4:0]  status;
-    reg  [7:0]  error_bad_word;
-    reg  [7:0]  error_marker;
-    reg  [7:0]  error_range;
-    reg  [7:0]  error_line_late;
-    reg  [7:0]  error_overflow;
-    reg  [4:0]  coef_address;
-    reg  [45:0] coef_stage;
-    reg  [7:0]  read_value;
-    reg  [7:0]  segment_byte;
-    integer     segment_index;
+    reg  [1:0]   access_state;
+    reg  [11:0]  error_flags;
+    reg  [4:0]   status;
+    reg  [7:0]   error_bad_word;
+    reg  [7:0]   error_marker;
+    reg  [7:0]   error_range;
+    reg  [7:0]   error_line_late;
+    reg  [7:0]   error_overflow;
+    reg  [13:0]  line_words;           // LINE_SAMPLES in 4-sample words
+    reg  [4:0]   coef_address;
+    reg  [45:0]  coef_stage;
+    reg  [191:0] curve_start;          // record r segment k at [96r+12k+11:96r+12k]
+    reg  [255:0] curve_value;          // record r segment k at [128r+16k+15:128r+16k]
+    reg  [255:0] curve_slope;
+    reg  [7:0]   read_value;
+    reg  [7:0]   segment_byte;
+    integer      segment_index;
 
     assign write_strobe = access_valid & access_write;
     assign read_strobe = access_valid & ~access_write;
@@ -229,7 +234,7 @@ module rbf_register_file (
     // LINE SETUP
     always @(posedge clk) begin
         if (!rst_n) begin
-            line_samples <= 16'd0;
+            line_words <= 14'd0;
             line_go <= 1'b0;
             line_go_record <= 1'b0;
             record_start_depth <= 24'd0;
@@ -239,8 +244,8 @@ module rbf_register_file (
             line_go <= write_strobe & (access_address == ADDRESS_LINE_GO);
             if (write_strobe) begin
                 case (access_address)
-                    ADDRESS_SAMPLES_LOW: line_samples[7:0] <= access_data;
-                    ADDRESS_SAMPLES_HIGH: line_samples[15:8] <= access_data;
+                    ADDRESS_SAMPLES_LOW: line_words[5:0] <= access_data[7:2];
+                    ADDRESS_SAMPLES_HIGH: line_words[13:6] <= access_data;
                     ADDRESS_LINE_GO: line_go_record <= access_data[0];
                     ADDRESS_RECORD0: record_start_depth[7:0] <= access_data;
                     ADDRESS_RECORD0 + 8'd1: record_start_depth[11:8] <= access_data[3:0];
@@ -259,6 +264,8 @@ module rbf_register_file (
             end
         end
     end
+
+    assign line_samples = {line_words, 2'b00};
 
     // TABLE ACCESS
     always @(posedge clk) begin
@@ -322,51 +329,61 @@ module rbf_register_file (
     end
 
     // GAIN SEGMENTS
+    genvar record;
     genvar segment;
     generate
-        for (segment = 0; segment < 8; segment = segment + 1) begin : g_segment
-            localparam [7:0] BASE = 8'h40 + 8'd6 * segment[7:0];
+        for (record = 0; record < 2; record = record + 1) begin : g_record
+            for (segment = 0; segment < 8; segment = segment + 1) begin : g_segment
+                localparam [7:0] BASE = (record == 0 ? 8'h40 : 8'h70) + 8'd6 * segment[7:0];
+                localparam integer START = 96 * record + 12 * segment;
+                localparam integer FIELD = 128 * record + 16 * segment;
 
-            reg [7:0] read_byte;
+                reg [7:0] read_byte;
 
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    gain_start[12*segment +: 12] <= 12'd0;
-                    gain_value[16*segment +: 16] <= 16'd0;
-                    gain_slope[16*segment +: 16] <= 16'd0;
-                end else if (write_strobe) begin
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        curve_start[START +: 12] <= 12'd0;
+                        curve_value[FIELD +: 16] <= 16'd0;
+                        curve_slope[FIELD +: 16] <= 16'd0;
+                    end else if (write_strobe) begin
+                        case (access_address)
+                            BASE: curve_start[START +: 8] <= access_data;
+                            BASE + 8'd1: curve_start[START+8 +: 4] <= access_data[3:0];
+                            BASE + 8'd2: curve_value[FIELD +: 8] <= access_data;
+                            BASE + 8'd3: curve_value[FIELD+8 +: 8] <= access_data;
+                            BASE + 8'd4: curve_slope[FIELD +: 8] <= access_data;
+                            BASE + 8'd5: curve_slope[FIELD+8 +: 8] <= access_data;
+                            default: ;
+                        endcase
+                    end
+                end
+
+                always @(*) begin
                     case (access_address)
-                        BASE: gain_start[12*segment +: 8] <= access_data;
-                        BASE + 8'd1: gain_start[12*segment+8 +: 4] <= access_data[3:0];
-                        BASE + 8'd2: gain_value[16*segment +: 8] <= access_data;
-                        BASE + 8'd3: gain_value[16*segment+8 +: 8] <= access_data;
-                        BASE + 8'd4: gain_slope[16*segment +: 8] <= access_data;
-                        BASE + 8'd5: gain_slope[16*segment+8 +: 8] <= access_data;
-                        default: ;
+                        BASE: read_byte = curve_start[START +: 8];
+                        BASE + 8'd1: read_byte = {4'd0, curve_start[START+8 +: 4]};
+                        BASE + 8'd2: read_byte = curve_value[FIELD +: 8];
+                        BASE + 8'd3: read_byte = curve_value[FIELD+8 +: 8];
+                        BASE + 8'd4: read_byte = curve_slope[FIELD +: 8];
+                        BASE + 8'd5: read_byte = curve_slope[FIELD+8 +: 8];
+                        default: read_byte = 8'h00;
                     endcase
                 end
-            end
 
-            always @(*) begin
-                case (access_address)
-                    BASE: read_byte = gain_start[12*segment +: 8];
-                    BASE + 8'd1: read_byte = {4'd0, gain_start[12*segment+8 +: 4]};
-                    BASE + 8'd2: read_byte = gain_value[16*segment +: 8];
-                    BASE + 8'd3: read_byte = gain_value[16*segment+8 +: 8];
-                    BASE + 8'd4: read_byte = gain_slope[16*segment +: 8];
-                    BASE + 8'd5: read_byte = gain_slope[16*segment+8 +: 8];
-                    default: read_byte = 8'h00;
-                endcase
+                assign segment_read[64*record + 8*segment +: 8] = read_byte;
             end
-
-            assign segment_read[8*segment +: 8] = read_byte;
         end
     endgenerate
+
+    // The depth gain takes the curve of the record whose load ended last
+    assign gain_start = gain_record ? curve_start[191:96] : curve_start[95:0];
+    assign gain_value = gain_record ? curve_value[255:128] : curve_value[127:0];
+    assign gain_slope = gain_record ? curve_slope[255:128] : curve_slope[127:0];
 
     // READ DATA
     always @(*) begin
         segment_byte = 8'h00;
-        for (segment_index = 0; segment_index < 8; segment_index = segment_index + 1) begin
+        for (segment_index = 0; segment_index < 16; segment_index = segment_index + 1) begin
             segment_byte = segment_byte | segment_read[8*segment_index +: 8];
         end
     end
@@ -382,8 +399,8 @@ module rbf_register_file (
             ADDRESS_ERR_RANGE: read_value = error_range;
             ADDRESS_ERR_LINE_LATE: read_value = error_line_late;
             ADDRESS_ERR_OVERFLOW: read_value = error_overflow;
-            ADDRESS_SAMPLES_LOW: read_value = line_samples[7:0];
-            ADDRESS_SAMPLES_HIGH: read_value = line_samples[15:8];
+            ADDRESS_SAMPLES_LOW: read_value = {line_words[5:0], 2'b00};
+            ADDRESS_SAMPLES_HIGH: read_value = line_words[13:6];
             ADDRESS_RECORD0: read_value = record_start_depth[7:0];
             ADDRESS_RECORD0 + 8'd1: read_value = {4'd0, record_start_depth[11:8]};
             ADDRESS_RECORD0 + 8'd2: read_value = record_count[7:0];

@@ -3,6 +3,7 @@ module rbf_ring_handshake (
     input  wire       clk,
     input  wire       rst_n,              // core reset
     input  wire       ring_rst_n,         // ring reset, synchronized to clk
+    input  wire       ring_side_rst_n,    // ring side handshake reset, ring_clk domain
     input  wire       request_toggle,     // ring_clk domain
     input  wire       request_write,      // ring_clk domain, held
     input  wire [7:0] request_address,    // ring_clk domain, held
@@ -17,6 +18,7 @@ module rbf_ring_handshake (
     input  wire [7:0] access_read_data
 );
 
+    wire ring_side_ready;
     wire handshake_rst_n;
     wire request_sync;
     wire request_event;
@@ -25,8 +27,21 @@ module rbf_ring_handshake (
     reg  request_active;
     reg  access_busy;
 
-    // The handshake state stays in reset while either domain is in reset
-    assign handshake_rst_n = rst_n & ring_rst_n;
+    // RESET
+    // The core side leaves reset only once it has seen the ring side out of
+    // reset. A core reset shorter than a ring_clk period would otherwise end
+    // before the ring side had cleared its request toggle, and the old
+    // request would be performed again.
+    rbf_sync_bit #(
+        .STAGES (2)
+    ) u_ring_side_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (ring_side_rst_n),
+        .data_out (ring_side_ready)
+    );
+
+    assign handshake_rst_n = rst_n & ring_rst_n & ring_side_ready;
 
     // REQUEST FROM THE RING
     rbf_sync_bit #(

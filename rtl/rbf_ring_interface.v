@@ -2,7 +2,7 @@
 module rbf_ring_interface (
     input  wire       ring_clk,
     input  wire       ring_rst_n,         // ring reset, synchronized
-    input  wire       core_rst_n,         // core reset, synchronized to ring_clk
+    input  wire       handshake_rst_n,    // ring or core reset, synchronized to ring_clk
     input  wire [7:0] ring_in,
     output wire [7:0] ring_out,
     output reg        request_toggle,
@@ -21,7 +21,6 @@ module rbf_ring_interface (
     localparam [1:0] STATUS_BUSY      = 2'd2;
     localparam [1:0] STATUS_NOT_READY = 2'd3;
 
-    wire       handshake_rst_n;
     wire       acknowledge_sync;
     wire       acknowledge_event;
     wire       request_pending;
@@ -46,9 +45,7 @@ module rbf_ring_interface (
     reg        read_outstanding;
     reg        read_ready;
     reg  [7:0] read_data;
-
-    // The handshake state stays in reset while either domain is in reset
-    assign handshake_rst_n = ring_rst_n & core_rst_n;
+    reg        read_lost;                 // no read request accepted since the last reset
 
     // ACKNOWLEDGE FROM THE CORE
     rbf_sync_bit #(
@@ -77,7 +74,7 @@ module rbf_ring_interface (
     assign hop_next = ring_in[4:0] - 5'd1;
     assign request_here = packet_local & ((packet_op == OP_WRITE) | (packet_op == OP_READ));
     assign fetch_here = packet_local & (packet_op == OP_FETCH);
-    assign request_accept = (parse_index == 2'd3) & request_here & ~request_pending & core_rst_n;
+    assign request_accept = (parse_index == 2'd3) & request_here & ~request_pending & handshake_rst_n;
 
     // FORWARDED BYTE
     always @(*) begin
@@ -90,7 +87,7 @@ module rbf_ring_interface (
             end
             2'd2: begin
                 if (fetch_here) begin
-                    forward_byte = (core_rst_n & read_ready_now) ? read_data_now : 8'h00;
+                    forward_byte = (handshake_rst_n & read_ready_now) ? read_data_now : 8'h00;
                 end
             end
             2'd3: begin
@@ -146,7 +143,7 @@ module rbf_ring_interface (
             end
             if (parse_index == 2'd2) begin
                 packet_data <= ring_in;
-                if (!core_rst_n) begin
+                if (!handshake_rst_n | read_lost) begin
                     fetch_status <= STATUS_BUSY;
                 end else if (read_ready_now) begin
                     fetch_status <= STATUS_ACCEPTED;
@@ -168,6 +165,7 @@ module rbf_ring_interface (
             read_outstanding <= 1'b0;
             read_ready <= 1'b0;
             read_data <= 8'h00;
+            read_lost <= 1'b1;
         end else begin
             acknowledge_seen <= acknowledge_sync;
             if (acknowledge_event & read_outstanding) begin
@@ -183,6 +181,7 @@ module rbf_ring_interface (
                 if (packet_op == OP_READ) begin
                     read_ready <= 1'b0;
                     read_outstanding <= 1'b1;
+                    read_lost <= 1'b0;
                 end
             end
         end
