@@ -613,8 +613,9 @@ the south edge.
    * - ``prm_valid``
      - in
      - 1
-     - state load word strobe, only while no frame runs. The four words of a
-       state come on consecutive cycles, word 0 first
+     - state load word strobe, only while no frame runs and never in the
+       cycle of ``frame_start``. The four words of a state come on
+       consecutive cycles, word 0 first
    * - ``prm_addr``
      - in
      - 8

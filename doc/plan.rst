@@ -336,8 +336,12 @@ mod 256``, and ``j0`` is -1 for ``TAPS`` 3 and 4 and -2 for ``TAPS`` 5.
 Update
 ------
 
-The update reads a state, computes the next state and writes it back in one
-cycle (stage S0). With ``W = U + K`` and ``T = E + G + Q``, a correction
+The state of each slot is selected from the 32 states of its update unit in
+the cycle before its update and held unchanged in a register. The update
+computes the next state from that register and writes it back in one cycle
+(stage S0). Consecutive slots of a unit serve different states and each state
+is updated once a frame, so the select never reads a state that is being
+written back. With ``W = U + K`` and ``T = E + G + Q``, a correction
 ``c`` gives
 
 * ``U' = W + c``
@@ -749,8 +753,10 @@ Partition pipeline
 
    * - stage
      - work
+   * - select
+     - state of the slot selected from its unit's 32 states into a register
    * - S0
-     - state select, delay update and write back, one cycle
+     - delay update from the selected state and write back, one cycle
    * - S1
      - history and coefficient addresses to the SRAMs
    * - S2
@@ -764,10 +770,12 @@ Partition pipeline
    * - S7
      - beam accumulate
 
-Slot 0 enters S0 two cycles after ``frame_start`` is high at the pin (pin
-register and slot register). The last slot leaves S7 31 slots and seven stages
+The state of slot 0 is selected while ``frame_start`` stands in its pin
+register, and slot 0 enters S0 in the next cycle, two cycles after
+``frame_start`` is high at the pin. The last slot leaves S7 31 slots and seven stages
 later, and the port register raises ``psum_valid`` 41 cycles after
-``frame_start``. A state load on ``prm_`` happens only while no frame runs. A
+``frame_start``. A state load on ``prm_`` happens only while no frame runs, and its last word
+comes at least one cycle before ``frame_start``. A
 coefficient write is held until a cycle with no coefficient read (slots 32 to
 39, or no frame), so a frame running during the write uses the old or the new
 word of that phase.
@@ -845,8 +853,8 @@ Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
 FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. We
 expect these paths to bind:
 
-* the delay update (state mux, carry-save threshold sums, six signs and a
-  five-way select in one cycle)
+* the delay update (carry-save threshold sums, six signs, a five-way select
+  and the write-back to 32 states in one cycle)
 * the history read (218 ps plus the 10% derate, the wire to the window
   register and the bank swap)
 * the crossbar rotation, the multipliers and adder trees

@@ -121,8 +121,8 @@ for {set lane 0} {$lane < 16} {incr lane} {
   }
 }
 
-set south_west {scan_in* scan_en frame_start frame_offset* frame_samples* prm_valid prm_addr* prm_data* rst_n}
-set south_east {coef_we coef_addr* coef_data* stat_error* stat_ready_count* psum_valid psum_data* scan_out*}
+set south_west {scan_in* scan_en frame_arm frame_start frame_offset* frame_samples* prm_valid prm_addr* prm_data* rst_n}
+set south_east {coef_we coef_addr* coef_data* stat_settled stat_error* stat_ready_count* psum_valid psum_data* scan_out*}
 set south_pins [concat [bus_bits $south_west] clk [bus_bits $south_east]]
 
 set pin_margin 1.0

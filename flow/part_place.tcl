@@ -21,7 +21,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
-repair_timing -setup -repair_tns 100
+# Repair aims 30 ps past zero, which the clock tree, routing and the kit
+# update's higher wire capacitance will take back in part
+repair_timing -setup -setup_margin 30 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,14 +3,15 @@ module rbf_delay_states (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         frame_start,    // registered at the pin, the cycle before slot 0
     input  wire [255:0] select,         // one-hot slot in S0, copy 4u+h for unit u and field quarter h
     input  wire         load_valid,
     input  wire [7:0]   load_address,   // {state, word}
     input  wire [38:0]  load_data,
     input  wire [95:0]  next_state0,    // {W, Q[12:2], G, E, K, U}
     input  wire [95:0]  next_state1,
-    output reg  [95:0]  state0,
-    output reg  [95:0]  state1
+    output reg  [95:0]  state0,         // S0
+    output reg  [95:0]  state1          // S0
 );
 
     // LOAD ASSEMBLY
@@ -84,20 +85,40 @@ module rbf_delay_states (
     endgenerate
 
     // STATE SELECT
-    // Slot t serves state {t[4:3], unit, t[2:0]} in each unit. Each quarter of a
-    // unit's fields has its own copy of the slot flops to keep their load down.
+    // The state of the next slot is selected into a register a cycle ahead, and
+    // the update runs from that register. Consecutive slots of a unit serve
+    // different states and a frame updates each state once, so the select never
+    // reads a state that is being written back. A state load must therefore end
+    // before frame_start arrives.
+    wire [255:0] next_select;
+    reg  [95:0]  selected0;
+    reg  [95:0]  selected1;
+    genvar copy;
     integer slot;
     integer part;
 
+    generate
+        for (copy = 0; copy < 8; copy = copy + 1) begin : g_next
+            assign next_select[32 * copy +: 32] = {select[32 * copy +: 31], frame_start};
+        end
+    endgenerate
+
+    // Slot t serves state {t[4:3], unit, t[2:0]} in each unit. Each quarter of a
+    // unit's fields has its own copy of the slot flops to keep their load down.
     always @* begin
-        state0 = 96'd0;
-        state1 = 96'd0;
+        selected0 = 96'd0;
+        selected1 = 96'd0;
         for (slot = 0; slot < 32; slot = slot + 1) begin
             for (part = 0; part < 4; part = part + 1) begin
-                state0[24 * part +: 24] = state0[24 * part +: 24] | ({24{select[32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + (slot % 8)) + 24 * part +: 24]);
-                state1[24 * part +: 24] = state1[24 * part +: 24] | ({24{select[128 + 32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + 8 + (slot % 8)) + 24 * part +: 24]);
+                selected0[24 * part +: 24] = selected0[24 * part +: 24] | ({24{next_select[32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + (slot % 8)) + 24 * part +: 24]);
+                selected1[24 * part +: 24] = selected1[24 * part +: 24] | ({24{next_select[128 + 32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + 8 + (slot % 8)) + 24 * part +: 24]);
             end
         end
+    end
+
+    always @(posedge clk) begin
+        state0 <= selected0;
+        state1 <= selected1;
     end
 
 endmodule

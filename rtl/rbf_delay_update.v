@@ -11,7 +11,7 @@ module rbf_delay_update (
     output wire [4:0]  read_pair_odd,   // word pair of the odd bank
     output reg  [4:0]  phase,           // S1
     output reg  [2:0]  window_select,   // S1
-    output reg         range_event      // S1
+    output reg         range_event      // S2
 );
 
     // STATE FIELDS
@@ -67,13 +67,43 @@ module rbf_delay_update (
     wire [22:0] reverse_major = (negative_sum & negative_c) | (negative_sum & negative_d) | (negative_c & negative_d);
     wire [22:0] reverse_carry = {reverse_major[21:0], 1'b0};
 
-    // Range tests at c = -2 and c = 3 feed only the error flag. T - 5W - 2 and
-    // T + 5W are summed first, and the constants 8 and 6 come in a last level.
-    wire [22:0] four_w     = {w23[20:0], 2'b00};
-    wire [22:0] low_sum    = minus_sum ^ {minus_major[21:0], 1'b0} ^ ~four_w;
-    wire [22:0] low_major  = (minus_sum & {minus_major[21:0], 1'b0}) | (minus_sum & ~four_w) | ({minus_major[21:0], 1'b0} & ~four_w);
-    wire [22:0] high_sum   = plus_sum ^ plus_carry ^ four_w;
-    wire [22:0] high_major = (plus_sum & plus_carry) | (plus_sum & four_w) | (plus_carry & four_w);
+    // RANGE TESTS
+    // The tests at c = -2 and c = 3 feed only a status pulse, so they are formed
+    // a cycle later from registered T and W and stay off the update path.
+    // T - 5W - 2 and T + 5W are summed first, and the constants 8 and 6 come in
+    // a last level.
+    reg  [22:0] range_t_sum;
+    reg  [22:0] range_t_carry;
+    reg  [19:0] range_w;
+    reg         range_valid;
+
+    always @(posedge clk) begin
+        range_t_sum   <= t_sum;
+        range_t_carry <= t_carry;
+        range_w       <= state_w;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            range_valid <= 1'b0;
+        end else begin
+            range_valid <= valid;
+        end
+    end
+
+    wire [22:0] range_w23         = {{3{range_w[19]}}, range_w};
+    wire [22:0] range_minus_sum   = range_t_sum ^ range_t_carry ^ ~range_w23;
+    wire [22:0] range_minus_major = (range_t_sum & range_t_carry) | (range_t_sum & ~range_w23) | (range_t_carry & ~range_w23);
+    wire [22:0] range_plus_sum    = range_t_sum ^ range_t_carry ^ range_w23;
+    wire [22:0] range_plus_major  = (range_t_sum & range_t_carry) | (range_t_sum & range_w23) | (range_t_carry & range_w23);
+    wire [22:0] range_minus_carry = {range_minus_major[21:0], 1'b0};
+    wire [22:0] range_plus_carry  = {range_plus_major[21:0], 1'b0};
+
+    wire [22:0] four_w     = {range_w23[20:0], 2'b00};
+    wire [22:0] low_sum    = range_minus_sum ^ range_minus_carry ^ ~four_w;
+    wire [22:0] low_major  = (range_minus_sum & range_minus_carry) | (range_minus_sum & ~four_w) | (range_minus_carry & ~four_w);
+    wire [22:0] high_sum   = range_plus_sum ^ range_plus_carry ^ four_w;
+    wire [22:0] high_major = (range_plus_sum & range_plus_carry) | (range_plus_sum & four_w) | (range_plus_carry & four_w);
     wire [22:0] low_carry  = {low_major[21:0], 1'b0};
     wire [22:0] high_carry = {high_major[21:0], 1'b0};
     wire [22:0] low_last_sum    = low_sum ^ low_carry ^ 23'd8;
@@ -407,7 +437,7 @@ module rbf_delay_update (
         if (!rst_n) begin
             range_event <= 1'b0;
         end else begin
-            range_event <= valid & out_of_range;
+            range_event <= range_valid & out_of_range;
         end
     end
 

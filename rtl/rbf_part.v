@@ -172,6 +172,7 @@ module rbf_part #(
         .clk          (clk),
         .rst_n        (reset_n),
         .scan_en      (scan_en),
+        .frame_start  (frame_start_q),
         .select       (select),
         .load_valid   (prm_valid_q),
         .load_address (prm_addr_q),
