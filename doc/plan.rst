@@ -965,9 +965,9 @@ pins.
   above ``O0`` on the west edge in MY and ``E1`` above ``O1`` on the east edge
   in R0, with their pins toward the centre.
 * The spine between the columns (about 31.6 um) holds the bank swap and the
-  crossbars. The two coefficient memories stand at its south end, each beside
-  its interpolator, the west one in MY and the east one in R0, with pins
-  toward the centre.
+  crossbars. The two coefficient memories stand back to back at the middle of
+  its south end, the west one in R0 and the east one in MY, so that the pins
+  of each face its own interpolator.
 * The recursion states, the update units, the interpolators and the
   accumulators fill the south band, and the partial-sum registers sit at the
   south pins.

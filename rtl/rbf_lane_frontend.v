@@ -28,6 +28,7 @@ module rbf_lane_frontend (
     reg [7:0]  high_bits;
     reg [13:0] previous;
     reg [15:0] next_marker;
+    reg [15:0] line_start;             // next_marker less one line
     reg [15:0] distance;               // next_marker - position
     reg        late_side;              // distance above half a line
     reg        advance;
@@ -105,6 +106,7 @@ module rbf_lane_frontend (
             high_pending <= 1'b0;
             previous     <= 14'd0;
             next_marker  <= 16'd0;
+            line_start   <= 16'd0;
             distance     <= 16'd0;
             late_side    <= 1'b0;
             advance      <= 1'b0;
@@ -117,8 +119,10 @@ module rbf_lane_frontend (
 
             if (take_start) begin
                 next_marker <= line_samples;
+                line_start  <= 16'd0;
             end else if (advance | (marker_act & ~move_late)) begin
                 next_marker <= next_marker + line_samples;
+                line_start  <= next_marker;
             end
 
             advance   <= marker_miss;
@@ -146,7 +150,7 @@ module rbf_lane_frontend (
             end else if (move_early) begin
                 position <= next_marker;
             end else if (move_late) begin
-                position <= next_marker - line_samples;
+                position <= line_start;
             end else if (take_sample) begin
                 position <= position + 16'd1;
             end

@@ -37,6 +37,7 @@ module rbf_part #(
     reg         frame_start_q;
     reg [7:0]   frame_offset_q;
     reg [13:0]  frame_words_q;
+    reg [13:0]  lane_words;             // copy of N beside the lane front ends
     reg         frame_arm_q;
     reg         check_on;
     reg         lanes_armed;
@@ -54,6 +55,7 @@ module rbf_part #(
         frame_start_q   <= frame_start;
         frame_offset_q  <= frame_offset;
         frame_words_q   <= frame_samples[15:2];
+        lane_words      <= frame_words_q;
         frame_arm_q     <= frame_arm;
         check_on        <= frame_words_q != 14'd0;
         lanes_armed     <= frame_arm_q;
@@ -80,7 +82,9 @@ module rbf_part #(
     end
 
     // LANE FRONT ENDS
-    wire [15:0]  line_samples = {frame_words_q, 2'b00};
+    // N is static while lanes run, so its path to the north band takes a
+    // register stage of its own.
+    wire [15:0]  line_samples = {lane_words, 2'b00};
     wire [15:0]  settled;
     wire [15:0]  complete_valid;
     wire [15:0]  partial_dirty;

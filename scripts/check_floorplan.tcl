@@ -1,8 +1,11 @@
+source [file join [file dirname [info script]] results.tcl]
+
 # SETTINGS
 set level $::env(CHECK_LEVEL)
+set verdict_name FLOORPLAN
+set verdict_subject $level
 set database $::env(CHECK_DATABASE)
 set settings_files [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : ""}]
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 
 set utilization_band {48.0 56.0}    ;# percent, cells, taps and macros over the core
 set edge_tolerance 1.0              ;# um between a macro and the core edge it stands on
@@ -17,40 +20,7 @@ if {$level eq "rbf_part"} {
   set routing_layers {M2 M7}
   set chain_clocks {16 clk 17 clk 18 ring_clk}
 } else {
-  puts "FAIL floorplan/$level: unknown level"
-  exit 1
-}
-
-# RESULTS
-# A miss that signoff/pending lists is printed as open and does not fail the run.
-set pending {}
-if {[file exists $pending_file]} {
-  set stream [open $pending_file]
-  foreach line [split [read $stream] "\n"] {
-    set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
-    if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} {
-      lappend pending $key
-    }
-  }
-  close $stream
-}
-
-set failed 0
-proc result {check passed detail} {
-  global level pending failed
-  set key floorplan/$level/$check
-  if {$passed} {
-    puts "PASS $key: $detail"
-    return
-  }
-  foreach pattern $pending {
-    if {[string match $pattern $key]} {
-      puts "OPEN $key: $detail"
-      return
-    }
-  }
-  puts "FAIL $key: $detail"
-  incr failed
+  give_up floorplan/$level "unknown level"
 }
 
 # DATABASE
@@ -79,19 +49,23 @@ proc um {value} {
 }
 
 # UTILIZATION
+# Fill and decap cells (class CORE SPACER) are left out, so that the routed database reads as the
+# placed one does.
 if {$level eq "rbf_part"} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   if {$core_area <= 0} {
-    result utilization 0 "the database has no rows, so no core"
+    result floorplan/$level/utilization 0 "the database has no rows, so no core"
   } else {
     set percent [expr {100.0 * $area / $core_area}]
     lassign $utilization_band low high
-    result utilization [expr {$percent >= $low && $percent <= $high}] \
+    result floorplan/$level/utilization [expr {$percent >= $low && $percent <= $high}] \
       [format "%.1f%% of %.0f um2 (band %g to %g%%)" $percent $core_area $low $high]
   }
 }
@@ -101,7 +75,7 @@ if {$level eq "kahayan_rbf"} {
   set width [um [$die dx]]
   set height [um [$die dy]]
   set aspect [expr {max($width, $height) / max(min($width, $height), 1e-9)}]
-  result aspect [expr {$aspect <= $aspect_limit}] [format "%.1f x %.1f um, aspect %.2f (at most %g)" \
+  result floorplan/$level/aspect [expr {$aspect <= $aspect_limit}] [format "%.1f x %.1f um, aspect %.2f (at most %g)" \
     $width $height $aspect $aspect_limit]
 }
 
@@ -148,7 +122,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] == 0 ? \
+result floorplan/$level/pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] == 0 ? \
   "$signal_pins signal pins on their planned edges" : "[llength $misplaced] pins: [join [lrange $misplaced 0 4] {, }]"}]
 
 set out_of_order {}
@@ -158,7 +132,7 @@ foreach lane [lrange $lanes 0 end-1] next [lrange $lanes 1 end] {
     lappend out_of_order "lane $lane reaches east of lane $next"
   }
 }
-result lane_order [expr {[llength $lanes] > 0 && [llength $out_of_order] == 0}] [expr {[llength $lanes] == 0 ? \
+result floorplan/$level/lane_order [expr {[llength $lanes] > 0 && [llength $out_of_order] == 0}] [expr {[llength $lanes] == 0 ? \
   "no lane pins" : [llength $out_of_order] == 0 ? "[llength $lanes] lanes west to east" : [join [lrange $out_of_order 0 4] {, }]}]
 
 # ROUTING LAYERS
@@ -208,16 +182,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $found] == 0} {
-  result routing_layers 0 "no setting of the signal layers in: $settings_files"
+  result floorplan/$level/routing_layers 0 "no setting of the signal layers in: $settings_files"
 } else {
-  result routing_layers [expr {[llength $wrong] == 0}] [expr {[llength $wrong] == 0 ? \
+  result floorplan/$level/routing_layers [expr {[llength $wrong] == 0}] [expr {[llength $wrong] == 0 ? \
     "$bottom to $top in [llength $found] settings and every pin" : "planned $bottom to $top: [join [lrange $wrong 0 4] {, }]"}]
 }
 
 # MACROS
 # Partition: the even and odd banks of subapertures 0 to 7 on the west edge in MY, those of 8 to 15
-# on the east edge in R0, pins facing the spine. Top: the partitions in R0 west to east, the line
-# table on the east edge in R0, the output buffer in MY.
+# on the east edge in R0, pins facing the spine, and the two coefficient memories back to back in
+# the spine, the west one in R0 and the east one in MY. Top: the partitions in R0 west to east, the line table on the
+# east edge in R0, the output buffer in MY.
 set macro_faults {}
 set macro_count 0
 proc on_edge {box edge} {
@@ -237,6 +212,9 @@ foreach inst [$block getInsts] {
   } elseif {$master eq "fakeram_256x64"} {
     lappend macro_faults "$name is a history bank with no bank name"
     continue
+  } elseif {$master eq "fakeram_32x46"} {
+    set west [expr {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]}]
+    set planned [expr {$west ? {{} R0} : {{} MY}}]
   } elseif {$master eq "fakeram7_2048x39"} {
     set planned {east R0}
   } elseif {$master eq "fakeram_256x128"} {
@@ -256,6 +234,8 @@ foreach inst [$block getInsts] {
     lappend macro_faults "$name is not on the $edge edge"
   }
 }
+set channels {}
+set wide_channels {}
 if {$level eq "kahayan_rbf"} {
   set previous ""
   set index 0
@@ -264,8 +244,12 @@ if {$level eq "kahayan_rbf"} {
     if {$name ne "u_part$index"} {
       lappend macro_faults "$name stands at position $index from the west"
     }
-    if {$previous ne "" && [um [expr {[$box xMin] - [$previous xMax]}]] > $channel_limit} {
-      lappend macro_faults [format "channel west of %s is %.1f um" $name [um [expr {[$box xMin] - [$previous xMax]}]]]
+    if {$previous ne ""} {
+      set channel [um [expr {[$box xMin] - [$previous xMax]}]]
+      lappend channels [format %.1f $channel]
+      if {$channel > $channel_limit} {
+        lappend wide_channels [format "channel west of %s is %.1f um" $name $channel]
+      }
     }
     set previous $box
     incr index
@@ -274,12 +258,20 @@ if {$level eq "kahayan_rbf"} {
     lappend macro_faults "[llength $partitions] partitions, planned 4"
   }
 }
-result macros [expr {$macro_count > 0 && [llength $macro_faults] == 0}] [expr {$macro_count == 0 ? "no macros found" : \
+result floorplan/$level/macros [expr {$macro_count > 0 && [llength $macro_faults] == 0}] [expr {$macro_count == 0 ? "no macros found" : \
   [llength $macro_faults] == 0 ? "$macro_count macros as planned" : [join [lrange $macro_faults 0 4] {, }]}]
 
+# CHANNELS
+if {$level eq "kahayan_rbf"} {
+  result floorplan/$level/channels [expr {[llength $channels] == 3 && [llength $wide_channels] == 0}] \
+    [expr {[llength $channels] != 3 ? "[llength $channels] channels, planned 3" : [llength $wide_channels] ? \
+    [join $wide_channels {, }] : "[join $channels {, }] um (at most $channel_limit)"}]
+}
+
 # PLL KEEP-OUT
-# A square of a fifth of the block's width in the north-east corner holds no cell, pin or supply
-# metal, and blockages keep placement and every routing layer out of it.
+# A square of a fifth of the block's width in the north-east corner holds no cell, pin shape or
+# supply wire, and blockages keep placement and every routing layer out of it. Signal wires are
+# kept out by the routing blockages, which are checked instead of the wires.
 if {$level eq "kahayan_rbf"} {
   set side [expr {[$die dx] / 5}]
   set keep_out [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
@@ -297,9 +289,15 @@ if {$level eq "kahayan_rbf"} {
       lappend intruders [$inst getName]
     }
   }
+  # A supply pin's bounding box can span the die, so each of its shapes is looked at.
   foreach bterm [$block getBTerms] {
-    if {[llength [$bterm getBPins]] && [overlaps [$bterm getBBox]]} {
-      lappend intruders "pin [$bterm getName]"
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $box]} {
+          lappend intruders "pin [$bterm getName] on [[$box getTechLayer] getName]"
+          break
+        }
+      }
     }
   }
   foreach net [$block getNets] {
@@ -332,7 +330,7 @@ if {$level eq "kahayan_rbf"} {
   if {[llength $open_layers]} {
     lappend faults "no routing blockage on [join $open_layers { }]"
   }
-  result keep_out [expr {[llength $faults] == 0}] [format "%.1f um square: %s" [um $side] \
+  result floorplan/$level/keep_out [expr {[llength $faults] == 0}] [format "%.1f um square: %s" [um $side] \
     [expr {[llength $faults] == 0 ? "clear and blocked" : [join $faults {, }]}]]
 }
 
@@ -433,7 +431,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[dict size $scan_flops] == 0} {
-  result scan_chains 0 "no scan flops yet"
+  result floorplan/$level/scan_chains 0 "no scan flops yet"
 } else {
   set faults {}
   if {[llength $plain_flops]} {
@@ -499,9 +497,8 @@ if {[dict size $scan_flops] == 0} {
       lappend faults "chains on $clock hold $shortest to $longest flops"
     }
   }
-  result scan_chains [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 ? \
+  result floorplan/$level/scan_chains [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 ? \
     "[dict size $scan_flops] scan flops, chains of [join [concat {*}[dict values $lengths]] {, }]" : [join [lrange $faults 0 4] {, }]}]
 }
 
-puts "FLOORPLAN [expr {$failed ? "FAIL" : "PASS"}] $level: $failed failed"
-exit [expr {$failed ? 1 : 0}]
+verdict

@@ -4,11 +4,16 @@ BUSBITCHARS "[]" ;
 DESIGN rbf_part ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 65000 240000 ) ;
-COMPONENTS 6 ;
+
+ROW ROW_0 asap7sc7p5t 0 0 N DO 1203 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 239730 FS DO 1203 BY 1 STEP 54 0 ;
+
+COMPONENTS 7 ;
     - u_even0.u_sram.u_macro fakeram_256x64 + FIXED ( 0 158000 ) FN ;
     - u_odd0.u_sram.u_macro fakeram_256x64 + FIXED ( 0 116000 ) N ;
-    - u_even1.u_sram.u_macro fakeram_256x64 + FIXED ( 48280 158000 ) N ;
-    - u_odd1.u_sram.u_macro fakeram_256x64 + FIXED ( 48280 116000 ) N ;
+    - u_even1.u_sram.u_macro fakeram_256x64 + FIXED ( 48242 158000 ) N ;
+    - u_odd1.u_sram.u_macro fakeram_256x64 + FIXED ( 48242 116000 ) N ;
+    - u_coef.u_coef0.u_macro fakeram_32x46 + FIXED ( 26400 100000 ) FN ;
     - chain_first SDFHx1_ASAP7_75t_L + PLACED ( 30000 20000 ) N ;
     - chain_second SDFHx1_ASAP7_75t_L + PLACED ( 33000 20000 ) N ;
 END COMPONENTS
