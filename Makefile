@@ -12,7 +12,7 @@ FLOW_THREADS = $(THREADS)
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: ci ci-lane lock bench-part bench-top mutants-top model-test part-early top-early floorplan-check floorplan-check-top \
+.PHONY: ci ci-lane lock bench-part bench-top mutants-top model-test ready-wrap part-early top-early floorplan-check floorplan-check-top \
   floorplan-check-fails
 
 # SIGN-OFF CONFIGURATION
@@ -38,6 +38,11 @@ mutants-top:
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -t . -v
 
+# The bench never reaches the 16-bit wrap of the sample positions, so a unit bench of the ready
+# count and the frame condition runs across it.
+ready-wrap:
+	sh tb/run_ready_wrap.sh $(CFG_BUILD)/ready_wrap
+
 # EARLY CONSTRAINT CHECKS
 PART_PLACED = $(FLOW_BUILD)/rbf_part/3_1_global_place.odb
 TOP_SYNTH = $(FLOW_BUILD)/kahayan_rbf/1_synth.v
@@ -62,25 +67,189 @@ floorplan-check-top: $(TOP_PLACED)
 	CHECK_LEVEL=kahayan_rbf CHECK_DATABASE=$(TOP_PLACED) \
 	  CHECK_SETTINGS="$(wildcard flow/kahayan_rbf/*.mk flow/top_*.tcl)" $(FLOORPLAN_CHECK)
 
-# The bad floorplan has a lane pin on the south edge, two lanes swapped, a west bank in R0, a
-# scan chain that ends short of its port and M7 as the top signal layer. The check must fail on
-# each of them.
+# The bad partition is 18% full and has a lane pin on the south edge, two lanes swapped, a west
+# bank in R0, a west coefficient memory in MY, a scan chain that ends short of its port and M7 as
+# the top signal layer. The bad top is 2.3 times as wide as high, has a 20 um channel and a cell
+# in the keep-out, and a supply pin whose two shapes lie outside the keep-out although their
+# bounding box covers it. The check must fail on each fault and must not name that pin.
 floorplan-check-fails:
 	@mkdir -p $(CFG_BUILD)
 	CHECK_LEVEL=rbf_part CHECK_DATABASE=tests/floorplan/bad_partition.def \
 	  CHECK_SETTINGS=tests/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
 	  $(FLOORPLAN_CHECK) > $(CFG_BUILD)/floorplan_bad.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL floorplan/rbf_part/utilization: 18\.' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/pin_sides: .*lane_valid\[3\] on south, planned north' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/lane_order: lane 1 reaches east of lane 2' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/macros: .*u_odd0.* in R0, planned MY' $(CFG_BUILD)/floorplan_bad.log
+	grep -q 'FAIL floorplan/rbf_part/macros: .*u_coef0.* in MY, planned R0' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/routing_layers: .*sets .MAX_ROUTING_LAYER = M7.' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/scan_chains: .*chain 0 ends at no port after 2 flops' $(CFG_BUILD)/floorplan_bad.log
+	CHECK_LEVEL=kahayan_rbf CHECK_DATABASE=tests/floorplan/bad_top.def CHECK_LEFS=tests/floorplan/rbf_part_outline.lef \
+	  CHECK_SETTINGS=tests/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
+	  $(FLOORPLAN_CHECK) > $(CFG_BUILD)/floorplan_bad_top.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL floorplan/kahayan_rbf/aspect: .*aspect 2\.30' $(CFG_BUILD)/floorplan_bad_top.log
+	grep -q 'FAIL floorplan/kahayan_rbf/channels: channel west of u_part2 is 20\.0 um' $(CFG_BUILD)/floorplan_bad_top.log
+	grep -q 'FAIL floorplan/kahayan_rbf/keep_out: .*keep_out_cell' $(CFG_BUILD)/floorplan_bad_top.log
+	! grep -q 'keep_out: .*pin VDD' $(CFG_BUILD)/floorplan_bad_top.log
 	@echo "floorplan check failed on every planted fault"
 
+# PROJECT CHECKS
+# The checks read the placed netlists while the levels are built, and make signoff hands them
+# the routed ones. A SPEF name holds CORNER in place of the kit corner (SS or FF). Left empty,
+# flat timing runs without parasitics.
+CHECKS_BUILD = build/checks
+CELL_MODELS = $(CHECKS_BUILD)/cells/cells.v
+PART_NETLIST ?= $(FLOW_BUILD)/rbf_part/3_2_place.v
+TOP_NETLIST ?= $(FLOW_BUILD)/kahayan_rbf/3_2_place.v
+PART_SPEF ?=
+TOP_SPEF ?=
+CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(THREADS)
+
+.PHONY: scan-shift reset-known flat-timing cells-check checks-fails scan-shift-fails reset-known-fails \
+  flat-timing-fails cells-check-fails
+
+# Cell models from the kit's Liberty, generated at run time
+$(CELL_MODELS): scripts/cell_models.tcl
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/cell_models.tcl $@
+
+scan-shift: $(CELL_MODELS)
+	@status=0; \
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=$(PART_NETLIST) CHECK_MODELS=$(CELL_MODELS) \
+	  CHECK_WORK=$(CHECKS_BUILD)/scan_rbf_part $(CHECK_RUN) tclsh scripts/scan_shift.tcl || status=1; \
+	CHECK_LEVEL=kahayan_rbf CHECK_NETLIST=$(TOP_NETLIST) CHECK_PARTITION_NETLIST=$(PART_NETLIST) \
+	  CHECK_MODELS=$(CELL_MODELS) CHECK_WORK=$(CHECKS_BUILD)/scan_kahayan_rbf $(CHECK_RUN) \
+	  tclsh scripts/scan_shift.tcl || status=1; \
+	exit $$status
+
+reset-known: $(CELL_MODELS)
+	CHECK_WORK=$(CHECKS_BUILD)/reset_known CHECK_MODELS=$(CELL_MODELS) $(CHECK_RUN) tclsh scripts/reset_known.tcl
+
+# One session for each mode and corner. Setup is judged at the slow corner, hold at the fast one.
+# A session is cut at 30 minutes and 16 GB. With parasitics on the placed netlists, whose clock
+# nets have no tree yet, one session grew to 24 GB in 36 minutes without a result.
+FLAT_TIMING_LIMIT = 1800
+FLAT_TIMING_MEMORY = 16000000
+
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    kit=$$(test $$corner = slow && echo SS || echo FF); \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/kahayan_rbf/$$mode.sdc \
+	      CHECK_NETLIST=$(TOP_NETLIST) CHECK_PARTITION_NETLIST=$(PART_NETLIST) \
+	      CHECK_SPEF=$(subst CORNER,$$kit,$(TOP_SPEF)) CHECK_PARTITION_SPEF=$(subst CORNER,$$kit,$(PART_SPEF)) \
+	      CHECK_PATHS=$(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}_paths.txt $(CHECK_RUN) \
+	      sh -c "ulimit -v $(FLAT_TIMING_MEMORY); timeout $(FLAT_TIMING_LIMIT) sta -no_init -no_splash -exit scripts/flat_timing.tcl" \
+	      > $(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(PASS|OPEN|FAIL|FLAT_TIMING) ' $(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}.log \
+	      || echo "FLAT_TIMING FAIL $$mode/$$corner: no verdict, see $(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}.log"; \
+	  done; \
+	done; \
+	exit $$status
+
+cells-check:
+	@status=0; \
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=$(PART_NETLIST) $(CHECK_RUN) tclsh scripts/check_cells.tcl || status=1; \
+	CHECK_LEVEL=kahayan_rbf CHECK_NETLIST=$(TOP_NETLIST) CHECK_PARTITION_NETLIST=$(PART_NETLIST) $(CHECK_RUN) \
+	  tclsh scripts/check_cells.tcl || status=1; \
+	exit $$status
+
+# PLANTED FAULTS
+# Each check runs on a bad input under tests/checks and must fail on it, naming the fault.
+checks-fails: scan-shift-fails reset-known-fails flat-timing-fails cells-check-fails floorplan-check-fails
+
+# Chain 2 of the bad netlist takes its second link from chain 3, so its pattern never comes out.
+scan-shift-fails: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/checks/broken_chain.v CHECK_MODELS=$(CELL_MODELS) \
+	  CHECK_WORK=$(CHECKS_BUILD)/scan_bad CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	  tclsh scripts/scan_shift.tcl > $(CHECKS_BUILD)/scan_bad.log 2>&1; test $$? -ne 0
+	grep -q 'PASS scan/rbf_part/chain_1: 3 flops' $(CHECKS_BUILD)/scan_bad.log
+	grep -q 'FAIL scan/rbf_part/chain_2: the pattern never reaches scan_out\[2\]' $(CHECKS_BUILD)/scan_bad.log
+	grep -q 'FAIL scan/rbf_part/flops: chains hold 9 flops, the netlist has 12' $(CHECKS_BUILD)/scan_bad.log
+	@echo "scan shift check failed on the broken chain"
+
+# The patch takes the reset off out_valid in a copy of the RTL.
+reset-known-fails: $(CELL_MODELS)
+	rm -rf $(CHECKS_BUILD)/bad_rtl && mkdir -p $(CHECKS_BUILD)/bad_rtl && cp -r rtl $(CHECKS_BUILD)/bad_rtl/
+	patch -d $(CHECKS_BUILD)/bad_rtl -p1 < tests/checks/out_valid_without_reset.patch
+	CHECK_RTL=$(CHECKS_BUILD)/bad_rtl/rtl CHECK_WORK=$(CHECKS_BUILD)/reset_known_bad CHECK_MODELS=$(CELL_MODELS) \
+	  CHECK_PENDING=/dev/null $(CHECK_RUN) tclsh scripts/reset_known.tcl > $(CHECKS_BUILD)/reset_known_bad.log 2>&1; \
+	  test $$? -ne 0
+	grep -q 'FAIL reset_known/out_valid: unknown in' $(CHECKS_BUILD)/reset_known_bad.log
+	@echo "reset check failed on out_valid without reset"
+
+# Each partition's psum_valid leaves through 80 buffers, which takes longer than a core period.
+flat-timing-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/checks/late_path.sdc CHECK_NETLIST=tests/checks/late_path_top.v \
+	  CHECK_PARTITION_NETLIST=tests/checks/late_path_part.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL flat_timing/func/slow/setup: WNS -' $(CHECKS_BUILD)/flat_timing_bad.log
+	@echo "flat timing check failed on the late partition output"
+
+cells-check-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/checks/withdrawn_cells.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	  tclsh scripts/check_cells.tcl > $(CHECKS_BUILD)/cells_bad.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL cells/rbf_part/slvt_share: 3 of 4 cells' $(CHECKS_BUILD)/cells_bad.log
+	grep -q 'FAIL cells/rbf_part/withdrawn: 2 cells .*1 fractional drive, 1 SLVT sequential' $(CHECKS_BUILD)/cells_bad.log
+	@echo "cell check failed on the withdrawn cells and the SLVT share"
+
+# SIGNOFF
+# Builds every level to GDS, runs the sign-off command on each level into its own folder and then
+# the project's checks on the routed views. Every step runs even after a failed one, and the last
+# lines give one verdict for each item and one for the whole. ECO levels join by their flow
+# targets and configurations.
+SIGNOFF_BUILD_TARGETS ?= part-final part-abstract top-final
+SIGNOFF_CONFIGS ?= signoff/rbf_part.toml signoff/kahayan_rbf.toml
+SIGNOFF_OUT = build/signoff
+SIGNOFF_LOGS = $(CHECKS_BUILD)/signoff
+SIGNOFF_CHECKS = scan-shift reset-known flat-timing cells-check floorplan-check floorplan-check-top
+SIGNOFF_VIEWS = PART_NETLIST=$(SIGNOFF_OUT)/rbf_part/layout/final.v \
+  TOP_NETLIST=$(SIGNOFF_OUT)/kahayan_rbf/layout/final.v \
+  PART_SPEF=$(SIGNOFF_OUT)/rbf_part/parasitics/CORNER.spef \
+  TOP_SPEF=$(SIGNOFF_OUT)/kahayan_rbf/parasitics/CORNER.spef \
+  PART_PLACED=$(FLOW_BUILD)/rbf_part/6_final.odb TOP_PLACED=$(FLOW_BUILD)/kahayan_rbf/6_final.odb
+
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS) > $(SIGNOFF_LOGS)/build.log 2>&1; then \
+	  echo "PASS build: $(SIGNOFF_BUILD_TARGETS)"; \
+	else \
+	  echo "FAIL build: see $(SIGNOFF_LOGS)/build.log"; \
+	fi >> $(SIGNOFF_LOGS)/verdicts
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j $(THREADS) --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log); \
+	  case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *) word=FAIL;; esac; \
+	  echo "$$word signoff $$name: $$verdict" >> $(SIGNOFF_LOGS)/verdicts; \
+	done
+	@for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_VIEWS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^[A-Z_]+ (PASS|OPEN|FAIL) ' $(SIGNOFF_LOGS)/$$step.log \
+	    | sed -E 's/^([A-Z_]+) (PASS|OPEN|FAIL) /\2 \1 /' > $(SIGNOFF_LOGS)/$$step.verdicts; \
+	  if [ ! -s $(SIGNOFF_LOGS)/$$step.verdicts ] || { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(SIGNOFF_LOGS)/$$step.verdicts; }; then \
+	    echo "FAIL $$step: exit $$status, see $(SIGNOFF_LOGS)/$$step.log" >> $(SIGNOFF_LOGS)/$$step.verdicts; \
+	  fi; \
+	  cat $(SIGNOFF_LOGS)/$$step.verdicts >> $(SIGNOFF_LOGS)/verdicts; \
+	done
+	@cat $(SIGNOFF_LOGS)/verdicts
+	@awk '{count[$$1]++} END {word = count["FAIL"] ? "FAIL" : count["OPEN"] ? "OPEN" : "PASS"; \
+	  printf "MAKE SIGNOFF %s: %d items, %d failed, %d open\n", word, NR, count["FAIL"], count["OPEN"]; \
+	  exit count["FAIL"] ? 1 : 0}' $(SIGNOFF_LOGS)/verdicts
+
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side: the sources, the partition's flow and the top's. The steps of a
-# lane run in order, every one of them, and the last line counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top model-test floorplan-check-fails mutants-top
+# Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's
+# flow and the top's. The steps of a lane run in order, every one of them, and the last line
+# counts them.
+CI_SOURCE_STEPS = lock bench-part bench-top model-test ready-wrap checks-fails reset-known
+CI_MUTANT_STEPS = mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early
 CI_LOGS = $(CFG_BUILD)/ci
@@ -88,6 +257,7 @@ CI_LOGS = $(CFG_BUILD)/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory ci-lane CI_STEPS="$(CI_SOURCE_STEPS)" & \
+	  $(MAKE) --no-print-directory ci-lane CI_STEPS="$(CI_MUTANT_STEPS)" & \
 	  $(MAKE) --no-print-directory ci-lane CI_STEPS="$(CI_PART_STEPS)" & \
 	  $(MAKE) --no-print-directory ci-lane CI_STEPS="$(CI_TOP_STEPS)"; wait
 	@cat $(CI_LOGS)/verdicts

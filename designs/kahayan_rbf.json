@@ -75,6 +75,7 @@
       "+test=full_scale",
       "+test=wraps",
       "+test=errors",
+      "+test=realign",
       "+test=ring_registers"
     ]
   },

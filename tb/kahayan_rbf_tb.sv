@@ -12,6 +12,8 @@ module kahayan_rbf_tb;
   localparam int LATENCY_LIMIT = 192;
   localparam real INTERVAL_LIMIT = 40.0;
   localparam int FIFO_WORDS = 256;
+  localparam int CASE_FORMAT = 2;
+  localparam int PARAM_SLOTS = 16;
   localparam int FULL_RATE_CYCLES = 20;   // one lane word per 20 cycles
   localparam int RETRY_LIMIT = 4000;
   localparam real RING_PERIOD_NS = 10.0;
@@ -38,6 +40,8 @@ module kahayan_rbf_tb;
   localparam logic [7:0] REG_COEF_DATA0 = 8'h29;
   localparam logic [7:0] REG_COEF_DATA5 = 8'h2E;
   localparam logic [7:0] REG_GAIN = 8'h40;
+  localparam logic [7:0] REG_GAIN_RECORD1 = 8'h70;
+  localparam logic [7:0] REG_MAPPED_END = 8'hA0;   // first address above the gain blocks
   localparam logic [7:0] ID_VALUE = 8'h4B;
 
   // RING CODES
@@ -92,11 +96,12 @@ module kahayan_rbf_tb;
   // CASE FILES
   // Stimulus and expected words come from the reference model's case
   // directories; their format is described beside them.
-  logic [31:0] case_params [0:9];
+  logic [31:0] case_params [0:PARAM_SLOTS-1];
   logic [10:0] lane_entry [0:LANES*MAX_SLOTS-1];
   logic [15:0] program_entry [0:MAX_PROGRAM-1];
   logic [15:0] line_field [0:6*MAX_LINES-1];
   logic [8:0] case_errors [0:4];
+  logic [15:0] case_starts [0:LANES-1];   // slot of each lane's start marker
   int case_slots = 0;
   int lanes_end_slot = 0;            // lanes stop before this slot
   int case_slot_cycles = 20;
@@ -111,24 +116,18 @@ module kahayan_rbf_tb;
     return lane_entry[lane * case_slots + slot];
   endfunction
 
-  // Latest slot over the lanes that carries the sample at this position
+  // Latest slot over the lanes that carries the sample at this position, at
+  // the nominal timing of a case without lane faults
   function automatic int lanes_slot_of(input int position);
     int latest;
     int count;
-    bit marker_seen;
     logic [10:0] entry;
     latest = 0;
     for (int l = 0; l < LANES; l++) begin
       count = 0;
-      marker_seen = 1'b0;
-      for (int k = 0; k < case_slots; k++) begin
+      for (int k = int'(case_starts[l]) + 1; k < case_slots; k++) begin
         entry = lane_slot(k, l);
-        if (!entry[10]) continue;
-        if (!marker_seen) begin
-          marker_seen = (entry[9:6] == 4'b1110);
-          continue;
-        end
-        if (entry[9:8] == 2'b10 || entry[9:6] == 4'b1110) continue;
+        if (!entry[10] || entry[9:8] == 2'b10 || entry[9:6] == 4'b1110) continue;
         if (count == position) begin
           if (k > latest) latest = k;
           break;
@@ -141,9 +140,11 @@ module kahayan_rbf_tb;
 
   task automatic load_case(input string name);
     case_dir = {case_root, "/", name};
-    for (int i = 0; i < 10; i++) case_params[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < PARAM_SLOTS; i++) case_params[i] = 32'hFFFF_FFFF;
     $readmemh({case_dir, "/params.hex"}, case_params);
-    if (case_params[0] !== 32'd1) fail_now({"no case format 1 in ", case_dir, "/params.hex"});
+    if (case_params[0] !== 32'(CASE_FORMAT)) begin
+      fail_now($sformatf("case format %0d in %s/params.hex, the bench reads format %0d", case_params[0], case_dir, CASE_FORMAT));
+    end
     if (case_params[2] !== LANES) fail_now("case lane count is not 64");
     case_slots = int'(case_params[3]);
     program_count = int'(case_params[4]);
@@ -167,18 +168,22 @@ module kahayan_rbf_tb;
     line_field[6 * case_lines - 1] = 16'hFFFF;
     $readmemh({case_dir, "/lines.hex"}, line_field, 0, 6 * case_lines - 1);
     if (expect_count > 0) begin
-      expect_word[expect_count - 1] = 96'h5A5A5A_A5A5A5_5A5A5A_A5A5A5;
+      expect_word[expect_count - 1] = 97'h1_5A5A5A_A5A5A5_5A5A5A_A5A5A5;
       $readmemh({case_dir, "/expected.hex"}, expect_word, 0, expect_count - 1);
     end
     case_errors[4] = 9'h1FF;
     $readmemh({case_dir, "/errors.hex"}, case_errors);
+    case_starts[LANES - 1] = 16'hFFFF;
+    $readmemh({case_dir, "/starts.hex"}, case_starts);
 
     // every file must have been read to its end
     if (lane_entry[LANES * case_slots - 1] === 11'h7FF || program_entry[program_count - 1] !== 16'hFFFF
         || line_field[6 * case_lines - 1] === 16'hFFFF || case_errors[4] === 9'h1FF
-        || (expect_count > 0 && expect_word[expect_count - 1] === 96'h5A5A5A_A5A5A5_5A5A5A_A5A5A5)) begin
+        || case_starts[LANES - 1] === 16'hFFFF
+        || (expect_count > 0 && expect_word[expect_count - 1] === 97'h1_5A5A5A_A5A5A5_5A5A5A_A5A5A5)) begin
       fail_now({"incomplete case files in ", case_dir});
     end
+
     $display("case %s: %0d slots, %0d program entries, %0d lines, %0d outputs, N %0d",
              name, case_slots, program_count, case_lines, expect_count, case_line_samples);
 
@@ -191,6 +196,19 @@ module kahayan_rbf_tb;
       lanes_end_slot = lanes_slot_of(line_limit * case_line_samples) + case_delay_slots + 2;
       if (lanes_end_slot > case_slots) lanes_end_slot = case_slots;
       $display("running %0d lines, %0d outputs, %0d slots", lines_used, expect_count, lanes_end_slot);
+    end
+
+    // A don't-care word carries no value bits
+    dont_care_marked = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if (^expect_word[i] === 1'bx) fail_now($sformatf("expected word %0d of %s is not hexadecimal", i, case_dir));
+      if (expect_word[i][96]) begin
+        dont_care_marked = dont_care_marked + 1;
+        if (expect_word[i][95:0] != '0) fail_now($sformatf("don't-care word %0d of %s has value bits", i, case_dir));
+      end
+    end
+    if (dont_care_marked > dont_care_limit) begin
+      fail_now($sformatf("%0d don't-care words in %s, the run allows %0d", dont_care_marked, case_dir, dont_care_limit));
     end
   endtask
 
@@ -301,6 +319,7 @@ module kahayan_rbf_tb;
   int ring_busy_count = 0;
   int ring_not_ready_count = 0;
   int ring_foreign_every = 61;       // a packet for another block now and then
+  int requests_accepted = 0;
   bit ring_check_on = 1'b0;
 
   // Register shadow
@@ -401,7 +420,13 @@ module kahayan_rbf_tb;
       ring_idle_time = $realtime;
     end
     ring_packets = ring_packets + 1;
+    if (own && (op == OP_WRITE || op == OP_READ) && status == ST_ACCEPTED) requests_accepted = requests_accepted + 1;
   endtask
+
+  // Accepted requests since the handshake was last reset, for the toggle's parity
+  always @(rst_n or ring_rst_n) begin
+    if (!rst_n || !ring_rst_n) requests_accepted = 0;
+  end
 
   // RING SERVER
   // One process sends every packet; callers post a request and wait for it.
@@ -526,13 +551,18 @@ module kahayan_rbf_tb;
   endtask
 
   // SHADOW
+  function automatic logic [7:0] gain_address(input int record, input int segment);
+    return ((record == 0) ? REG_GAIN : REG_GAIN_RECORD1) + 8'(6 * segment);
+  endfunction
+
   task automatic shadow_init();
     for (int a = 0; a < 256; a++) begin
       shadow[a] = 8'h00;
       shadow_mask[a] = 8'h00;
       shadow_known[a] = 1'b0;
     end
-    for (int a = 16'h10; a <= 16'h11; a++) shadow_mask[a] = 8'hFF;
+    shadow_mask[REG_LINE_SAMPLES] = 8'hFC;          // N is a multiple of 4
+    shadow_mask[REG_LINE_SAMPLES + 1] = 8'hFF;
     for (int r = 0; r < 2; r++) begin
       shadow_mask[8'h14 + 6 * r] = 8'hFF;
       shadow_mask[8'h15 + 6 * r] = 8'h0F;
@@ -548,10 +578,12 @@ module kahayan_rbf_tb;
     shadow_mask[8'h28] = 8'h1F;
     for (int a = 16'h29; a <= 16'h2D; a++) shadow_mask[a] = 8'hFF;
     shadow_mask[8'h2E] = 8'h3F;
-    for (int k = 0; k < 8; k++) begin
-      shadow_mask[8'h40 + 6 * k] = 8'hFF;
-      shadow_mask[8'h41 + 6 * k] = 8'h0F;
-      for (int b = 2; b < 6; b++) shadow_mask[8'h40 + 6 * k + b] = 8'hFF;
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        shadow_mask[gain_address(r, k)] = 8'hFF;
+        shadow_mask[gain_address(r, k) + 1] = 8'h0F;
+        for (int b = 2; b < 6; b++) shadow_mask[gain_address(r, k) + b] = 8'hFF;
+      end
     end
     for (int a = 0; a < 256; a++) begin
       shadow_known[a] = (shadow_mask[a] != 8'h00);
@@ -660,7 +692,7 @@ module kahayan_rbf_tb;
   task automatic check_register_file(input string what, input int stride);
     reg_expect(REG_ID, ID_VALUE, what);
     reg_expect(REG_LINE_GO, 8'h00, what);
-    for (int a = 8'h10; a < 8'h70; a += stride) begin
+    for (int a = 8'h10; a < REG_MAPPED_END; a += stride) begin
       if (a == 8'h12 || a == 8'h22 || a == 8'h26) continue;
       if (shadow_mask[a] != 8'h00) begin
         if (shadow_known[a]) reg_expect(8'(a), shadow[a], what);
@@ -670,7 +702,7 @@ module kahayan_rbf_tb;
       end
     end
     reg_expect(8'h09, 8'h00, $sformatf("%s (unmapped)", what));
-    reg_expect(8'h70, 8'h00, $sformatf("%s (unmapped)", what));
+    reg_expect(REG_MAPPED_END, 8'h00, $sformatf("%s (unmapped)", what));
     reg_expect(8'hFF, 8'h00, $sformatf("%s (unmapped)", what));
   endtask
 
@@ -703,46 +735,111 @@ module kahayan_rbf_tb;
   logic [639:0] inject_data = '0;
   bit inject_track = 1'b0;
 
-  // Sample positions as the specification counts them, per lane
-  bit track_marker_seen [0:LANES-1];
-  int track_position [0:LANES-1];
+  // Sample positions as the specification counts them, per lane. A lane
+  // watches its words from reset, starts at its first marker once every lane
+  // is settled, and is realigned by every later marker.
+  localparam int SETTLE_WORDS = 32;
+  localparam int ARM_MARGIN_CYCLES = 8;   // the arm reaches the lanes a few cycles after the last settles
+  bit track_seen [0:LANES-1];
+  int track_since [0:LANES-1];
+  bit track_started [0:LANES-1];
+  int track_position [0:LANES-1];         // position of the lane's next sample
+  int track_expected [0:LANES-1];         // next expected line start
+  int track_delivered [0:LANES-1];        // highest position delivered, plus one
+  bit lanes_armed = 1'b0;
+  longint arm_edge = 0;
   int trigger_edge [0:MAX_POSITIONS-1];
 
   task automatic track_reset();
     for (int l = 0; l < LANES; l++) begin
-      track_marker_seen[l] = 1'b0;
+      track_seen[l] = 1'b0;
+      track_since[l] = 0;
+      track_started[l] = 1'b0;
       track_position[l] = 0;
+      track_expected[l] = 0;
+      track_delivered[l] = 0;
     end
+    lanes_armed = 1'b0;
     for (int p = 0; p < MAX_POSITIONS; p++) begin
       trigger_edge[p] = 0;
     end
   endtask
 
-  // Every word after the first marker is one sample, except markers and absolute highs
+  function automatic int line_samples_now();
+    return int'({shadow[REG_LINE_SAMPLES + 1], shadow[REG_LINE_SAMPLES]});
+  endfunction
+
   task automatic track_word(input int lane, input logic [9:0] word, input longint at_edge);
     int position;
-    if (!track_marker_seen[lane]) begin
-      if (word[9:6] == 4'b1110) begin
-        track_marker_seen[lane] = 1'b1;
+    int samples;
+    int distance;
+    bit marker;
+    bit gives_sample;
+    marker = (word[9:6] == 4'b1110);
+    gives_sample = !word[9] || word[9:7] == 3'b110 || word[9:6] == 4'b1111;
+    samples = line_samples_now();
+
+    // before the start
+    if (!track_started[lane]) begin
+      if (marker && lanes_armed) begin
+        if (at_edge < arm_edge + ARM_MARGIN_CYCLES) begin
+          fail_now($sformatf("bench error: lane %0d meets a marker %0d cycles after the arm", lane, at_edge - arm_edge));
+        end
+        track_started[lane] = 1'b1;
+        track_position[lane] = 0;
+        track_expected[lane] = samples;
+      end
+      else if (marker) begin
+        track_seen[lane] = 1'b1;
+        track_since[lane] = 0;
+      end
+      else if (gives_sample && track_since[lane] < SETTLE_WORDS) begin
+        track_since[lane] = track_since[lane] + 1;
       end
       return;
     end
-    if (word[9:8] == 2'b10 || word[9:6] == 4'b1110) begin
+
+    // realignment
+    position = track_position[lane];
+    if (marker) begin
+      distance = (track_expected[lane] - position) & 16'hFFFF;
+      if (distance == 0) begin
+        track_expected[lane] = track_expected[lane] + samples;
+      end
+      else if (distance <= samples / 2) begin
+        track_position[lane] = track_expected[lane];
+        track_expected[lane] = track_expected[lane] + samples;
+      end
+      else begin
+        track_position[lane] = track_expected[lane] - samples;
+      end
       return;
     end
-    position = track_position[lane];
+    if (!gives_sample) return;
+    if (position == track_expected[lane]) track_expected[lane] = track_expected[lane] + samples;
     if (position < MAX_POSITIONS && int'(at_edge) > trigger_edge[position]) begin
       trigger_edge[position] = int'(at_edge);
     end
+    if (position + 1 > track_delivered[lane]) track_delivered[lane] = position + 1;
     track_position[lane] = position + 1;
+  endtask
+
+  // The arm is judged after every word of an edge
+  task automatic track_arm(input longint at_edge);
+    if (lanes_armed || line_samples_now() == 0) return;
+    for (int l = 0; l < LANES; l++) begin
+      if (!track_seen[l] || track_since[l] < SETTLE_WORDS) return;
+    end
+    lanes_armed = 1'b1;
+    arm_edge = at_edge;
   endtask
 
   function automatic int lanes_min_position();
     int lowest;
-    lowest = track_position[0];
+    lowest = track_delivered[0];
     for (int l = 0; l < LANES; l++) begin
-      if (!track_marker_seen[l]) return 0;
-      if (track_position[l] < lowest) lowest = track_position[l];
+      if (!track_started[l]) return 0;
+      if (track_delivered[l] < lowest) lowest = track_delivered[l];
     end
     return lowest;
   endfunction
@@ -761,13 +858,23 @@ module kahayan_rbf_tb;
         for (int l = 0; l < LANES; l++) begin
           if (inject_valid[l]) track_word(l, inject_data[10 * l +: 10], longint'(cycle) + 1);
         end
+        track_arm(longint'(cycle) + 1);
       end
     end
     else if (lanes_enabled && longint'(cycle) + 1 >= lanes_next_due) begin
       // empty slots of no length pass within one cycle
       lanes_next_due = longint'(cycle) + 1000000;
       for (int l = 0; l < LANES; l++) begin
-        while (lane_slot_next[l] < lanes_end_slot && longint'(cycle) + 1 >= lane_due[l]) begin
+        if (lane_slot_next[l] == lane_high_slot[l] && !lane_high_sent[l] && !lanes_held
+            && longint'(cycle) + 1 >= lane_due[l] - FULL_RATE_CYCLES) begin
+          valid_next[l] = 1'b1;
+          data_next[10 * l +: 10] = lane_high_word[l];
+          track_word(l, lane_high_word[l], longint'(cycle) + 1);
+          lane_high_sent[l] = 1'b1;
+          lane_last_edge[l] = longint'(cycle) + 1;
+        end
+        while (lane_slot_next[l] < lanes_end_slot && longint'(cycle) + 1 >= lane_due[l] && !valid_next[l]
+               && !(lanes_held && lane_slot_next[l] >= lanes_hold_slot)) begin
           entry = lane_slot(lane_slot_next[l], l);
           lane_slot_next[l] = lane_slot_next[l] + 1;
           lane_due[l] = lane_due[l] + slot_time[lane_slot_next[l]] - slot_time[lane_slot_next[l] - 1];
@@ -782,8 +889,13 @@ module kahayan_rbf_tb;
             break;
           end
         end
-        if (lane_slot_next[l] < lanes_end_slot && lane_due[l] < lanes_next_due) lanes_next_due = lane_due[l];
+        if (lane_slot_next[l] < lanes_end_slot && lane_due[l] < lanes_next_due
+            && !(lanes_held && lane_slot_next[l] >= lanes_hold_slot)) begin
+          lanes_next_due = lane_due[l];
+          if (lane_slot_next[l] == lane_high_slot[l] && !lane_high_sent[l]) lanes_next_due = lane_due[l] - FULL_RATE_CYCLES;
+        end
       end
+      track_arm(longint'(cycle) + 1);
     end
     lane_valid = valid_next;
     lane_data = data_next;
@@ -838,8 +950,13 @@ module kahayan_rbf_tb;
   endtask
 
   task automatic lanes_start();
+    if (lanes_held) begin
+      lanes_release();
+      return;
+    end
     for (int l = 0; l < LANES; l++) begin
       lane_last_edge[l] = -1000;
+      lane_high_sent[l] = 1'b0;
       lane_slot_next[l] = lane_first_slot[l];
       lane_due[l] = longint'(cycle) + 2 + longint'(lane_offset[l]) + slot_time[lane_first_slot[l]];
     end
@@ -847,6 +964,40 @@ module kahayan_rbf_tb;
     lanes_enabled = 1'b1;
     $display("lanes start at cycle %0d after %0d ring packets", cycle, ring_packets);
   endtask
+
+  // EARLY LANES
+  // Words before the start markers only let the lanes settle and arm, so they
+  // are sent while the table is written, and the lanes then wait in front of
+  // the earliest start marker until the program starts them. The wait is a
+  // pause of every lane, which the case allows.
+  bit lanes_held = 1'b0;
+  int lanes_hold_slot = 0;
+
+  task automatic lanes_start_early();
+    lanes_hold_slot = int'(case_starts[0]);
+    for (int l = 0; l < LANES; l++) begin
+      if (int'(case_starts[l]) < lanes_hold_slot) lanes_hold_slot = int'(case_starts[l]);
+    end
+    lanes_start();
+    lanes_held = 1'b1;
+  endtask
+
+  task automatic lanes_release();
+    wait (lanes_parked());
+    for (int l = 0; l < LANES; l++) begin
+      lane_due[l] = longint'(cycle) + 2 + longint'(lane_offset[l]);
+    end
+    lanes_held = 1'b0;
+    lanes_next_due = 0;
+    $display("lanes leave the start markers' wait at cycle %0d after %0d ring packets", cycle, ring_packets);
+  endtask
+
+  function automatic bit lanes_parked();
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_slot_next[l] < lanes_hold_slot) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic lanes_stop();
     lanes_enabled = 1'b0;
@@ -892,6 +1043,10 @@ module kahayan_rbf_tb;
     int samples;
     int k;
     k = line_count;
+    if (case_dir == "") begin
+      line_count = k + 1;
+      return;
+    end
     if (k >= case_lines) begin
       fail_now("more LINE_GO writes than lines in the case");
     end
@@ -914,8 +1069,11 @@ module kahayan_rbf_tb;
   endtask
 
   // OUTPUT MONITOR
-  logic [95:0] expect_word [0:MAX_OUTPUTS-1];
+  logic [96:0] expect_word [0:MAX_OUTPUTS-1];   // bit 96 marks a don't-care word
   int expect_count = 0;
+  int dont_care_marked = 0;
+  int dont_care_skipped = 0;
+  int dont_care_limit = 0;
   int expect_next = 0;
   bit monitor_on = 1'b0;
   bit hold_pending = 1'b0;
@@ -932,13 +1090,19 @@ module kahayan_rbf_tb;
   int latency_checked = 0;
   int ready_low_run = 0;
 
-  // Overflow: the first 256 words after out_ready rises must be the held ones
+  // After an overflow the 256 held words come out, then one zero word for each dropped one
+  localparam int RUN_NONE = 0;
+  localparam int RUN_OPEN = 1;
+  localparam int RUN_CLOSED = 2;
   bit overflow_armed = 1'b0;
   int overflow_hold_end = -1;
-  int overflow_dropped = 0;
-  bit overflow_seen = 1'b0;
+  int zero_run_state = RUN_NONE;
+  int zero_words = 0;
+  int line_received [0:MAX_LINES-1];
 
   task automatic monitor_reset();
+    for (int k = 0; k < MAX_LINES; k++) line_received[k] = 0;
+    dont_care_skipped = 0;
     expect_next = 0;
     monitor_line = 0;
     last_transfer_line = -1;
@@ -990,32 +1154,37 @@ module kahayan_rbf_tb;
     int m;
     int position;
     int latency;
-    int found;
+    bit zero_owed;
+    string note;
     if (expect_next >= expect_count) begin
       fail($sformatf("extra output word %024h after %0d expected words", word, expect_count));
       return;
     end
-    if (overflow_armed && expect_next == overflow_hold_end) begin
+    index = expect_next;
+
+    // zero words stand where words were dropped, in one run right after the held words
+    zero_owed = 1'b0;
+    if (overflow_armed && index == overflow_hold_end) begin
       overflow_armed = 1'b0;
-      found = -1;
-      if (word !== expect_word[expect_next]) begin
-        for (int j = expect_next + 1; j < expect_count && found < 0; j++) begin
-          if (expect_word[j] === word) found = j;
-        end
-      end
-      if (found < 0) begin
-        fail($sformatf("after %0d held words the output continues at word %0d with no word dropped", FIFO_WORDS, expect_next));
+      if (word == '0 && expect_word[index] != 97'd0) zero_run_state = RUN_OPEN;
+    end
+    if (zero_run_state == RUN_OPEN) begin
+      if (word == '0) begin
+        zero_owed = 1'b1;
+        zero_words = zero_words + 1;
       end
       else begin
-        overflow_dropped = found - expect_next;
-        overflow_seen = 1'b1;
-        $display("overflow: %0d held words, then %0d dropped", FIFO_WORDS, overflow_dropped);
-        expect_next = found;
+        zero_run_state = RUN_CLOSED;
+        $display("overflow: %0d held words, then %0d zero words from output %0d", FIFO_WORDS, zero_words, overflow_hold_end);
       end
     end
-    index = expect_next;
-    if (word !== expect_word[index]) begin
-      fail($sformatf("output word %0d is %024h, expected %024h", index, word, expect_word[index]));
+
+    if (expect_word[index][96]) begin
+      dont_care_skipped = dont_care_skipped + 1;
+    end
+    else if (!zero_owed && word !== expect_word[index][95:0]) begin
+      note = (word == '0) ? ", a zero word outside the overflow run" : "";
+      fail($sformatf("output word %0d is %024h, expected %024h%s", index, word, expect_word[index][95:0], note));
     end
 
     // line and output index
@@ -1026,17 +1195,18 @@ module kahayan_rbf_tb;
       fail($sformatf("output word %0d belongs to no queued line", index));
     end
     else begin
+      line_received[monitor_line] = line_received[monitor_line] + 1;
       m = line_m0[monitor_line] + index - line_base[monitor_line];
       position = line_start[monitor_line] + 2 * m + line_lag[monitor_line];
       if (position >= MAX_POSITIONS) begin
         fail_now("trigger position beyond the bench's table");
       end
-      if (lanes_min_position() <= position) begin
+      if (!zero_owed && lanes_min_position() <= position) begin
         fail($sformatf("output %0d (line %0d, m %0d) left before every lane delivered sample %0d", index, monitor_line, m, position));
       end
       else begin
         latency = int'(at_edge) - trigger_edge[position];
-        if (line_timed[monitor_line]) begin
+        if (line_timed[monitor_line] && !zero_owed) begin
           latency_checked = latency_checked + 1;
           if (latency > latency_max) latency_max = latency;
           if (latency > LATENCY_LIMIT) begin
@@ -1096,7 +1266,7 @@ module kahayan_rbf_tb;
     if (latency_checked > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
     end
-    else if (test_name != "wraps") begin
+    else if (test_name != "wraps" && test_name != "realign") begin
       fail("no output was timed for latency");
     end
     if (interval_figure) begin
@@ -1135,6 +1305,14 @@ module kahayan_rbf_tb;
   int cut_pass = -1;                 // pass cut short by core resets
   int line_limit = 0;                // lines of the case that are run, 0 for all
   int lines_used = 0;
+  bit lane_faults_on = 1'b0;
+  bit late_markers_on = 1'b0;
+  int markers_dropped = 0;
+  int words_added = 0;
+  int highs_inserted = 0;
+  int lane_high_slot [0:LANES-1];         // slot whose word follows an inserted absolute high
+  logic [9:0] lane_high_word [0:LANES-1];
+  bit lane_high_sent [0:LANES-1];
 
   // Table loading takes most of a run, so the ring runs faster than clk except
   // in ring_registers. At 0.8 ns about every second packet finds the handshake free.
@@ -1144,8 +1322,19 @@ module kahayan_rbf_tb;
     passes = 1;
     cut_pass = -1;
     line_limit = 0;
+    dont_care_limit = 0;
     case (test_name)
-      "slow_lanes", "full_scale", "wraps", "errors": begin
+      "wraps": begin
+      end
+      "slow_lanes": begin
+        late_markers_on = 1'b1;
+      end
+      "full_scale": begin
+        lane_faults_on = 1'b1;
+      end
+      "errors", "realign": begin
+        // an early marker leaves positions unwritten, and outputs that read them are don't care
+        dont_care_limit = MAX_OUTPUTS;
       end
       "workload", "skew": begin
         // the third line of these cases repeats what the second shows
@@ -1208,6 +1397,11 @@ module kahayan_rbf_tb;
         window_on = 1'b1;
       end
       "errors": ring_resets_on = 1'b1;
+      "realign": begin
+        // A late marker moves a lane back, so the trigger of a damaged line's
+        // output has no single delivery edge.
+        latency_check = 1'b0;
+      end
       default: begin
       end
     endcase
@@ -1215,6 +1409,126 @@ module kahayan_rbf_tb;
     shortest = (slow_cycles > 0 && slow_cycles < slot_cycles) ? slow_cycles : slot_cycles;
     lanes_set_times(slow_cycles, (slow_cycles > 0) ? FULL_RATE_CYCLES : 0, 3 * LATENCY_LIMIT);
     lanes_set_offsets(delay * shortest, 5, 58);
+    if (lane_faults_on || late_markers_on) begin
+      for (int l = 0; l < LANES; l++) lane_offset[l] = 2 * (l % 16) + 40 * (l / 16);
+    end
+    if (lane_faults_on) stretch_high_slots();
+  endtask
+
+  // HIGHS BEFORE BAD WORDS
+  // A delta word of 0 near the middle of line 0 becomes a bad word, which
+  // keeps the previous sample, and an absolute high is sent 20 cycles before
+  // it. That high must be dropped, so the bad word's sample stays the
+  // previous one on every lane. The slot before it is stretched by 20 cycles
+  // to make room, and no two lanes of a partition take neighbouring slots, so
+  // the lane offsets keep their bad-word pulses apart.
+  task automatic insert_highs();
+    int target;
+    int position;
+    int best_slot;
+    int best_distance;
+    logic [9:0] last_word;
+    logic [10:0] entry;
+    bit clash;
+    target = 2 * int'(line_field[1]) + int'(line_field[3]) + int'(line_field[2]) - 1;
+    for (int l = 0; l < LANES; l++) begin
+      best_slot = -1;
+      best_distance = 1 << 30;
+      position = 0;
+      last_word = 10'h380;
+      for (int k = int'(case_starts[l]) + 1; k < case_slots; k++) begin
+        entry = lane_slot(k, l);
+        if (!entry[10]) continue;
+        if (entry[9:8] != 2'b10 && entry[9:6] != 4'b1110) begin
+          if (entry[9:0] == 10'h000 && last_word[9:8] != 2'b10 && last_word[9:6] != 4'b1110) begin
+            clash = 1'b0;
+            for (int other = 16 * (l / 16); other < l; other++) begin
+              if (lane_high_slot[other] == k - 1 || lane_high_slot[other] == k + 1) clash = 1'b1;
+            end
+            if (!clash && (position > target ? position - target : target - position) < best_distance) begin
+              best_distance = (position > target) ? position - target : target - position;
+              best_slot = k;
+            end
+          end
+          position = position + 1;
+        end
+        last_word = entry[9:0];
+      end
+      if (best_slot < 0 || best_distance > 64) fail_now($sformatf("bench error: no delta word of 0 near sample %0d on lane %0d", target, l));
+      lane_high_slot[l] = best_slot;
+      lane_high_word[l] = {2'b10, 8'($urandom)};
+      lane_entry[l * case_slots + best_slot] = {1'b1, 4'b1111, 6'($urandom)};
+      highs_inserted = highs_inserted + 1;
+    end
+  endtask
+
+  task automatic stretch_high_slots();
+    bit stretched [0:MAX_SLOTS-1];
+    longint shift;
+    longint previous_time;
+    longint original;
+    for (int k = 0; k < case_slots; k++) stretched[k] = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_high_slot[l] >= 0) stretched[lane_high_slot[l]] = 1'b1;
+    end
+    shift = 0;
+    previous_time = slot_time[0];
+    for (int k = 1; k <= case_slots; k++) begin
+      original = slot_time[k];
+      if (k < case_slots && stretched[k] && original - previous_time < 2 * FULL_RATE_CYCLES) shift = shift + FULL_RATE_CYCLES;
+      previous_time = original;
+      slot_time[k] = original + shift;
+    end
+  endtask
+
+  // LATE MARKERS
+  // Every lane gets an extra delta word of 0 in the last slot of the pause.
+  // The pause follows line 0's last trigger sample, so the samples it shifts
+  // are never read. The last sample of line 0 then takes line 1's start and
+  // reports the marker missing, and the marker itself comes late and moves
+  // the lane back, so line 1 must come out exact with two marker errors a
+  // lane. Each lane's two pulses are at least one 40-cycle slot apart.
+  task automatic add_late_words();
+    int pause_end;
+    bit empty;
+    pause_end = -1;
+    for (int k = 1; k < case_slots && pause_end < 0; k++) begin
+      empty = 1'b1;
+      for (int l = 0; l < LANES && empty; l++) begin
+        if (lane_slot(k - 1, l) != 11'h000 || lane_slot(k, l) == 11'h000) empty = 1'b0;
+      end
+      if (empty && k > int'(case_starts[0]) + 1) pause_end = k - 1;
+    end
+    if (pause_end < 0) fail_now("bench error: the case has no pause for the extra words");
+    for (int l = 0; l < LANES; l++) begin
+      lane_entry[l * case_slots + pause_end] = 11'h400;
+      words_added = words_added + 1;
+    end
+  endtask
+
+  // MARKER DROPS
+  // Every marker after the start is followed by an absolute pair, so a lost
+  // marker changes no sample. The first one of every lane is dropped, and the
+  // lane offsets keep the 16 missing-marker pulses of a partition in
+  // separate cycles.
+  task automatic drop_markers();
+    logic [10:0] entry;
+    logic [10:0] next_entry;
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = int'(case_starts[l]) + 1; k < case_slots; k++) begin
+        entry = lane_slot(k, l);
+        if (entry[10] && entry[9:6] == 4'b1110) begin
+          next_entry = (k + 1 < case_slots) ? lane_slot(k + 1, l) : 11'h000;
+          if (next_entry[10:8] != 3'b110) begin
+            fail_now($sformatf("bench error: the marker in slot %0d of lane %0d is not followed by an absolute high", k, l));
+          end
+          lane_entry[l * case_slots + k] = 11'h000;
+          markers_dropped = markers_dropped + 1;
+          break;
+        end
+      end
+    end
+    if (markers_dropped != LANES) fail_now("the case has a lane without a marker after its start");
   endtask
 
   task automatic set_budget();
@@ -1267,6 +1581,7 @@ module kahayan_rbf_tb;
         if (registers_only && entry[15:8] >= REG_TABLE_ADDR && entry[15:8] <= REG_COEF_DATA5) continue;
         if (entry[15:8] == REG_COEF_DATA5) coef_note(entry[7:0]);
         reg_write(entry[15:8], entry[7:0]);
+        if (entry[15:8] == REG_LINE_SAMPLES + 1 && !registers_only && !lanes_enabled) lanes_start_early();
         if (entry[15:8] == REG_LINE_GO) begin
           lines_started = lines_started + 1;
           if (contention_on) contention_hook();
@@ -1311,8 +1626,10 @@ module kahayan_rbf_tb;
     for (int i = 0; i < 5; i++) begin
       expected = case_errors[i];
       if (i == 1 && !marker_count_known) expected = 9'h000;
+      if (i == 0 && expected[8]) expected[7:0] = expected[7:0] + 8'(highs_inserted);
+      if (i == 1 && expected[8]) expected[7:0] = expected[7:0] + 8'(markers_dropped) + 8'(2 * words_added);
       if (i == 4 && window_on) begin
-        expected = {1'b1, (overflow_dropped > 255) ? 8'd255 : 8'(overflow_dropped)};
+        expected = {1'b1, (zero_words > 255) ? 8'd255 : 8'(zero_words)};
       end
       if (expected[8]) begin
         reg_expect(REG_ERR_BAD_WORD + 8'(i), expected[7:0], "error counter at the end");
@@ -1328,6 +1645,15 @@ module kahayan_rbf_tb;
     reg_read(REG_STATE, value);
     if ((value & 8'hF7) != 8'h00) fail($sformatf("STATE at the end reads %02h", value));
     if (line_count != lines_used) fail($sformatf("%0d of %0d lines were queued", line_count, lines_used));
+    for (int k = 0; k < line_count; k++) begin
+      if (line_received[k] != line_outputs[k]) begin
+        fail($sformatf("line %0d delivered %0d words, expected %0d", k, line_received[k], line_outputs[k]));
+      end
+    end
+    if (dont_care_marked > 0 || dont_care_skipped > 0) begin
+      $display("don't-care words: %0d skipped of %0d marked", dont_care_skipped, dont_care_marked);
+    end
+    if (dont_care_skipped != dont_care_marked) fail("not every don't-care word was received");
   endtask
 
   task automatic finish_pass();
@@ -1388,8 +1714,8 @@ module kahayan_rbf_tb;
 
   // BACKPRESSURE
   // out_ready goes low after a few words and rises again once 40 words more
-  // than the buffer holds have been triggered; then exactly the 256 held words
-  // must follow, and the gap after them is the dropped count.
+  // than the buffer holds have been triggered. The 256 held words must follow,
+  // then one zero word for each dropped word, then the words after the drop.
   task automatic backpressure_window();
     int triggered;
     wait (expect_next >= 8);
@@ -1409,7 +1735,7 @@ module kahayan_rbf_tb;
     wait_cycles(2 * LATENCY_LIMIT);
     ready_window_cycles = int'(cycle) + 2 - ready_window_start;
     wait (!overflow_armed);
-    if (!overflow_seen) fail("no word was dropped");
+    if (zero_run_state == RUN_NONE) fail("no word was dropped");
   endtask
 
   // Sticky STATUS bits clear only where a one is written; counters clear on any write
@@ -1608,6 +1934,162 @@ module kahayan_rbf_tb;
     if (expect_next >= expect_count) fail("outputs ended before the ring resets were done");
   endtask
 
+  // READ BEHIND A STATE LOAD
+  // A table read waits while the loader owns the table. Packets for the next
+  // block pass meanwhile, and fetches answer not ready until the data come.
+  task automatic ring_read_behind_load();
+    logic [7:0] byte2;
+    logic [7:0] status;
+    logic [38:0] word;
+    int not_ready;
+    word = {7'h5A, 32'($urandom)};
+    table_write_word(5, word);
+    reg_write(REG_REC1 + 2, 8'h00);
+    reg_write(REG_REC1 + 3, 8'h00);
+    reg_write(REG_TABLE_ADDR, 8'd5);
+    reg_write(REG_LINE_GO, 8'h01);
+    reg_read(REG_STATE, status);
+    if (!status[1]) fail($sformatf("STATE %02h right after LINE_GO, the load is not running", status));
+
+    do ring_single(OP_READ, REG_TABLE_DATA0, 8'h00, byte2, status); while (status == ST_BUSY);
+    if (status != ST_ACCEPTED) fail($sformatf("table read request answered %02h", status));
+    ring_single(OP_READ, REG_ID, 8'h00, byte2, status);
+    if (status != ST_BUSY) fail($sformatf("a read request behind a waiting one answered %02h", status));
+
+    not_ready = 0;
+    forever begin
+      ring_call(CALL_PACKET, 2'($urandom_range(0, 3)), 5'd1, 8'($urandom), 8'hC3);
+      if (call_byte2 != 8'hC3 || call_status != 8'h00) begin
+        fail($sformatf("packet for the next block came out with byte 2 %02h and status %02h", call_byte2, call_status));
+      end
+      ring_single(OP_FETCH, REG_TABLE_DATA0, 8'h00, byte2, status);
+      if (status == ST_ACCEPTED) break;
+      if (status != ST_NOT_READY || byte2 != 8'h00) begin
+        fail($sformatf("fetch behind a state load answered %02h with byte 2 %02h", status, byte2));
+      end
+      not_ready = not_ready + 1;
+      if (not_ready > RETRY_LIMIT) fail_now("table read behind a state load never came");
+    end
+    shadow_read(REG_TABLE_DATA0);
+    if (byte2 != word[7:0]) fail($sformatf("table read behind a state load gave %02h, expected %02h", byte2, word[7:0]));
+    if (not_ready < 5) fail($sformatf("the table read did not wait for the state load (%0d fetches not ready)", not_ready));
+    wait_state_clear(8'h07);
+    reg_expect(REG_LINE_COUNT, 8'h01, "LINE_COUNT after a line with no frames");
+  endtask
+
+  // RING RESET BEHIND A TABLE READ
+  // The core has taken a table read that waits for the loader when the ring
+  // is reset. A table write accepted after the reset must wait for that read
+  // to end, then write the staged word at TABLE_ADDR and step it.
+  task automatic ring_reset_behind_load();
+    logic [7:0] byte2;
+    logic [7:0] status;
+    reg_write(REG_TABLE_ADDR, 8'd5);
+    reg_write(REG_LINE_GO, 8'h01);
+    do ring_single(OP_READ, REG_TABLE_DATA0, 8'h00, byte2, status); while (status == ST_BUSY);
+    if (status != ST_ACCEPTED) fail($sformatf("table read request answered %02h", status));
+    shadow_read(REG_TABLE_DATA0);
+    wait_ring_cycles(4);
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(2);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_idle_time = $realtime;
+    reg_write(REG_TABLE_DATA4, 8'($urandom) & 8'h7F);
+    reg_expect(REG_TABLE_ADDR, 8'd6, "TABLE_ADDR after a table write behind a ring reset");
+    table_check_word(5, "table word written behind a ring reset");
+    wait_state_clear(8'h07);
+  endtask
+
+  // SHORT CORE RESET
+  // rst_n is low for 5 clk cycles between two ring_clk edges after an odd
+  // number of requests, so the ring side's request toggle is high. A replay
+  // of the last request would write table word 0 again with the cleared
+  // staging word and step TABLE_ADDR, or set a record register.
+  task automatic short_core_reset();
+    logic [7:0] byte2;
+    logic [7:0] status;
+    logic [38:0] word;
+    longint ring_edges;
+    int header_edge;
+    word = {7'h21, 32'($urandom)};
+    table_write_word(0, word);
+    if (requests_accepted % 2 == 0) reg_write(REG_REC0, 8'h5A);
+    wait_ring_cycles(4);
+
+    // The pulse starts soon after a ring_clk edge, which leaves the core side
+    // the longest time to act on a stale request toggle before the ring side
+    // sees the reset.
+    @(posedge ring_clk);
+    #(0.05);
+    ring_edges = ring_cycle;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(5);
+    rst_n = 1'b1;
+    if (ring_cycle != ring_edges) fail_now("bench error: the short core reset spans a ring_clk edge");
+    shadow_init();
+    lines_reset();
+
+    // a fetch first, then a read request that must be taken from the fifth ring edge on
+    ring_single(OP_FETCH, REG_ID, 8'h00, byte2, status);
+    if (status != ST_BUSY || byte2 != 8'h00) begin
+      fail($sformatf("first fetch after a short core reset answered %02h with byte 2 %02h", status, byte2));
+    end
+    header_edge = int'(ring_cycle - ring_edges) + 1;
+    ring_single(OP_READ, REG_TABLE_ADDR, 8'h00, byte2, status);
+    if (status != ST_ACCEPTED && (header_edge >= 5 || status != ST_BUSY)) begin
+      fail($sformatf("read request at ring edge %0d after a short core reset answered %02h", header_edge, status));
+    end
+    if (status == ST_ACCEPTED) begin
+      do ring_single(OP_FETCH, REG_TABLE_ADDR, 8'h00, byte2, status); while (status == ST_NOT_READY);
+      if (status != ST_ACCEPTED || byte2 != 8'h00) begin
+        fail($sformatf("TABLE_ADDR after a short core reset reads %02h with status %02h", byte2, status));
+      end
+    end
+    else begin
+      reg_expect(REG_TABLE_ADDR, 8'h00, "TABLE_ADDR after a short core reset");
+    end
+    reg_expect(REG_REC0, 8'h00, "record 0 start depth after a short core reset");
+    check_register_file("register file after a short core reset", 4);
+    table_check_word(0, "table word 0 after a short core reset");
+  endtask
+
+  // READ LOST IN A RESET
+  // A read accepted before a reset of either domain is answered busy on
+  // fetch, and the host asks again.
+  task automatic read_lost(input bit ring_side);
+    logic [7:0] byte2;
+    logic [7:0] status;
+    string domain;
+    domain = ring_side ? "ring" : "core";
+    do ring_single(OP_READ, REG_ID, 8'h00, byte2, status); while (status == ST_BUSY);
+    if (status != ST_ACCEPTED) fail($sformatf("read request answered %02h", status));
+    if (ring_side) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      wait_ring_cycles(2);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_idle_time = $realtime;
+    end
+    else begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(20);
+      rst_n = 1'b1;
+      shadow_init();
+      lines_reset();
+    end
+    ring_single(OP_FETCH, REG_ID, 8'h00, byte2, status);
+    if (status != ST_BUSY || byte2 != 8'h00) begin
+      fail($sformatf("fetch of a read lost in a %s reset answered %02h with byte 2 %02h", domain, status, byte2));
+    end
+    reg_expect(REG_ID, ID_VALUE, $sformatf("read after a %s reset lost the previous one", domain));
+  endtask
+
   // REGISTERS AT THE RING'S OWN RATE
   // Register file, table and coefficient ports with their address increments,
   // resets of each domain alone, and packets for other blocks, all at 100 MHz.
@@ -1617,12 +2099,20 @@ module kahayan_rbf_tb;
     ring_power_up_checks();
 
     // every register with a pattern; DATA4 and DATA5 would write the memories
-    for (int a = 8'h10; a < 8'h70; a++) begin
+    for (int a = 8'h10; a < REG_MAPPED_END; a++) begin
       if (shadow_mask[a] != 8'h00 && a != REG_TABLE_DATA4 && a != REG_COEF_DATA5) begin
         reg_write(8'(a), 8'($urandom) & shadow_mask[a]);
       end
     end
     check_register_file("register file after writes", 1);
+    reg_write(REG_LINE_SAMPLES, 8'hFF);
+    reg_expect(REG_LINE_SAMPLES, 8'hFC, "LINE_SAMPLES bits 1:0");
+    for (int k = 0; k < 8; k += 7) begin
+      reg_write(gain_address(0, k) + 8'd2, 8'h3C);
+      reg_write(gain_address(1, k) + 8'd2, 8'hC3);
+      reg_expect(gain_address(0, k) + 8'd2, 8'h3C, "record 0 gain");
+      reg_expect(gain_address(1, k) + 8'd2, 8'hC3, "record 1 gain");
+    end
 
     // table words across the address wrap, written and read with the increments
     table_write_word(2046, 39'($urandom) << 7 ^ 39'($urandom));
@@ -1643,6 +2133,12 @@ module kahayan_rbf_tb;
       ring_call(CALL_PACKET, 2'($urandom_range(0, 3)), 5'($urandom_range(1, 31)), 8'($urandom), 8'($urandom));
     end
 
+    ring_read_behind_load();
+    ring_reset_behind_load();
+    short_core_reset();
+    read_lost(1'b0);
+    read_lost(1'b1);
+
     // ring resets alone: a cut write, then a cut handshake
     ring_reset_cut(1'b0);
     ring_reset_cut(1'b1);
@@ -1654,7 +2150,7 @@ module kahayan_rbf_tb;
                        (t >= 6) ? t - 2 : 0);
     end
     ring_power_up_checks();
-    for (int a = 8'h10; a < 8'h70; a += 7) begin
+    for (int a = 8'h10; a < REG_MAPPED_END; a += 7) begin
       if (shadow_mask[a] != 8'h00) reg_expect(8'(a), 8'h00, "register after core resets");
     end
   endtask
@@ -1687,6 +2183,16 @@ module kahayan_rbf_tb;
       return;
     end
     load_case(case_name);
+    for (int l = 0; l < LANES; l++) lane_high_slot[l] = -1;
+    if (lane_faults_on) begin
+      drop_markers();
+      insert_highs();
+    end
+    if (late_markers_on) add_late_words();
+    if (markers_dropped + highs_inserted + words_added > 0) begin
+      $display("lane faults: %0d markers dropped, %0d absolute highs before bad words, %0d extra words",
+               markers_dropped, highs_inserted, words_added);
+    end
     configure_pass(0);
     set_budget();
     power_up();
