@@ -11,10 +11,15 @@ A second review of the fixed plan gave R11 to R16. Its cases came from reading
 the plan, with nothing run. Two of them (R12, R14) found the plan already
 right and only asked for a test or a sentence.
 
-The bench runs named for R1 to R10 passed against the model in the sign-off run
-of ``kahayan_rbf`` (bench check, 12 of 12 items), before the changes of R11 to
-R16. The runs and tests named for R11 to R16 have not been run on the RTL yet,
-and runs marked planned have not been made. The model tests pass.
+A change to the partition pipeline, which selected each slot's state into a
+register a cycle ahead of its update to meet timing, was reviewed the same way
+and gave R17 to R19. R17 showed that change breaking the one-cycle update, so
+it was replaced by rotating rings of states before any routed run.
+
+The bench runs named below pass against the model in the sign-off bench check
+of ``kahayan_rbf`` and of ``rbf_part`` on the current RTL, and so do the model
+tests and the unit bench of the ready count. Runs marked planned have not been
+made.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +237,36 @@ and runs marked planned have not been made. The model tests pass.
      - Bench run ``wraps``: back-pressure to overflow, every word received
        equal to the model's or zero, as many zero words as ``ERR_OVERFLOW``
        counts, and every line with its full count.
+   * - R17
+     - Each slot's state is selected into a register in the cycle before its
+       update, and the update runs from that register. The loop from the
+       stored state flops to the updated state then takes two clock edges,
+       which the statement of work fixes at one cycle.
+     - serious
+     - The 32 states of each update unit form a rotating ring. The update
+       reads the head and writes the tail in one cycle, and no select lies
+       between the stored state and the update. The ring clocks every state
+       of a unit in each slot of a frame, which costs clock power.
+     - Every bench run, bit-exact with the model. Partition placement run
+       part-8: update path +32.6 ps after placement repair.
+   * - R18
+     - With the state selected a cycle ahead, a load whose last word reaches
+       the partition 31 cycles after ``frame_start`` is overwritten by the
+       update of the old state. The partition port gave no bound on how soon
+       a load may follow a frame.
+     - minor
+     - The interface gives the bound, 30 cycles after ``frame_start`` for the
+       first word with the rings. The top starts a load 40 cycles after a
+       line's last frame.
+     - Every bench run, where the top keeps its 40 cycles. The partition's
+       own bound rests on a directed simulation that is not kept in the
+       repository.
+   * - R19
+     - Every state has its own clock gate and a synchronous reset, and the
+       plan did not say that a core reset opens the gates, so the states of
+       an idle partition could keep their values through a reset.
+     - minor
+     - The plan now says that a core reset opens every state's gate and
+       clears the state, as the RTL does. Outputs never depend on it,
+       because every line loads all 64 states before its first frame.
+     - No test reads the states after a reset, since no output shows them.

@@ -613,9 +613,10 @@ the south edge.
    * - ``prm_valid``
      - in
      - 1
-     - state load word strobe, only while no frame runs and never in the
-       cycle of ``frame_start``. The four words of a state come on
-       consecutive cycles, word 0 first
+     - state load word strobe. Word 3 of a state never comes in the 32
+       cycles after ``frame_start``, so a load that follows a frame starts
+       30 cycles after ``frame_start`` at the earliest. The four words of a
+       state come on consecutive cycles, word 0 first
    * - ``prm_addr``
      - in
      - 8

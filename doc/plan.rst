@@ -281,8 +281,12 @@ State
 -----
 
 Each partition keeps 64 states (16 subapertures times 4 beams) in flops, each
-behind its own clock gate. A state is loaded for the line's first output
-``m0`` and updated once per frame. The host programs ``U``, ``K``, ``E`` and
+behind its own clock gate. The 32 states of each update unit form a rotating
+ring. While no frame runs, position ``i`` of unit ``u``'s ring holds the state
+of slot ``i``, ``q = {i[4:3], u, i[2:0]}``, and a load writes that position
+directly. A state is loaded for the line's first output ``m0`` and updated
+once per frame. A core reset opens every state's clock gate and clears the
+state. The host programs ``U``, ``K``, ``E`` and
 ``G``. The partition also stores ``Q`` and ``W``, which follow from ``U`` and
 ``K``.
 
@@ -336,12 +340,12 @@ mod 256``, and ``j0`` is -1 for ``TAPS`` 3 and 4 and -2 for ``TAPS`` 5.
 Update
 ------
 
-The state of each slot is selected from the 32 states of its update unit in
-the cycle before its update and held unchanged in a register. The update
-computes the next state from that register and writes it back in one cycle
-(stage S0). Consecutive slots of a unit serve different states and each state
-is updated once a frame, so the select never reads a state that is being
-written back. With ``W = U + K`` and ``T = E + G + Q``, a correction
+In each of slots 0 to 31 the update reads the head of its unit's ring
+(position 0), computes the next state and writes it into the tail (position
+31) in one cycle (stage S0), while every other state moves one place toward
+the head. The head therefore holds the state of slot ``t`` when slot ``t`` is
+in S0, and after the 32 slots of a frame every state is back in its own
+position. No select lies between the stored state and the update. With ``W = U + K`` and ``T = E + G + Q``, a correction
 ``c`` gives
 
 * ``U' = W + c``
@@ -753,10 +757,8 @@ Partition pipeline
 
    * - stage
      - work
-   * - select
-     - state of the slot selected from its unit's 32 states into a register
    * - S0
-     - delay update from the selected state and write back, one cycle
+     - delay update from the head of each ring into its tail, one cycle
    * - S1
      - history and coefficient addresses to the SRAMs
    * - S2
@@ -770,13 +772,18 @@ Partition pipeline
    * - S7
      - beam accumulate
 
-The state of slot 0 is selected while ``frame_start`` stands in its pin
-register, and slot 0 enters S0 in the next cycle, two cycles after
-``frame_start`` is high at the pin. The last slot leaves S7 31 slots and seven stages
+Slot 0 enters S0 two cycles after ``frame_start`` is high at the pin (pin
+register and slot register), so the rings rotate from the second to the 33rd
+cycle after ``frame_start``. The last slot leaves S7 31 slots and seven stages
 later, and the port register raises ``psum_valid`` 41 cycles after
-``frame_start``. A state load on ``prm_`` happens only while no frame runs, and its last word
-comes at least one cycle before ``frame_start``. A
-coefficient write is held until a cycle with no coefficient read (slots 32 to
+``frame_start``. A state load writes its state in the cycle after word 3
+stands in the ``prm_`` pin registers, so the first word of a load may come 30
+cycles after ``frame_start`` at the earliest, and word 3 of its last state in
+the cycle of the next ``frame_start`` at the latest. The top keeps both with
+room to spare, because it starts a load 40 cycles after the last frame and a
+line's first frame 56 cycles after the load. A core reset in mid-frame can
+leave the rings part-rotated, but it clears every state, and every line loads
+all 64 states into their own positions before its first frame. A coefficient write is held until a cycle with no coefficient read (slots 32 to
 39, or no frame), so a frame running during the write uses the old or the new
 word of that phase.
 
@@ -853,8 +860,8 @@ Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
 FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. We
 expect these paths to bind:
 
-* the delay update (carry-save threshold sums, six signs, a five-way select
-  and the write-back to 32 states in one cycle)
+* the delay update (carry-save threshold sums, six signs and a five-way select
+  from the head of a ring to its tail in one cycle)
 * the history read (218 ps plus the 10% derate, the wire to the window
   register and the bank swap)
 * the crossbar rotation, the multipliers and adder trees

@@ -1,17 +1,16 @@
-// Recursion states of the 64 subaperture and beam pairs, each on its own clock gate.
+// Recursion states of the 64 subaperture and beam pairs, held in two rotating rings.
 module rbf_delay_states (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire         frame_start,    // registered at the pin, the cycle before slot 0
-    input  wire [255:0] select,         // one-hot slot in S0, copy 4u+h for unit u and field quarter h
+    input  wire         rotate,         // a slot is in S0
     input  wire         load_valid,
     input  wire [7:0]   load_address,   // {state, word}
     input  wire [38:0]  load_data,
     input  wire [95:0]  next_state0,    // {W, Q[12:2], G, E, K, U}
     input  wire [95:0]  next_state1,
-    output reg  [95:0]  state0,         // S0
-    output reg  [95:0]  state1          // S0
+    output wire [95:0]  state0,         // S0
+    output wire [95:0]  state1          // S0
 );
 
     // LOAD ASSEMBLY
@@ -48,77 +47,54 @@ module rbf_delay_states (
     wire [95:0] load_state = {load_w, load_q, load_g, load_e, load_uk};
 
     // WRITE DATA
-    wire [95:0] unit_next0   = load_write ? load_state : next_state0;
-    wire [95:0] unit_next1   = load_write ? load_state : next_state1;
-    wire [95:0] write_state0 = rst_n ? unit_next0 : 96'd0;
-    wire [95:0] write_state1 = rst_n ? unit_next1 : 96'd0;
+    // A core reset writes zeros through the load path, with every gate open, so
+    // that the gated states are cleared like every other flop.
+    wire [95:0] load_value = rst_n ? load_state : 96'd0;
 
-    // STATE FLOPS
-    wire [64*96-1:0] stored;
-    genvar q;
+    // ROTATING RINGS
+    // Position i of unit u's ring holds the state of slot i while no frame runs.
+    // Each slot in S0 moves every state one place toward the head at position 0
+    // and writes the updated head into the tail at position 31. After the 32
+    // slots of a frame every state is back in its own place, where a load writes it.
+    wire [64*96-1:0] stored;            // position 32u + i
+    genvar unit;
+    genvar position;
 
     generate
-        for (q = 0; q < 64; q = q + 1) begin : g_state
-            localparam integer UNIT = (q / 8) % 2;
-            localparam integer SLOT = (q / 16) * 8 + (q % 8);
-            localparam [5:0] INDEX = q;
+        for (unit = 0; unit < 2; unit = unit + 1) begin : g_unit
+            for (position = 0; position < 32; position = position + 1) begin : g_position
+                localparam [5:0] INDEX = 16 * (position / 8) + 8 * unit + (position % 8);
+                localparam integer PLACE = 32 * unit + position;
 
-            wire        load_here   = load_write & (load_address[7:2] == INDEX);
-            wire        enable      = ~rst_n | select[128 * UNIT + SLOT] | load_here;
-            wire [95:0] write_state = (UNIT == 0) ? write_state0 : write_state1;
-            wire        state_clock;
-            reg  [95:0] field;
+                wire        take_load = ~rst_n | (load_write & (load_address[7:2] == INDEX));
+                wire        enable    = take_load | rotate;
+                wire [95:0] follower;
+                wire        state_clock;
+                reg  [95:0] field;
 
-            rbf_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (enable),
-                .test_enable (scan_en),
-                .gated_clk   (state_clock)
-            );
+                if (position == 31) begin : g_tail
+                    assign follower = (unit == 0) ? next_state0 : next_state1;
+                end else begin : g_shift
+                    assign follower = stored[96 * (PLACE + 1) +: 96];
+                end
 
-            always @(posedge state_clock) begin
-                field <= write_state;
+                rbf_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (enable),
+                    .test_enable (scan_en),
+                    .gated_clk   (state_clock)
+                );
+
+                always @(posedge state_clock) begin
+                    field <= take_load ? load_value : follower;
+                end
+
+                assign stored[96 * PLACE +: 96] = field;
             end
-
-            assign stored[96 * q +: 96] = field;
         end
     endgenerate
 
-    // STATE SELECT
-    // The state of the next slot is selected into a register a cycle ahead, and
-    // the update runs from that register. Consecutive slots of a unit serve
-    // different states and a frame updates each state once, so the select never
-    // reads a state that is being written back. A state load must therefore end
-    // before frame_start arrives.
-    wire [255:0] next_select;
-    reg  [95:0]  selected0;
-    reg  [95:0]  selected1;
-    genvar copy;
-    integer slot;
-    integer part;
-
-    generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : g_next
-            assign next_select[32 * copy +: 32] = {select[32 * copy +: 31], frame_start};
-        end
-    endgenerate
-
-    // Slot t serves state {t[4:3], unit, t[2:0]} in each unit. Each quarter of a
-    // unit's fields has its own copy of the slot flops to keep their load down.
-    always @* begin
-        selected0 = 96'd0;
-        selected1 = 96'd0;
-        for (slot = 0; slot < 32; slot = slot + 1) begin
-            for (part = 0; part < 4; part = part + 1) begin
-                selected0[24 * part +: 24] = selected0[24 * part +: 24] | ({24{next_select[32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + (slot % 8)) + 24 * part +: 24]);
-                selected1[24 * part +: 24] = selected1[24 * part +: 24] | ({24{next_select[128 + 32 * part + slot]}} & stored[96 * ((slot / 8) * 16 + 8 + (slot % 8)) + 24 * part +: 24]);
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        state0 <= selected0;
-        state1 <= selected1;
-    end
+    assign state0 = stored[95:0];
+    assign state1 = stored[96 * 32 +: 96];
 
 endmodule

@@ -6,7 +6,6 @@ module rbf_frame_control #(
     input  wire         rst_n,
     input  wire         frame_start,
     input  wire [7:0]   frame_offset,
-    output wire [255:0] select,         // eight copies of the one-hot slot in S0
     output reg  [7:0]   offset_even,    // first tap slot plus one word
     output reg  [7:0]   offset_odd,     // first tap slot
     output wire         slot_valid,     // S0
@@ -19,30 +18,6 @@ module rbf_frame_control #(
 );
 
     localparam [7:0] TAP_OFFSET = (TAPS == 5) ? 8'd254 : 8'd255;
-
-    // SLOT SELECT COPIES
-    // Each copy drives a quarter of the state fields of one update unit. The copies are
-    // kept apart so that synthesis does not merge them back into one register.
-    genvar copy;
-
-    generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : g_copy
-            reg [31:0] slots;
-
-            (* keep *)
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    slots <= 32'd0;
-                end else if (frame_start) begin
-                    slots <= 32'd1;
-                end else begin
-                    slots <= {slots[30:0], 1'b0};
-                end
-            end
-
-            assign select[32 * copy +: 32] = slots;
-        end
-    endgenerate
 
     // SLOT COUNT AND STAGE FLAGS
     reg [6:0]  stage_valid;             // S0 to S6

@@ -126,10 +126,9 @@ module rbf_part #(
     endgenerate
 
     // FRAME CONTROL
-    wire [255:0] select;
-    wire [7:0]   offset_even;
-    wire [7:0]   offset_odd;
-    wire         slot_valid;
+    wire [7:0]  offset_even;
+    wire [7:0]  offset_odd;
+    wire        slot_valid;
     wire [2:0]  subaperture;
     wire        read_valid;
     wire        window_valid;
@@ -144,7 +143,6 @@ module rbf_part #(
         .rst_n        (reset_n),
         .frame_start  (frame_start_q),
         .frame_offset (frame_offset_q),
-        .select       (select),
         .offset_even  (offset_even),
         .offset_odd   (offset_odd),
         .slot_valid   (slot_valid),
@@ -176,8 +174,7 @@ module rbf_part #(
         .clk          (clk),
         .rst_n        (reset_n),
         .scan_en      (scan_en),
-        .frame_start  (frame_start_q),
-        .select       (select),
+        .rotate       (slot_valid),
         .load_valid   (prm_valid_q),
         .load_address (prm_addr_q),
         .load_data    (prm_data_q),
