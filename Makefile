@@ -74,8 +74,8 @@ floorplan-check-top: $(TOP_PLACED)
 # bounding box covers it. The check must fail on each fault and must not name that pin.
 floorplan-check-fails:
 	@mkdir -p $(CFG_BUILD)
-	CHECK_LEVEL=rbf_part CHECK_DATABASE=tests/floorplan/bad_partition.def \
-	  CHECK_SETTINGS=tests/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
+	CHECK_LEVEL=rbf_part CHECK_DATABASE=tests/cases/floorplan/bad_partition.def \
+	  CHECK_SETTINGS=tests/cases/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
 	  $(FLOORPLAN_CHECK) > $(CFG_BUILD)/floorplan_bad.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL floorplan/rbf_part/utilization: 18\.' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/pin_sides: .*lane_valid\[3\] on south, planned north' $(CFG_BUILD)/floorplan_bad.log
@@ -84,8 +84,8 @@ floorplan-check-fails:
 	grep -q 'FAIL floorplan/rbf_part/macros: .*u_coef0.* in MY, planned R0' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/routing_layers: .*sets .MAX_ROUTING_LAYER = M7.' $(CFG_BUILD)/floorplan_bad.log
 	grep -q 'FAIL floorplan/rbf_part/scan_chains: .*chain 0 ends at no port after 2 flops' $(CFG_BUILD)/floorplan_bad.log
-	CHECK_LEVEL=kahayan_rbf CHECK_DATABASE=tests/floorplan/bad_top.def CHECK_LEFS=tests/floorplan/rbf_part_outline.lef \
-	  CHECK_SETTINGS=tests/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
+	CHECK_LEVEL=kahayan_rbf CHECK_DATABASE=tests/cases/floorplan/bad_top.def CHECK_LEFS=tests/cases/floorplan/rbf_part_outline.lef \
+	  CHECK_SETTINGS=tests/cases/floorplan/bad_partition.mk CHECK_PENDING=/dev/null \
 	  $(FLOORPLAN_CHECK) > $(CFG_BUILD)/floorplan_bad_top.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL floorplan/kahayan_rbf/aspect: .*aspect 2\.30' $(CFG_BUILD)/floorplan_bad_top.log
 	grep -q 'FAIL floorplan/kahayan_rbf/channels: channel west of u_part2 is 20\.0 um' $(CFG_BUILD)/floorplan_bad_top.log
@@ -156,13 +156,13 @@ cells-check:
 	exit $$status
 
 # PLANTED FAULTS
-# Each check runs on a bad input under tests/checks and must fail on it, naming the fault.
+# Each check runs on a bad input under tests/cases/checks and must fail on it, naming the fault.
 checks-fails: scan-shift-fails reset-known-fails flat-timing-fails cells-check-fails floorplan-check-fails
 
 # Chain 2 of the bad netlist takes its second link from chain 3, so its pattern never comes out.
 scan-shift-fails: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/checks/broken_chain.v CHECK_MODELS=$(CELL_MODELS) \
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/cases/checks/broken_chain.v CHECK_MODELS=$(CELL_MODELS) \
 	  CHECK_WORK=$(CHECKS_BUILD)/scan_bad CHECK_PENDING=/dev/null $(CHECK_RUN) \
 	  tclsh scripts/scan_shift.tcl > $(CHECKS_BUILD)/scan_bad.log 2>&1; test $$? -ne 0
 	grep -q 'PASS scan/rbf_part/chain_1: 3 flops' $(CHECKS_BUILD)/scan_bad.log
@@ -173,7 +173,7 @@ scan-shift-fails: $(CELL_MODELS)
 # The patch takes the reset off out_valid in a copy of the RTL.
 reset-known-fails: $(CELL_MODELS)
 	rm -rf $(CHECKS_BUILD)/bad_rtl && mkdir -p $(CHECKS_BUILD)/bad_rtl && cp -r rtl $(CHECKS_BUILD)/bad_rtl/
-	patch -d $(CHECKS_BUILD)/bad_rtl -p1 < tests/checks/out_valid_without_reset.patch
+	patch -d $(CHECKS_BUILD)/bad_rtl -p1 < tests/cases/checks/out_valid_without_reset.patch
 	CHECK_RTL=$(CHECKS_BUILD)/bad_rtl/rtl CHECK_WORK=$(CHECKS_BUILD)/reset_known_bad CHECK_MODELS=$(CELL_MODELS) \
 	  CHECK_PENDING=/dev/null $(CHECK_RUN) tclsh scripts/reset_known.tcl > $(CHECKS_BUILD)/reset_known_bad.log 2>&1; \
 	  test $$? -ne 0
@@ -183,15 +183,15 @@ reset-known-fails: $(CELL_MODELS)
 # Each partition's psum_valid leaves through 80 buffers, which takes longer than a core period.
 flat-timing-fails:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/checks/late_path.sdc CHECK_NETLIST=tests/checks/late_path_top.v \
-	  CHECK_PARTITION_NETLIST=tests/checks/late_path_part.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/cases/checks/late_path.sdc CHECK_NETLIST=tests/cases/checks/late_path_top.v \
+	  CHECK_PARTITION_NETLIST=tests/cases/checks/late_path_part.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL flat_timing/func/slow/setup: WNS -' $(CHECKS_BUILD)/flat_timing_bad.log
 	@echo "flat timing check failed on the late partition output"
 
 cells-check-fails:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/checks/withdrawn_cells.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	CHECK_LEVEL=rbf_part CHECK_NETLIST=tests/cases/checks/withdrawn_cells.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
 	  tclsh scripts/check_cells.tcl > $(CHECKS_BUILD)/cells_bad.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL cells/rbf_part/slvt_share: 3 of 4 cells' $(CHECKS_BUILD)/cells_bad.log
 	grep -q 'FAIL cells/rbf_part/withdrawn: 2 cells .*1 fractional drive, 1 SLVT sequential' $(CHECKS_BUILD)/cells_bad.log

@@ -190,8 +190,8 @@ class CaseFileTest(unittest.TestCase):
                 casefiles.read_case(directory)
 
     def test_cases_replay(self):
-        names = sorted(os.listdir(CASES))
-        self.assertEqual(set(n for n in names if not n.endswith(".rst")), set(make_cases.CASES))
+        names = sorted(n for n in os.listdir(CASES) if os.path.exists(os.path.join(CASES, n, "params.hex")))
+        self.assertEqual(set(names), set(make_cases.CASES))
         for name in make_cases.CASES:
             params, lanes, program, lines, expected, errors, starts = casefiles.read_case(os.path.join(CASES, name))
             self.assertEqual(params["format"], make_cases.FORMAT_VERSION)
