@@ -12,8 +12,9 @@ PART_DIR = $(FLOW_BUILD)/rbf_part
 TOP_DIR = $(FLOW_BUILD)/kahayan_rbf
 ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 
-# Partition height from the block plan, and the band above the history banks
-PART_HEIGHT ?= 240
+# Partition height, and the band above the history banks. At 300 um the
+# partition is about 91 um wide and the block's aspect stays near 1.4.
+PART_HEIGHT ?= 300
 PART_NORTH_BAND ?= 40
 
 FLOW_RTL_FILES = $(filter-out %_tb.v,$(wildcard $(FLOW_RTL)/*.v))
@@ -44,8 +45,15 @@ part-synth: $(PART_DIR)/1_synth.v
 part-floorplan: $(PART_DIR)/2_2_scan.odb
 part-global-place: $(PART_DIR)/3_1_global_place.odb
 part-place: $(PART_DIR)/3_2_place.odb
-part-abstract: $(PART_DIR)/rbf_part.lef $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_fast.lib
+part-abstract: $(PART_DIR)/rbf_part.lef $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_typical.lib \
+  $(PART_DIR)/rbf_part_fast.lib
 part-ci: part-global-place
+part-cts: $(PART_DIR)/4_1_cts.odb
+part-global-route: $(PART_DIR)/5_1_global_route.odb
+part-route: $(PART_DIR)/5_2_route.odb
+part-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
+
+.PHONY: part-cts part-global-route part-route part-final
 
 $(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
 	$(call timed,$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rbf_part/config.mk \
@@ -74,12 +82,56 @@ $(PART_DIR)/3_2_place.odb: $(PART_DIR)/3_1_global_place.odb flow/part_place.tcl 
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_place.tcl > $(PART_DIR)/logs/3_2_detailed_place.log 2>&1,detailed_place)
 
+$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/3_2_place.odb flow/part_cts.tcl $(FLOW_COMMON) $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_cts.tcl > $(PART_DIR)/logs/4_1_cts.log 2>&1,cts)
+
+$(PART_DIR)/5_1_global_route.odb: $(PART_DIR)/4_1_cts.odb flow/part_global_route.tcl $(FLOW_COMMON) \
+  $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_global_route.tcl > $(PART_DIR)/logs/5_1_global_route.log 2>&1,global_route)
+
+$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_global_route.odb flow/part_detailed_route.tcl flow/kit.tcl \
+  flow/util.tcl
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_detailed_route.tcl > $(PART_DIR)/logs/5_2_detailed_route.log 2>&1,detailed_route)
+
+$(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.tcl
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_fill.tcl > $(PART_DIR)/logs/5_3_fill.log 2>&1,fill)
+
+PART_FINAL = $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v \
+  $(PART_DIR)/rbf_part_slow.spef $(PART_DIR)/rbf_part_typical.spef $(PART_DIR)/rbf_part_fast.spef
+
+$(PART_FINAL) &: $(PART_DIR)/5_3_fill.odb flow/part_final.tcl $(FLOW_COMMON) $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_final.tcl > $(PART_DIR)/logs/6_1_final_report.log 2>&1,final_report)
+
+# GDS
+# KLayout finds the LEFs of the technology file relative to the DEF's folder,
+# and a DEF streamed with wrong paths loses its vias with only a warning. The
+# SRAMs have no layout in the kit and stay empty cells.
+PART_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PART_LEFS = $(PART_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PART_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PART_PLATFORM_DIR)/lef/fakeram_256x64.lef $(PART_PLATFORM_DIR)/lef/fakeram_32x46.lef
+PART_CELL_GDS = $(foreach vt,L R SL,$(PART_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PART_DIR)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART_DIR)
+	$(call timed,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rbf_part \
+	  -rd in_def=$(PART_DIR)/6_final.def -rd in_files="$(PART_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PART_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PART_DIR)/logs/6_2_gds.log 2>&1,gds)
+
 # One session for each corner, from constraints without a driving cell
-$(PART_DIR)/rbf_part.lef $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_fast.lib &: \
-  $(PART_DIR)/3_2_place.odb flow/part_abstract.tcl $(PART_ABSTRACT_SDC)
-	$(call timed,for corner in slow fast; do \
+PART_VIEWS = $(PART_DIR)/rbf_part.lef $(foreach corner,slow typical fast,$(PART_DIR)/rbf_part_$(corner).lib)
+
+$(PART_VIEWS) &: $(PART_FINAL) flow/part_abstract.tcl $(PART_ABSTRACT_SDC)
+	$(call timed,for corner in slow typical fast; do \
 	  $(PART_STAGE) PART_SDC=$(PART_ABSTRACT_SDC) FLOW_ABSTRACT=1 ABSTRACT_CORNER=$$corner $(OPENROAD_RUN) \
-	  flow/part_abstract.tcl > $(PART_DIR)/logs/4_abstract_$$corner.log 2>&1 || exit 1; \
+	  flow/part_abstract.tcl > $(PART_DIR)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
 	  done,abstract)
 
 # TOP
@@ -88,6 +140,12 @@ TOP_STAGE = SYNTH_NETLIST=$(TOP_DIR)/1_synth.v TOP_SDC=$(TOP_SDC) STAGE_DIR=$(TO
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_2_scan.odb
 top-place: $(TOP_DIR)/3_2_place.odb
+top-cts: $(TOP_DIR)/4_1_cts.odb
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+
+.PHONY: top-cts top-global-route top-route top-final
 
 $(TOP_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/kahayan_rbf/config.mk $(TOP_SDC)
 	$(call timed,$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/kahayan_rbf/config.mk \
@@ -105,6 +163,52 @@ $(TOP_DIR)/3_2_place.odb: $(TOP_DIR)/2_2_scan.odb flow/top_place.tcl flow/scan_s
   $(TOP_SDC)
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1,place)
+
+TOP_VIEWS = $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_fast.lib
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_2_place.odb flow/top_cts.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_VIEWS)
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/top_cts.tcl > $(TOP_DIR)/logs/4_1_cts.log 2>&1,cts)
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_1_cts.odb flow/top_global_route.tcl $(FLOW_COMMON) $(TOP_SDC)
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/top_global_route.tcl > $(TOP_DIR)/logs/5_1_global_route.log 2>&1,global_route)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/top_detailed_route.tcl flow/kit.tcl flow/util.tcl
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/top_detailed_route.tcl > $(TOP_DIR)/logs/5_2_detailed_route.log 2>&1,detailed_route)
+
+$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb flow/top_fill.tcl flow/kit.tcl flow/checks.tcl
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/top_fill.tcl > $(TOP_DIR)/logs/5_3_fill.log 2>&1,fill)
+
+TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
+  $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef
+
+$(TOP_FINAL) &: $(TOP_DIR)/5_3_fill.odb flow/top_final.tcl $(FLOW_COMMON) $(TOP_SDC)
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/top_final.tcl > $(TOP_DIR)/logs/6_1_final_report.log 2>&1,final_report)
+
+# The partition's GDS is merged when it exists. Without it the top is
+# streamed with the partitions as empty cells of their abstract, and the log
+# says so.
+TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TOP_PART_GDS ?= $(PART_DIR)/6_final.gds
+TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(TOP_PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PART_DIR)/rbf_part.lef
+TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
+	$(call timed,if [ -f $(TOP_PART_GDS) ]; then gds="$(TOP_CELL_GDS) $(TOP_PART_GDS)"; empty='fakeram.*'; \
+	  else echo "no $(TOP_PART_GDS): rbf_part stays an empty cell"; gds="$(TOP_CELL_GDS)"; empty='fakeram.*|rbf_part'; fi; \
+	  GDS_ALLOW_EMPTY="$$empty" klayout -zz -rd design_name=kahayan_rbf \
+	  -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$$gds" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_2_gds.log 2>&1,gds)
 
 # PICTURES
 flow-images:

@@ -31,6 +31,14 @@ set row_width [expr {4 * $part_width + 3 * $channel}]
 
 set top_width [expr {ceil(1.25 * ($row_width + $margin_x) / 0.432) * 0.432}]
 set top_height [expr {ceil(($south_strip + $part_height + $lane_strip + $margin_y) / 2.16) * 2.16}]
+
+# A wide and short partition would give an outline beyond 1.5:1. The south
+# strip then grows until the block is two thirds as high as it is wide.
+set max_aspect 1.5
+if {$top_width > $max_aspect * $top_height} {
+  set top_height [expr {ceil($top_width / $max_aspect / 2.16) * 2.16}]
+  set south_strip [expr {floor(($top_height - $part_height - $lane_strip - $margin_y) / 2.16) * 2.16}]
+}
 set keep_out [ord::dbu_to_microns [expr {([ord::microns_to_dbu $top_width] + 4) / 5}]]
 set keep_out_x [expr {$top_width - $keep_out}]
 set keep_out_y [expr {$top_height - $keep_out}]

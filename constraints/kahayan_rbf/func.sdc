@@ -80,6 +80,13 @@ set ring_launch [get_cells {u_ring_interface.request_*}]
 set_max_delay -ignore_clock_latency 909 -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
 
+# RING HANDSHAKE RESET TO CORE
+# The core's handshake leaves reset only after the ring side's handshake reset, from the last
+# flop of its synchronizer, has passed a two-flop synchronizer on clk. Bounded as above.
+set handshake_launch [get_cells {u_handshake_reset_sync.stage*}]
+set_max_delay -ignore_clock_latency 909 -from $handshake_launch -to [get_clocks clk]
+set_false_path -hold -from $handshake_launch -to [get_clocks clk]
+
 # CORE TO RING
 # The core holds the read data until the ring side has seen the acknowledge toggle, which
 # crosses through a two-flop synchronizer. Bounded as above.
