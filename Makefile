@@ -12,7 +12,7 @@ FLOW_THREADS = $(THREADS)
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: ci ci-lane lock bench-part bench-top mutants-top model-test ready-wrap part-early top-early floorplan-check floorplan-check-top \
+.PHONY: ci ci-lane lock bench-part bench-top coverage-top mutants-top model-test ready-wrap part-early top-early floorplan-check floorplan-check-top \
   floorplan-check-fails
 
 # SIGN-OFF CONFIGURATION
@@ -29,6 +29,9 @@ bench-part:
 
 bench-top:
 	$(SIGNOFF) run signoff/kahayan_rbf.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(CFG_BUILD)/top_bench
+
+coverage-top:
+	$(SIGNOFF) run signoff/kahayan_rbf.toml --only coverage -j $(THREADS) --out $(CFG_BUILD)/top_coverage
 
 # The top's draw takes mutants from every module, the partition's included.
 mutants-top:
@@ -248,7 +251,7 @@ signoff:
 # Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's
 # flow and the top's. The steps of a lane run in order, every one of them, and the last line
 # counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top model-test ready-wrap checks-fails reset-known
+CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap checks-fails reset-known
 CI_MUTANT_STEPS = mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early

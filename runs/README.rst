@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow or the bench that decided something. Slack
 is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of
-uncertainty, from placement parasitics, before any clock tree. Hold, global
-route overflow and DRC are not measured before routing, so those columns
-stay empty until the first routed run.
+uncertainty, from placement parasitics and ideal clocks up to detailed
+placement, and from the built tree and extracted parasitics after it. Hold is
+at the fast corner. Overflow and DRC exist only for runs that were routed.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,138 @@ stay empty until the first routed run.
      -
      -
      - ``bench_interval.rst``
+   * - part-5
+     - rbf_part
+     - detailed placement
+     - -9.2
+     - -17.9
+     -
+     -
+     -
+     - 57,648
+     - 9,229
+     - ``part_timing.rst``
+   * - part-6
+     - rbf_part
+     - detailed placement
+     - +1.7
+     - 0
+     -
+     -
+     -
+     - 57,617
+     - 9,226
+     - ``part_timing.rst``
+   * - part-6a
+     - rbf_part
+     - detailed placement
+     - -0.4
+     - -2.8
+     -
+     -
+     -
+     - 61,308
+     - 9,410
+     - ``part_timing.rst``
+   * - part-7
+     - rbf_part
+     - detailed placement
+     - +17.6
+     - 0
+     -
+     -
+     -
+     - 57,682
+     - 9,233
+     - ``part_timing.rst``
+   * - part-7a
+     - rbf_part
+     - detailed placement
+     - +12.8
+     - 0
+     -
+     -
+     -
+     - 61,321
+     - 9,412
+     - ``part_timing.rst``
+   * - part-7h
+     - rbf_part
+     - detailed placement
+     - -31.8
+     - -4,867
+     -
+     -
+     -
+     - 62,969
+     - 9,869
+     - ``part_ring.rst``
+   * - part-8
+     - rbf_part
+     - detailed placement
+     - +31.0
+     - 0
+     -
+     -
+     -
+     - 68,830
+     - 10,268
+     - ``part_ring.rst``
+   * - part-9
+     - rbf_part
+     - detailed placement
+     - +31.7
+     - 0
+     -
+     -
+     -
+     - 68,568
+     - 10,285
+     - ``part_ring.rst``
+   * - part-r1
+     - rbf_part
+     - clock tree, hold repair stopped
+     - -304.7 (before repair)
+     - -1,566,000
+     - -27.9
+     - 0 (trial global route before the tree)
+     -
+     - 59,952
+     - 9,321
+     - ``part_first_route.rst``
+   * - top-4a
+     - kahayan_rbf
+     - clock tree repair, stopped
+     -
+     -
+     - -4,299.8
+     -
+     -
+     - 23,499
+     - 3,491
+     - ``top_route.rst``
+   * - top-4
+     - kahayan_rbf
+     - GDS
+     - -23.5 (-18.4 at sign-off)
+     - -90.1
+     - -4.9 (-3.4 at sign-off)
+     - 0
+     - 0 router violations, KLayout DRC not run
+     - 28,806
+     - 3,843
+     - ``top_route.rst``
+   * - top-5
+     - kahayan_rbf
+     - detailed placement
+     - +2.5
+     - 0
+     -
+     -
+     -
+     - 25,304
+     - 3,688
+     - ``part_ring.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

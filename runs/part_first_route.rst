@@ -1,7 +1,7 @@
 First routing pass of the partition
 ===================================
 
-Run part-5 took the partition RTL of run part-3 (``TAPS`` 4, setup -209 ps
+Run part-r1 took the partition RTL of run part-3 (``TAPS`` 4, setup -209 ps
 at placement) through the new outline, the clock tree, routing and the final
 stages. It was a pass to bring up the back end, so it was routed although
 setup was known to fail.
@@ -155,11 +155,12 @@ Figures
 Open
 ----
 
-The hold repair after the tree was still running when this record was
-written, and global route, detailed route, the final stages and sign-off had
-not run on this pass. Setup repair on the built tree is not solved, and the
-real cure for both setup and hold here is a tree in which the clock gates
-hang from the register tree, so that the gated and free flops share most of
-their clock path. The partition RTL has meanwhile moved to a next-state
-select one cycle ahead (setup +17.6 ps at placement), so the next pass starts
-from that RTL and this outline.
+The hold repair after the tree was stopped at iteration 1,650, about 75
+minutes in, with hold WNS -27.9 ps and TNS -8.0 ns at the fast corner and
+2,062 buffers added. Global route, detailed route, the final stages and
+sign-off did not run on this pass. Setup repair on the built tree is not
+solved, and the cure we expect for both setup and hold is a tree in which the
+clock gates hang from the register tree, so that the gated and free flops
+share most of their clock path. The partition RTL has meanwhile moved to
+rotating rings of states (run part-9: +31.7 ps after placement repair at a
+height of 300 um), so the next pass starts from that RTL and outline.

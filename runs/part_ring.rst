@@ -220,3 +220,62 @@ Not checked
   fast corner depends on the skew between the 64 state gates.
 * Power was not analysed. The clock activity above counts flop clock edges
   only.
+
+Run part-9: the lane path and a 300 um outline
+----------------------------------------------
+
+Part-7h showed a second path next to the update: the pin register of
+``frame_samples`` (N) drove the late-marker subtraction of all 16 lane
+positions across the partition.
+
+.. code-block:: text
+
+    Startpoint: frame_words_q[0]$_DFF_P_
+    Endpoint: g_lane[3].u_frontend.position[13]$_SDFFE_PP0P_
+                                -137.8   slack (VIOLATED)
+
+Each lane now keeps the start of its current line in a register, so a late
+marker moves the position back to that register, and N reaches the north
+band through a register stage of its own. With the rings the partition grew
+to 96.8 um at a height of 280 um, which would give the block an aspect of
+about 1.59, so part-9 takes the rings, the lane change and a height of 300
+um (90.7 um wide, block aspect about 1.40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-7h
+     - part-8
+     - part-9
+   * - height (um)
+     - 280
+     - 280
+     - 300
+   * - WNS at global placement (ps)
+     - -137.8
+     - -38.4
+     - -53.4
+   * - WNS / TNS after placement repair (ps)
+     - -31.8 / -4,867
+     - +31.0 / 0
+     - +31.7 / 0
+   * - cells after repair
+     - 62,969
+     - 68,830
+     - 68,568
+   * - utilization after repair
+     - 53.0%
+     - 49.9%
+     - 49.9%
+   * - SLVT share
+     - 10.3%
+     - 9.0%
+     - 7.2%
+
+In part-9 the worst paths after repair are the ring update (head to tail,
++31.7 ps) and a scan link to ``scan_out[0]``. The lane path no longer shows
+among them. The outline is still sized from the synthesized netlist, whose
+6,000 or so buffers in front of the state flops global placement removes, so
+the placed partition is 49.9% full against the 52% that the sizing aims at.
+The sizing at RTL freeze will take the cell area from the placed partition.
