@@ -23,8 +23,10 @@ partition gave 57,504 cells at ``TAPS`` 3, 56,281 at ``TAPS`` 4 and 56,235 at
 ``TAPS`` 5, all about twice the estimate and within 2.3% of each other. The
 count therefore does not separate the values, and ``TAPS`` stays 4, which has
 the lowest interpolation error at 0.1 of the sample rate (the model's
-interpolation test). Sizes below are the plan's estimates unless a synthesis
-figure is given.
+interpolation test). Those counts were taken before the recursion states
+became rotating rings, whose load selects raised the partition to 77,977
+cells. Sizes below are the plan's estimates unless a synthesis figure is
+given.
 
 .. list-table:: Size
    :header-rows: 1
@@ -34,10 +36,10 @@ figure is given.
      - synthesis
    * - cells per partition
      - 28,000
-     - 56,281 at ``TAPS`` 4
+     - 77,977 at ``TAPS`` 4
    * - cells at the top
      - 16,000
-     - 23,240
+     - 25,677
    * - placed cells in the block
      - 128,000
      -
@@ -1012,10 +1014,14 @@ synthesized netlist would overfill.
      - 69 x 206 um
 
 The flop count includes the recursion state, 96 bits for each of 64 states
-(6,144 flops). The synthesized partition has about 56,300 cells at ``TAPS`` 4,
-twice the planned 28,000, so this estimate is likely low. Every figure in this
-section is still the first estimate. The outline is sized at RTL freeze from
-the placed partition with scan flops.
+(6,144 flops). The estimate proved low. With the rings of states the
+partition synthesizes to 77,977 cells and places as 68,568 (run part-9), and
+its outline at 52% of the synthesized cell area with scan flops is 90.7 x
+300.2 um at a chosen height of 300 um. The block is then 474.3 x 337.0 um,
+an aspect of 1.41, with a keep-out of 94.9 um (run top-6). These are trial
+figures. The outline is sized at RTL freeze from the placed partition with
+scan flops, which is smaller, because placement removes about 6,000 buffers
+that synthesis puts in front of the state flops.
 
 
 Layers and power

@@ -262,7 +262,18 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      -
      - 25,304
      - 3,688
-     - ``part_ring.rst``
+     - ``top_placement.rst``
+   * - top-6
+     - kahayan_rbf
+     - detailed placement
+     - +1.4
+     - 0
+     -
+     -
+     -
+     - 25,277
+     - 3,699
+     - ``top_placement.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -43,3 +43,44 @@ worst path listed is a ``scan_en`` path bounded to one core period, with
 +59.3 ps. Utilization of the top's own rows was 73.2% and SLVT 21.5% of its
 cells. These figures rest on the partition's placed timing views, so the
 paths inside the partitions are not part of them.
+
+Runs top-5 and top-6 placed the top RTL with the second plan review's
+changes (lane arm, gain per record, ring handshake reset, owed zero words)
+around placed views of the current partition. Those views come from a
+session of our own on the placed partition database with placement
+parasitics, since the flow's view stage now reads the routed partition, so
+the figures rest on partition timing without a clock tree. Top-5 used a
+280 um partition with the select register and the lane change (-45.9 ps after
+placement repair, not kept) and top-6 the 300 um rings partition of part-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-5
+     - top-6
+   * - partition
+     - 89.4 x 280.8 um
+     - 90.7 x 300.2 um
+   * - block
+     - 467.9 x 317.5 um, aspect 1.47
+     - 474.3 x 337.0 um, aspect 1.41
+   * - keep-out
+     - 93.6 um square
+     - 94.9 um square
+   * - WNS / TNS after placement repair (ps)
+     - +2.5 / 0
+     - +1.4 / 0
+   * - cells placed
+     - 25,304
+     - 25,277
+   * - SLVT share
+     - 23.4%
+     - 23.4%
+   * - utilization of the top's rows
+     - 74.1%
+     - 74.2%
+
+The SLVT share is 30.6% at synthesis and falls to 23.4% in placement, close
+to the 25% limit, so a repair step that swaps more cells to SLVT needs
+watching.
