@@ -14,8 +14,8 @@ Figures come from the runs named in the last column, which are described in `run
 |---|---|---|---|
 | output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
-| bench against the model | every output word | 9 runs pass, 12 of 12 items (top), 13 of 13 (partition) | sign-off bench check at both levels |
-| bench run time | under 40 s together | 43 s under load: missed | sign-off bench check of `kahayan_rbf` |
+| bench against the model | every output word | 9 runs pass, 13 of 13 items (top), 12 of 12 (partition) | sign-off bench check at both levels |
+| bench run time | under 40 s together | 32.6 s in a clean CI run, 39 to 50 s on a machine busy with flow runs | sign-off bench check of `kahayan_rbf` in CI |
 | coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | sign-off mutants check of `kahayan_rbf` |
 | setup at 1.1 GHz, partition | 0 ps (within 45 ps at placement) | +31.7 ps after placement repair | part-9 |
@@ -37,7 +37,7 @@ What is open:
 - The stitched top netlist drives `scan_out[16]` from two places, because a tie net kept the port's name (sign-off structure and equivalence items of top-4).
 - `ring_rst_n` fails removal and hold in shift mode by up to 410 ps, since the flow's constraints never check the resets' hold (top-4).
 - The IR sources in `signoff/kahayan_rbf.toml` follow the 452.7 x 306.7 um outline of top-4 and must follow the 300 um partition height.
-- The bench takes 43 s against 40 s. Mutant survivors still to answer with better tests: a c = +2 candidate bit of the recursion update, gain segment 6 start, and zero completion of a gathered word on single lanes. One more changes nothing visible (a repeated coefficient write of the same word).
+- The bench's 40 s hold only on a quiet machine (32.6 s in CI, up to 50 s beside flow runs). Mutant survivors still to answer with better tests: a c = +2 candidate bit of the recursion update, gain segment 6 start, and zero completion of a gathered word on single lanes. One more changes nothing visible (a repeated coefficient write of the same word).
 - The outline is sized from the synthesized netlist, whose buffers placement removes, so the placed partition is 49.9% full. The sizing at RTL freeze takes the cell area from the placed partition, and the die area then joins the locked limits as a goal.
 - No full `make signoff` has been run. Our own checks have run only on placed netlists of earlier RTL, without SPEF: scan shift through every chain passes at both levels, the reset check passes, and flat timing gave -168.9 ps setup and -14.1 ps hold before any clock tree or hold repair.
 
