@@ -920,7 +920,7 @@ fills the western four fifths of the width.
   south edge under the east strip. ``clk``, ``rst_n`` and the scan pins lie on
   the south edge under the partition row.
 
-.. list-table:: Block floorplan (estimate, fixed at RTL freeze)
+.. list-table:: Block floorplan, frozen with the RTL
    :header-rows: 1
 
    * - object
@@ -929,19 +929,19 @@ fills the western four fifths of the width.
      - orientation
    * - block
      - 0, 0
-     - 345 x 275
+     - 457.056 x 336.96
      -
    * - ``u_part0`` to ``u_part3``
-     - 0, 70, 140, 210 at y 30
-     - 65 x 240 each
+     - 0.864, 93.312, 185.76, 278.208 at y 30.24
+     - 87.264 x 300.24 each
      - R0
    * - keep-out
-     - 276, 206
-     - 69 x 69
+     - 365.644, 245.548
+     - 91.412 x 91.412
      -
    * - east strip
-     - 276, 0
-     - 69 x 206
+     - 365.472, 0
+     - 91.584 x 245.548
      -
    * - line table
      - on the east edge
@@ -953,7 +953,7 @@ fills the western four fifths of the width.
      - MY
    * - south strip
      - 0, 0
-     - 276 x 30
+     - 365.472 x 30.24
      -
 
 The south strip carries about 540 east-west nets at its east end (four
@@ -981,47 +981,63 @@ pins.
   accumulators fill the south band, and the partial-sum registers sit at the
   south pins.
 
-Outline estimate
-----------------
+Outline
+-------
 
-The outline is sized at RTL freeze from 52% partition utilization, using the
-cell area with scan flops in. The flow swaps flops for scan flops after the
-floorplan, which adds about 660 um2 a partition, so an outline sized from the
-synthesized netlist would overfill.
+The outline is frozen with the RTL. It is sized at 52% partition utilization
+from the cell area of the placed partition with its scan flops, not from the
+synthesized netlist: the scan swap after the floorplan adds about 30% to
+every flop, and global placement removes about 6,000 buffers that synthesis
+puts in front of the state flops. Utilization counts the standard cells, taps
+included, and the SRAMs against the core. The partition's height is chosen
+at 300 um, which keeps the block's aspect under 1.4 and leaves a 40 um band
+above the history banks for the lane front ends. Every edge is a multiple of
+0.432 um in x and 2.16 um in y, so tracks and rows of the partition line up
+with the top's.
 
-.. list-table:: First outline estimate
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - item
      - figure
-   * - flops a partition, as counted for the estimate
-     - about 9,000, at 0.365 um2 as scan flops
-   * - other cells a partition
-     - about 19,000, at about 0.1 um2
-   * - cell area a partition
-     - about 5,200 um2
-   * - macro area a partition
+   * - cell area of the placed partition with scan flops (run part-9)
+     - 10,285 um2
+   * - SRAM area (four 256x64, two 32x46)
      - 2,945 um2
-   * - partition at 52%
-     - about 15,700 um2, for example 65 x 240 um
-   * - partition row, with 5 um channels
-     - about 275 um wide
-   * - block, row plus the east strip
-     - about 345 x 275 um, aspect 1.25
+   * - core at 52%
+     - 25,442 um2
+   * - core height, 1.08 um margins
+     - 298.08 um
+   * - core width, rounded up to 0.432 um
+     - 85.536 um (51.9% full)
+   * - partition, 0.864 um margins
+     - 87.264 x 300.24 um, 26,200 um2
+   * - partition row, three 5.184 um channels
+     - 364.608 um
+   * - block width, the row and its margin as four fifths
+     - 457.056 um
+   * - block height, south strip 30.24 um, lane strip 4.0 um, margin 1.08 um
+     - 336.96 um
+   * - block
+     - 457.056 x 336.96 um, 154,010 um2, aspect 1.36
    * - keep-out
-     - 69 x 69 um
-   * - east strip
-     - 69 x 206 um
+     - 91.412 x 91.412 um
 
-The flop count includes the recursion state, 96 bits for each of 64 states
-(6,144 flops). The estimate proved low. With the rings of states the
-partition synthesizes to 77,977 cells and places as 68,568 (run part-9), and
-its outline at 52% of the synthesized cell area with scan flops is 90.7 x
-300.2 um at a chosen height of 300 um. The block is then 474.3 x 337.0 um,
-an aspect of 1.41, with a keep-out of 94.9 um (run top-6). These are trial
-figures. The outline is sized at RTL freeze from the placed partition with
-scan flops, which is smaller, because placement removes about 6,000 buffers
-that synthesis puts in front of the state flops.
+From the freeze on, the die area of each level is a goal of the
+specification's limits: 26,200 um2 for ``rbf_part`` and 154,010 um2 for
+``kahayan_rbf``.
+The first estimate of the plan (about 9,000 flops at 0.365 um2 and 19,000
+other cells at 0.1 um2, a 65 x 240 um partition and a 345 x 275 um block)
+proved low, because the rings of states give every state flop its own
+select and the recursion synthesizes to about 77,000 cells a partition.
+
+RTL freeze
+----------
+
+The RTL is frozen, together with the outline above, at the revision that
+brought this section. We change it after the freeze only for a reason that
+a report, a review or a failing test gives, and the design review table
+records the change with that reason and the run that covers it.
 
 
 Layers and power
@@ -1133,12 +1149,15 @@ written, is skipped and counted. The bench has nine runs.
    * - ``wraps``
      - lines on records 0, 1, 0, 1 with their own lags and gain curves, a
        record's gain written while the other record's line runs, history,
-       output buffer and line record wraps, and output back-pressure to
-       overflow with zero words in place of the dropped ones
+       output buffer and line record wraps, output back-pressure to
+       overflow with zero words in place of the dropped ones, and a gain
+       segment whose start is never reached
    * - ``errors``
      - bad words, an early marker that skips part of a line and runs into the
-       next, a missing marker, recursion range errors, don't-care words, and
-       ring resets in mid-traffic
+       next, early markers right after the last sample a line reads (after an
+       even and after an odd sample), a missing marker, states whose step is
+       2 units off on every update unit, recursion range errors, don't-care
+       words, and ring resets in mid-traffic
    * - ``realign``
      - lane streams that begin inside a marker's skew window, as a core reset
        leaves them, with lane skew at the tolerance, then a lost word and an
@@ -1153,6 +1172,16 @@ The model's own tests cover the lane start and every marker case, the gain
 per record and its write rule, the ready-count comparisons across the 16-bit
 wrap (the bench cannot reach a wrap, which takes 65,536 samples a lane), and
 don't-care words.
+
+Two mutants of the sign-off draw survive, and both are listed as misses.
+One takes the reset off line control's ``ready_ahead``. It cannot change an
+output, because every core reset reaches the flop on at least two clock
+edges and the second one reloads it from registers that are already clear.
+The other holds a partition's coefficient write pending, which rewrites the
+stored word in every free cycle. It differs only when a core reset arrives
+while a write still waits for a free cycle, and the bench cannot time that
+from the ports, since the specification gives only the latest time of the
+write.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1173,7 +1202,7 @@ don't-care words.
      - lines 100%, branches 98.1%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 26 of 30, 18 of 20 in control logic
+     - 28 of 30, 20 of 20 in control logic
      - sign-off run of ``kahayan_rbf``, mutants check
    * - ready count across the 16-bit wrap
      - 115 checks pass

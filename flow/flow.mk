@@ -12,9 +12,12 @@ PART_DIR = $(FLOW_BUILD)/rbf_part
 TOP_DIR = $(FLOW_BUILD)/kahayan_rbf
 ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 
-# Partition height, and the band above the history banks. At 300 um the
-# partition is about 91 um wide and the block's aspect stays near 1.4.
-PART_HEIGHT ?= 300
+# Partition outline, frozen with the RTL. Run part-9 placed 10,285 um2 of
+# cells with scan flops, which with 2,945 um2 of SRAMs fills 52% of an 85.536
+# x 298.08 um core (specification, Floorplan). The band above the history banks
+# holds the lane front ends.
+PART_WIDTH ?= 87.264
+PART_HEIGHT ?= 300.24
 PART_NORTH_BAND ?= 40
 
 FLOW_RTL_FILES = $(filter-out %_tb.v,$(wildcard $(FLOW_RTL)/*.v))
@@ -63,7 +66,7 @@ $(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
 	  | tee $(PART_DIR)/reports/synth_cells.txt
 
 PART_STAGE = SYNTH_NETLIST=$(PART_DIR)/1_synth.v PART_SDC=$(PART_SDC) STAGE_DIR=$(PART_DIR) \
-  PART_HEIGHT=$(PART_HEIGHT) PART_NORTH_BAND=$(PART_NORTH_BAND)
+  PART_WIDTH=$(PART_WIDTH) PART_HEIGHT=$(PART_HEIGHT) PART_NORTH_BAND=$(PART_NORTH_BAND)
 
 $(PART_DIR)/2_2_scan.odb: $(PART_DIR)/1_synth.v flow/part_floorplan.tcl flow/part_pdn.tcl \
   flow/scan_swap.tcl flow/kit.tcl flow/util.tcl flow/checks.tcl
@@ -82,9 +85,13 @@ $(PART_DIR)/3_2_place.odb: $(PART_DIR)/3_1_global_place.odb flow/part_place.tcl 
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_place.tcl > $(PART_DIR)/logs/3_2_detailed_place.log 2>&1,detailed_place)
 
-$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/3_2_place.odb flow/part_cts.tcl $(FLOW_COMMON) $(PART_SDC)
+$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_2_place.odb flow/part_cts.tcl $(FLOW_COMMON) $(PART_SDC)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_cts.tcl > $(PART_DIR)/logs/4_1_cts.log 2>&1,cts)
+
+$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/4_1_tree.odb flow/part_cts_repair.tcl $(FLOW_COMMON) $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_cts_repair.tcl > $(PART_DIR)/logs/4_2_cts_repair.log 2>&1,cts_repair)
 
 $(PART_DIR)/5_1_global_route.odb: $(PART_DIR)/4_1_cts.odb flow/part_global_route.tcl $(FLOW_COMMON) \
   $(PART_SDC)
@@ -133,6 +140,15 @@ $(PART_VIEWS) &: $(PART_FINAL) flow/part_abstract.tcl $(PART_ABSTRACT_SDC)
 	  $(PART_STAGE) PART_SDC=$(PART_ABSTRACT_SDC) FLOW_ABSTRACT=1 ABSTRACT_CORNER=$$corner $(OPENROAD_RUN) \
 	  flow/part_abstract.tcl > $(PART_DIR)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
 	  done,abstract)
+
+# Early views from the built tree, with estimated wires, let the top go on
+# while the partition routes. The top then runs with make's -o for each view.
+.PHONY: part-views-early
+part-views-early: $(PART_DIR)/4_1_cts.odb flow/part_abstract.tcl $(PART_ABSTRACT_SDC)
+	for corner in slow typical fast; do \
+	  $(PART_STAGE) PART_SDC=$(PART_ABSTRACT_SDC) FLOW_ABSTRACT=1 ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=4_1_cts \
+	  $(OPENROAD_RUN) flow/part_abstract.tcl > $(PART_DIR)/logs/7_abstract_early_$$corner.log 2>&1 || exit 1; \
+	done
 
 # TOP
 TOP_STAGE = SYNTH_NETLIST=$(TOP_DIR)/1_synth.v TOP_SDC=$(TOP_SDC) STAGE_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR)
@@ -224,3 +240,10 @@ flow-images:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/rbf_part $(FLOW_BUILD)/kahayan_rbf $(FLOW_BUILD)/orfs
+
+# IR SOURCES
+# Prints the [power] sources of signoff/kahayan_rbf.toml for the current top floorplan
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/2_2_scan.odb
+	@POWER_DATABASE=$(TOP_DIR)/2_2_scan.odb $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl \
+	  | sed -n '/^# Generated/,$$p'

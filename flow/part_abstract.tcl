@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/util.tcl
 
 # One corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(ABSTRACT_CORNER)
 set srams {fakeram_256x64 fakeram_32x46}
-read_db $::env(STAGE_DIR)/6_final.odb
+# Early views for the top come from the tree stage with estimated wires
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+read_db $::env(STAGE_DIR)/$source.odb
 if {$corner eq "typical"} {
   define_corners typical
   foreach vt {LVT RVT SLVT} {
@@ -19,9 +22,15 @@ if {$corner eq "typical"} {
 } else {
   read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}] $corner
 }
-set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
-read_spef $::env(STAGE_DIR)/rbf_part_$corner.spef
+if {$source eq "6_final"} {
+  read_spef $::env(STAGE_DIR)/rbf_part_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(PART_SDC)
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  read_sdc_on_tree $::env(PART_SDC) placement
+}
 
 write_timing_model -library_name rbf_part_$corner -cell_name rbf_part \
   $::env(STAGE_DIR)/rbf_part_$corner.lib

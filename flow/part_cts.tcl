@@ -62,35 +62,133 @@ dict for {name flops} $sram_clocks {
   utl::info FLW 60 "$name clocked from [$leaf_net getName], beside [$nearest getName]"
 }
 
+# GATED BRANCH
+# The builder hangs the clock gates on a branch of their own beside the
+# register tree and balances their clock pins, not the flops behind them,
+# against the registers. The 6,144 gated state flops then arrive about 75 ps
+# before the other flops, the mean arrival that the port budgets count from
+# follows them, and the port registers fail hold. Buffers at the head of the
+# gated branch move its flops to the register tree's mean at the slow corner.
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc branch_means {corner} {
+  global block
+  set sums {gated 0.0 free 0.0}
+  set counts {gated 0 free 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set branch [expr {[behind_gate $iterm] ? "gated" : "free"}]
+    dict set sums $branch [expr {[dict get $sums $branch] + [dict get $corners $corner]}]
+    dict incr counts $branch
+  }
+  list [expr {1e12 * [dict get $sums gated] / [dict get $counts gated]}] \
+    [expr {1e12 * [dict get $sums free] / [dict get $counts free]}]
+}
+
+# The head of the gated branch is the highest buffer above the clock gates
+# whose input net feeds nothing that reaches a flop outside the gates.
+proc reaches_free_sink {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$inst findITerm A] eq "NULL"} {
+    return 1
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [reaches_free_sink [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gate ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+    break
+  }
+}
+set head [[[$gate findITerm CLK] getNet] getFirstOutput]
+if {$head eq "NULL"} {
+  utl::error FLW 66 "clock gate [$gate getName] has no driver"
+}
+set head [$head getInst]
+while {1} {
+  set net [[$head findITerm A] getNet]
+  set shared 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne $head && [reaches_free_sink [$load getInst]]} {
+      set shared 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$shared || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    break
+  }
+  set head [$driver getInst]
+}
+set head_net [[$head findITerm A] getNet]
+utl::info FLW 61 "gated branch head [$head getName] on net [$head_net getName]"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [branch_means slow] gated free
+utl::info FLW 62 [format "mean clock arrival at the slow corner: gated flops %.1f ps, other flops %.1f ps" $gated $free]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set inserted 0
+while {$free - $gated > 8.0 && $inserted < 12} {
+  set input [$head findITerm A]
+  set net [$input getNet]
+  set branch_net [odb::dbNet_create $block clk_gated_branch_$inserted]
+  $branch_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_gated_branch_$inserted]
+  $input disconnect
+  $input connect $branch_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  $buffer setLocationOrient R0
+  set box [$head getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set head $buffer
+  incr inserted
+
+  estimate_parasitics -placement
+  set before $gated
+  lassign [branch_means slow] gated free
+  utl::info FLW 63 [format "buffer %d on the gated branch: gated flops %.1f ps, other flops %.1f ps" \
+    $inserted $gated $free]
+  if {$gated - $before < 1.0} {
+    utl::error FLW 64 "a buffer on the gated branch added no delay"
+  }
+}
+lassign [branch_means fast] gated_fast free_fast
+utl::info FLW 65 [format "mean clock arrival at the fast corner: gated flops %.1f ps, other flops %.1f ps" \
+  $gated_fast $free_fast]
+global_connect
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets count from the mean clock arrival at the registers, which
-# exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency -include_internal_latency
-
-# HOLD REPAIR
-# Hold binds at the fast corner. Setup stays as the placement repair left it,
-# because repair_timing -setup on the built tree had not finished a single
-# pass after 37 minutes, nor after 22 with only the worst paths. Hold repair
-# may cost setup, because the recursion state flops that miss hold also end
-# update paths that fail setup.
-repair_timing -hold -allow_setup_violations -verbose
-detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
-
-check_macros
-check_supplies
-
-estimate_parasitics -placement
-report_stage 4_1_cts
-set hold [sta::worst_slack_scene [sta::find_scene fast] min]
-report_figure $::env(STAGE_DIR)/reports/4_1_cts.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]
-write_db $::env(STAGE_DIR)/4_1_cts.odb
+write_db $::env(STAGE_DIR)/4_1_tree.odb

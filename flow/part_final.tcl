@@ -6,8 +6,6 @@ source $::env(FLOW_DIR)/report.tcl
 set srams {fakeram_256x64 fakeram_32x46}
 read_db $::env(STAGE_DIR)/5_3_fill.odb
 read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
-set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
 
 # RESULTS
 # The database and the DEF are written before extraction, which drops the
@@ -17,8 +15,11 @@ check_macros
 check_supplies
 write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
-  $::env(STAGE_DIR)/6_final.v
+set physical_only {TAPCELL_ASAP7_75t_L}
+foreach vt {L R SL} {
+  lappend physical_only FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical_only $::env(STAGE_DIR)/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same
@@ -32,6 +33,10 @@ foreach corner {slow typical fast} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_DIR)/rbf_part_$corner.spef
 }
+
+# The SDC measures the mean clock arrival as it is read, so it comes after the SPEF
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
 
 # TIMING
 report_clock_skew

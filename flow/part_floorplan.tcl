@@ -13,8 +13,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # OUTLINE
-# The outline is sized with the scan flops in, because the swap comes after
-# the floorplan and adds about 30% to every flop.
+# Frozen at RTL freeze: 52% of the core holds the cells of the placed
+# partition with its scan flops and the SRAMs. The figure from this netlist,
+# with scan twins in place of the flops, is printed for comparison only.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,19 +31,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Height from the block plan, width from the area. Both edges are multiples
-# of the site, the row and the M4 and M5 pitches. The margin keeps the edge
-# rails inside the outline.
 set margin_x 0.864
 set margin_y 1.08
-set part_height [expr {round($::env(PART_HEIGHT) / 2.16) * 2.16}]
+set part_width $::env(PART_WIDTH)
+set part_height $::env(PART_HEIGHT)
+set core_width [expr {$part_width - 2 * $margin_x}]
 set core_height [expr {$part_height - 2 * $margin_y}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
-set part_width [expr {$core_width + 2 * $margin_x}]
-puts [format "outline %.3f x %.3f um: cells %.0f um2 with scan, macros %.0f um2, utilization %.3f" \
+if {abs($core_width / 0.432 - round($core_width / 0.432)) > 1e-6 || abs($part_height / 2.16 - round($part_height / 2.16)) > 1e-6} {
+  utl::error FLW 3 "outline $part_width x $part_height um is off the site and row grid"
+}
+puts [format "outline %.3f x %.3f um: synthesized cells %.0f um2 with scan twins, macros %.0f um2, utilization %.3f" \
   $part_width $part_height $cell_area $macro_area \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -6,8 +6,6 @@ source $::env(FLOW_DIR)/report.tcl
 set srams {fakeram_256x64 fakeram_32x46}
 read_db $::env(STAGE_DIR)/4_1_cts.odb
 read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
-set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -18,6 +16,8 @@ set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(STAGE_DIR)/reports/5_1_congestion.rpt
+
+read_sdc_on_tree $::env(PART_SDC) global_routing
 
 # REPAIR ON ROUTED WIRES
 set_placement_padding -global -left 1 -right 1

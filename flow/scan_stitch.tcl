@@ -135,6 +135,12 @@ dict for {clock chains} $chains_by_clock {
       [$driver findITerm A] connect $link_net
     } else {
       $scan_out disconnect
+
+      # Synthesis may have named the constant net after the port. Left so, the
+      # written netlist drives the port from the tie cell and the chain.
+      if {[$out_net getName] eq [$scan_out getName]} {
+        $out_net rename "scan_out_${chain}_tie"
+      }
       set out_net [new_net scan_out_${chain}_port]
       $scan_out connect $out_net
       port_buffer scan_out_${chain}_buffer $link_net $out_net $scan_out

@@ -8,8 +8,6 @@ set part_dir $::env(PART_DIR)
 read_db $::env(STAGE_DIR)/5_3_fill.odb
 read_kit_libs [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_slow.lib]] \
   [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_fast.lib]]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 
 # HAND-OFF
@@ -37,6 +35,10 @@ foreach corner {slow fast} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_DIR)/6_final_$corner.spef
 }
+
+# The SDC measures the mean clock arrival as it is read, so it comes after the SPEF
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 
 # TIMING
 report_stage 6_final

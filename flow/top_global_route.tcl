@@ -8,8 +8,6 @@ set part_dir $::env(PART_DIR)
 read_db $::env(STAGE_DIR)/4_1_cts.odb
 read_kit_libs [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_slow.lib]] \
   [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_fast.lib]]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_patterns
@@ -23,7 +21,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 set congestion_file $::env(STAGE_DIR)/reports/5_1_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $congestion_file -verbose
-estimate_parasitics -global_routing
+read_sdc_on_tree $::env(TOP_SDC) global_routing
 report_stage 5_1_global_route_before_repair
 
 # REPAIR

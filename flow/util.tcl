@@ -94,3 +94,18 @@ proc report_figure {file name value} {
   close $stream
   puts "FIGURE $name $value"
 }
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC measures as it is read. The clocks are made first, so that the estimate
+# gives the tree its clock wires, and the SDC then measures on them.
+proc read_sdc_on_tree {sdc parasitics} {
+  foreach port {clk ring_clk} {
+    if {[get_ports -quiet $port] ne "" && [get_clocks -quiet $port] eq ""} {
+      create_clock -name $port -period 1000 [get_ports $port]
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}

@@ -48,6 +48,13 @@ def record_words(states):
     return words
 
 
+def changed_step(state, change):
+    """The state with its step changed and the increment of S kept."""
+    step = state.K + change
+    increment = 2 * state.K * state.U - state.G
+    return recursion.State(state.U, step, state.E, 2 * step * state.U - increment)
+
+
 def trace_line(states, m0, count, taps):
     """Newest and oldest tap offsets from 2m over a line, and its range events."""
     first_tap = interp.FIRST_TAP[taps]
@@ -64,6 +71,19 @@ def trace_line(states, m0, count, taps):
             events += step.out_of_range
             states[i] = step.state
     return newest, oldest, events
+
+
+def lane_reach(states, m0, count, taps, lane):
+    """Highest position of a line that the taps of one lane read."""
+    partition, subaperture = divmod(lane, 16)
+    first_tap = interp.FIRST_TAP[taps]
+    states = [states[block.STATES * partition + 16 * beam + subaperture] for beam in range(block.BEAMS)]
+    reach = 0
+    for m in range(m0, m0 + count):
+        for i, state in enumerate(states):
+            reach = max(reach, m + (state.U >> 5) + first_tap + taps - 1)
+            states[i] = recursion.update(state).state
+    return reach
 
 
 def tight_count(line_samples, m0, lag):
@@ -590,9 +610,13 @@ def case_wraps(taps):
     case.program.record(1, m0_b, count_b, lag_b)
     standard_start(case, [0, 1])
 
-    # record 0 gets a new gain curve and partition 0 of its table again while line 1 runs from record 1
+    # Record 0 gets a new gain curve and partition 0 of its table again while line 1 runs from
+    # record 1. Segment 6 of the new curve is left off with start 4095, so segment 5 runs on until
+    # segment 7 takes over.
     case.program.wait(0x06)
-    case.program.gain([(0, 1024, 0)] + [(m0 + 10 * k, 1024 + 1536 * k, 160) for k in range(1, 8)], record=0)
+    steeper = [(0, 1024, 0)] + [(m0 + 10 * k, 1024 + 1536 * k, 160) for k in range(1, 8)]
+    steeper[6] = (4095,) + steeper[6][1:]
+    case.program.gain(steeper, record=0)
     case.program.table(0, record_words(states_c[:block.STATES]))
     case.program.wait(0x04)
     case.program.line_go(0)
@@ -613,10 +637,19 @@ def case_errors(taps):
 
     # one state loaded with a step 5 units too long, otherwise consistent, so the correction runs past +-2
     victim = 2 * block.STATES + 16 * 1 + 5
-    state = states[victim]
-    step_length = state.K + 5
-    increment = 2 * state.K * state.U - state.G
-    states[victim] = recursion.State(state.U, step_length, state.E, 2 * step_length * state.U - increment)
+    states[victim] = changed_step(states[victim], 5)
+
+    # On every update unit and beam one state starts 2 units short and one 2 units long, so their
+    # first updates take the +2 and -2 candidates and then rejoin the geometry
+    for p in range(block.PARTITIONS):
+        for unit in range(2):
+            for beam in range(4):
+                candidates = [block.STATES * p + 16 * beam + 8 * unit + s for s in range(8)]
+                for change in (-2, 2):
+                    index = next(i for i in candidates if i != victim and recursion.update(states[i]).correction == 0
+                                 and not recursion.update(changed_step(states[i], change)).out_of_range)
+                    states[index] = changed_step(states[index], change)
+                    candidates.remove(index)
 
     newest, oldest, events = trace_line(states, m0, count, taps)
     lag = newest + 1
@@ -646,10 +679,21 @@ def case_errors(taps):
         (1, 33, early): "early_marker",
         (2, 60, "skip_marker"): True,
     }
+
+    # Lanes 40 and 58 meet early markers next to the last position that their taps read, so they
+    # add no don't-care output. The zero completion shows only where the partial write of the
+    # sample before the marker has not found a free cycle yet, which depends on the lane's phase
+    # against the frames, so the marker follows an even position in line 0 and an odd one in line 2.
+    for lane in (40, 58):
+        reach = lane_reach(states, m0, count, taps, lane)
+        fits = [p for p in range(reach - 2, reach + 2) if p % 4 and (p | 3) >= reach]
+        injections[(0, lane, next(p for p in fits if p % 2))] = "early_marker"
+        injections[(2, lane, next(p for p in fits if p % 2 == 0))] = "early_marker"
+
     samples = line_signals(case, positions, directions, lengths(line_samples, 3, last), scatterers=10)
     outcome = case.finish(per_lane(samples), injections=injections)
     counts = outcome[-1].error_counts()
-    assert counts["bad_word"] == 3 and counts["marker"] == 3, counts
+    assert counts["bad_word"] == 3 and counts["marker"] == 9, counts
     case.notes.append("don't-care words %d" % outcome[-1].dont_care_count())
     return case, outcome
 

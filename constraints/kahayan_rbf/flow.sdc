@@ -58,24 +58,25 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[18]}]
 
 # TEST CONTROLS
-# Scan mode only bypasses the reset synchronizers, so the flow holds it low like the functional
-# mode does. Scan enable is left free so that the flow repairs the shift paths along with the
-# functional ones. It is static in operation and reaches both clock domains, so its paths to the
-# registers are bounded to one core period instead of being timed against either clock, and their
-# hold is not checked.
-set_case_analysis 0 [get_ports scan_mode]
-set_max_delay -ignore_clock_latency 909 -from [get_ports scan_en] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports scan_en]
+# Scan enable and scan mode are left free, so that the flow repairs the shift paths and the scan
+# bypass of the reset synchronizers along with the functional paths. Both are static in operation
+# and reach both clock domains, so their paths to the registers are bounded to one core period
+# instead of being timed against either clock, and their hold is not checked.
+set test_controls [get_ports {scan_en scan_mode}]
+set_max_delay -ignore_clock_latency 909 -from $test_controls -to [all_registers -data_pins]
+set_false_path -hold -from $test_controls
 
 # RESET INPUTS
-# Each raw reset is asynchronous and reaches the two-flop synchronizers of both clock domains,
-# and here also the logic behind the scan bypass. Its delay is bounded to one core period instead
-# of being cut, and its hold is not checked.
+# Each raw reset is asynchronous in operation and reaches the two-flop synchronizers of both clock
+# domains, so its delay is bounded to one core period. Hold is checked against the reset's own
+# clock, as in shift, where the bypass takes ring_rst_n straight into core registers and only
+# delay on that leg keeps its hold against the later core clock.
 # The bound covers the paths into registers. The ring reset also clears ring_out at once through a
 # gate after its register, a path with no clock at either end that the flow leaves untimed.
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency 909 -from $resets -to [all_registers]
-set_false_path -hold -from $resets
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # RING TO CORE
 # The ring side holds the request address, data and direction until the core toggles back, and

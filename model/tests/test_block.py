@@ -213,8 +213,18 @@ class CaseFileTest(unittest.TestCase):
                 values = [v for frame in result.beam_values for v in frame]
                 self.assertEqual((min(values), max(values)), (-(1 << 23), (1 << 23) - 1))
                 self.assertIn(0, values)
-            if name in ("errors", "realign"):
+            if name == "errors":
+                self.assertEqual(errors["marker"] & 0xFF, 9, name)
+                states = result.program.lines[0].states
+                for p in range(block.PARTITIONS):
+                    for unit in range(2):
+                        first = {recursion.update(states[block.STATES * p + q]).correction
+                                 for q in range(block.STATES) if q & 8 == 8 * unit}
+                        self.assertTrue({-2, 2} <= first, (p, unit))
+            if name == "realign":
                 self.assertEqual(errors["marker"] & 0xFF, 3, name)
+            if name == "wraps":
+                self.assertIn(4095, [line.gain[6][0] for line in result.program.lines])
 
     def test_cases_current(self):
         with tempfile.TemporaryDirectory() as directory:
