@@ -54,9 +54,10 @@ part-ci: part-global-place
 part-cts: $(PART_DIR)/4_1_cts.odb
 part-global-route: $(PART_DIR)/5_1_global_route.odb
 part-route: $(PART_DIR)/5_2_route.odb
+part-eco: $(PART_DIR)/5_4_eco.odb
 part-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 
-.PHONY: part-cts part-global-route part-route part-final
+.PHONY: part-cts part-global-route part-route part-eco part-final
 
 $(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
 	$(call timed,$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rbf_part/config.mk \
@@ -65,7 +66,7 @@ $(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
 	awk -f flow/cell_counts.awk $(ORFS_WORK)/reports/asap7/rbf_part/base/synth_stat.txt \
 	  | tee $(PART_DIR)/reports/synth_cells.txt
 
-PART_STAGE = SYNTH_NETLIST=$(PART_DIR)/1_synth.v PART_SDC=$(PART_SDC) STAGE_DIR=$(PART_DIR) \
+PART_STAGE = PART_ROUTED=$(PART_ROUTED) SYNTH_NETLIST=$(PART_DIR)/1_synth.v PART_SDC=$(PART_SDC) STAGE_DIR=$(PART_DIR) \
   PART_WIDTH=$(PART_WIDTH) PART_HEIGHT=$(PART_HEIGHT) PART_NORTH_BAND=$(PART_NORTH_BAND)
 
 $(PART_DIR)/2_2_scan.odb: $(PART_DIR)/1_synth.v flow/part_floorplan.tcl flow/part_pdn.tcl \
@@ -107,10 +108,21 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_fill.tcl > $(PART_DIR)/logs/5_3_fill.log 2>&1,fill)
 
+# TIMING ECO
+# The last misses are repaired on the routed database with extracted wires,
+# and only the changed nets are routed again.
+$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/part_eco.tcl $(FLOW_COMMON) $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
+
+# The routed database that the final stage takes: the ECO's, or the filled
+# one where the ECO is left out
+PART_ROUTED ?= 5_4_eco
+
 PART_FINAL = $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v \
   $(PART_DIR)/rbf_part_slow.spef $(PART_DIR)/rbf_part_typical.spef $(PART_DIR)/rbf_part_fast.spef
 
-$(PART_FINAL) &: $(PART_DIR)/5_3_fill.odb flow/part_final.tcl $(FLOW_COMMON) $(PART_SDC)
+$(PART_FINAL) &: $(PART_DIR)/$(PART_ROUTED).odb flow/part_final.tcl $(FLOW_COMMON) $(PART_SDC)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_final.tcl > $(PART_DIR)/logs/6_1_final_report.log 2>&1,final_report)
 
@@ -229,7 +241,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
 # PICTURES
 flow-images:
 	for level in rbf_part kahayan_rbf; do \
-	  for stage in 2_2_scan 3_2_place; do \
+	  for stage in 2_2_scan 3_2_place 6_final; do \
 	    if [ -f $(FLOW_BUILD)/$$level/$$stage.odb ]; then \
 	      IMAGE_DB=$(FLOW_BUILD)/$$level/$$stage.odb IMAGE_PREFIX=$(CURDIR)/$(FLOW_BUILD)/$$level/$$stage \
 	      QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/images.tcl \

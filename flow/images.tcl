@@ -47,6 +47,10 @@ proc draw_images {} {
   close $stream
   gui::clear_highlights -1
 
+  # ROUTING
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -resolution $resolution ${prefix}_routing.png
+
   # POWER GRID
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible true

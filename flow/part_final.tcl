@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
 
 set srams {fakeram_256x64 fakeram_32x46}
-read_db $::env(STAGE_DIR)/5_3_fill.odb
+read_db $::env(STAGE_DIR)/$::env(PART_ROUTED).odb
 read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
 
 # RESULTS

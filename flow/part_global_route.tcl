@@ -22,7 +22,10 @@ read_sdc_on_tree $::env(PART_SDC) global_routing
 # REPAIR ON ROUTED WIRES
 set_placement_padding -global -left 1 -right 1
 estimate_parasitics -global_routing
-repair_design
+# Routed wires come out longer than the global routes, so slew keeps a
+# fifth of the limit in hand: one 131-load net of the partition ended 44 ps
+# over the limit after detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -27,17 +27,22 @@ report_stage 5_1_global_route_before_repair
 # REPAIR
 # Each repair moves cells, so the moved nets are routed again at once
 set_placement_padding -global -left 1 -right 1
-repair_design
+# Routed wires come out longer than the global routes, so slew keeps a
+# fifth of the limit in hand: one 131-load net of the partition ended 44 ps
+# over the limit after detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
+# The hold buffers gather at the scan links and the partitions' inputs, where
+# an incremental route ended in congestion (GRT-0116), so the block is routed
+# again as a whole after this repair.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_file
+global_route -congestion_iterations 50 -congestion_report_file $congestion_file -verbose
 
 check_placement -verbose
 global_connect

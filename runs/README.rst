@@ -274,6 +274,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 25,277
      - 3,699
      - ``top_placement.rst``
+   * - part-10
+     - rbf_part
+     - GDS and views (frozen RTL and outline)
+     - -69.9 (+30.1 at placement)
+     - -10,122
+     - -3.0
+     - 0
+     - 2 router violations
+     - 74,414
+     - 10,887
+     - ``part_clock_tree.rst``, ``part_route.rst``
+   * - top-7
+     - kahayan_rbf
+     - GDS and sign-off (frozen RTL and outline)
+     - -134.2 (-353 at sign-off, on the ring reset)
+     - -6,823
+     - -10.0
+     - 0
+     - 0 router violations
+     - 32,522
+     - 4,330
+     - ``top_clock_tree.rst``, ``top_route_frozen.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

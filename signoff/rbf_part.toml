@@ -36,6 +36,12 @@ output_ns = [0.0, 9.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["frame_samples[0]", "frame_samples[1]", "prm_data[25]", "prm_data[26]", "prm_data[27]", "prm_data[28]", "prm_data[29]", "prm_data[30]", "prm_data[31]", "prm_data[32]", "prm_data[33]", "prm_data[34]", "prm_data[35]", "prm_data[36]", "prm_data[37]", "prm_data[38]"]
+reason = "the sample count N is a multiple of 4, so bits 1:0 of frame_samples are taken as zero, and no word of a state load carries data above bit 24 (specification, Line table), so synthesis removes the pin registers of prm_data[38:25]"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

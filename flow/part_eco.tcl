@@ -1,0 +1,107 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/util.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set srams {fakeram_256x64 fakeram_32x46}
+read_db $::env(STAGE_DIR)/5_3_fill.odb
+read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use_patterns
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# The repair works on the extracted wires, and the nets that it changes get
+# estimates. The SDC comes after the extraction, since it measures the mean
+# clock arrival as it is read.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $::env(STAGE_DIR)/reports/5_4_eco_before.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+report_stage 5_4_eco_before
+set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]
+
+# CELLS BEFORE THE REPAIR
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Only new and resized cells move: the others are locked while the repair
+# is legalized.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 3 -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a new, resized or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
+      $inst ni $changed} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 80 "[llength $changed] new or resized cells, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_4_congestion.rpt
+
+# ROUTE
+set drc_file $::env(STAGE_DIR)/reports/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $::env(STAGE_DIR)/reports/5_4_antennas.txt
+
+# FILL
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+report_figure $::env(STAGE_DIR)/reports/5_4_eco.txt router_violations $violations
+report_figure $::env(STAGE_DIR)/reports/5_4_eco.txt changed_cells [llength $changed]
+write_db $::env(STAGE_DIR)/5_4_eco.odb
