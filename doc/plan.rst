@@ -1155,9 +1155,10 @@ written, is skipped and counted. The bench has nine runs.
    * - ``errors``
      - bad words, an early marker that skips part of a line and runs into the
        next, early markers right after the last sample a line reads (after an
-       even and after an odd sample), a missing marker, states whose step is
-       2 units off on every update unit, recursion range errors, don't-care
-       words, and ring resets in mid-traffic
+       even and after an odd sample), a lone low word, a missing marker,
+       states whose step is 2 units off on every update unit, recursion range
+       errors, a line of one frame with a state whose G is far too large,
+       don't-care words, and ring resets in mid-traffic
    * - ``realign``
      - lane streams that begin inside a marker's skew window, as a core reset
        leaves them, with lane skew at the tolerance, then a lost word and an
@@ -1183,6 +1184,13 @@ while a write still waits for a free cycle, and the bench cannot time that
 from the ports, since the specification gives only the latest time of the
 write.
 
+The partition's own draw catches 30 of 30 and 18 of 20 in control logic. One
+survivor moves history writer 0's round-robin pointer in cycles without a
+write, which we expect changes only the order in which lane words are written
+and so the timing of frames, never a value, but we have not proved it. The
+other drops bit 12 of a lane's position when a late marker moves it back,
+which needs a line start at 4,096 samples or more, beyond every bench run.
+
 .. list-table:: Results
    :header-rows: 1
 
@@ -1202,8 +1210,9 @@ write.
      - lines 100%, branches 98.1%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 28 of 30, 20 of 20 in control logic
-     - sign-off run of ``kahayan_rbf``, mutants check
+     - 28 of 30, 20 of 20 in control logic (top draw); 30 of 30, 18 of 20
+       (partition draw)
+     - sign-off mutants checks of ``kahayan_rbf`` and ``rbf_part``
    * - ready count across the 16-bit wrap
      - 115 checks pass
      - unit bench ``tb/run_ready_wrap.sh``

@@ -322,13 +322,14 @@ class Case:
         self.program = ProgramBuilder()
         self.program.write_value(block.LINE_SAMPLES, line_samples, 2)
         self.expected_late = 0
+        self.final_wraps = 0
         self.dont_care = False
         self.notes = []
 
     def finish(self, lane_samples, injections=None, pauses=None, prefixes=None):
         lanes = encode_lines(self.rng, lane_samples, injections or {}, pauses or {}, prefixes)
         result = block.run_case(self.taps, lanes, self.program.entries, keep_phase_hits=True)
-        if result.wrapped_states:
+        if result.wrapped_states != self.final_wraps:
             raise ValueError("%s: a state field wrapped" % self.name)
         if result.smallest_step_base < 64:
             raise ValueError("%s: W below the monotone range of the correction" % self.name)
@@ -665,6 +666,18 @@ def case_errors(taps):
     case.program.table(0, record_words(states))
     case.program.record(0, m0, count, lag)
     standard_start(case, [0, 0, 0])
+
+    # Line 3 has a single frame, and one state of partition 0 is loaded with G far too large, so
+    # T - 5W + 6 reaches the top bits of the range test's sum. The update wraps E, which no frame
+    # reads, because the next line would load its states again.
+    gross = 0
+    gross_state = recursion.State(states[gross].U, states[gross].K, states[gross].E, 393216)
+    assert recursion.update(gross_state).out_of_range and recursion.update(gross_state).wrapped
+    case.final_wraps = 1
+    case.program.wait(0x06)
+    case.program.table(4 * gross, recursion.state_words(gross_state))
+    case.program.record(0, m0, 1, lag)
+    case.program.line_go(0)
     case.program.end()
 
     # The early marker skips the rest of line 1 on lane 33, and the samples after it run into
@@ -674,26 +687,28 @@ def case_errors(taps):
     assert line_samples - early <= 2 * m0 + lag
     injections = {
         (0, 5, 40): "bad_word",
+        (0, 6, 120): "lone_low",
         (0, 21, 120): "lone_low",
         (1, 40, 60): "dropped_high",
         (1, 33, early): "early_marker",
         (2, 60, "skip_marker"): True,
     }
 
-    # Lanes 40 and 58 meet early markers next to the last position that their taps read, so they
-    # add no don't-care output. The zero completion shows only where the partial write of the
-    # sample before the marker has not found a free cycle yet, which depends on the lane's phase
-    # against the frames, so the marker follows an even position in line 0 and an odd one in line 2.
-    for lane in (40, 58):
+    # Lanes 4, 15, 29, 31, 40 and 58 meet early markers next to the last position that their taps
+    # read, so they add no don't-care output. The zero completion shows only where the partial write
+    # of the sample before the marker has not found a free cycle yet, which depends on the lane's
+    # phase against the frames, so markers follow even and odd positions. Two lanes of one partition
+    # take different lines, which keeps their marker errors apart.
+    for lane, line, after_even in ((4, 0, True), (4, 2, False), (15, 1, True), (29, 1, True), (31, 0, True),
+                                   (31, 2, False), (40, 0, True), (40, 2, False), (58, 0, True), (58, 2, False)):
         reach = lane_reach(states, m0, count, taps, lane)
         fits = [p for p in range(reach - 2, reach + 2) if p % 4 and (p | 3) >= reach]
-        injections[(0, lane, next(p for p in fits if p % 2))] = "early_marker"
-        injections[(2, lane, next(p for p in fits if p % 2 == 0))] = "early_marker"
+        injections[(line, lane, next(p for p in fits if p % 2 == after_even))] = "early_marker"
 
-    samples = line_signals(case, positions, directions, lengths(line_samples, 3, last), scatterers=10)
+    samples = line_signals(case, positions, directions, lengths(line_samples, 4, 2 * m0 + lag), scatterers=10)
     outcome = case.finish(per_lane(samples), injections=injections)
     counts = outcome[-1].error_counts()
-    assert counts["bad_word"] == 3 and counts["marker"] == 9, counts
+    assert counts["bad_word"] == 4 and counts["marker"] == 23, counts
     case.notes.append("don't-care words %d" % outcome[-1].dont_care_count())
     return case, outcome
 

@@ -214,7 +214,9 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual((min(values), max(values)), (-(1 << 23), (1 << 23) - 1))
                 self.assertIn(0, values)
             if name == "errors":
-                self.assertEqual(errors["marker"] & 0xFF, 9, name)
+                self.assertEqual(errors["marker"] & 0xFF, 23, name)
+                self.assertEqual(result.program.lines[-1].count, 1)
+                self.assertIn((3, 0, 0), [(e.line, e.partition, e.state) for e in result.range_events])
                 states = result.program.lines[0].states
                 for p in range(block.PARTITIONS):
                     for unit in range(2):
