@@ -1,4 +1,18 @@
 name,figure,value
+kahayan_rbf,bench_latency_cycles,123
+kahayan_rbf,bench_output_interval_cycles,40
+kahayan_rbf,cell_area_um2,4226.16
+kahayan_rbf,core_area_um2,152444
+kahayan_rbf,die_area_um2,154010
+kahayan_rbf,excepted_endpoints,166
+kahayan_rbf,exceptions,18
+kahayan_rbf,hold_slack_ns,-0.015689
+kahayan_rbf,max_delays_ns,0.909
+kahayan_rbf,period_ns,0.909
+kahayan_rbf,setup_slack_ns,-0.353152
+kahayan_rbf,synth_cells,25677
+kahayan_rbf,timed_endpoints,15904
+kahayan_rbf,wire_length_um,324888
 rbf_part,bench_latency_cycles,123
 rbf_part,bench_output_interval_cycles,40
 rbf_part,cell_area_um2,10780.8

@@ -48,6 +48,10 @@ Top
 
 .. code-block:: text
 
+   SIGNOFF FAIL kahayan_rbf (not signed off): 22 passed; failed: power, ir, slack, clocks, electrical, exceptions, levels
+
+.. code-block:: text
+
    fail setup/func/SS: -0.35315 ns (at least 0), ring_rst_n to _26823_/A2; 108 of 7822 endpoints miss, by 6.358 ns in all
    fail recovery/func/SS: -0.1936 ns (at least 0), ring_rst_n to u_handshake_reset_sync.stage[1]$_DFF_PN0_/RESETN; 4 of 8 endpoints miss
    fail hold/func/SS: -0.015689 ns (at least 0), u_depth_gain.word_data[46]$_DFF_P_/QN to u_depth_gain.word_data[45]$_DFF_P_/SI; 6 of 7818 endpoints miss
@@ -57,6 +61,7 @@ Top
    fail paths: 2 of 18 exceptions match no path in any mode: set_max_delay at constraints/kahayan_rbf/shift.sdc:67, set_false_path at constraints/kahayan_rbf/shift.sdc:68
    fail period/ring_clk: the workload test=workload runs ring_clk at 0.8 ns, and the mode func signs it off at 10 ns
    error run: the workload's power is not known
+   fail rbf_part: no run of its own has judged this GDS; see 'signoff help levels'
 
 * Setup and recovery on ``ring_rst_n``: the flow constraints now time the
   ring reset's hold against ``ring_clk``, as the shift constraints do, and
@@ -74,9 +79,15 @@ Top
   quickly. The power run needs the ring at 10 ns, which the bench does not
   yet take as a setting, and IR drop waits on it.
 
+* Levels: the partition's own run must say PASS, or OPEN with its misses
+  listed, on the same GDS. Both runs came before ``signoff/pending`` existed.
+
 Lock, size, design, structure, equivalence, crossings, grid, bench,
 parasitics, placement, corners, coverage, macros, constraints, SDC, routing,
-LVS, gatesim, RTL and mutants passed.
+LVS, gatesim, RTL, mutants, goals and DRC passed. The DRC deck ran on 313 of
+the die's 1,564 windows, with the partitions' layout merged in. The run took
+about 75 minutes on six threads, most of it in DRC. The die area figure is
+154,010 um2.
 
 Our own checks
 --------------

@@ -13,7 +13,7 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, ir, slack and electrical fail | sign-off run of `rbf_part` on part-10 |
-| sign-off, top | SIGNOFF PASS | TOP_VERDICT | sign-off run of `kahayan_rbf` on top-7 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; power, ir, slack, clocks, electrical, exceptions and levels fail | sign-off run of `kahayan_rbf` on top-7 |
 | setup at 1.1 GHz, partition | 0 ps | -72.7 ps at SS, 268 endpoints (+30.1 ps after placement) | part-10, sign-off |
 | hold, partition | 0 ps | -3.0 ps at FF, 16 endpoints | part-10, sign-off |
 | setup at 1.1 GHz, top | 0 ps | -353 ps at SS on the ring reset, -134 ps on the top's own paths in the flow report | top-7, sign-off |
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column, which are described in `run
 | channels between partitions | at most 12 um | 5.2 um | top-7 floorplan |
 | PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-7 floorplan |
 | IR drop | 0.5% partition, 1.5% top, per rail | 0.76% VDD, 0.68% VSS partition; top not computed | sign-off ir checks |
-| DRC, LVS, antennas | no violation | partition: DRC and LVS pass, 2 M4 spacing faults from the router; top: ROUTING_TOP | sign-off drc, lvs, routing checks |
+| DRC, LVS, antennas | no violation | partition: DRC and LVS pass, 2 M4 spacing faults from the router; top: DRC (313 of 1,564 windows), LVS, routing and antennas pass | sign-off drc, lvs, routing checks |
 | scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` |
 | cells | 28,000 a partition, 16,000 top (estimates) | 74,414 a partition, 32,522 top, 330,178 in the block (routed) | part-10, top-7 |
