@@ -74,13 +74,21 @@ Top
   mean. The balance of the tree stage was judged on placement estimates
   (``top_clock_tree.rst``), and the routed east strip came out later.
 * Exceptions: scan mode bypasses the handshake reset synchronizer, so its
-  bound in the shift constraints matches no path and goes.
+  bound in the shift constraints matched no path. It is gone.
 * Power: the workload run clocks the ring at 0.8 ns to load its tables
   quickly. The power run needs the ring at 10 ns, which the bench does not
   yet take as a setting, and IR drop waits on it.
 
 * Levels: the partition's own run must say PASS, or OPEN with its misses
   listed, on the same GDS. Both runs came before ``signoff/pending`` existed.
+
+After the run the shift constraints time ``ring_rst_n`` against ``clk`` and
+drop the handshake bound, and the flow constraints check the reset's hold
+against ``clk`` too, so the next build adds no delay on that reset. Slack,
+exceptions, constraints, clocks and crossings were run again on the same
+database with these constraints: exceptions now pass, and one item is new,
+``output_setup/shift/SS`` at -213 ps from ``ring_rst_n`` to ``ring_out``
+through the 37 hold buffers that this database still has.
 
 Lock, size, design, structure, equivalence, crossings, grid, bench,
 parasitics, placement, corners, coverage, macros, constraints, SDC, routing,

@@ -68,15 +68,13 @@ set_false_path -hold -from $test_controls
 
 # RESET INPUTS
 # Each raw reset is asynchronous in operation and reaches the two-flop synchronizers of both clock
-# domains, so its delay is bounded to one core period. Hold is checked against the reset's own
-# clock, as in shift, where the bypass takes ring_rst_n straight into core registers and only
-# delay on that leg keeps its hold against the later core clock.
+# domains, so its delay is bounded to one core period. Hold is checked against clk, as in shift,
+# where the bypass takes both resets straight into the registers of both clocks.
 # The bound covers the paths into registers. The ring reset also clears ring_out at once through a
 # gate after its register, a path with no clock at either end that the flow leaves untimed.
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency 909 -from $resets -to [all_registers]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$core -min 0 [get_ports {rst_n ring_rst_n}]
 
 # RING TO CORE
 # The ring side holds the request address, data and direction until the core toggles back, and

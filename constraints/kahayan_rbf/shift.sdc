@@ -30,13 +30,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # PORT BUDGETS
 # In shift the outside of every port gets 40% of the period. Behind the bypass the tester drives
-# each reset like any other input of its domain.
+# each reset like any other input. The ring reset reaches registers of both clocks there, and it
+# is timed against clk, the later of the two trees, so that no delay on it is needed for hold at
+# the core registers and the ring registers keep most of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE PORTS
-set core_inputs [get_ports {rst_n lane_* out_ready scan_in[*]} -filter "name != scan_in[18]"]
+set core_inputs [get_ports {rst_n ring_rst_n lane_* out_ready scan_in[*]} -filter "name != scan_in[18]"]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {out_data* out_valid scan_out[*]} -filter "name != scan_out[18]"]
@@ -44,7 +46,7 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # RING PORTS
-set ring_inputs [get_ports {ring_rst_n ring_in* scan_in[18]}]
+set ring_inputs [get_ports {ring_in* scan_in[18]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out* scan_out[18]}]
@@ -59,13 +61,6 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set ring_launch [get_cells {u_ring_interface.request_*}]
 set_max_delay -ignore_clock_latency 909 -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
-
-# RING HANDSHAKE RESET TO CORE
-# The core's handshake leaves reset only after the ring side's handshake reset, from the last
-# flop of its synchronizer, has passed a two-flop synchronizer on clk. Bounded as above.
-set handshake_launch [get_cells {u_handshake_reset_sync.stage*}]
-set_max_delay -ignore_clock_latency 909 -from $handshake_launch -to [get_clocks clk]
-set_false_path -hold -from $handshake_launch -to [get_clocks clk]
 
 # CORE TO RING
 # The core holds the read data until the ring side has seen the acknowledge toggle, which
