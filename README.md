@@ -46,7 +46,7 @@ What is open:
 - Partition IR drop 0.76% against 0.5% at a coefficient memory; the top's IR drop is not computed, because the power workload clocks the ring at 0.8 ns and the bench cannot yet run it at 10 ns.
 - Two router spacing faults between abutting history banks in the partition.
 - Flat timing: -353.2 ps setup (the ring reset) and -26.7 ps hold in func, -22.5 ps hold in shift.
-- A timing ECO on the routed partition (`flow/part_eco.tcl`) crashed in the resizer's buffer removal, so the final stage took the database without it (`PART_ROUTED=5_3_fill`).
+- A timing ECO on the routed partition (`make part-eco`, `flow/part_eco.tcl`) crashed in the resizer's buffer removal, so the final stage takes the filled database by default (`PART_ROUTED=5_3_fill`).
 - `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and two of the partition's draw are not reached by any bench run (the specification's Verification section). The partition's sign-off run predates the longer `errors` case that catches three more.
 - The block holds 330,178 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
