@@ -35,6 +35,17 @@ Partition
 * Routing: the router's two spacing faults between banks that abut in a
   column. The banks need a gap.
 
+A third run, with ``signoff/pending`` in place and the longer ``errors``
+bench case, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rbf_part (not signed off): 24 passed; open: routing, ir, slack, electrical
+
+Its mutants check caught all but two of the partition's draw (103, the
+history writer's round-robin pointer, and 107, bit 12 of a lane position
+after a late marker).
+
 Structure, equivalence, crossings, the grid, placement, clocks, constraints,
 exceptions, parasitics, corners, the bench on the final netlist (gatesim),
 coverage, mutants, DRC and LVS passed. KLayout's DRC ran on 56 of the 279
@@ -80,7 +91,8 @@ Top
   yet take as a setting, and IR drop waits on it.
 
 * Levels: the partition's own run must say PASS, or OPEN with its misses
-  listed, on the same GDS. Both runs came before ``signoff/pending`` existed.
+  listed, on the same GDS. The partition's runs before this one came before
+  ``signoff/pending`` existed; its third run says OPEN.
 
 After the run the shift constraints time ``ring_rst_n`` against ``clk`` and
 drop the handshake bound, and the flow constraints check the reset's hold
