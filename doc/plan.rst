@@ -877,17 +877,28 @@ stays at most 25% of the cells.
 Partition port budgets
 ======================
 
-Every partition port is registered next to its pin. A path between a partition
-and the top has 200 ps inside the partition, from the pin to the first flop or
-from the last flop to the pin. The rest of the period, less the uncertainty,
-belongs to the top's wire. The partition constraints therefore put 709 ps of
-external delay on every data port. No path runs from one partition straight to
-another.
+Every partition port is registered next to its pin. An input has 300 ps inside
+the partition, from the pin to the first flop, and an output has 200 ps, from
+the last flop to the pin. The rest of the period, less the uncertainty,
+belongs to the top's wire. The partition constraints therefore put 609 ps of
+external delay on every input and 709 ps on every output. No path runs from
+one partition straight to another.
 
-At the top this leaves about 680 ps for a single wire with repeaters and the
+The first routed partition had 200 ps on its inputs as well and no credited
+minimum delay. Its port registers then had a window of about 130 ps for setup
+against about 45 ps asked for hold, and the hold buffers that the repairs put
+in front of them cost 73 ps of setup (run record "Partition routed on the
+frozen outline"). The inputs that the top drives from its own registers (``frame_``, ``prm_``,
+``coef_`` and ``rst_n``) now credit 50 ps of minimum delay for the top
+register's clock-to-output and wire, so their hold is closed at the top, where
+the wire is long. The lanes come from the top's port buffers a few microns away
+and get no credit.
+
+At the top this leaves about 580 ps for a single wire with repeaters from a top
+register to a partition input, and about 680 ps from a partition output to the
 capturing flop. The longest such wire runs from the east strip to ``u_part0``
 along the south strip, about 300 um (estimate). The lanes have 320 ps of input
-delay at the block edge, which leaves about 360 ps for the top's port buffer
+delay at the block edge, which leaves about 260 ps for the top's port buffer
 and the few microns to the partition pin.
 
 
@@ -1049,13 +1060,17 @@ the top routes only on M7. M8 and M9 carry power.
 * Rails on M1 and M2.
 * Straps on M5 and M6 inside partitions, with the partition's power pins on
   M6, and in the top's own area.
-* Straps on M8 and M9 over the whole block, with via stacks down to the
-  partition pins.
-* Macro grids over the SRAMs' M4 power pins.
+* Straps on M7 every 10.8 um over the whole block, which join the
+  partitions' M6 pins to M8.
+* Straps on M8 and M9 every 10.8 um over the whole block.
+* Macro grids over the SRAMs' M4 power pins. Over a coefficient memory the M5
+  straps stand every 1.08 um, twice as dense as over the other SRAMs, because
+  it draws 0.6 mW through a width of 6 um.
 
 The static drop limit of 2% per rail is shared, 0.5% inside a partition and
 1.5% at the top, because the drops add. The top is fed at points on its M9
-straps at a pitch of about 50 um, as the chip's grid above will feed it. SRAM
+straps at a pitch of about 50 um, as the chip's grid above will feed it. Each
+feed is a bump pad that joins about 16 um of its strap. SRAM
 power for the analysis is 1.5 mW per ``fakeram_256x64``, 0.6 mW per
 ``fakeram_32x46``, 2.5 mW for the line table and 2.0 mW for the output
 buffer (estimates).

@@ -111,7 +111,10 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.
 # TIMING ECO
 # The last misses are repaired on the routed database with extracted wires,
 # and only the changed nets are routed again.
-$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/part_eco.tcl $(FLOW_COMMON) $(PART_SDC)
+$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/part_extract.tcl flow/part_eco.tcl $(FLOW_COMMON) \
+  $(PART_SDC)
+	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
 

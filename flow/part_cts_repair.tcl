@@ -26,9 +26,10 @@ detailed_placement
 
 # HOLD REPAIR
 # Flat timing across the hierarchy reads hold a few picoseconds worse than the
-# partition alone, so hold is repaired with that margin.
+# partition alone, and the routed partition lost another 3 ps on scan links,
+# so hold is repaired with a 10 ps margin.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

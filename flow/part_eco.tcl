@@ -13,13 +13,10 @@ set_dont_use $dont_use_patterns
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
-# The repair works on the extracted wires, and the nets that it changes get
-# estimates. The SDC comes after the extraction, since it measures the mean
-# clock arrival as it is read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The repair works on the extracted wires of the filled database, and the
+# nets that it changes get estimates. The SDC comes after the SPEF, since it
+# measures the mean clock arrival as it is read.
 set spef $::env(STAGE_DIR)/reports/5_4_eco_before.spef
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -40,7 +37,8 @@ foreach inst [$block getInsts] {
 # Only new and resized cells move: the others are locked while the repair
 # is legalized.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
 set changed {}

@@ -81,9 +81,12 @@ if {[dict size $banks] != 4 || [dict size $coefficient_copies] != 2} {
   utl::error FLW 3 "expected four history banks and two coefficient memories, found [dict size $banks] and [dict size $coefficient_copies]"
 }
 
+# The banks of a column stand 1.08 um apart. Abutting, the lowest pin wire of
+# an even bank ran along the odd bank's top edge and broke M4 spacing.
+set bank_gap 1.08
 foreach {bank x_edge row orient} {E0 west 0 MY  O0 west 1 MY  E1 east 0 R0  O1 east 1 R0} {
   set x [expr {$x_edge eq "west" ? $margin_x : $part_width - $margin_x - $bank_width}]
-  set y [expr {$bank_top - ($row + 1) * $bank_height}]
+  set y [expr {$bank_top - ($row + 1) * $bank_height - $row * $bank_gap}]
   set inst [dict get $banks $bank]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   odb::dbStringProperty_create $inst planned_orient $orient
@@ -93,7 +96,7 @@ foreach {bank x_edge row orient} {E0 west 0 MY  O0 west 1 MY  E1 east 0 R0  O1 e
 # Back to back at the foot of the spine, each facing its own interpolator
 set coefficient_width [ord::dbu_to_microns [[$db findMaster fakeram_32x46] getWidth]]
 set spine_centre [expr {$part_width / 2.0}]
-set coefficient_y [expr {$bank_top - 2 * $bank_height}]
+set coefficient_y [expr {$bank_top - 2 * $bank_height - $bank_gap}]
 foreach {copy x orient} [list 0 [expr {$spine_centre - $coefficient_width}] R0 1 $spine_centre MY] {
   set x [expr {round($x / 0.054) * 0.054}]
   set inst [dict get $coefficient_copies $copy]

@@ -30,9 +30,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Hold only, as after the tree
+# Setup on the worst fifth, then hold with the margin of the tree stage
 estimate_parasitics -global_routing
-repair_timing -hold -allow_setup_violations -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 20 -verbose
+repair_timing -hold -hold_margin 8 -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -17,13 +17,21 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM GRID
+# SRAM GRIDS
 # The SRAM supplies are horizontal M4 bars every 0.77 um. Dense M5 straps
-# cross them and reach the core M6 straps.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_32x46} -voltage_domains CORE \
+# cross them and reach the core M6 straps. A coefficient memory draws 0.6 mW
+# through a 6 um width, and with straps every 2.16 um it read 0.76% of drop,
+# so its straps are twice as dense.
+define_pdn_grid -name history -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_stripe -grid history -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
+add_pdn_connect -grid history -layers {M4 M5}
+add_pdn_connect -grid history -layers {M5 M6}
+
+define_pdn_grid -name coefficients -macro -cells fakeram_32x46 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid coefficients -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.36
+add_pdn_connect -grid coefficients -layers {M4 M5}
+add_pdn_connect -grid coefficients -layers {M5 M6}
 
 pdngen

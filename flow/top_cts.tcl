@@ -79,12 +79,21 @@ foreach clock_pin $sram_clock_pins {
   utl::info FLW 70 "$sram/clk fed from [$nearest getName], [format %.1f [ord::dbu_to_microns $nearest_distance]] um from its driver"
 }
 
+# LEGAL TREE
+# The builder puts some branch buffers over the partitions, where there are
+# no rows, and legalizing moved them up to 100 um to the strips. Measured
+# before that, the east strip's flops came out 110 ps later than the balance
+# below had left them. The tree is legalized before it is measured.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # LONG CLOCK WIRES
 # Branches of the builder cross the partitions on long wires, whose delay
 # barely changes between the corners while the buffers' delay does, so a tree
 # balanced at one corner falls apart at the other. Repeaters every 40 um make
 # every branch mostly buffer delay.
 repair_clock_nets -max_wire_length 40
+detailed_placement
 
 # BALANCE THE REGISTER TREE
 # The builder levels the register tree by stages, not by delay. The top's
@@ -148,6 +157,7 @@ set balance_index 0
 set_propagated_clock [all_clocks]
 set buffer_delay 20.0
 foreach pass {1 2 3} {
+  detailed_placement
   estimate_parasitics -placement
   lassign [subtree_latest] latest sinks
   set target [lindex $sinks [expr {[llength $sinks] * 98 / 100}]]
@@ -183,6 +193,7 @@ foreach pass {1 2 3} {
   }
   utl::info FLW 72 "register tree, pass $pass: $inserted buffers at $heads subtree heads"
 }
+detailed_placement
 estimate_parasitics -placement
 lassign [subtree_latest fast] latest_fast sinks_fast
 utl::info FLW 78 [format "register tree at the fast corner: flops from %.1f to %.1f ps, 5%% and 95%% at %.1f and %.1f ps" \
@@ -259,6 +270,7 @@ foreach pass {1 2 3} {
     break
   }
   delay_head $head $count
+  detailed_placement
   estimate_parasitics -placement
 }
 utl::info FLW 77 [format "partition clock pins at %.1f ps" [partition_arrival]]
@@ -292,6 +304,10 @@ check_macros
 check_supplies
 
 estimate_parasitics -placement
+lassign [subtree_latest] latest sinks
+utl::info FLW 79 [format "register tree after repair: flops from %.1f to %.1f ps at the slow corner, 5%% and 95%% at %.1f and %.1f ps" \
+  [lindex $sinks 0] [lindex $sinks end] [lindex $sinks [expr {[llength $sinks] / 20}]] \
+  [lindex $sinks [expr {[llength $sinks] * 19 / 20}]]]
 report_stage 4_1_cts
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 report_figure $::env(STAGE_DIR)/reports/4_1_cts.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]

@@ -19,11 +19,12 @@ name = "shift"
 sdc = ["constraints/rbf_part/shift.sdc"]
 
 # PORT BUDGETS
-# Every port keeps 200 ps of the core period inside the partition, the rest is the top's.
+# Inputs keep 300 ps of the core period inside the partition and outputs 200 ps, the rest is the
+# top's. Inputs that the top drives from its own registers credit 50 ps of minimum delay.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.709]
+input_ns = [0.05, 0.609]
 output_ns = [0.0, 0.709]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
@@ -31,7 +32,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.8]
+input_ns = [0.05, 9.7]
 output_ns = [0.0, 9.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0

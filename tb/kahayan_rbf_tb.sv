@@ -990,6 +990,7 @@ module kahayan_rbf_tb;
     lanes_held = 1'b0;
     lanes_next_due = 0;
     $display("lanes leave the start markers' wait at cycle %0d after %0d ring packets", cycle, ring_packets);
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
   endtask
 
   function automatic bit lanes_parked();

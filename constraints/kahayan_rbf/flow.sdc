@@ -59,11 +59,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[18]}]
 
 # TEST CONTROLS
 # Scan enable and scan mode are left free, so that the flow repairs the shift paths and the scan
-# bypass of the reset synchronizers along with the functional paths. Both are static in operation
-# and reach both clock domains, so their paths to the registers are bounded to one core period
-# instead of being timed against either clock, and their hold is not checked.
+# bypass of the reset synchronizers along with the functional paths. Both are static in operation,
+# change only between shift and capture at the 100 MHz shift rate, and reach both clock domains, so
+# their paths to the registers are bounded to one shift period instead of being timed against
+# either clock, and their hold is not checked. Bounded to the core period, the bypass of the core
+# reset synchronizer took repairs for paths that no sign-off mode has.
 set test_controls [get_ports {scan_en scan_mode}]
-set_max_delay -ignore_clock_latency 909 -from $test_controls -to [all_registers -data_pins]
+set_max_delay -ignore_clock_latency 10000 -from $test_controls -to [all_registers -data_pins]
 set_false_path -hold -from $test_controls
 
 # RESET INPUTS

@@ -14,31 +14,35 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
 
 # PORT BUDGETS
-# Every port is registered next to its pin and keeps 200 ps of the period inside the partition.
-# The minimum delays credit no outside delay, so hold at the port registers is closed here
-# whatever wire the top adds.
+# Every port is registered next to its pin. Inputs keep 300 ps of the period inside the
+# partition and outputs 200 ps.
+# The top drives the frame, state-load, coefficient and reset inputs from its own registers, so
+# their minimum delay credits 50 ps of clock-to-output and wire, and their hold is the top's to
+# close. The lanes come from the top's port buffers and get no credit.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_max [expr {909 - 200}]
+set input_max [expr {909 - 300}]
+set output_max [expr {909 - 200}]
+set top_register_min 50
 
 # LANES
 set lanes [get_ports {lane_valid* lane_data*}]
-set_input_delay {*}$outside -max $port_max $lanes
+set_input_delay {*}$outside -max $input_max $lanes
 set_input_delay {*}$outside -min 0 $lanes
 
 # FRAME CONTROL AND STATE LOAD
 set control [get_ports {rst_n frame_* prm_*}]
-set_input_delay {*}$outside -max $port_max $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -max $input_max $control
+set_input_delay {*}$outside -min $top_register_min $control
 
 # COEFFICIENT WRITE
 set coefficients [get_ports coef_*]
-set_input_delay {*}$outside -max $port_max $coefficients
-set_input_delay {*}$outside -min 0 $coefficients
+set_input_delay {*}$outside -max $input_max $coefficients
+set_input_delay {*}$outside -min $top_register_min $coefficients
 
 # PARTIAL SUMS AND STATUS
 set results [get_ports {psum_* stat_*}]
-set_output_delay {*}$outside -max $port_max $results
+set_output_delay {*}$outside -max $output_max $results
 set_output_delay {*}$outside -min 0 $results
 
 # SCAN CHAINS
@@ -46,7 +50,7 @@ set_output_delay {*}$outside -min 0 $results
 # both of the top's modes.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max $port_max [get_ports scan_in*]
+set_input_delay {*}$outside -max $input_max [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $port_max [get_ports scan_out*]
+set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
