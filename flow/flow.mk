@@ -111,12 +111,11 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.
 # TIMING ECO
 # The last misses are repaired on the routed database with extracted wires,
 # and only the changed nets are routed again.
-$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/part_extract.tcl flow/part_eco.tcl $(FLOW_COMMON) \
-  $(PART_SDC)
+$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(PART_SDC)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
-	  flow/part_extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
-	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
-	  flow/part_eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
+	  flow/extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
+	$(call timed,ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
 
 # The routed database that the final stage takes. The ECO stage (5_4_eco)
 # crashed in the resizer's buffer removal on its first run, so the final
@@ -167,7 +166,7 @@ part-views-early: $(PART_DIR)/4_1_cts.odb flow/part_abstract.tcl $(PART_ABSTRACT
 	done
 
 # TOP
-TOP_STAGE = SYNTH_NETLIST=$(TOP_DIR)/1_synth.v TOP_SDC=$(TOP_SDC) STAGE_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR)
+TOP_STAGE = TOP_ROUTED=$(TOP_ROUTED) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v TOP_SDC=$(TOP_SDC) STAGE_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR)
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_2_scan.odb
@@ -214,10 +213,24 @@ $(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb flow/top_fill.tcl flow/kit.tcl
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_fill.tcl > $(TOP_DIR)/logs/5_3_fill.log 2>&1,fill)
 
+# TIMING ECO
+# As for the partition. It has not yet run at the top, so the final stage
+# takes the filled database by default.
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(TOP_SDC)
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/extract.tcl > $(TOP_DIR)/logs/5_4_extract.log 2>&1,extract)
+	$(call timed,ECO_LEVEL=kahayan_rbf $(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1,eco)
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/5_4_eco.odb
+
+TOP_ROUTED ?= 5_3_fill
+
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef
 
-$(TOP_FINAL) &: $(TOP_DIR)/5_3_fill.odb flow/top_final.tcl $(FLOW_COMMON) $(TOP_SDC)
+$(TOP_FINAL) &: $(TOP_DIR)/$(TOP_ROUTED).odb flow/top_final.tcl $(FLOW_COMMON) $(TOP_SDC)
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_final.tcl > $(TOP_DIR)/logs/6_1_final_report.log 2>&1,final_report)
 

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/report.tcl
 
 set srams {fakeram7_2048x39 fakeram_256x128}
 set part_dir $::env(PART_DIR)
-read_db $::env(STAGE_DIR)/5_3_fill.odb
+read_db $::env(STAGE_DIR)/$::env(TOP_ROUTED).odb
 read_kit_libs [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_slow.lib]] \
   [concat [lmap sram $srams {macro_lib $sram}] [list $part_dir/rbf_part_fast.lib]]
 source $platform_dir/setRC.tcl

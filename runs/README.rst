@@ -296,6 +296,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 32,522
      - 4,330
      - ``top_clock_tree.rst``, ``top_route_frozen.rst``
+   * - part-11
+     - rbf_part
+     - GDS, views and sign-off (input window, bank gap, coefficient grid)
+     - -22.1 (+2.6 at global route)
+     - -107
+     - -5.3
+     - 0
+     - 0 router violations
+     - 76,473
+     - 10,935
+     - ``part_second_pass.rst``, ``signoff_second.rst``
+   * - top-8
+     - kahayan_rbf
+     - GDS and sign-off (legalized tree, part-11 views)
+     - -33.9 (-9.6 at global route)
+     - -2,788
+     - -5.6
+     - 0
+     - 0 router violations
+     - 29,598
+     - 4,031
+     - ``top_second_pass.rst``, ``top_clock_tree.rst``, ``signoff_second.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -104,7 +104,7 @@ a wider window: crediting the top register's clock-to-output in the minimum
 input delay, and giving the inputs more than 200 ps of the period, since the
 top's wires to the partition pins need much less than the 509 ps they keep.
 
-A timing ECO on the routed database (``flow/part_eco.tcl``) was written to
+A timing ECO on the routed database (``flow/part_eco.tcl``, now ``flow/eco.tcl``) was written to
 repair these on extracted parasitics. It crashed in its first setup repair:
 
 .. code-block:: text

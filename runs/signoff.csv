@@ -1,29 +1,32 @@
 name,figure,value
 kahayan_rbf,bench_latency_cycles,123
 kahayan_rbf,bench_output_interval_cycles,40
-kahayan_rbf,cell_area_um2,4226.16
+kahayan_rbf,bench_traffic_start_ns,25545.6
+kahayan_rbf,cell_area_um2,4031.05
 kahayan_rbf,core_area_um2,152444
 kahayan_rbf,die_area_um2,154010
 kahayan_rbf,excepted_endpoints,166
-kahayan_rbf,exceptions,18
-kahayan_rbf,hold_slack_ns,-0.015689
+kahayan_rbf,exceptions,16
+kahayan_rbf,hold_slack_ns,-0.013803
 kahayan_rbf,max_delays_ns,0.909
 kahayan_rbf,period_ns,0.909
-kahayan_rbf,setup_slack_ns,-0.353152
+kahayan_rbf,power_mw,22.1164
+kahayan_rbf,setup_slack_ns,-0.033922
 kahayan_rbf,synth_cells,25677
 kahayan_rbf,timed_endpoints,15904
-kahayan_rbf,wire_length_um,324888
+kahayan_rbf,wire_length_um,318866
 rbf_part,bench_latency_cycles,123
 rbf_part,bench_output_interval_cycles,40
-rbf_part,cell_area_um2,10780.8
+rbf_part,bench_traffic_start_ns,25545.6
+rbf_part,cell_area_um2,10935.5
 rbf_part,core_area_um2,25496.6
 rbf_part,die_area_um2,26200.1
 rbf_part,excepted_endpoints,0
 rbf_part,exceptions,2
-rbf_part,hold_slack_ns,-0.00297
+rbf_part,hold_slack_ns,-0.00685
 rbf_part,period_ns,0.909
-rbf_part,power_mw,46.273
-rbf_part,setup_slack_ns,-0.072677
+rbf_part,power_mw,46.3901
+rbf_part,setup_slack_ns,-0.022095
 rbf_part,synth_cells,77977
 rbf_part,timed_endpoints,48604
-rbf_part,wire_length_um,460244
+rbf_part,wire_length_um,461036

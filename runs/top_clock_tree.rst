@@ -94,3 +94,57 @@ reach it:
 The price is latency: the top's flops are now clocked about 690 ps after the
 clock port at the slow corner, and the 5% derates count on the part of it
 that two flops do not share.
+
+Legalizing before the balance
+-----------------------------
+
+The sign-off run of top-7 failed port skew: the output buffer's prefetch
+registers were clocked at 846.5 ps against a mean of 702.3 ps at SS, 144 ps
+late, where the stage had reported no flop later than 704.4 ps. The same
+measurement on the stage's own database, after its repairs, gave the latest
+flops at 817 ps. The builder places some branch buffers over the partitions,
+where there are no rows, and the balance measured the tree there. Detailed
+placement after the balance then moved them to the nearest rows, up to 100 um
+away. One level-2 buffer of the east strip ended at (367.7, 140.1) um, on the
+strip's west edge, with its subtree head 150 um away at the south strip, and
+that wire alone took 111 ps at the slow corner with estimated parasitics (173
+ps extracted).
+
+The stage now legalizes the tree right after the builder, again after the long
+wires get their repeaters, and before every balancing pass. Taken from the
+same placed database (with the partition views of part-10), the flops per unit
+after the stage's repairs, at the slow corner with estimated parasitics:
+
+.. list-table:: Flop clock arrival at the slow corner (ps), before and after
+   :header-rows: 1
+
+   * - unit
+     - top-7 mean
+     - top-7 latest
+     - legalized mean
+     - legalized latest
+   * - beam summer
+     - 674.4
+     - 708.0
+     - 701.2
+     - 714.9
+   * - depth gain
+     - 701.4
+     - 789.7
+     - 693.6
+     - 714.8
+   * - output buffer prefetch
+     - 737.5
+     - 788.4
+     - 700.5
+     - 713.9
+   * - register file
+     - 725.4
+     - 816.9
+     - 694.1
+     - 715.7
+
+.. code-block:: text
+
+   [INFO FLW-0073] register tree balanced: flops from 612.3 to 718.8 ps at the slow corner, 5% and 95% at 667.5 and 714.5 ps
+   [INFO FLW-0079] register tree after repair: flops from 613.3 to 717.7 ps at the slow corner, 5% and 95% at 667.2 and 712.9 ps

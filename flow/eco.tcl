@@ -3,12 +3,27 @@ source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-set srams {fakeram_256x64 fakeram_32x46}
+# LEVEL
+# The top reads the partition's views beside its own SRAMs and routes one
+# layer higher
 read_db $::env(STAGE_DIR)/5_3_fill.odb
-read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set srams {fakeram7_2048x39 fakeram_256x128}
+  set slow_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_DIR)/rbf_part_slow.lib]]
+  set fast_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_DIR)/rbf_part_fast.lib]]
+  set sdc $::env(TOP_SDC)
+  set top_layer M7
+} else {
+  set srams {fakeram_256x64 fakeram_32x46}
+  set slow_libs [lmap sram $srams {macro_lib $sram}]
+  set fast_libs $slow_libs
+  set sdc $::env(PART_SDC)
+  set top_layer M6
+}
+read_kit_libs $slow_libs $fast_libs
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $dont_use_patterns
 set block [ord::get_db_block]
 
@@ -21,7 +36,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
+read_sdc $sdc
 report_stage 5_4_eco_before
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]
@@ -58,18 +73,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new, resized or moved cell are routed again
-set nets {}
+# The wires of every net on a new, resized or moved cell are routed again,
+# and so are those of the cells beside it. With only the first, the router
+# stopped on a neighbour's pin that the new cell had left without an access
+# point (DRT-1231).
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
       $inst ni $changed} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  lappend touched $inst
+}
+
+set bin_size [ord::microns_to_dbu 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $inst
+}
+
+set reach [ord::microns_to_dbu 1.0]
+set nets {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  set y_min [expr {[$box yMin] - $reach}]
+  set y_max [expr {[$box yMax] + $reach}]
+  for {set bin_x [expr {$x_min / $bin_size - 1}]} {$bin_x <= $x_max / $bin_size} {incr bin_x} {
+    for {set bin_y [expr {$y_min / $bin_size - 1}]} {$bin_y <= $y_max / $bin_size} {incr bin_y} {
+      if {![dict exists $bins $bin_x,$bin_y]} {
+        continue
+      }
+      foreach other [dict get $bins $bin_x,$bin_y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max ||
+            [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
     }
   }
 }

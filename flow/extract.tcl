@@ -2,9 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 
 # Extraction drops the router's patches from the block, so it runs in a
 # session of its own and the repair reads its SPEF
-set srams {fakeram_256x64 fakeram_32x46}
 read_db $::env(STAGE_DIR)/5_3_fill.odb
-read_kit_libs [lmap sram $srams {macro_lib $sram}] [lmap sram $srams {macro_lib $sram}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/reports/5_4_eco_before.spef

@@ -1,0 +1,84 @@
+Second sign-off: part-11 and top-8
+==================================
+
+We ran ``signoff run --record`` with every check on the routed partition of
+run part-11 (run record "Partition second pass: port budgets, bank gap and
+coefficient grid") and then on the routed top of run top-8 (run record "Top
+second pass: legalized tree, new partition views, pad feeds"), our own checks
+on the routed netlists that sign-off exported, and flat timing on those
+netlists and their SPEF.
+
+Both runs read ``signoff/pending`` as it stood when they started. Rows for
+items that these builds had fixed were taken out while the runs went on, and
+each run fails such a row with "nothing fails under the pending row".
+
+Partition
+---------
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbf_part (not signed off): 25 passed; failed: routing; open: slack
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.022095 ns (at least 0), g_lane[9].u_frontend.complete_valid$_SDFFE_PN0P_/QN to u_odd1.data[35]$_DFFE_PN_/D; 6 of 24193 endpoints miss, by 0.1072 ns in all
+   fail hold/func/SS: -0.00685 ns (at least 0), u_frame.stage_slot[5]$_SDFF_PN0_/QN to u_states.g_unit[0].g_position[31].field[61]$_DFF_P_/SI; 10 of 24193 endpoints miss
+   fail hold/func/FF: -0.005291 ns (at least 0), u_update1.range_t_sum[14]$_DFF_P_/QN to u_states.g_unit[1].g_position[30].field[44]$_DFF_P_/SI; 22 of 24193 endpoints miss
+   fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row rbf_part:routing:rules/Metal_Spacing/M4: remove the row
+
+Against part-10, the wider input window removed the 268 failing port
+registers, the bank gap the two spacing faults, the denser straps over the
+coefficient memories the IR miss (0.45% VDD and 0.33% VSS against 0.5%, was
+0.76% and 0.68%), and the slew margin at global route the 158 slew misses.
+DRC, LVS, routing, electrical, clocks, power (46.4 mW), gatesim, bench,
+coverage and mutants pass.
+
+Top
+---
+
+.. code-block:: text
+
+   SIGNOFF FAIL kahayan_rbf (not signed off): 24 passed; failed: ir, slack, clocks; open: electrical, levels
+
+.. code-block:: text
+
+   fail removal/shift/FF: -0.006091 ns (at least 0), rst_n to u_core_reset_sync.stage[1]$_DFF_PN0_/RESETN; 2 of 8 endpoints miss
+   fail setup/func/SS: -0.033922 ns (at least 0), u_core_reset_sync.stage[1]$_DFF_PN0_/QN to u_register_file.curve_slope[57]$_SDFFE_PN0P_/D; 209 of 7822 endpoints miss, by 2.785 ns in all
+   fail output_setup/func/SS: -9.7e-05 ns (at least 0), u_output_buffer.prefetch_read[0]$_SDFFE_PN0P_/QN to out_data[2]; 1 of 124 endpoints miss
+   fail hold/func/SS: -0.013803 ns (at least 0), scan_in[16] to u_depth_gain.product_sum_row[96]$_DFF_P_/SI; 1 of 7818 endpoints miss
+   fail hold/func/FF: -0.0056 ns (at least 0), u_line_table.load_record_held$_SDFFE_PN0P_/QN to u_line_table.u_memory.u_macro/addr_in[10]; 4 of 7818 endpoints miss
+   fail slew/func/SS: 9 pins over; worst u_line_control.ready_count[6]$_SDFF_PN0_/D 0.4441 ns (at most 0.32)
+   fail rbf_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+The clocks, ir and recovery items failed only on their pending rows: port
+skew now passes (the prefetch registers at the mean, run record "Top clock
+tree on the frozen outline"), and so does recovery, since ``ring_rst_n`` no
+longer passes through hold buffers. The power check now runs the workload
+with ``ring_clk`` at 10 ns and takes its power over the lane traffic that
+follows the table load (from 146.9 us to the end at 168.1 us).
+
+The IR drop of this run, 1.26% on VDD and 1.20% on VSS, left out the
+partitions' own power: their run had not finished when the power check ran,
+and the check counted them at what their timing views state, if anything
+(22.1 mW in all, against 206.8 mW with the partitions' own power). A trial on top-7's layout with the partitions at 46.3 mW
+each read 2.98% with one feed point a bump, and 1.99% with the feeds as pad
+footprints, on the grid of M8 and M9 straps every 21.6 um.
+
+Our own checks
+--------------
+
+.. code-block:: text
+
+   SCAN PASS rbf_part: 0 failed, 0 open
+   SCAN PASS kahayan_rbf: 0 failed, 0 open
+   CELLS PASS rbf_part: 0 failed, 0 open
+   CELLS PASS kahayan_rbf: 0 failed, 0 open
+   OPEN flat_timing/func/slow/setup: WNS -33.9 ps, TNS -3213.5 ps, extracted parasitics
+   OPEN flat_timing/func/fast/hold: WNS -12.6 ps, TNS -2132.1 ps, extracted parasitics
+   PASS flat_timing/shift/slow/setup: WNS 673.7 ps, TNS 0.0 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -13.8 ps, TNS -2374.5 ps, extracted parasitics
+
+Flat hold in func misses on lane inputs into ``u_part3``'s lane registers
+(-12.6 ps), which the top's own run, timing the partition by its view, sees
+met. Flat hold in shift misses at ``rst_n`` into the core reset synchronizer
+(-12.2 ps), the same paths as the top's removal miss.

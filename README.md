@@ -8,48 +8,50 @@ The design is **not signed off**. The RTL is frozen, and with it the outline: th
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which are described in `runs/README.rst`. Slack is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% derates and the 27 ps and 8 ps uncertainties.
+Figures come from the runs named in the last column, which are described in `runs/README.rst`. Slack is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% derates and the 27 ps and 8 ps uncertainties. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, ir, slack and electrical open in `signoff/pending` | sign-off run of `rbf_part` on part-10 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; power, ir, slack, clocks, electrical, exceptions and levels fail (exceptions pass with the constraints as committed) | sign-off run of `kahayan_rbf` on top-7 |
-| setup at 1.1 GHz, partition | 0 ps | -72.7 ps at SS, 268 endpoints (+30.1 ps after placement) | part-10, sign-off |
-| hold, partition | 0 ps | -3.0 ps at FF, 16 endpoints | part-10, sign-off |
-| setup at 1.1 GHz, top | 0 ps | -353 ps at SS on the ring reset, -134 ps on the top's own paths in the flow report | top-7, sign-off |
-| hold, top | 0 ps | -15.7 ps at SS, -10.0 ps at FF | top-7, sign-off |
-| flat timing across the hierarchy | 0 ps | -353.2 ps setup (func, slow), -26.7 ps hold (func, fast), +440.1 ps setup and -22.5 ps hold in shift | `make flat-timing` on the sign-off netlists and SPEF |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack open; routing failed only on a pending row for two spacing faults that this run no longer has | sign-off run of `rbf_part` on part-11 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open | sign-off run of `kahayan_rbf` on top-8 |
+| setup at 1.1 GHz, partition | 0 ps | -22.1 ps at SS, 6 endpoints | part-11, sign-off |
+| hold, partition | 0 ps | -6.9 ps at SS, -5.3 ps at FF (22 endpoints) | part-11, sign-off |
+| setup at 1.1 GHz, top | 0 ps | -33.9 ps at SS, 209 endpoints (core reset distribution) | top-8, sign-off |
+| hold, top | 0 ps | -13.8 ps at SS (1 endpoint), -5.6 ps at FF (4 endpoints) | top-8, sign-off |
+| port skew at the top's port registers | 45 ps | pass | top-8, sign-off |
+| flat timing across the hierarchy | 0 ps | func: -33.9 ps setup (slow), -12.6 ps hold (fast); shift: +673.7 ps setup, -13.8 ps hold | `make flat-timing` on the sign-off netlists and SPEF of part-11 and top-8 |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
 | bench against the model | every output word | 9 runs pass, 13 of 13 items (top), 12 of 12 (partition) | sign-off bench check at both levels |
 | coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` |
-| mutants | 26 of 30, 14 of 20 in control logic | top draw 28 of 30 and 20 of 20; partition draw 30 of 30 and 18 of 20 | sign-off mutants checks |
-| SLVT share | at most 25% of cells | 6.7% partition, 19.3% top, 8.0% block | `make cells-check` on the routed netlists |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels | sign-off mutants checks of part-11 and top-8 |
+| SLVT share | at most 25% of cells | 6.9% partition, 20.8% top, 8.1% block | `make cells-check` on the routed netlists of part-11 and top-8 |
 | cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
-| partition utilization | 52% at RTL freeze | 51.9% placed, 54.2% routed | part-10 |
-| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline |
-| block aspect ratio | at most 1.5 | 1.36 | top-7 floorplan |
-| channels between partitions | at most 12 um | 5.2 um | top-7 floorplan |
-| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-7 floorplan |
-| IR drop | 0.5% partition, 1.5% top, per rail | 0.76% VDD, 0.68% VSS partition; top not computed | sign-off ir checks |
-| DRC, LVS, antennas | no violation | partition: DRC and LVS pass, 2 M4 spacing faults from the router; top: DRC (313 of 1,564 windows), LVS, routing and antennas pass | sign-off drc, lvs, routing checks |
-| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` |
+| partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
+| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off goals check passes |
+| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan |
+| channels between partitions | at most 12 um | 5.2 um | top-8 floorplan |
+| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-8 floorplan |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.20% VSS without the partitions' own power, which that run left out (open); all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11 and top-8 |
+| power on the workload | not limited | 46.4 mW a partition (TT); the top's run counted 22.1 mW without the partitions' own power | sign-off power checks |
+| DRC, LVS, routing | no violation | pass at both levels; no router marker | sign-off drc, lvs and routing checks |
+| slew, capacitance, fanout | Liberty's and the SDC's | partition pass; top 9 pins over 320 ps at SS, worst 444 ps | sign-off electrical checks |
+| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11 and top-8 |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` |
-| cells | 28,000 a partition, 16,000 top (estimates) | 74,414 a partition, 32,522 top, 330,178 in the block (routed) | part-10, top-7 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,473 a partition, 29,598 top, 335,490 in the block (routed) | part-11, top-8 |
 
 What is open:
 
-- Partition setup, -72.7 ps: the port registers of the `prm_`, `coef_` and lane inputs sit behind up to five hold buffers, because a 200 ps input budget with no credited minimum delay leaves a window of about 130 ps for setup against about 45 ps asked for hold (`runs/part_route.rst`). The next pass widens that window.
-- Top setup and recovery on `ring_rst_n`, -353 ps and -194 ps: 37 hold buffers that the flow added for the reset's shift-mode hold against `ring_clk`. The shift and flow constraints now time that reset against `clk`, so the next build adds none; on this database the change moves the miss to `ring_out` in shift (-213 ps).
-- Top port skew, 144 ps against 45 ps at the output buffer's port registers, and the top's own paths at -134 ps through hold buffers in the depth gain.
-- Slew at both levels (158 and 192 pins, up to 441 ps against 320 ps). The repair after global route now keeps a 20% margin; it has not run yet.
-- Partition IR drop 0.76% against 0.5% at a coefficient memory; the top's IR drop is not computed, because the power workload clocks the ring at 0.8 ns and the bench cannot yet run it at 10 ns.
-- Two router spacing faults between abutting history banks in the partition.
-- Flat timing: -353.2 ps setup (the ring reset) and -26.7 ps hold in func, -22.5 ps hold in shift.
-- A timing ECO on the routed partition (`make part-eco`, `flow/part_eco.tcl`) crashed in the resizer's buffer removal, so the final stage takes the filled database by default (`PART_ROUTED=5_3_fill`).
+- Partition setup, -22.1 ps on six lane-to-history-bank paths, and hold, -6.9 ps on scan links into the recursion states. The timing ECO on the routed partition (`make part-eco`) repairs both on its own estimate (+5.4 ps and +3.1 ps, 78 cells) and is being routed. Its first routing stopped on a neighbouring pin without an access point (`DRT-1231`) and its second was stopped by the machine's memory, so the final stage still takes the filled database (`PART_ROUTED=5_3_fill`).
+- Top setup, -33.9 ps on the distribution of the synchronized core reset through weak buffers. The same ECO script at the top (`make top-eco`) repairs it to +5.1 ps on its own estimate; its routing has not yet run to the end.
+- Top hold, -13.8 ps at `scan_in[16]` and -5.6 ps at the line table's address pins, and a removal miss of -6.1 ps in shift at the core reset synchronizer.
+- Top slew, 9 pins at SS over the 320 ps limit, worst 444 ps.
+- The top's IR drop of 1.26% left out the partitions' own power, because their run had not finished when the top's power check ran. A trial on the previous grid with the partitions at 46.3 mW each read 1.99%.
+- Flat timing shows lane inputs into `u_part3` 12.6 ps short of hold, which the top's own run, timing the partition by its view, sees met.
+- The top's levels check stays open until the partition's own run passes on the same GDS.
 - `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and two of the partition's draw are not reached by any bench run (the specification's Verification section).
-- The block holds 330,178 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
+- The block holds 335,490 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
 
