@@ -73,57 +73,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a new, resized or moved cell are routed again,
-# and so are those of the cells beside it. With only the first, the router
-# stopped on a neighbour's pin that the new cell had left without an access
-# point (DRT-1231).
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
-      $inst ni $changed} {
-    continue
-  }
-  lappend touched $inst
-}
-
-set bin_size [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $inst
-}
-
-set reach [ord::microns_to_dbu 1.0]
+# Every signal wire is routed again from new global routes. Routing only
+# the nets of new, resized or moved cells, and then those of every cell
+# within 1 um of them as well, the router stopped on flops beside the new
+# cells whose scan pins had lost their access points (DRT-1231).
 set nets {}
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $reach}]
-  set x_max [expr {[$box xMax] + $reach}]
-  set y_min [expr {[$box yMin] - $reach}]
-  set y_max [expr {[$box yMax] + $reach}]
-  for {set bin_x [expr {$x_min / $bin_size - 1}]} {$bin_x <= $x_max / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {$y_min / $bin_size - 1}]} {$bin_y <= $y_max / $bin_size} {incr bin_y} {
-      if {![dict exists $bins $bin_x,$bin_y]} {
-        continue
-      }
-      foreach other [dict get $bins $bin_x,$bin_y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max ||
-            [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set nets [$net getName] $net
   }
 }
 set rerouted 0

@@ -107,7 +107,19 @@ stopped at the first pass:
    [ERROR DRT-1231] Pin u_states.g_unit\[1\].g_position\[25\].field\[62\]$_DFF_P_/SI does not have access point
 
 That pin belongs to a flop beside a new buffer, on a net that the stage had
-not touched. The stage now also routes again the nets of every cell within
-1 um of a new, resized or moved cell: 2,621 nets instead of 158. The next run
+not touched. The stage then also routed again the nets of every cell within
+1 um of a new, resized or moved cell: 2,621 nets instead of 158. One such run
 was killed by the machine when two sign-off runs and the router (25.7 GB on
-four threads) ran together.
+four threads) ran together. The next one left 6,471, 778 and 758 markers in
+its first passes and then stopped the same way on four scan pins of recursion
+state flops:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_states.g_unit\[0\].g_position\[13\].field\[76\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_states.g_unit\[0\].g_position\[9\].field\[58\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_states.g_unit\[1\].g_position\[11\].field\[76\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_states.g_unit\[1\].g_position\[25\].field\[62\]$_DFF_P_/SI does not have access point
+
+The stage now routes every signal wire again from new global routes, with the
+placement of the repair kept.

@@ -60,9 +60,19 @@ follows the table load (from 146.9 us to the end at 168.1 us).
 The IR drop of this run, 1.26% on VDD and 1.20% on VSS, left out the
 partitions' own power: their run had not finished when the power check ran,
 and the check counted them at what their timing views state, if anything
-(22.1 mW in all, against 206.8 mW with the partitions' own power). A trial on top-7's layout with the partitions at 46.3 mW
-each read 2.98% with one feed point a bump, and 1.99% with the feeds as pad
-footprints, on the grid of M8 and M9 straps every 21.6 um.
+(22.1 mW in all). Once the partition's run had finished, ``--only power,ir``
+on the same layout counted each partition at its own 46.39 mW:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 278 s
+   PASS  ir           2 of 2 items passed, 596 s
+   figures: power_mw=207.68
+
+The drop is then 1.26% on VDD and 1.22% on VSS, against 1.5%. Trials on
+top-7's layout with the partitions counted read 2.98% with one feed point a
+bump and 1.99% with the feeds as pad footprints, both on the previous grid of
+M8 and M9 straps every 21.6 um.
 
 Our own checks
 --------------

@@ -13,7 +13,7 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack open; routing failed only on a pending row for two spacing faults that this run no longer has | sign-off run of `rbf_part` on part-11 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open | sign-off run of `kahayan_rbf` on top-8 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open. The power and ir checks pass when run again with the partition's power | sign-off run of `kahayan_rbf` on top-8 |
 | setup at 1.1 GHz, partition | 0 ps | -22.1 ps at SS, 6 endpoints | part-11, sign-off |
 | hold, partition | 0 ps | -6.9 ps at SS, -5.3 ps at FF (22 endpoints) | part-11, sign-off |
 | setup at 1.1 GHz, top | 0 ps | -33.9 ps at SS, 209 endpoints (core reset distribution) | top-8, sign-off |
@@ -32,8 +32,8 @@ Figures come from the runs named in the last column, which are described in `run
 | block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan |
 | channels between partitions | at most 12 um | 5.2 um | top-8 floorplan |
 | PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-8 floorplan |
-| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.20% VSS without the partitions' own power, which that run left out (open); all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11 and top-8 |
-| power on the workload | not limited | 46.4 mW a partition (TT); the top's run counted 22.1 mW without the partitions' own power | sign-off power checks |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11 and top-8 (the top's power and ir checks run again once the partition's run had finished) |
+| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11 and top-8 |
 | DRC, LVS, routing | no violation | pass at both levels; no router marker | sign-off drc, lvs and routing checks |
 | slew, capacitance, fanout | Liberty's and the SDC's | partition pass; top 9 pins over 320 ps at SS, worst 444 ps | sign-off electrical checks |
 | scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11 and top-8 |
@@ -46,7 +46,6 @@ What is open:
 - Top setup, -33.9 ps on the distribution of the synchronized core reset through weak buffers. The same ECO script at the top (`make top-eco`) repairs it to +5.1 ps on its own estimate; its routing has not yet run to the end.
 - Top hold, -13.8 ps at `scan_in[16]` and -5.6 ps at the line table's address pins, and a removal miss of -6.1 ps in shift at the core reset synchronizer.
 - Top slew, 9 pins at SS over the 320 ps limit, worst 444 ps.
-- The top's IR drop of 1.26% left out the partitions' own power, because their run had not finished when the top's power check ran. A trial on the previous grid with the partitions at 46.3 mW each read 1.99%.
 - Flat timing shows lane inputs into `u_part3` 12.6 ps short of hold, which the top's own run, timing the partition by its view, sees met.
 - The top's levels check stays open until the partition's own run passes on the same GDS.
 - `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
