@@ -117,10 +117,9 @@ $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl 
 	$(call timed,ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
 
-# The routed database that the final stage takes. The ECO stage (5_4_eco)
-# crashed in the resizer's buffer removal on its first run, so the final
-# stage takes the filled database until it works.
-PART_ROUTED ?= 5_3_fill
+# The routed database that the final stage takes: the ECO stage's, or the
+# filled database with PART_ROUTED=5_3_fill
+PART_ROUTED ?= 5_4_eco
 
 PART_FINAL = $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v \
   $(PART_DIR)/rbf_part_slow.spef $(PART_DIR)/rbf_part_typical.spef $(PART_DIR)/rbf_part_fast.spef

@@ -307,6 +307,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 76,473
      - 10,935
      - ``part_second_pass.rst``, ``signoff_second.rst``
+   * - part-11e
+     - rbf_part
+     - timing ECO on part-11, GDS and views
+     - +4.6
+     - 0
+     - +2.7
+     - 0
+     - 0 router violations
+     - 76,541
+     - 11,046 (flow report)
+     - ``part_second_pass.rst``
    * - top-8
      - kahayan_rbf
      - GDS and sign-off (legalized tree, part-11 views)

@@ -122,4 +122,34 @@ state flops:
    [ERROR DRT-1231] Pin u_states.g_unit\[1\].g_position\[25\].field\[62\]$_DFF_P_/SI does not have access point
 
 The stage now routes every signal wire again from new global routes, with the
-placement of the repair kept.
+placement of the repair kept. Run so on part-11 (eight threads, 3,707 s for
+the stage, of which 56 minutes and 27.9 GB at the peak in the router), the
+repair gave the same 78 cells, and the router's passes left 22,572, 2,698,
+1,334, 43, 2, 2 and 0 violations.
+
+The final stage on that database, extracted and read for each corner:
+
+.. list-table:: Final figures of part-11, filled database and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - filled
+     - after the ECO
+   * - setup WNS at SS (ps)
+     - -22.1
+     - +4.6
+   * - setup TNS at SS (ps)
+     - -107.2
+     - 0
+   * - hold at FF (ps)
+     - -5.3
+     - +2.7
+   * - cells
+     - 76,473
+     - 76,541
+   * - cell area (um2)
+     - 11,041
+     - 11,046
+
+The final stage now takes the ECO's database by default (``PART_ROUTED``).
+

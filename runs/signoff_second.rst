@@ -33,6 +33,27 @@ coefficient memories the IR miss (0.45% VDD and 0.33% VSS against 0.5%, was
 DRC, LVS, routing, electrical, clocks, power (46.4 mW), gatesim, bench,
 coverage and mutants pass.
 
+After the timing ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The partition after its timing ECO (run part-11e, run record "Partition
+second pass: port budgets, bank gap and coefficient grid") was signed off
+without ``--record``, with the partition's slack rows taken out of
+``signoff/pending`` before it started:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 372 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.004631, recorded as -0.022095 (within 0.0182)
+   SIGNOFF FAIL rbf_part (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +4.6 ps at SS and hold +3.0 ps at SS and +2.7 ps at FF, in both
+modes. Every other check passes, DRC, LVS, routing, IR drop and mutants among
+them. The record check fails because ``runs/signoff.csv`` holds the figures of
+the run before the ECO; a run with ``--record`` writes the new ones, and it
+has not been made.
+
 Top
 ---
 

@@ -78,3 +78,13 @@ output through the scan-mode bypass and a chain of weak buffers (``BUFx3`` and
 ``BUFx5`` with fanouts of 19 to 66 and slews up to 129 ps) to the register
 file's gain curve registers, -33.9 ps. Hold misses at ``rst_n`` into the
 synchronizer, -1.9 ps in the flow's report.
+
+Timing ECO, not finished
+------------------------
+
+The ECO stage of the partition, run on a copy of top-8's filled database,
+repaired setup from -33.9 to +5.1 ps (24 cells resized, mostly to a faster Vt)
+and hold to +3.0 ps on its own parasitics, with 35 new or resized cells. Its
+routing was stopped twice by hand, in the router's first passes, to leave the
+machine's memory and cores to the partition's ECO. The top's final stage
+still takes the filled database (``TOP_ROUTED``).

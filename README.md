@@ -12,10 +12,10 @@ Figures come from the runs named in the last column, which are described in `run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack open; routing failed only on a pending row for two spacing faults that this run no longer has | sign-off run of `rbf_part` on part-11 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the record check alone: 27 checks pass, slack among them, and the record check finds the setup slack of `runs/signoff.csv` still at the run before the ECO (-22.1 ps against +4.6 ps), which a run with `--record` rewrites | sign-off run of `rbf_part` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open. The power and ir checks pass when run again with the partition's power | sign-off run of `kahayan_rbf` on top-8 |
-| setup at 1.1 GHz, partition | 0 ps | -22.1 ps at SS, 6 endpoints | part-11, sign-off |
-| hold, partition | 0 ps | -6.9 ps at SS, -5.3 ps at FF (22 endpoints) | part-11, sign-off |
+| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
+| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
 | setup at 1.1 GHz, top | 0 ps | -33.9 ps at SS, 209 endpoints (core reset distribution) | top-8, sign-off |
 | hold, top | 0 ps | -13.8 ps at SS (1 endpoint), -5.6 ps at FF (4 endpoints) | top-8, sign-off |
 | port skew at the top's port registers | 45 ps | pass | top-8, sign-off |
@@ -38,16 +38,17 @@ Figures come from the runs named in the last column, which are described in `run
 | slew, capacitance, fanout | Liberty's and the SDC's | partition pass; top 9 pins over 320 ps at SS, worst 444 ps | sign-off electrical checks |
 | scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11 and top-8 |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` |
-| cells | 28,000 a partition, 16,000 top (estimates) | 76,473 a partition, 29,598 top, 335,490 in the block (routed) | part-11, top-8 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 29,598 top; 335,490 in the block of part-11 and top-8 (routed) | part-11e, top-8 |
 
 What is open:
 
-- Partition setup, -22.1 ps on six lane-to-history-bank paths, and hold, -6.9 ps on scan links into the recursion states. The timing ECO on the routed partition (`make part-eco`) repairs both on its own estimate (+5.4 ps and +3.1 ps, 78 cells) and is being routed. Its first routing stopped on a neighbouring pin without an access point (`DRT-1231`) and its second was stopped by the machine's memory, so the final stage still takes the filled database (`PART_ROUTED=5_3_fill`).
+- The partition's sign-off after its timing ECO fails only the record check, because `runs/signoff.csv` still holds the setup slack of the run before the ECO. A run with `--record` writes the new figures; it has not been made.
+- The top was built and signed off on the partition before its timing ECO (part-11), and has not yet been run again on the partition after it.
 - Top setup, -33.9 ps on the distribution of the synchronized core reset through weak buffers. The same ECO script at the top (`make top-eco`) repairs it to +5.1 ps on its own estimate; its routing has not yet run to the end.
 - Top hold, -13.8 ps at `scan_in[16]` and -5.6 ps at the line table's address pins, and a removal miss of -6.1 ps in shift at the core reset synchronizer.
 - Top slew, 9 pins at SS over the 320 ps limit, worst 444 ps.
 - Flat timing shows lane inputs into `u_part3` 12.6 ps short of hold, which the top's own run, timing the partition by its view, sees met.
-- The top's levels check stays open until the partition's own run passes on the same GDS.
+- The top's levels check stays open until the partition's own run passes and the top is signed off on that GDS.
 - `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and two of the partition's draw are not reached by any bench run (the specification's Verification section).
 - The block holds 335,490 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
