@@ -18,15 +18,15 @@ kahayan_rbf,wire_length_um,318866
 rbf_part,bench_latency_cycles,123
 rbf_part,bench_output_interval_cycles,40
 rbf_part,bench_traffic_start_ns,25545.6
-rbf_part,cell_area_um2,10935.5
+rbf_part,cell_area_um2,10940.4
 rbf_part,core_area_um2,25496.6
 rbf_part,die_area_um2,26200.1
 rbf_part,excepted_endpoints,0
 rbf_part,exceptions,2
-rbf_part,hold_slack_ns,-0.00685
+rbf_part,hold_slack_ns,0.002742
 rbf_part,period_ns,0.909
-rbf_part,power_mw,46.3901
-rbf_part,setup_slack_ns,-0.022095
+rbf_part,power_mw,46.3911
+rbf_part,setup_slack_ns,0.004631
 rbf_part,synth_cells,77977
 rbf_part,timed_endpoints,48604
-rbf_part,wire_length_um,461036
+rbf_part,wire_length_um,461155

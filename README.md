@@ -4,7 +4,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-The design is **not signed off**. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Both levels are routed to GDS on the frozen RTL and outline, and `signoff` has given a verdict at each level; every miss is listed in `signoff/pending` and below.
+The design is **not signed off** as a block. The partition `rbf_part` reads SIGNOFF PASS on its routed database after the timing ECO (run part-11e). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Both levels are routed to GDS on the frozen RTL and outline, and `signoff` has given a verdict at each level; every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the last column, which are described in `run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the record check alone: 27 checks pass, slack among them, and the record check finds the setup slack of `runs/signoff.csv` still at the run before the ECO (-22.1 ps against +4.6 ps), which a run with `--record` rewrites | sign-off run of `rbf_part` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | sign-off run of `rbf_part` with `--record` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open. The power and ir checks pass when run again with the partition's power | sign-off run of `kahayan_rbf` on top-8 |
 | setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
 | hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
@@ -42,7 +42,6 @@ Figures come from the runs named in the last column, which are described in `run
 
 What is open:
 
-- The partition's sign-off after its timing ECO fails only the record check, because `runs/signoff.csv` still holds the setup slack of the run before the ECO. A run with `--record` writes the new figures; it has not been made.
 - The top was built and signed off on the partition before its timing ECO (part-11), and has not yet been run again on the partition after it.
 - Top setup, -33.9 ps on the distribution of the synchronized core reset through weak buffers. The same ECO script at the top (`make top-eco`) repairs it to +5.1 ps on its own estimate; its routing has not yet run to the end.
 - Top hold, -13.8 ps at `scan_in[16]` and -5.6 ps at the line table's address pins, and a removal miss of -6.1 ps in shift at the core reset synchronizer.
