@@ -309,7 +309,7 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - ``part_second_pass.rst``, ``signoff_second.rst``
    * - part-11e
      - rbf_part
-     - timing ECO on part-11, GDS and views
+     - timing ECO on part-11, GDS, views and sign-off (SIGNOFF PASS)
      - +4.6
      - 0
      - +2.7
@@ -317,7 +317,7 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 0 router violations
      - 76,541
      - 11,046 (flow report)
-     - ``part_second_pass.rst``
+     - ``part_second_pass.rst``, ``signoff_second.rst``
    * - top-8
      - kahayan_rbf
      - GDS and sign-off (legalized tree, part-11 views)

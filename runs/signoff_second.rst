@@ -51,8 +51,22 @@ without ``--record``, with the partition's slack rows taken out of
 Setup is +4.6 ps at SS and hold +3.0 ps at SS and +2.7 ps at FF, in both
 modes. Every other check passes, DRC, LVS, routing, IR drop and mutants among
 them. The record check fails because ``runs/signoff.csv`` holds the figures of
-the run before the ECO; a run with ``--record`` writes the new ones, and it
-has not been made.
+the run before the ECO.
+
+A second run on the same database with ``--record`` wrote the new figures and
+signed the partition off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 319 s
+   PASS  drc          3 of 3 items passed, 988 s
+   PASS  routing      5 of 5 items passed, 1127 s
+   PASS  ir           2 of 2 items passed, 1174 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rbf_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutants check passes with the same two survivors in control logic as
+before (103 and 107, the specification's Verification section).
 
 Top
 ---
