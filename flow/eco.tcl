@@ -41,6 +41,31 @@ report_stage 5_4_eco_before
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]
 
+# TOP PORT HOLD MARGINS
+# Flat timing counts the port budgets from the mean clock arrival of every
+# register in the block, the partitions' included, and this level sees only
+# its own. On the routed top of run top-8, flat timing missed hold by up to
+# 12.6 ps on the lanes of the outer partitions and by up to 9.8 ps on the
+# partitions' scan inputs, where this level met it. Those inputs take 15 ps
+# more hold margin here, and the core reset and out_ready 10 ps.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  source /opt/signoff/sdc.tcl
+  set core [at_mean_arrival clk]
+  set outer_lanes {}
+  for {set lane 0} {$lane < 64} {incr lane} {
+    if {$lane >= 16 && $lane < 48} {
+      continue
+    }
+    lappend outer_lanes "lane_valid\[$lane\]"
+    for {set bit 0} {$bit < 10} {incr bit} {
+      lappend outer_lanes "lane_data\[[expr {10 * $lane + $bit}]\]"
+    }
+  }
+  set partition_scan [get_ports {scan_in[*]} -filter "name != scan_in[16] && name != scan_in[17] && name != scan_in[18]"]
+  set_input_delay {*}$core -min -15 [concat [get_ports $outer_lanes] $partition_scan]
+  set_input_delay {*}$core -min -10 [get_ports {rst_n out_ready}]
+}
+
 # CELLS BEFORE THE REPAIR
 remove_fillers
 set before {}
@@ -53,6 +78,11 @@ foreach inst [$block getInsts] {
 # is legalized.
 global_route -start_incremental
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
+# Nine pins of the top's routed database of run top-8 were over the 320 ps
+# slew limit at SS, the worst at 444 ps on a ready-count register.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 3 -verbose
 

@@ -110,7 +110,7 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.
 
 # TIMING ECO
 # The last misses are repaired on the routed database with extracted wires,
-# and only the changed nets are routed again.
+# and every signal wire is routed again.
 $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(PART_SDC)
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
@@ -213,8 +213,7 @@ $(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb flow/top_fill.tcl flow/kit.tcl
 	  flow/top_fill.tcl > $(TOP_DIR)/logs/5_3_fill.log 2>&1,fill)
 
 # TIMING ECO
-# As for the partition. It has not yet run at the top, so the final stage
-# takes the filled database by default.
+# As for the partition, with the top's port hold margins and a slew repair.
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(TOP_SDC)
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(TOP_DIR)/logs/5_4_extract.log 2>&1,extract)
@@ -224,7 +223,8 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_4_eco.odb
 
-TOP_ROUTED ?= 5_3_fill
+# The routed database that the final stage takes, as for the partition
+TOP_ROUTED ?= 5_4_eco
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef
