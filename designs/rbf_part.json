@@ -65,6 +65,7 @@
       "+test=wraps",
       "+test=errors",
       "+test=realign",
+      "+test=long_lines",
       "+test=ring_registers"
     ]
   },

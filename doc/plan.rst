@@ -1138,7 +1138,7 @@ Verification
 The bit-exact model comes first, and the bench checks every output word of
 ``kahayan_rbf`` against the model's expected words. A word that the model marks
 as don't care, because one of its taps reads a lane position that was never
-written, is skipped and counted. The bench has nine runs.
+written, is skipped and counted. The bench has ten runs.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1178,6 +1178,11 @@ written, is skipped and counted. The bench has nine runs.
      - lane streams that begin inside a marker's skew window, as a core reset
        leaves them, with lane skew at the tolerance, then a lost word and an
        extra word in one line, with the lines after it exact
+   * - ``long_lines``
+     - lines of 4,096 samples, a skipped line (COUNT 0) that streams while
+       the table is written, every lane's marker early at the middle of the
+       line, and on lane 12 a stray marker and a late marker that move the
+       lane to position 4,096 and back there
    * - ``ring_registers``
      - every register at 100 MHz ring rate, table and coefficient address
        increments and wraps, packets for other blocks while a read request
@@ -1199,12 +1204,18 @@ while a write still waits for a free cycle, and the bench cannot time that
 from the ports, since the specification gives only the latest time of the
 write.
 
-The partition's own draw catches 30 of 30 and 18 of 20 in control logic. One
-survivor moves history writer 0's round-robin pointer in cycles without a
-write, which we expect changes only the order in which lane words are written
-and so the timing of frames, never a value, but we have not proved it. The
-other drops bit 12 of a lane's position when a late marker moves it back,
-which needs a line start at 4,096 samples or more, beyond every bench run.
+The partition's own draw catches 30 of 30 and 19 of 20 in control logic. The
+survivor lets history writer 0's round-robin pointer move in cycles without a
+write. The pointer only chooses which of the lanes waiting for a bank is
+written first, and the write rules above leave that choice free. Each lane
+writes its own addresses and its written count follows its own writes, so the
+order changes no history word and no count, only the cycle in which a count
+advances. The 40-cycle write wait of the latency budget holds from any
+pointer. In simulation the mutant moves the frames of one ``workload`` line by
+one cycle (latency 124 instead of 123 cycles) and frames of ``wraps`` by up to
+23 cycles, with every word and its order unchanged. No bench check can see
+this, because the specification fixes no output cycle, and we have no formal
+proof.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1213,7 +1224,7 @@ which needs a line start at 4,096 samples or more, beyond every bench run.
      - result
      - run
    * - bench against the model
-     - all nine runs pass (13 of 13 items)
+     - all ten runs pass (14 of 14 items top, 13 of 13 partition)
      - sign-off run of ``kahayan_rbf``, bench check
    * - output interval
      - 40 cycles (limit 40)
@@ -1225,8 +1236,8 @@ which needs a line start at 4,096 samples or more, beyond every bench run.
      - lines 100%, branches 98.1%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 28 of 30, 20 of 20 in control logic (top draw); 30 of 30, 18 of 20
-       (partition draw)
+     - 28 of 30, 20 of 20 in control logic (top draw); 30 of 30, 19 of 20
+       (partition draw, with ``long_lines``)
      - sign-off mutants checks of ``kahayan_rbf`` and ``rbf_part``
    * - ready count across the 16-bit wrap
      - 115 checks pass

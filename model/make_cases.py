@@ -322,6 +322,7 @@ class Case:
         self.program = ProgramBuilder()
         self.program.write_value(block.LINE_SAMPLES, line_samples, 2)
         self.expected_late = 0
+        self.marker_count_known = True
         self.final_wraps = 0
         self.dont_care = False
         self.notes = []
@@ -335,13 +336,13 @@ class Case:
             raise ValueError("%s: W below the monotone range of the correction" % self.name)
         if result.dont_care_count() and not self.dont_care:
             raise ValueError("%s: %d outputs read unknown positions" % (self.name, result.dont_care_count()))
-        check_separation(self.name, result)
+        check_separation(self.name, result, self.marker_count_known)
         check_delays(self, lanes, result)
 
         counts = result.error_counts()
         errors = {
             "bad_word": 0x100 | counts["bad_word"],
-            "marker": 0x100 | counts["marker"],
+            "marker": (0x100 if self.marker_count_known else 0) | counts["marker"],
             "range": 0x100 | counts["range"],
             "line_late": 0x100 | self.expected_late,
             "overflow": 0x100,
@@ -360,9 +361,9 @@ class Case:
         return params, lanes, self.program.entries, line_fields, result.outputs, errors, starts, result
 
 
-def check_separation(name, result):
+def check_separation(name, result, markers=True):
     """Error pulses of one partition fall in distinct cycles under any lane delay up to 16 slots."""
-    for kind in ("bad_events", "marker_events"):
+    for kind in ("bad_events", "marker_events") if markers else ("bad_events",):
         for partition in range(block.PARTITIONS):
             events = sorted((slot, lane) for lane in range(16 * partition, 16 * partition + 16)
                             for slot in getattr(result.lanes[lane], kind))
@@ -767,6 +768,52 @@ def case_realign(taps):
     return case, outcome
 
 
+def case_long_lines(taps):
+    positions = grid_positions(8.0)
+    directions = [steered(-12, -6), steered(-4, 6), steered(4, -6), steered(12, 6)]
+    m0, count = 73, 30
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    assert oldest >= lag - block.HISTORY_REACH and events == 0
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = 4096
+
+    # Lane 12 trails the others by two slots after its stray marker, so the bench delays a lane by
+    # 14 slots at most
+    case = Case("long_lines", taps, line_samples, seed=909, lane_delay_slots=14)
+
+    # Every lane meets the marker of line 1 in the same slot, so the lane delays decide how many
+    # pulses of a partition merge, and ERR_MARKER is left unchecked
+    case.marker_count_known = False
+
+    # Line 0 has COUNT 0 and no frame reads it, so the lanes start before the table is written
+    case.program.start_lanes()
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, 0, lag)
+    case.program.line_go(0)
+    case.program.wait(0x06)
+    case.program.record(0, m0, count, lag)
+    case.program.wait(0x04)
+    case.program.line_go(0)
+    case.program.end()
+
+    # Line 0 ends just past half its length, so every lane takes the marker of line 1 as early and
+    # moves to 4,096. A stray marker 8 samples before it moves lane 12 there first, and the real
+    # marker then comes late and moves lane 12 back to 4,096.
+    short = line_samples // 2 + 16
+    stray_lane, stray = 12, short - 8
+    samples = line_signals(case, positions, directions, [short, last + 1], scatterers=8)
+    outcome = case.finish(per_lane(samples), injections={(0, stray_lane, stray): "early_marker"})
+
+    result = outcome[-1]
+    assert result.lanes[stray_lane].rewrites == [(line_samples, line_samples + short - stray)]
+    case.notes.append("lane %d moved back to %d after %d samples" % (stray_lane, line_samples, short - stray))
+    return case, outcome
+
+
 CASES = {
     "workload": case_workload,
     "minimum_gap": case_minimum_gap,
@@ -776,6 +823,7 @@ CASES = {
     "wraps": case_wraps,
     "errors": case_errors,
     "realign": case_realign,
+    "long_lines": case_long_lines,
 }
 
 

@@ -1325,7 +1325,7 @@ module kahayan_rbf_tb;
     line_limit = 0;
     dont_care_limit = 0;
     case (test_name)
-      "wraps": begin
+      "wraps", "long_lines": begin
       end
       "slow_lanes": begin
         late_markers_on = 1'b1;

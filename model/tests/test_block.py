@@ -204,8 +204,10 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(params["program_entries"], len(program))
             self.assertEqual(program[-1], block.PROGRAM_END)
             counts = result.error_counts()
+            unchecked = ("marker",) if name == "long_lines" else ()
             for counter in ("bad_word", "marker", "range"):
-                self.assertEqual(errors[counter], 0x100 | counts[counter], name)
+                checked = 0 if counter in unchecked else 0x100
+                self.assertEqual(errors[counter], checked | counts[counter], name)
             self.assertEqual([l["first_output"] for l in lines], result.line_first_output)
             if name == "full_scale":
                 sums = [s for frame in result.partial_sums for p in frame for s in p]
@@ -227,6 +229,9 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(errors["marker"] & 0xFF, 3, name)
             if name == "wraps":
                 self.assertIn(4095, [line.gain[6][0] for line in result.program.lines])
+            if name == "long_lines":
+                self.assertEqual([l["start"] for l in lines], [0, 4096])
+                self.assertEqual(result.lanes[12].rewrites, [(4096, 4104)])
 
     def test_cases_current(self):
         with tempfile.TemporaryDirectory() as directory:

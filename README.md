@@ -22,9 +22,9 @@ Figures come from the runs named in the last column, which are described in `run
 | flat timing across the hierarchy | 0 ps | func: -33.9 ps setup (slow), -12.6 ps hold (fast); shift: +673.7 ps setup, -13.8 ps hold | `make flat-timing` on the sign-off netlists and SPEF of part-11 and top-8 |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
-| bench against the model | every output word | 9 runs pass, 13 of 13 items (top), 12 of 12 (partition) | sign-off bench check at both levels |
+| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks at both levels (`--only bench`, with the `long_lines` run) |
 | coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels | sign-off mutants checks of part-11 and top-8 |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-8 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
 | SLVT share | at most 25% of cells | 6.9% partition, 20.8% top, 8.1% block | `make cells-check` on the routed netlists of part-11 and top-8 |
 | cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
 | partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
@@ -49,7 +49,7 @@ What is open:
 - Flat timing shows lane inputs into `u_part3` 12.6 ps short of hold, which the top's own run, timing the partition by its view, sees met.
 - The top's levels check stays open until the partition's own run passes and the top is signed off on that GDS.
 - `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
-- Mutant survivors: two of the top's draw cannot be seen from the ports, and two of the partition's draw are not reached by any bench run (the specification's Verification section).
+- Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
 - The block holds 335,490 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
