@@ -47,7 +47,8 @@ report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format 
 # its own. On the routed top of run top-8, flat timing missed hold by up to
 # 12.6 ps on the lanes of the outer partitions and by up to 9.8 ps on the
 # partitions' scan inputs, where this level met it. Those inputs take 15 ps
-# more hold margin here, and the core reset and out_ready 10 ps.
+# more hold margin here, and the core reset 10 ps. A margin on out_ready cost
+# it 14 ps of setup in run top-9, so it has none.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
@@ -63,7 +64,54 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   }
   set partition_scan [get_ports {scan_in[*]} -filter "name != scan_in[16] && name != scan_in[17] && name != scan_in[18]"]
   set_input_delay {*}$core -min -15 [concat [get_ports $outer_lanes] $partition_scan]
-  set_input_delay {*}$core -min -10 [get_ports {rst_n out_ready}]
+  set_input_delay {*}$core -min -10 [get_ports rst_n]
+
+  # The outer partitions' clock pins end the tree's longest branches, and a
+  # path from the top's registers into u_part3 missed hold in flat timing by
+  # 3.6 ps. Their checks take 5 ps more hold uncertainty.
+  set_clock_uncertainty -hold 13 [get_pins {u_part0/clk u_part3/clk}]
+}
+
+# CORE RESET LAUNCH
+# The synchronized core reset reaches some 3,000 top registers through a
+# buffer tree of about 700 ps at SS, and after the ECO of run top-9 had routed
+# every wire again it missed setup by 19.6 ps at the register file. The
+# synchronizer's two flops move up their branch of the register tree until
+# their clock comes at least 50 ps earlier at SS. The shortest reset paths had
+# 48 ps of hold slack at FF, which keeps them clear of hold repair.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set sync_pins [get_pins {u_core_reset_sync.stage*/CLK}]
+  if {[llength $sync_pins] != 2} {
+    utl::error FLW 81 "core reset synchronizer: [llength $sync_pins] clock pins, expected 2"
+  }
+  # The clock arrivals are read from the timing graph, which the constraints
+  # above have left out of date
+  worst_slack -max
+  set first [lindex $sync_pins 0]
+  set leaf_arrival [dict get [::clock_arrival::at_vertex [lindex [$first vertices] 0] rise 1] clk slow]
+  set net [get_nets -of_objects $first]
+  set levels 0
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $inputs] != 1} {
+      utl::error FLW 82 "core reset synchronizer: [get_full_name $net] is not driven by a clock buffer"
+    }
+    set net [get_nets -of_objects $inputs]
+    incr levels
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$inputs vertices] 0] rise 1] clk slow]
+    if {$leaf_arrival - $arrival >= 50e-12} {
+      break
+    }
+  }
+  set tree_net [sta::sta_to_db_net $net]
+  foreach pin $sync_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  utl::info FLW 83 [format "core reset synchronizer moved %d buffers up to %s, %.1f ps earlier at SS" \
+    $levels [$tree_net getName] [expr {($leaf_arrival - $arrival) * 1e12}]]
 }
 
 # CELLS BEFORE THE REPAIR
@@ -77,12 +125,14 @@ foreach inst [$block getInsts] {
 # Only new and resized cells move: the others are locked while the repair
 # is legalized.
 global_route -start_incremental
-# Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
 # Nine pins of the top's routed database of run top-8 were over the 320 ps
-# slew limit at SS, the worst at 444 ps on a ready-count register.
+# slew limit at SS, the worst at 444 ps on a ready-count register. With a
+# margin of 10%, the routes of run top-9 left a broadcast net to the four
+# partitions at 345 ps.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
 }
+# Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 3 -verbose
 

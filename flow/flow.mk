@@ -223,8 +223,21 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/5_4_eco.odb
 
-# The routed database that the final stage takes, as for the partition
-TOP_ROUTED ?= 5_4_eco
+# SLEW PATCH
+# Load pins that the routes of the ECO left over the slew limit get a buffer
+# each, and only the nets that they split are routed again.
+$(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb flow/extract.tcl flow/slew_patch.tcl $(FLOW_COMMON) $(TOP_SDC)
+	$(call timed,EXTRACT_SOURCE=5_4_eco EXTRACT_SPEF=5_5_patch_before $(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/extract.tcl > $(TOP_DIR)/logs/5_5_extract.log 2>&1,extract)
+	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
+	  flow/slew_patch.tcl > $(TOP_DIR)/logs/5_5_patch.log 2>&1,patch)
+
+.PHONY: top-patch
+top-patch: $(TOP_DIR)/5_5_patch.odb
+
+# The routed database that the final stage takes: the slew patch's, or
+# TOP_ROUTED=5_4_eco or 5_3_fill
+TOP_ROUTED ?= 5_5_patch
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef

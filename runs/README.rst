@@ -329,6 +329,50 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 29,598
      - 4,031
      - ``top_second_pass.rst``, ``top_clock_tree.rst``, ``signoff_second.rst``
+   * - top-9
+     - kahayan_rbf
+     - timing ECO on top-8 with part-11e views, GDS
+     - -19.6
+     - -829
+     - +1.5
+     - 0
+     - 0 router violations
+     - 29,818
+     - 4,152
+     - ``top_timing_eco.rst``
+   * - top-10
+     - kahayan_rbf
+     - timing ECO on top-8 (reset launch, 20% slew margin), GDS and sign-off (SIGNOFF OPEN, slew)
+     - +4.9
+     - 0
+     - +2.6
+     - 0
+     - 0 router violations
+     - 30,026
+     - 4,168
+     - ``top_timing_eco.rst``
+   * - top-11
+     - kahayan_rbf
+     - timing ECO on top-8 with wider margins (not taken)
+     - +7.7
+     - 0
+     - -9.1
+     - 0
+     - 0 router violations
+     - 30,690
+     - 4,230
+     - ``top_timing_eco.rst``
+   * - top-12
+     - kahayan_rbf
+     - slew patch on top-10, GDS and sign-off
+     - +5.3
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations
+     - 30,027
+     - 4,168
+     - ``top_timing_eco.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -1,0 +1,162 @@
+Top timing ECO on the signed-off partition
+==========================================
+
+Runs top-9 to top-11 start from the filled database of run top-8 (run record
+"Top second pass: legalized tree, new partition views, pad feeds") and take
+the views of the partition after its own timing ECO (run part-11e), which
+signed off. The views' clock insertion moved by 0.2 ps at most and the LEF
+is the same file, so the top was not built again. Each run is the ECO stage
+(``flow/eco.tcl`` with ``ECO_LEVEL=kahayan_rbf``): extraction of the filled
+database, repair on the extracted wires, every signal wire routed again, and
+the final stage on the result.
+
+Top-8 had missed setup by 33.9 ps on the synchronized core reset, hold at
+``scan_in[16]`` and the line table's address, removal in shift at the core
+reset synchronizer, an output by 0.1 ps, and the slew limit on nine pins. Flat
+timing had also found hold misses of up to 13.5 ps on the lanes of ``u_part0``
+and ``u_part3`` and on the partitions' scan inputs, and 3.6 ps on a path from
+the top's line control into ``u_part3``, all of which the top's own analysis
+saw met.
+
+Port hold margins (top-9)
+-------------------------
+
+Flat timing counts the port budgets from the mean clock arrival of every
+register in the block. The partitions' registers make up most of them, and
+their mean lies about 10 ps ahead of the top's own registers at FF. The lane
+registers of the outer partitions sit at the ends of the longest clock
+branches. The ECO stage therefore lowers the minimum input delay of the outer
+lanes (15 ps), the partitions' scan inputs (15 ps), the core reset and
+``out_ready`` (10 ps) before hold repair. It also runs a slew repair with a
+10% margin.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 202 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 202 hold buffers.
+   [INFO FLW-0080] 244 new or resized cells, 30904 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The repair reached +5.1 ps of setup on its own estimate. Once every wire had
+been routed again the final stage read -19.6 ps (TNS -829 ps): 117 paths from
+the core reset synchronizer to the register file's gain curve, through a chain
+of buffers with fanouts of 19 to 80 and transitions up to 220 ps, and 5 paths
+from ``out_ready``, where a hold buffer at a fanout point cost 50 ps. A
+broadcast net to the four partitions' unread ``prm_data[31]`` stayed at
+345 ps of transition.
+
+Reset launch and slew margin (top-10)
+-------------------------------------
+
+The synchronizer's two flops were moved up their branch of the register tree
+by the ECO script until their clock came at least 50 ps earlier at SS. The
+script walks up from their leaf net by query, and moved them two buffers up:
+
+.. code-block:: text
+
+   [INFO FLW-0083] core reset synchronizer moved 2 buffers up to clkbuf_balance_169_net, 53.8 ps earlier at SS
+
+On the routed database of top-9 that move alone took the worst reset path
+from -19.6 to +41.5 ps, and the shortest reset paths kept 14.8 ps of hold at
+FF. ``out_ready`` lost its margin, the slew repair took a 20% margin, and
+the outer partitions' clock pins got 5 ps more hold uncertainty for the path
+into ``u_part3`` that flat timing had found.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 71 slew violations.
+   [INFO RSZ-0038] Inserted 64 buffers in 64 nets.
+   [INFO RSZ-0046] Found 342 endpoints with hold violations.
+   [INFO FLW-0080] 450 new or resized cells, 30904 nets to route again
+
+The final stage read +4.9 ps of setup and +2.6 ps of hold. A quick sign-off
+run (``--only slack,electrical``) passed every slack item, setup, hold,
+removal and output setup among them, and failed the slew limit on one pin by
+1.6 ps (321.6 ps at a scan input of the beam summer, driven by a register
+output that also drives three gates). Flat timing on the flow's netlists and
+extraction left hold misses of 3.1 ps on ``out_ready`` and up to 1.2 ps on
+four outer lane inputs.
+
+The full sign-off run on top-10 (``signoff run --record``) read:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 737 s
+           fail slew/func/SS: 1 pins over; worst u_beam_summer.input_data[194]$_DFF_P_/SI 0.3216 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_beam_summer.input_data[194]$_DFF_P_/SI 0.3216 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed, 764 s
+   SIGNOFF OPEN kahayan_rbf (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +7.8 ps and hold +2.6 ps at sign-off, and DRC, LVS, IR drop, port
+skew, levels and every other check passed. Flat timing on its netlists and
+SPEF met setup in ``func`` at the slow corner (+4.6 ps).
+
+Wider margins (top-11, not taken)
+---------------------------------
+
+A trial from the same filled database raised the slew margin to 40% and the
+outer lanes' hold margin to 20 ps, gave ``out_ready`` 5 ps, and had hold
+repair keep 15 ps of setup slack. It inserted 586 slew buffers and 506 hold
+buffers (1,133 changed cells). The final stage read +7.7 ps of setup and no
+slew miss, but -9.1 ps of hold at the line table's address and -3.1 ps in the
+beam summer, which the repair had left at +3.0 ps before routing. It was not
+taken further.
+
+Slew patch (top-12)
+-------------------
+
+The last slew miss was mended on the routed database of top-10 by a stage of
+its own (``flow/slew_patch.tcl``, make target ``top-patch``). It reads a fresh
+extraction, lists every load pin over the limit from the timing report,
+fails on a driver pin or a line it cannot parse, puts one buffer in front of
+each load pin, and routes only the two nets of each buffer again.
+
+.. code-block:: text
+
+   [INFO FLW-0092] 1 load pins over the slew limit: u_beam_summer.input_data[194]$_DFF_P_/SI
+   max displacement            5.0 u
+   [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took seven passes over the whole block (about 20 minutes)
+for the two nets. The final stage read +5.3 ps of setup, +3.0 ps of hold and
+no pin over the slew limit.
+
+.. list-table:: Final stage, setup at SS and hold at FF (ps)
+   :header-rows: 1
+
+   * - run
+     - WNS
+     - TNS
+     - hold
+     - slew over 320 ps
+     - changed cells
+   * - top-8
+     - -33.9
+     - -2,788
+     - -5.6
+     - 9 pins (sign-off)
+     -
+   * - top-9
+     - -19.6
+     - -829
+     - +1.5
+     - 2 pins
+     - 244
+   * - top-10
+     - +4.9
+     - 0
+     - +2.6
+     - 1 pin
+     - 450
+   * - top-11
+     - +7.7
+     - 0
+     - -9.1
+     - 0 pins
+     - 1,133
+   * - top-12
+     - +5.3
+     - 0
+     - +3.0
+     - 0 pins
+     - 451
