@@ -821,6 +821,10 @@ false path.
 Resets are active low. ``rst_n`` passes a two-flop synchronizer with
 asynchronous assertion and synchronous release, and ``scan_mode`` bypasses it.
 The partitions take the synchronized reset and register it once at the pin.
+The synchronized reset reaches some 3,000 top registers through a buffer tree
+of about 700 ps at SS, so the synchronizer's flops are clocked from a branch
+of the register tree about 50 ps ahead of the leaves (the top's timing ECO,
+run record "Top timing ECO on the signed-off partition").
 ``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``.
 
 Each side of the ring crossing holds its handshake state in reset until the

@@ -364,7 +364,7 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - ``top_timing_eco.rst``
    * - top-12
      - kahayan_rbf
-     - slew patch on top-10, GDS and sign-off
+     - slew patch on top-10, GDS and sign-off (SIGNOFF PASS)
      - +5.3
      - 0
      - +3.0

@@ -121,6 +121,62 @@ Detailed routing took seven passes over the whole block (about 20 minutes)
 for the two nets. The final stage read +5.3 ps of setup, +3.0 ps of hold and
 no pin over the slew limit.
 
+The full sign-off run on top-12 (``signoff run --record``) signed the top off:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 616 s
+   PASS  slack        45 of 45 items passed, 636 s
+   PASS  ir           2 of 2 items passed, 1029 s
+   PASS  drc          3 of 3 items passed, 2895 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS kahayan_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +8.7 ps at SS in ``func`` (the core reset into the register file)
+and hold +7.7 ps at SS and +3.0 ps at FF. IR drop is 1.26% on VDD and 1.22%
+on VSS with each partition at its own 46.4 mW, and the block takes 207.7 mW
+on the workload. Our own checks on its netlists passed scan shift through all
+23 chains and the cell count (SLVT 20.6% at the top, 8.1% in the block, no
+withdrawn cell).
+
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off netlists and SPEF of part-11e and top-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - top-8 (ps)
+     - top-12 (ps)
+     - what misses on top-12
+   * - func, slow, setup
+     - -33.9
+     - +4.6
+     -
+   * - func, fast, hold
+     - -12.6
+     - -2.5 (TNS -8.2)
+     - ``out_ready`` into the output buffer's counters, five lane inputs of
+       ``u_part0``
+   * - shift, slow, setup
+     - +673.7
+     - +674.7
+     -
+   * - shift, fast, hold
+     - -13.8
+     - -4.1 (TNS -45.0)
+     - ``out_ready``, 35 lane inputs of the outer partitions by up to 3.0 ps,
+       ``ring_rst_n`` at the ring reset's core synchronizer by 0.8 ps
+
+The remaining misses are on inputs whose hold the top's own run, which sees
+only its own registers, finds met. ``out_ready`` has no margin in the ECO,
+because a hold buffer at its fanout point cost 14 ps of setup in top-9. The
+15 ps on the outer lanes left misses of up to 1.4 ps in ``func`` and 3.0 ps
+in ``shift``, and we have not yet looked into why ``shift`` reads worse.
+Neither margin was changed again in this pass.
+
 .. list-table:: Final stage, setup at SS and hold at FF (ps)
    :header-rows: 1
 

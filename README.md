@@ -4,7 +4,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-The design is **not signed off** as a block. The partition `rbf_part` reads SIGNOFF PASS on its routed database after the timing ECO (run part-11e). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Both levels are routed to GDS on the frozen RTL and outline, and `signoff` has given a verdict at each level; every miss is listed in `signoff/pending` and below.
+Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-12), each with SIGNOFF PASS. The block is **not yet signed off as a whole**, because flat timing across the hierarchy still misses hold by a few picoseconds and `make signoff` has not yet run to its end from a clean checkout. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -13,44 +13,39 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | sign-off run of `rbf_part` with `--record` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on one new item (removal in shift) and on a pending row that no longer fails; clocks and ir fail only on such rows; electrical and levels open. The power and ir checks pass when run again with the partition's power | sign-off run of `kahayan_rbf` on top-8 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-12 (top-8 after its timing ECO and slew patch); top-10 before the patch read SIGNOFF OPEN on one slew pin, top-8 FAIL |
 | setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
 | hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
-| setup at 1.1 GHz, top | 0 ps | -33.9 ps at SS, 209 endpoints (core reset distribution) | top-8, sign-off |
-| hold, top | 0 ps | -13.8 ps at SS (1 endpoint), -5.6 ps at FF (4 endpoints) | top-8, sign-off |
-| port skew at the top's port registers | 45 ps | pass | top-8, sign-off |
-| flat timing across the hierarchy | 0 ps | func: -33.9 ps setup (slow), -12.6 ps hold (fast); shift: +673.7 ps setup, -13.8 ps hold | `make flat-timing` on the sign-off netlists and SPEF of part-11 and top-8 |
+| setup at 1.1 GHz, top | 0 ps | +8.3 ps at SS (-33.9 ps on top-8, before the ECO) | top-12, sign-off |
+| hold, top | 0 ps | +7.7 ps at SS, +3.0 ps at FF (-13.8 ps at SS and -5.6 ps at FF on top-8) | top-12, sign-off |
+| port skew at the top's port registers | 45 ps | pass | top-12, sign-off |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), -2.5 ps hold (fast, TNS -8.2 ps); shift: +674.7 ps setup, -4.1 ps hold (fast, TNS -45.0 ps) | `make flat-timing` on the sign-off netlists and SPEF of part-11e and top-12 |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
-| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks at both levels (`--only bench`, with the `long_lines` run) |
-| coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-8 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
-| SLVT share | at most 25% of cells | 6.9% partition, 20.8% top, 8.1% block | `make cells-check` on the routed netlists of part-11 and top-8 |
+| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks of top-12 and of the partition (`--only bench,mutants`, with the `long_lines` run) |
+| coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` on top-12 |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-12 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
+| SLVT share | at most 25% of cells | 6.9% partition, 20.6% top, 8.1% block | `make cells-check` on the routed netlists of part-11e and top-12 |
 | cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
 | partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
 | die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off goals check passes |
-| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan |
+| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan (top-12 keeps it) |
 | channels between partitions | at most 12 um | 5.2 um | top-8 floorplan |
 | PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-8 floorplan |
-| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11 and top-8 (the top's power and ir checks run again once the partition's run had finished) |
-| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11 and top-8 |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11e and top-12 |
+| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11e and top-12 |
 | DRC, LVS, routing | no violation | pass at both levels; no router marker | sign-off drc, lvs and routing checks |
-| slew, capacitance, fanout | Liberty's and the SDC's | partition pass; top 9 pins over 320 ps at SS, worst 444 ps | sign-off electrical checks |
-| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11 and top-8 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels (one pin 1.6 ps over on top-10, before the slew patch) | sign-off electrical checks of part-11e and top-12 |
+| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11e and top-12 |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` |
-| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 29,598 top; 335,490 in the block of part-11 and top-8 (routed) | part-11e, top-8 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,027 top; 336,191 in the block (routed) | part-11e, top-12 |
 
 What is open:
 
-- The top was built and signed off on the partition before its timing ECO (part-11), and has not yet been run again on the partition after it.
-- Top setup, -33.9 ps on the distribution of the synchronized core reset through weak buffers. The same ECO script at the top (`make top-eco`) repairs it to +5.1 ps on its own estimate; its routing has not yet run to the end.
-- Top hold, -13.8 ps at `scan_in[16]` and -5.6 ps at the line table's address pins, and a removal miss of -6.1 ps in shift at the core reset synchronizer.
-- Top slew, 9 pins at SS over the 320 ps limit, worst 444 ps.
-- Flat timing shows lane inputs into `u_part3` 12.6 ps short of hold, which the top's own run, timing the partition by its view, sees met.
-- The top's levels check stays open until the partition's own run passes and the top is signed off on that GDS.
-- `make signoff` has not yet run from a clean checkout: the levels were built stage by stage, and the sign-off command and our own checks then ran on them.
+- Flat timing misses hold by a few picoseconds at the fast corner, on `out_ready` into the output buffer's counters and on lane inputs of `u_part0`, which the top's own run, with the partition as its timing view, sees met. The top's ECO gives these ports hold margin, and the margin on `out_ready` is held back because it cost setup (run record "Top timing ECO on the signed-off partition").
+- `make signoff` has not yet run to its end from a clean checkout. A clean clone repeated the partition exactly through detailed routing and was stopped at the partition's ECO (run record "Clean rebuild of the partition (partial)"); both levels were otherwise built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
-- The block holds 335,490 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
+- The block holds 336,191 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
 
