@@ -44,6 +44,14 @@ foreach name $pins {
 }
 utl::info FLW 92 "[llength $pins] load pins over the slew limit: [join $pins {, }]"
 
+# Nothing to mend: the database passes on as it is
+if {![llength $pins]} {
+  report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt router_violations 0
+  report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt patched_pins 0
+  write_db $::env(STAGE_DIR)/5_5_patch.odb
+  exit
+}
+
 # BUFFERS
 global_route -start_incremental
 remove_fillers
