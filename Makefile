@@ -202,11 +202,12 @@ cells-check-fails:
 
 # SIGNOFF
 # Builds every level to GDS, runs the sign-off command on each level into its own folder and then
-# the project's checks on the routed views. Every step runs even after a failed one, and the last
-# lines give one verdict for each item and one for the whole. ECO levels join by their flow
-# targets and configurations.
-SIGNOFF_BUILD_TARGETS ?= part-final part-abstract top-final
-SIGNOFF_CONFIGS ?= signoff/rbf_part.toml signoff/kahayan_rbf.toml
+# the project's checks on the routed views. The partition's sign-off runs while the top is built,
+# and the top's after both, since the top's power and levels checks read the partition's run.
+# Every step runs even after a failed one, and the last lines give one verdict for each item and
+# one for the whole.
+SIGNOFF_PART_TARGETS ?= part-final part-abstract
+SIGNOFF_TOP_TARGETS ?= top-final
 SIGNOFF_OUT = build/signoff
 SIGNOFF_LOGS = $(CHECKS_BUILD)/signoff
 SIGNOFF_CHECKS = scan-shift reset-known flat-timing cells-check floorplan-check floorplan-check-top
@@ -216,22 +217,33 @@ SIGNOFF_VIEWS = PART_NETLIST=$(SIGNOFF_OUT)/rbf_part/layout/final.v \
   TOP_SPEF=$(SIGNOFF_OUT)/kahayan_rbf/parasitics/CORNER.spef \
   PART_PLACED=$(FLOW_BUILD)/rbf_part/6_final.odb TOP_PLACED=$(FLOW_BUILD)/kahayan_rbf/6_final.odb
 
+# One build step or one level's sign-off, with its verdict in a file of its own
+define signoff_build
+if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/build_$(1).log 2>&1; then \
+  echo "PASS build $(1): $(2)"; \
+else \
+  echo "FAIL build $(1): see $(SIGNOFF_LOGS)/build_$(1).log"; \
+fi > $(SIGNOFF_LOGS)/build_$(1).verdicts
+endef
+
+define signoff_level
+$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
+case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *) word=FAIL;; esac; \
+echo "$$word signoff $(1): $$verdict" > $(SIGNOFF_LOGS)/$(1).verdicts
+endef
+
 .PHONY: signoff
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS) > $(SIGNOFF_LOGS)/build.log 2>&1; then \
-	  echo "PASS build: $(SIGNOFF_BUILD_TARGETS)"; \
-	else \
-	  echo "FAIL build: see $(SIGNOFF_LOGS)/build.log"; \
-	fi >> $(SIGNOFF_LOGS)/verdicts
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j $(THREADS) --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
-	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log); \
-	  case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *) word=FAIL;; esac; \
-	  echo "$$word signoff $$name: $$verdict" >> $(SIGNOFF_LOGS)/verdicts; \
-	done
+	@$(call signoff_build,rbf_part,$(SIGNOFF_PART_TARGETS))
+	@{ $(call signoff_level,rbf_part); } & \
+	{ $(call signoff_build,kahayan_rbf,$(SIGNOFF_TOP_TARGETS)); } & \
+	wait
+	@$(call signoff_level,kahayan_rbf)
+	@cat $(SIGNOFF_LOGS)/build_rbf_part.verdicts $(SIGNOFF_LOGS)/build_kahayan_rbf.verdicts \
+	  $(SIGNOFF_LOGS)/rbf_part.verdicts $(SIGNOFF_LOGS)/kahayan_rbf.verdicts > $(SIGNOFF_LOGS)/verdicts
 	@for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_VIEWS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	  status=$$?; \
