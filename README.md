@@ -42,7 +42,7 @@ Figures come from the runs named in the last column, which are described in `run
 
 What is open:
 
-- Flat timing misses hold by a few picoseconds at the fast corner, on `out_ready` into the output buffer's counters and on lane inputs of `u_part0`, which the top's own run, with the partition as its timing view, sees met. The top's ECO gives these ports hold margin, and the margin on `out_ready` is held back because it cost setup (run record "Top timing ECO on the signed-off partition").
+- Flat timing misses hold by a few picoseconds at the fast corner, on `out_ready` into the output buffer's counters, on lane inputs of the outer partitions and, in shift, on `ring_rst_n` at the ring reset's core synchronizer, which the top's own run, with the partition as its timing view, sees met. The top's ECO gives these ports hold margin, and the margin on `out_ready` is held back because it cost setup (run record "Top timing ECO on the signed-off partition").
 - `make signoff` has not yet run to its end from a clean checkout. A clean clone repeated the partition exactly through detailed routing and was stopped at the partition's ECO (run record "Clean rebuild of the partition (partial)"); both levels were otherwise built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
 - The block holds 336,191 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
@@ -57,7 +57,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
-| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded partition stage for stage (`runs/clean_rebuild.rst`) |
+| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded partition stage for stage (run record "Clean rebuild of the partition (partial)") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
