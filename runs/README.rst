@@ -373,6 +373,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,027
      - 4,168
      - ``top_timing_eco.rst``
+   * - top-13
+     - kahayan_rbf
+     - timing ECO on top-8 with flat-timing margins, slew patch (not taken)
+     - -14.6
+     - -60
+     - +0.8
+     - 0
+     - 0 router violations
+     - 30,166
+     - 4,178
+     - ``top_timing_eco.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -177,6 +177,27 @@ because a hold buffer at its fanout point cost 14 ps of setup in top-9. The
 in ``shift``, and we have not yet looked into why ``shift`` reads worse.
 Neither margin was changed again in this pass.
 
+Margins for flat timing (top-13, not taken)
+-------------------------------------------
+
+A trial from the same filled database as top-10 kept every setting of top-10
+and the slew patch, and raised the outer lanes' hold margin to 20 ps and gave
+``out_ready`` and ``ring_rst_n`` 6 ps each. Hold repair again put the buffer
+for ``out_ready`` at its fanout point:
+
+.. code-block:: text
+
+   hold9970/Y (BUFx2_ASAP7_75t_R)      45.6 ps at SS, ahead of place4541 (fanout 10)
+   -14.6   slack (VIOLATED)            out_ready to u_output_buffer.out_valid
+
+The final stage read -14.6 ps of setup (TNS -59.6 ps) and +0.8 ps of hold.
+Flat timing at the fast corner in ``func`` and ``shift``, on the flow's
+netlists and extraction, found no hold miss, so the wider lane margin covers
+the lanes and 6 ps covers ``ring_rst_n``.
+The hold of ``out_ready`` needs its delay on the branches to the two counters
+that flat timing names, not at the fanout point, and that has not been
+written.
+
 .. list-table:: Final stage, setup at SS and hold at FF (ps)
    :header-rows: 1
 
@@ -216,3 +237,9 @@ Neither margin was changed again in this pass.
      - +3.0
      - 0 pins
      - 451
+   * - top-13
+     - -14.6
+     - -60
+     - +0.8
+     - 0 pins
+     - 590
