@@ -46,9 +46,10 @@ report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format 
 # register in the block, the partitions' included, and this level sees only
 # its own. On the routed top of run top-8, flat timing missed hold by up to
 # 12.6 ps on the lanes of the outer partitions and by up to 9.8 ps on the
-# partitions' scan inputs, where this level met it. Those inputs take 15 ps
-# more hold margin here, and the core reset 10 ps. A margin on out_ready cost
-# it 14 ps of setup in run top-9, so it has none.
+# partitions' scan inputs, where this level met it. After a 15 ps margin
+# (run top-12) the lanes still missed by 3.0 ps and the ring reset by 0.8 ps,
+# so the lanes take 20 ps, the scan inputs 15, the core reset 10 and the
+# ring reset 6. out_ready has its own fix below.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
@@ -63,8 +64,10 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
     }
   }
   set partition_scan [get_ports {scan_in[*]} -filter "name != scan_in[16] && name != scan_in[17] && name != scan_in[18]"]
-  set_input_delay {*}$core -min -15 [concat [get_ports $outer_lanes] $partition_scan]
+  set_input_delay {*}$core -min -20 [get_ports $outer_lanes]
+  set_input_delay {*}$core -min -15 $partition_scan
   set_input_delay {*}$core -min -10 [get_ports rst_n]
+  set_input_delay {*}$core -min -6 [get_ports ring_rst_n]
 
   # The outer partitions' clock pins end the tree's longest branches, and a
   # path from the top's registers into u_part3 missed hold in flat timing by
@@ -135,6 +138,30 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 3 -verbose
+
+# OUTPUT READY HOLD
+# In flat timing out_ready missed hold at FF by 2.5 ps (func) and 4.1 ps
+# (shift) at the two low count bits of the output buffer, which had 95 ps of
+# setup slack at SS. A port margin on out_ready made the hold repair buffer
+# the shared fanout point instead, and out_valid then missed setup by
+# 14.6 ps (run top-13). Each of the two D pins gets a buffer of its own.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set ready_pins {}
+  foreach cell [get_cells {u_output_buffer.total_count* u_output_buffer.prefetch_count*}] {
+    if {[string match {*_count\[0\]*} [get_full_name $cell]]} {
+      lappend ready_pins [get_pins -of_objects $cell -filter "name == D"]
+    }
+  }
+  if {[llength $ready_pins] != 2} {
+    utl::error FLW 84 "output ready hold: [llength $ready_pins] count registers, expected 2"
+  }
+  set index 0
+  foreach pin $ready_pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name ready_hold_$index -net_name ready_hold_net_$index
+    incr index
+  }
+}
 
 set changed {}
 foreach inst [$block getInsts] {

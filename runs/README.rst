@@ -384,6 +384,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,166
      - 4,178
      - ``top_timing_eco.rst``
+   * - top-14
+     - kahayan_rbf
+     - timing ECO on top-8 with flat-timing margins and buffers at two counters, slew patch, GDS and sign-off (SIGNOFF PASS)
+     - +5.7
+     - 0
+     - +3.2
+     - 0
+     - 0 router violations
+     - 30,168
+     - 4,178
+     - ``top_timing_eco.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

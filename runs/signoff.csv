@@ -2,19 +2,19 @@ name,figure,value
 kahayan_rbf,bench_latency_cycles,123
 kahayan_rbf,bench_output_interval_cycles,40
 kahayan_rbf,bench_traffic_start_ns,25545.6
-kahayan_rbf,cell_area_um2,4063.71
+kahayan_rbf,cell_area_um2,4073.99
 kahayan_rbf,core_area_um2,152444
 kahayan_rbf,die_area_um2,154010
 kahayan_rbf,excepted_endpoints,166
 kahayan_rbf,exceptions,16
-kahayan_rbf,hold_slack_ns,0.002951
+kahayan_rbf,hold_slack_ns,0.003187
 kahayan_rbf,max_delays_ns,0.909
 kahayan_rbf,period_ns,0.909
-kahayan_rbf,power_mw,207.69
-kahayan_rbf,setup_slack_ns,0.008292
+kahayan_rbf,power_mw,207.691
+kahayan_rbf,setup_slack_ns,0.005449
 kahayan_rbf,synth_cells,25677
 kahayan_rbf,timed_endpoints,15904
-kahayan_rbf,wire_length_um,318684
+kahayan_rbf,wire_length_um,318686
 rbf_part,bench_latency_cycles,123
 rbf_part,bench_output_interval_cycles,40
 rbf_part,bench_traffic_start_ns,25545.6

@@ -1,7 +1,7 @@
 Top timing ECO on the signed-off partition
 ==========================================
 
-Runs top-9 to top-11 start from the filled database of run top-8 (run record
+Runs top-9 to top-14 start from the filled database of run top-8 (run record
 "Top second pass: legalized tree, new partition views, pad feeds") and take
 the views of the partition after its own timing ECO (run part-11e), which
 signed off. The views' clock insertion moved by 0.2 ps at most and the LEF
@@ -150,23 +150,28 @@ Flat timing
    * - mode and corner
      - top-8 (ps)
      - top-12 (ps)
+     - top-14 (ps)
      - what misses on top-12
    * - func, slow, setup
      - -33.9
+     - +4.6
      - +4.6
      -
    * - func, fast, hold
      - -12.6
      - -2.5 (TNS -8.2)
+     - +2.5
      - ``out_ready`` into the output buffer's counters, five lane inputs of
        ``u_part0``
    * - shift, slow, setup
      - +673.7
      - +674.7
+     - +674.7
      -
    * - shift, fast, hold
      - -13.8
      - -4.1 (TNS -45.0)
+     - +1.0
      - ``out_ready``, 35 lane inputs of the outer partitions by up to 3.0 ps,
        ``ring_rst_n`` at the ring reset's core synchronizer by 0.8 ps
 
@@ -197,6 +202,49 @@ the lanes and 6 ps covers ``ring_rst_n``.
 The hold of ``out_ready`` needs its delay on the branches to the two counters
 that flat timing names, not at the fanout point, and that has not been
 written.
+
+Buffers at the two counters (top-14)
+------------------------------------
+
+top-14 keeps the margins of top-13 for the lanes (20 ps) and ``ring_rst_n``
+(6 ps) and gives ``out_ready`` none. After hold repair the ECO puts one
+BUFx2 (LVT) in front of the D pin of each of the two registers that flat
+timing named, ``total_count[0]`` and ``prefetch_count[0]`` of the output
+buffer. Both had 95 ps of setup slack at SS on top-12. Flat timing on
+top-12 had shown the miss behind the shared fanout point:
+
+.. code-block:: text
+
+   10   10.1   13.8   18.7  461.8 ^ place4541/Y (BUFx6f_ASAP7_75t_L)
+    1    0.7    5.1   12.4  509.9 v _32509_/Y (AND2x2_ASAP7_75t_R)
+                            509.9 v u_output_buffer.total_count[0]$_SDFF_PN0_/D
+                             -2.5   slack (VIOLATED)
+
+The ECO changed 591 cells (503 hold buffers) and routed with no violation,
+and the slew patch again mended one pin (the scan input of
+``u_beam_summer.input_data[194]``). The final stage read +5.7 ps of setup and
++3.2 ps of hold. On the flow's netlists and extraction, flat timing then met
+every check, the worst ``out_ready`` path at +5.4 ps
+(``prefetch_read[1]``).
+
+Sign-off with ``--record`` on top-14 read SIGNOFF PASS for kahayan_rbf
+(29 checks):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 750 s
+   PASS  ir           2 of 2 items passed, 1526 s
+   PASS  drc          3 of 3 items passed, 4200 s
+   SIGNOFF PASS kahayan_rbf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat_timing/func/fast/hold: WNS 2.5 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/fast/hold: WNS 1.0 ps, TNS 0.0 ps, extracted parasitics
+
+Setup is +5.4 ps at SS, on the output budget of ``out_data[30]``
+(+18.6 ps at the registers), and hold is +5.0 ps at SS and +3.2 ps at FF.
+IR drop (1.26% and 1.22%) and power (207.7 mW) are as on top-12, and DRC took
+4,200 s. ``make flat-timing`` on the sign-off netlists and SPEF of part-11e
+and top-14 then passed in both modes at both corners (the top-14 column
+above), as did ``make scan-shift`` and ``make cells-check``.
 
 .. list-table:: Final stage, setup at SS and hold at FF (ps)
    :header-rows: 1
@@ -243,3 +291,9 @@ written.
      - +0.8
      - 0 pins
      - 590
+   * - top-14
+     - +5.7
+     - 0
+     - +3.2
+     - 0 pins
+     - 591

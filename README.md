@@ -4,7 +4,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-12), each with SIGNOFF PASS. The block is **not yet signed off as a whole**, because flat timing across the hierarchy still misses hold by a few picoseconds and `make signoff` has not yet run to its end from a clean checkout. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-14), each with SIGNOFF PASS. Flat timing across the hierarchy meets setup and hold in both modes on their sign-off netlists. The block is **not yet signed off as a whole**, because `make signoff` has not yet run to its end from a clean checkout of this state. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -13,39 +13,38 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | sign-off run of `rbf_part` with `--record` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-12 (top-8 after its timing ECO and slew patch); top-10 before the patch read SIGNOFF OPEN on one slew pin, top-8 FAIL |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-14 (top-8 after its timing ECO and slew patch); top-12 also read SIGNOFF PASS, top-10 before the patch SIGNOFF OPEN on one slew pin, top-8 FAIL |
 | setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
 | hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
-| setup at 1.1 GHz, top | 0 ps | +8.3 ps at SS (-33.9 ps on top-8, before the ECO) | top-12, sign-off |
-| hold, top | 0 ps | +7.7 ps at SS, +3.0 ps at FF (-13.8 ps at SS and -5.6 ps at FF on top-8) | top-12, sign-off |
-| port skew at the top's port registers | 45 ps | pass | top-12, sign-off |
-| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), -2.5 ps hold (fast, TNS -8.2 ps); shift: +674.7 ps setup, -4.1 ps hold (fast, TNS -45.0 ps) | `make flat-timing` on the sign-off netlists and SPEF of part-11e and top-12 |
+| setup at 1.1 GHz, top | 0 ps | +5.4 ps at SS, on an output budget (+18.6 ps at the registers; -33.9 ps on top-8, before the ECO) | top-14, sign-off |
+| hold, top | 0 ps | +5.0 ps at SS, +3.2 ps at FF (-13.8 ps at SS and -5.6 ps at FF on top-8) | top-14, sign-off |
+| port skew at the top's port registers | 45 ps | pass | top-14, sign-off |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), +2.5 ps hold (fast); shift: +674.7 ps setup, +1.0 ps hold (fast) | `make flat-timing` on the sign-off netlists and SPEF of part-11e and top-14; on top-12 hold missed by 2.5 ps (func) and 4.1 ps (shift) |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
-| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks of top-12 and of the partition (`--only bench,mutants`, with the `long_lines` run) |
-| coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` on top-12 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-12 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
-| SLVT share | at most 25% of cells | 6.9% partition, 20.6% top, 8.1% block | `make cells-check` on the routed netlists of part-11e and top-12 |
+| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks of top-14 and of the partition (`--only bench,mutants`, with the `long_lines` run) |
+| coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` on top-14 |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-14 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
+| SLVT share | at most 25% of cells | 6.9% partition, 20.5% top, 8.1% block | `make cells-check` on the routed netlists of part-11e and top-14 |
 | cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
 | partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
 | die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off goals check passes |
-| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan (top-12 keeps it) |
+| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan (top-14 keeps it) |
 | channels between partitions | at most 12 um | 5.2 um | top-8 floorplan |
 | PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-8 floorplan |
-| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11e and top-12 |
-| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11e and top-12 |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11e and top-14 |
+| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11e and top-14 |
 | DRC, LVS, routing | no violation | pass at both levels; no router marker | sign-off drc, lvs and routing checks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels (one pin 1.6 ps over on top-10, before the slew patch) | sign-off electrical checks of part-11e and top-12 |
-| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11e and top-12 |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels (one pin 1.6 ps over on top-10, before the slew patch) | sign-off electrical checks of part-11e and top-14 |
+| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11e and top-14 |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` |
-| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,027 top; 336,191 in the block (routed) | part-11e, top-12 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,168 top; 336,332 in the block (routed) | part-11e, top-14 |
 
 What is open:
 
-- Flat timing misses hold by a few picoseconds at the fast corner, on `out_ready` into the output buffer's counters, on lane inputs of the outer partitions and, in shift, on `ring_rst_n` at the ring reset's core synchronizer, which the top's own run, with the partition as its timing view, sees met. The top's ECO gives these ports hold margin, and the margin on `out_ready` is held back because it cost setup (run record "Top timing ECO on the signed-off partition").
-- `make signoff` has not yet run to its end from a clean checkout. A clean clone repeated the partition exactly through detailed routing and was stopped at the partition's ECO (run record "Clean rebuild of the partition (partial)"); both levels were otherwise built stage by stage, and the sign-off command and our own checks then ran on them.
+- `make signoff` has not yet run to its end from a clean checkout. A clean clone repeated the partition exactly through detailed routing (run record "Clean rebuild of the partition (partial)"), and a second one, of the state before run top-14, repeated it through its timing ECO. Both levels were otherwise built stage by stage, and the sign-off command and our own checks then ran on them.
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
-- The block holds 336,191 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
+- The block holds 336,332 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
 
