@@ -395,6 +395,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,168
      - 4,178
      - ``top_timing_eco.rst``
+   * - clean-2
+     - rbf_part
+     - make signoff from a clean checkout, sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +2.7
+     - 0
+     - 0 router violations
+     - 76,541
+     - 10,940
+     - ``clean_rebuild.rst``
+   * - clean-2
+     - kahayan_rbf
+     - make signoff from a clean checkout, sign-off (SIGNOFF FAIL, slack and port skew)
+     - -9.4
+     - -14.5
+     - +1.2
+     - 0
+     - 0 router violations
+     - 30,397
+     - 4,185
+     - ``clean_rebuild.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

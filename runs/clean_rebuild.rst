@@ -1,5 +1,8 @@
-Clean rebuild of the partition (partial)
-========================================
+Clean rebuilds
+==============
+
+First clean rebuild (partial)
+-----------------------------
 
 We started ``make signoff THREADS=8`` in a fresh clone of commit a12737f, with
 an empty ``build/`` and an empty HOME, to see whether the flow repeats the
@@ -46,3 +49,63 @@ The synthesized netlist differs only in the source paths of its attributes,
 which name the checkout's folder, and the databases differ in bytes that the
 reports do not show. The partition's ECO, final
 stage, views and sign-off, and the whole top, were not rebuilt in this run.
+
+Second clean rebuild, to both verdicts
+--------------------------------------
+
+We ran ``make signoff THREADS=8`` again in a fresh clone of commit 1546694,
+with an empty ``build/`` and an empty HOME. While the top was at its clock
+tree stage, the clone was brought forward to commit 0f538bb, whose only flow
+change is in the top's part of ``flow/eco.tcl`` (the two buffers and the
+margins of run top-14), so that the top's ECO would use it. The partition had
+been built by then.
+
+The partition came out exactly as recorded. Its ECO report is the same file
+as part-11e's, and its sign-off read SIGNOFF PASS (+4.6 ps setup, +2.7 ps hold
+at FF, 46.4 mW). The top did not repeat top-8. Its global and detailed routes
+from the frozen placement differ from those of top-8, which was built in
+steps, and the ECO on them changed 697 cells where top-14 changed 591:
+
+.. code-block:: text
+
+   FAIL signoff kahayan_rbf: SIGNOFF FAIL kahayan_rbf (not signed off): 28 passed; failed: slack, clocks
+   setup/func/SS -0.009399 ns (at least 0), out_ready to u_output_buffer.total_count[5]$_SDFF_PN0_/D; 2 of 7822 endpoints miss
+   port_skew/func/SS/clk 0.055974 ns (at most 0.04545), u_output_buffer.prefetch_data[8]$_DFFE_PP_/CLK at 0.664, mean 0.72
+   FAIL flat_timing/func/slow/setup: WNS -19.0 ps, TNS -58.4 ps, extracted parasitics
+   FAIL flat_timing/func/fast/hold: WNS -4.8 ps, TNS -9.3 ps, extracted parasitics
+   FAIL flat_timing/shift/fast/hold: WNS -7.7 ps, TNS -47.0 ps, extracted parasitics
+
+.. list-table:: Top, stage by stage (top-14) and from the clean checkout
+   :header-rows: 1
+
+   * - figure
+     - top-14
+     - clean rebuild
+   * - flow final, setup at SS
+     - +5.7 ps
+     - -7.8 ps (TNS -11.4 ps)
+   * - flow final, hold at FF
+     - +3.2 ps
+     - +2.6 ps
+   * - sign-off setup at SS
+     - +5.4 ps
+     - -9.4 ps
+   * - sign-off hold at FF
+     - +3.2 ps
+     - +1.2 ps
+   * - port skew at SS
+     - pass
+     - 56.0 ps against 45.5 ps
+   * - flat timing
+     - pass in both modes
+     - misses in func (setup and hold) and shift (hold)
+
+Scan shift, the reset check, the cell check and the partition's floorplan
+check passed on the rebuilt netlists. The top's floorplan check was the last
+step. Because the pull had given ``flow/eco.tcl`` a later date than the
+partition's ECO database, that step began to rebuild the partition's ECO and
+the top. We stopped the run at the top's clock tree, 7 h 13 min after its
+start, so the top's floorplan check has no verdict from this run. The misses
+stand in ``signoff/pending``. They come from the top's route, which the ECO
+stage does not yet absorb with margin. A rebuilt top needs its own ECO pass,
+and that has not been run.

@@ -4,7 +4,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-14), each with SIGNOFF PASS. Flat timing across the hierarchy meets setup and hold in both modes on their sign-off netlists. The block is **not yet signed off as a whole**, because `make signoff` has not yet run to its end from a clean checkout of this state. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-14), each with SIGNOFF PASS. Flat timing across the hierarchy meets setup and hold in both modes on their sign-off netlists. The block is **not signed off as a whole**. `make signoff` from a clean checkout reached a verdict at both levels: SIGNOFF PASS for the partition, which it repeated exactly, and SIGNOFF FAIL for the top, whose rebuilt route left the ECO 9.4 ps short of setup and 10.5 ps over the port skew limit, with flat timing missing too (run record "Clean rebuilds"). Those misses stand in `signoff/pending`. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | sign-off run of `rbf_part` with `--record` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-14 (top-8 after its timing ECO and slew patch); top-12 also read SIGNOFF PASS, top-10 before the patch SIGNOFF OPEN on one slew pin, top-8 FAIL |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-14 (top-8 after its timing ECO and slew patch); top-12 also read SIGNOFF PASS, top-10 before the patch SIGNOFF OPEN on one slew pin, top-8 FAIL; the top rebuilt by `make signoff` from a clean checkout read SIGNOFF FAIL (slack, port skew) |
 | setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
 | hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
 | setup at 1.1 GHz, top | 0 ps | +5.4 ps at SS, on an output budget (+18.6 ps at the registers; -33.9 ps on top-8, before the ECO) | top-14, sign-off |
@@ -42,7 +42,7 @@ Figures come from the runs named in the last column, which are described in `run
 
 What is open:
 
-- `make signoff` has not yet run to its end from a clean checkout. A clean clone repeated the partition exactly through detailed routing (run record "Clean rebuild of the partition (partial)"), and a second one, of the state before run top-14, repeated it through its timing ECO. Both levels were otherwise built stage by stage, and the sign-off command and our own checks then ran on them.
+- The top as `make signoff` rebuilds it from a clean checkout misses setup by 9.4 ps (`out_ready` into the output buffer's counters), port skew by 10.5 ps at 6 of 401 port registers, and flat timing in both modes (func -19.0 ps setup and -4.8 ps hold, shift -7.7 ps hold). Run top-14, routed stage by stage from the database of top-8, passes all of them. The rebuilt top needs its own ECO pass, which has not been run. That run also gave no verdict for the top's floorplan check (run record "Clean rebuilds").
 - Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
 - The block holds 336,332 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
@@ -56,7 +56,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
-| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded partition stage for stage (run record "Clean rebuild of the partition (partial)") |
+| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded partition stage for stage (run record "Clean rebuilds") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
