@@ -1153,8 +1153,9 @@ written, is skipped and counted. The bench has ten runs.
      - sustained full rate with the lanes in step, output interval and latency
    * - ``minimum_gap``
      - four lines back to back at ``2*m0 + L = 56``, then a line at 43 that
-       must set ``LINE_LATE`` once, and core resets in mid-traffic that cut
-       ring writes, with the first lane word and ring requests after each
+       must set ``LINE_LATE`` once, a core reset in mid-frame that cuts a
+       coefficient write still waiting for a free cycle, and core resets that
+       cut ring writes, with the first lane word and ring requests after each
    * - ``slow_lanes``
      - one lane word per 100 cycles up to the last trigger sample of a line,
        which lies part way through a word, a pause, then one word per 40
@@ -1198,15 +1199,27 @@ per record and its write rule, the ready-count comparisons across the 16-bit
 wrap (the bench cannot reach a wrap, which takes 65,536 samples a lane), and
 don't-care words.
 
-Two mutants of the sign-off draw survive, and both are listed as misses.
-One takes the reset off line control's ``ready_ahead``. It cannot change an
-output, because every core reset reaches the flop on at least two clock
-edges and the second one reloads it from registers that are already clear.
-The other holds a partition's coefficient write pending, which rewrites the
-stored word in every free cycle. It differs only when a core reset arrives
-while a write still waits for a free cycle, and the bench cannot time that
-from the ports, since the specification gives only the latest time of the
-write.
+One mutant of the top's sign-off draw survives, and it is listed as a miss.
+It takes the reset off line control's ``ready_ahead``, which reloads in every
+cycle from ``ready_count`` and ``line_start``. Both are cleared at the first
+edge of a core reset. Outside shift mode the reset synchronizer holds every
+core reset for at least two edges, and the second one reloads the flop from
+cleared registers. A reset of one edge is possible only with ``scan_mode``
+high, which bypasses the synchronizer. ``sample_written`` can then be stale
+for one cycle, but the same edge clears ``line_running``, ``line_queued`` and
+the loader's ``finish_delay``, so ``frame_ready`` and ``load_done`` stay low in
+that cycle, and nothing else reads ``all_written``. No input changes an
+output, and the sign-off proof did not finish on the flattened top.
+
+A second survivor held a partition's coefficient write pending, which
+rewrites the stored word in every free cycle and so performs, after a core
+reset, a write that the reset should have cut. ``minimum_gap`` now catches
+it. The run sends the last byte of a coefficient write in the read slots of
+a frame, timed from the output words (frames are 40 cycles apart at the full
+lane rate, and a word offered into the empty buffer leaves 48 cycles after
+its ``frame_start``), and resets the core before slot 32 of that frame. No
+partition has had a free cycle, so the write is lost in all four, and the
+second pass must give the old word.
 
 The partition's own draw catches 30 of 30 and 19 of 20 in control logic. The
 survivor lets history writer 0's round-robin pointer move in cycles without a
@@ -1215,11 +1228,11 @@ written first, and the write rules above leave that choice free. Each lane
 writes its own addresses and its written count follows its own writes, so the
 order changes no history word and no count, only the cycle in which a count
 advances. The 40-cycle write wait of the latency budget holds from any
-pointer. In simulation the mutant moves the frames of one ``workload`` line by
-one cycle (latency 124 instead of 123 cycles) and frames of ``wraps`` by up to
-23 cycles, with every word and its order unchanged. No bench check can see
-this, because the specification fixes no output cycle, and we have no formal
-proof.
+pointer. With the mutant applied by hand to a copy of the RTL, ``wraps`` (seed
+1) moved frames 61 to 86 by 3 to 11 cycles, and every other run gave the same
+``frame_start`` cycles, with every word and its order unchanged. No bench
+check can see this, because the specification fixes no output cycle, and we
+have no formal proof.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1240,7 +1253,7 @@ proof.
      - lines 100%, branches 98.1%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 28 of 30, 20 of 20 in control logic (top draw); 30 of 30, 19 of 20
+     - 29 of 30, 20 of 20 in control logic (top draw); 30 of 30, 19 of 20
        (partition draw, with ``long_lines``)
      - sign-off mutants checks of ``kahayan_rbf`` and ``rbf_part``
    * - ready count across the 16-bit wrap

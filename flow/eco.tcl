@@ -128,6 +128,109 @@ foreach inst [$block getInsts] {
 # Only new and resized cells move: the others are locked while the repair
 # is legalized.
 global_route -start_incremental
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path to within 45.5 ps (5% of the
+# period) of the mean clock arrival of all the top's registers. On the top
+# that make signoff rebuilt from a clean checkout, the tree clocked the output
+# buffer's prefetch registers 56 ps early. A leaf whose port registers come
+# more than 25 ps early gets a buffer ahead of those clock pins alone, so that
+# its other registers keep their hold. A leaf more than 30 ps late is fed from
+# one level higher in the tree, but only where port registers are at least
+# 80% of its sinks. Arrivals are read again for a second pass, on nets that
+# have no wires yet.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set port_cells [concat \
+    [get_fanout -from [get_ports {lane_valid* lane_data* out_ready}] -flat -only_cells -endpoints_only] \
+    [get_fanin -to [get_ports {out_data* out_valid}] -flat -only_cells -startpoints_only]]
+  set delayed 0
+  set raised 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    worst_slack -max
+    lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+    set mean [dict get $clock_means slow]
+    set arrivals {}
+    dict for {pin corners} $clock_pins {
+      dict set arrivals [get_full_name $pin] [expr {([dict get $corners slow] - $mean) * 1e12}]
+    }
+
+    # Port registers by leaf
+    set leaves {}
+    foreach cell $port_cells {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+      if {[llength $pin] != 1 || ![dict exists $arrivals [get_full_name $pin]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 85 "port register clocks: [get_full_name $pin] has no net in the database"
+      }
+      dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin [dict get $arrivals [get_full_name $pin]]]
+    }
+    if {$pass == 1 && [dict size $leaves] == 0} {
+      utl::error FLW 86 "port register clocks: no port register found on clk"
+    }
+
+    dict for {net_name sinks} $leaves {
+      set net [$block findNet $net_name]
+      set offsets [lmap sink $sinks {lindex $sink 2}]
+      set early [tcl::mathfunc::min {*}$offsets]
+      set late [tcl::mathfunc::max {*}$offsets]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+
+      if {$early < -25} {
+        set x 0
+        set y 0
+        set pins {}
+        foreach sink $sinks {
+          set iterm [lindex $sink 0]
+          set location [[$iterm getInst] getLocation]
+          set x [expr {$x + [lindex $location 0]}]
+          set y [expr {$y + [lindex $location 1]}]
+          lappend pins [lindex $sink 1]
+        }
+        set count [llength $sinks]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+          -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+          -buffer_name port_clock_[incr delayed] -net_name port_clock_net_$delayed
+        utl::info FLW 87 [format "pass %d: %s, %d port registers of %d sinks from %.1f ps, delayed" \
+          $pass $net_name $count $loads $early]
+      } elseif {$late > 30 && [llength $sinks] >= 0.8 * $loads} {
+        set buffer [[$net getFirstOutput] getInst]
+        set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}] 0]
+        set parent_output [[$input getNet] getFirstOutput]
+        set upper NULL
+        set distance 0
+        if {$parent_output ne "NULL"} {
+          set parent [$parent_output getInst]
+          set parent_input [lindex [lmap iterm [$parent getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}] 0]
+          set upper [$parent_input getNet]
+          lassign [$buffer getLocation] buffer_x buffer_y
+          lassign [$parent getLocation] parent_x parent_y
+          set distance [expr {(abs($buffer_x - $parent_x) + abs($buffer_y - $parent_y)) / double($dbu)}]
+        }
+        if {$upper eq "NULL" || $distance > 40} {
+          utl::info FLW 88 [format "pass %d: %s from %.1f ps, %.1f um from its parent, kept" \
+            $pass $net_name $late $distance]
+          continue
+        }
+        $input disconnect
+        $input connect $upper
+        incr raised
+        utl::info FLW 88 [format "pass %d: %s, %d port registers of %d sinks from %.1f ps, fed from %s" \
+          $pass $net_name [llength $sinks] $loads $late [$upper getName]]
+      }
+    }
+  }
+  utl::info FLW 89 "port register clocks: $delayed leaves delayed, $raised raised"
+}
+
 # Nine pins of the top's routed database of run top-8 were over the 320 ps
 # slew limit at SS, the worst at 444 ps on a ready-count register. With a
 # margin of 10%, the routes of run top-9 left a broadcast net to the four
@@ -137,7 +240,13 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 }
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 3 -verbose
+# At the top the hold repair keeps 12 ps of setup slack. Without it, buffers
+# at a fanout point of out_ready cost the rebuilt top 9.4 ps of setup.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  repair_timing -hold -hold_margin 3 -setup_margin 12 -verbose
+} else {
+  repair_timing -hold -hold_margin 3 -verbose
+}
 
 # OUTPUT READY HOLD
 # In flat timing out_ready missed hold at FF by 2.5 ps (func) and 4.1 ps

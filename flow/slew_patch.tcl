@@ -3,10 +3,11 @@ source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-# The ECO stage repairs slew on estimates for the nets it changes, and after
-# every wire had been routed again single load pins of the top stood just
-# over the limit. Each such pin gets a buffer of its own, and only the nets
-# that the buffers split are routed again.
+# The ECO stage repairs slew and hold on estimates for the nets it changes,
+# and after every wire has been routed again a few pins can stand just over a
+# limit. This stage mends them on the extracted routes: each load pin over the
+# slew limit gets a buffer of its own, hold is repaired again where it misses
+# at FF, and only the nets of new and resized cells are routed again.
 read_db $::env(STAGE_DIR)/5_4_eco.odb
 set srams {fakeram7_2048x39 fakeram_256x128}
 set slow_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_DIR)/rbf_part_slow.lib]]
@@ -14,6 +15,7 @@ set fast_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_DIR
 read_kit_libs $slow_libs $fast_libs
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_patterns
 set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_DIR)/reports/5_5_patch_before.spef
@@ -44,10 +46,18 @@ foreach name $pins {
 }
 utl::info FLW 92 "[llength $pins] load pins over the slew limit: [join $pins {, }]"
 
+# HOLD AT FF
+# The ECO times the clock nets that it changes without their wires, and on
+# the rebuilt top their routes left hold short at FF (0.7 ps in run top-17)
+set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+set hold_short [expr {$hold < 0}]
+utl::info FLW 95 [format "hold at FF %.1f ps on the routed database" [expr {$hold * 1e12}]]
+
 # Nothing to mend: the database passes on as it is
-if {![llength $pins]} {
+if {![llength $pins] && !$hold_short} {
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt router_violations 0
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt patched_pins 0
+  report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt changed_cells 0
   write_db $::env(STAGE_DIR)/5_5_patch.odb
   exit
 }
@@ -62,7 +72,7 @@ foreach inst [$block getInsts] {
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set index 0
 foreach name $pins {
@@ -72,21 +82,40 @@ foreach name $pins {
   incr index
 }
 
-# The buffers' input and output nets are the ones to route again
+# HOLD REPAIR
+# As in the ECO stage, with 10 ps of setup margin: the new nets are timed
+# without wires here, and they are short
+if {$hold_short} {
+  repair_timing -hold -hold_margin 3 -setup_margin 10 -verbose
+}
+
+# The nets of new and resized cells are the ones to route again
 set nets {}
+set slew_nets {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+      if {[string match {slew_patch_*} $name]} {
+        dict set slew_nets [$net getName] 1
       }
     }
   }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
-if {[dict size $nets] != 2 * [llength $pins]} {
-  utl::error FLW 94 "slew patch: [dict size $nets] nets on the new buffers, expected [expr {2 * [llength $pins]}]"
+if {[dict size $slew_nets] != 2 * [llength $pins]} {
+  utl::error FLW 94 "slew patch: [dict size $slew_nets] nets on the new buffers, expected [expr {2 * [llength $pins]}]"
 }
+utl::info FLW 96 "[llength $changed] new or resized cells, [dict size $nets] nets to route again"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -118,4 +147,5 @@ check_supplies
 
 report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt router_violations $violations
 report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt patched_pins [llength $pins]
+report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt changed_cells [llength $changed]
 write_db $::env(STAGE_DIR)/5_5_patch.odb

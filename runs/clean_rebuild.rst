@@ -104,7 +104,7 @@ Scan shift, the reset check, the cell check and the partition's floorplan
 check passed on the rebuilt netlists. The top's floorplan check was the last
 step. Because the pull had given ``flow/eco.tcl`` a later date than the
 partition's ECO database, that step began to rebuild the partition's ECO and
-the top. We stopped the run at the top's clock tree, 7 h 13 min after its
+the top. The run was stopped at the top's clock tree, 7 h 13 min after its
 start, so the top's floorplan check has no verdict from this run. The misses
 stand in ``signoff/pending``. They come from the top's route, which the ECO
 stage does not yet absorb with margin. A rebuilt top needs its own ECO pass,

@@ -297,3 +297,51 @@ above), as did ``make scan-shift`` and ``make cells-check``.
      - +3.2
      - 0 pins
      - 591
+
+Port register clocks on the rebuilt route (top-15 to top-17)
+------------------------------------------------------------
+
+The top that ``make signoff`` rebuilds from a clean checkout has its own
+global and detailed routes, and the ECO of top-14 on them missed setup by
+9.4 ps and port skew by 10.5 ps (run record "Clean rebuilds"). Port skew holds
+every register on a port path to within 45.5 ps (5% of the period) of the mean
+clock arrival of all the top's registers. On that route the tree clocked the
+leaf of six of the output buffer's prefetch registers 53 ps before the mean
+at SS, and four other leaves that hold port registers 35 to 38 ps early. The
+setup miss is on ``out_ready``, whose hold repair put buffers at a fanout
+point that the count registers share.
+
+These runs start from the filled database of the clean rebuild and use the
+partition views of that run, at 8 threads like ``make signoff``:
+
+- top-15 delayed every register of an early leaf by a buffer at the leaf's
+  head and fed late leaves from one level higher. Setup came out at +15.9 ps,
+  but hold at FF missed by 11.1 ps on registers of the delayed leaves that
+  are on no port path, and flat timing saw the same miss. It was not taken.
+- top-16 delayed only the port registers' clock pins of a leaf and gave the
+  hold repair 12 ps of setup margin. The ECO left hold 5.4 ps short at FF on
+  the routed database, so the slew patch stage now repairs hold at FF on the
+  extracted routes as well. The machine running top-16 was replaced before
+  its final stage, and its scripts, databases and logs were lost with it.
+  The figures of top-15 and top-16 are the ones noted while they ran.
+- top-17 is top-16 written again with the same rules: a leaf whose port
+  registers come more than 25 ps early gets a BUFx12 (LVT) ahead of those
+  clock pins alone, and a leaf more than 30 ps late whose sinks are at least
+  80% port registers is fed from its parent's input net, where the parent
+  lies within 40 um. A second pass reads the arrivals again.
+
+.. code-block:: text
+
+   [INFO FLW-0087] pass 1: clknet_leaf_127_clk_regs, 6 port registers of 11 sinks from -53.3 ps, delayed
+   [INFO FLW-0088] pass 1: clknet_leaf_143_clk_regs, 14 port registers of 14 sinks from 40.5 ps, fed from net5618
+   [INFO FLW-0087] pass 2: port_clock_net_39605, 6 port registers of 6 sinks from -29.9 ps, delayed
+   [INFO FLW-0089] port register clocks: 5 leaves delayed, 8 raised
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 635 hold buffers.
+   [INFO FLW-0080] 722 new or resized cells, 31017 nets to route again
+   [INFO FLW-0095] hold at FF -0.7 ps on the routed database
+   [INFO FLW-0096] 4 new or resized cells, 8 nets to route again
+
+The ECO routed with no violation, and the patch stage added four hold
+buffers. The final stage read +13.4 ps of setup at SS and +3.0 ps of hold at
+FF.

@@ -1762,8 +1762,6 @@ module kahayan_rbf_tb;
   task automatic core_reset_trial(input real offset_ns, input logic [7:0] address, input bit last, input int probe_edge);
     logic [7:0] byte2;
     logic [7:0] status;
-    longint release_edge;
-    logic [639:0] first_words;
     if (address == REG_TABLE_DATA4) begin
       reg_write(REG_TABLE_ADDR, 8'd3);
     end
@@ -1784,6 +1782,15 @@ module kahayan_rbf_tb;
     if (status != ST_ACCEPTED && status != ST_BUSY) begin
       fail($sformatf("write cut by a core reset answered %02h", status));
     end
+    core_reset_recover((address == REG_TABLE_DATA4) ? REG_TABLE_ADDR : address, last, probe_edge);
+  endtask
+
+  // Checks while rst_n is low, its release, and the register that the cut write aimed at
+  task automatic core_reset_recover(input logic [7:0] address, input bit last, input int probe_edge);
+    logic [7:0] byte2;
+    logic [7:0] status;
+    longint release_edge;
+    logic [639:0] first_words;
 
     // requests while the core is in reset are answered busy
     wait_ring_cycles(6);
@@ -1818,7 +1825,57 @@ module kahayan_rbf_tb;
       join_none
     end
     if (probe_edge > 0) ring_probe_after_reset(probe_edge);
-    reg_expect((address == REG_TABLE_DATA4) ? REG_TABLE_ADDR : address, 8'h00, "register cut by a core reset");
+    reg_expect(address, 8'h00, "register cut by a core reset");
+  endtask
+
+  // COEFFICIENT WRITE CUT
+  // The header of a coefficient write is sent in the read slots of a frame, and
+  // the core reset reaches the partitions before slot 32 of that frame. No
+  // partition has had a free cycle for the write, so it is lost in every one, and
+  // the second pass must come out with the old word. The frame is timed from the
+  // output words: at the full lane rate frames are 40 cycles apart, and a word
+  // offered into the empty buffer leaves 48 cycles after its frame_start.
+  localparam logic [7:0] COEF_CUT_PHASE = 8'd1;   // read often in the case's second pass
+
+  task automatic coef_cut_trial();
+    logic [7:0] byte2;
+    logic [7:0] status;
+    logic [45:0] word;
+    longint arrival;
+    longint previous_arrival;
+    bit previous_valid;
+    if (!coef_known[COEF_CUT_PHASE]) fail_now("bench error: the case leaves the phase of the coefficient cut unwritten");
+    word = ~coef_shadow[COEF_CUT_PHASE];
+    reg_write(REG_COEF_ADDR, COEF_CUT_PHASE);
+    for (int b = 0; b < 5; b++) reg_write(REG_COEF_DATA0 + 8'(b), 8'(word >> (8 * b)));
+
+    // two words offered 40 cycles apart, each into the empty buffer
+    arrival = -1;
+    previous_arrival = -1000;
+    previous_valid = 1'b1;
+    while (arrival < 0) begin
+      @(negedge clk);
+      if (out_valid && !previous_valid) begin
+        if (longint'(cycle) - previous_arrival == 40) arrival = longint'(cycle);
+        previous_arrival = longint'(cycle);
+      end
+      previous_valid = out_valid;
+    end
+
+    // The frame after next starts at arrival + 32 and reads from arrival + 35 to
+    // arrival + 66. The word of the frame between comes at arrival + 40 and waits.
+    ready_window_start = int'(arrival) + 2;
+    ready_window_cycles = 1 << 30;
+    while (longint'(cycle) < arrival + 40) @(negedge clk);
+    ring_single(OP_WRITE, REG_COEF_DATA5, {2'b00, word[45:40]}, byte2, status);
+    if (status != ST_ACCEPTED) fail($sformatf("coefficient write before the cut answered %02h", status));
+    if (longint'(cycle) >= arrival + 56) fail_now("bench error: the coefficient write ended too late for the cut");
+    while (longint'(cycle) < arrival + 56) @(negedge clk);
+    if (!out_valid) fail("no output word was waiting when the core reset came");
+    rst_n = 1'b0;
+    lanes_stop();
+    monitor_on = 1'b0;
+    core_reset_recover(REG_COEF_ADDR, 1'b0, 0);
   endtask
 
   // A read request whose header is sampled at the given rising ring_clk edge
@@ -1859,12 +1916,9 @@ module kahayan_rbf_tb;
       if (lane_first_slot[l] < 0) fail_now("a lane of the case has no marker");
     end
 
-    // out_ready is held low so that the first reset meets out_valid high
-    ready_window_start = int'(cycle) + 2;
-    ready_window_cycles = 1 << 30;
-    wait_cycles(3);
-    for (int i = 0; i < 200 && !out_valid; i++) wait_cycles(1);
-    if (!out_valid) fail("no output word was waiting when the core reset came");
+    // first reset in mid-frame, with an output word waiting
+    coef_cut_trial();
+    ready_window_cycles = 0;
 
     for (int t = 0; t < 24; t++) begin
       core_reset_trial(0.25 * t, (t % 2 == 0) ? REG_GAIN + 8'd44 : REG_TABLE_DATA4, t == 23, (t >= 22) ? t - 18 : 0);

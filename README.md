@@ -24,7 +24,7 @@ Figures come from the runs named in the last column, which are described in `run
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
 | bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks of top-14 and of the partition (`--only bench,mutants`, with the `long_lines` run) |
 | coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` on top-14 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 28 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks of top-14 and, with the `long_lines` run, of the partition (`--only bench,mutants`) |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 29 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks (`--only mutants`) of both levels on the bench with the coefficient write cut (run record "Mutant survivors") |
 | SLVT share | at most 25% of cells | 6.9% partition, 20.5% top, 8.1% block | `make cells-check` on the routed netlists of part-11e and top-14 |
 | cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
 | partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
@@ -43,7 +43,7 @@ Figures come from the runs named in the last column, which are described in `run
 What is open:
 
 - The top as `make signoff` rebuilds it from a clean checkout misses setup by 9.4 ps (`out_ready` into the output buffer's counters), port skew by 10.5 ps at 6 of 401 port registers, and flat timing in both modes (func -19.0 ps setup and -4.8 ps hold, shift -7.7 ps hold). Run top-14, routed stage by stage from the database of top-8, passes all of them. The rebuilt top needs its own ECO pass, which has not been run. That run also gave no verdict for the top's floorplan check (run record "Clean rebuilds").
-- Mutant survivors: two of the top's draw cannot be seen from the ports, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section).
+- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section). Neither has a formal proof.
 - The block holds 336,332 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
