@@ -109,3 +109,80 @@ start, so the top's floorplan check has no verdict from this run. The misses
 stand in ``signoff/pending``. They come from the top's route, which the ECO
 stage does not yet absorb with margin. A rebuilt top needs its own ECO pass,
 and that has not been run.
+
+Third clean rebuild, uninterrupted
+----------------------------------
+
+We ran ``make signoff THREADS=8`` once more in a fresh clone of commit
+85d601a, with an empty ``build/`` and an empty HOME, on a newly installed
+machine, and let it run to the end. It took 5 h 55 min, of which our own
+checks after the two sign-off runs took 869 s.
+
+.. code-block:: text
+
+   PASS build rbf_part: part-final part-abstract
+   PASS build kahayan_rbf: top-final
+   PASS signoff rbf_part: SIGNOFF PASS rbf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   OPEN signoff kahayan_rbf: SIGNOFF OPEN kahayan_rbf (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+   PASS SCAN rbf_part: 0 failed, 0 open
+   PASS SCAN kahayan_rbf: 0 failed, 0 open
+   PASS RESET_KNOWN kahayan_rbf: 0 failed, 0 open
+   OPEN FLAT_TIMING func/slow: 0 failed, 1 open
+   OPEN FLAT_TIMING func/fast: 0 failed, 1 open
+   PASS FLAT_TIMING shift/slow: 0 failed, 0 open
+   OPEN FLAT_TIMING shift/fast: 0 failed, 1 open
+   PASS CELLS rbf_part: 0 failed, 0 open
+   PASS CELLS kahayan_rbf: 0 failed, 0 open
+   PASS FLOORPLAN rbf_part: 0 failed, 0 open
+   FAIL FLOORPLAN kahayan_rbf: 1 failed, 0 open
+   MAKE SIGNOFF FAIL: 15 items, 1 failed, 4 open
+
+Both levels repeated the second rebuild figure for figure. The partition's
+ECO changed 78 cells and its sign-off read +4.6 ps of setup at SS and +2.7 ps
+of hold at FF, as in part-11e. The top's ECO changed 697 cells, its final
+stage read -7.8 ps of setup (TNS -11.4 ps), and sign-off and flat timing gave
+the same misses as before, which ``signoff/pending`` listed, so they read
+open.
+
+.. list-table:: Stage wall times (s)
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree
+     - global route
+     - detailed route
+     - fill, extraction and ECO
+     - final, GDS, views
+     - sign-off
+   * - ``rbf_part``
+     - 827
+     - 507
+     - 388
+     - 3,501
+     - 4,281
+     - 509
+     - 1,708 (beside the top's build)
+   * - ``kahayan_rbf``
+     - 477
+     - 304
+     - 785
+     - 1,922
+     - 2,790 (with the slew patch)
+     - 226
+     - 3,894
+
+The one failure is our own floorplan check on the top's final database:
+
+.. code-block:: text
+
+   FAIL floorplan/kahayan_rbf/scan_chains: chain 16 ends at no port after 1215 flops, chain 17 ends at no port after 51 flops, 1917 scan flops on no chain, chains on clk hold 51 to 1215 flops
+
+The check follows a chain from each flop's output through buffers and
+inverters to the next scan input, but only eight cells deep. CI runs it on
+the placed database, where that is enough. After the ECO's hold repair a scan
+path of the top holds a longer string of hold buffers, and the trace stopped
+there. The scan shift simulation on the same netlist passed every chain. The
+trace now goes up to 64 cells deep, and on the same database the check
+passes (chains of 1,591, 1,592 and 63 flops on ``clk`` and ``ring_clk``),
+while its bad-input run still fails on every planted fault.

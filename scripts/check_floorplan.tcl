@@ -355,7 +355,7 @@ proc repeater_output {inst} {
 proc chain_stops {net} {
   global scan_flops
   set nets [list $net]
-  for {set depth 0} {[llength $nets] && $depth < 8} {incr depth} {
+  for {set depth 0} {[llength $nets] && $depth < 64} {incr depth} {
     set stops {}
     set further {}
     foreach net $nets {
