@@ -417,6 +417,83 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,397
      - 4,185
      - ``clean_rebuild.rst``
+   * - clean-3
+     - rbf_part
+     - make signoff from a clean checkout, sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +2.7
+     - 0
+     - 0 router violations
+     - 76,541
+     - 10,940
+     - ``clean_rebuild.rst``
+   * - clean-3
+     - kahayan_rbf
+     - make signoff from a clean checkout, sign-off (SIGNOFF OPEN, slack and port skew pending)
+     - -9.4
+     - -14.5
+     - +1.2
+     - 0
+     - 0 router violations
+     - 30,397
+     - 4,185
+     - ``clean_rebuild.rst``
+   * - top-15
+     - kahayan_rbf
+     - timing ECO on clean-3's route with whole leaves moved, final stage (not taken)
+     - +15.9
+     - 0
+     - -11.1
+     - 0
+     -
+     -
+     -
+     - ``top_timing_eco.rst``
+   * - top-16
+     - kahayan_rbf
+     - timing ECO on clean-3's route with port register pins delayed (lost before its final stage)
+     -
+     -
+     - -5.4
+     - 0
+     -
+     -
+     -
+     - ``top_timing_eco.rst``
+   * - top-17
+     - kahayan_rbf
+     - timing ECO on clean-3's route with port register pins delayed, slew and hold patch, sign-off up to its DRC step
+     - +13.4
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations
+     - 30,427
+     - 4,188
+     - ``top_timing_eco.rst``
+   * - clean-4
+     - rbf_part
+     - make signoff from a clean checkout, sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +2.7
+     - 0
+     - 0 router violations
+     - 76,541
+     - 10,940
+     - ``clean_rebuild.rst``
+   * - clean-4
+     - kahayan_rbf
+     - make signoff from a clean checkout with the top-17 ECO, sign-off (SIGNOFF PASS); flat hold misses
+     - +15.9
+     - 0
+     - +0.25
+     - 0
+     - 0 router violations
+     - 30,427
+     - 4,188
+     - ``clean_rebuild.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -186,3 +186,117 @@ there. The scan shift simulation on the same netlist passed every chain. The
 trace now goes up to 64 cells deep, and on the same database the check
 passes (chains of 1,591, 1,592 and 63 flops on ``clk`` and ``ring_clk``),
 while its bad-input run still fails on every planted fault.
+
+Fourth clean rebuild, with the port register clock step (clean-4)
+-----------------------------------------------------------------
+
+We ran ``make signoff THREADS=8`` in a fresh clone of commit 8e08725, with an
+empty ``build/`` and an empty HOME, on a newly installed machine of 15 cores
+and 48 GB. This commit carries the top ECO of top-17 (run record "Top timing
+ECO", section "Port register clocks on the rebuilt route") and the floorplan
+check that follows a scan chain 64 cells deep. The run took 4 h 36 min, with
+a peak of 28.3 GB in the partition's detailed route.
+
+.. code-block:: text
+
+   PASS build rbf_part: part-final part-abstract
+   PASS build kahayan_rbf: top-final
+   PASS signoff rbf_part: SIGNOFF PASS rbf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS signoff kahayan_rbf: SIGNOFF PASS kahayan_rbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS SCAN rbf_part: 0 failed, 0 open
+   PASS SCAN kahayan_rbf: 0 failed, 0 open
+   PASS RESET_KNOWN kahayan_rbf: 0 failed, 0 open
+   PASS FLAT_TIMING func/slow: 0 failed, 0 open
+   OPEN FLAT_TIMING func/fast: 0 failed, 1 open
+   PASS FLAT_TIMING shift/slow: 0 failed, 0 open
+   OPEN FLAT_TIMING shift/fast: 0 failed, 1 open
+   PASS CELLS rbf_part: 0 failed, 0 open
+   PASS CELLS kahayan_rbf: 0 failed, 0 open
+   PASS FLOORPLAN rbf_part: 0 failed, 0 open
+   PASS FLOORPLAN kahayan_rbf: 0 failed, 0 open
+   MAKE SIGNOFF OPEN: 15 items, 0 failed, 2 open
+
+The partition repeated part-11e and clean-3 figure for figure (78 ECO cells,
++4.6 ps of setup at SS, +2.7 ps of hold at FF). The top's ECO repeated top-17
+line for line (5 leaves delayed, 8 raised, 635 hold buffers, 722 changed
+cells, 4 more in the patch stage), and its final stage read +13.4 ps of setup
+and +3.0 ps of hold. Both levels read SIGNOFF PASS. The sign-off figures:
+
+.. list-table:: Sign-off slack of clean-4 (ps), func mode
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+     - port skew SS / FF (limit 45.5)
+   * - ``rbf_part``
+     - +4.6
+     - +147.8
+     - +3.0
+     - +2.7
+     - 26.1 / 19.7
+   * - ``kahayan_rbf``
+     - +15.9 (output budget), +19.9 at the registers
+     - +116.0 (output budget)
+     - +14.0
+     - +0.25 (``out_ready`` to ``prefetch_count[1]``)
+     - 33.6 / 35.6
+
+Shift mode reads the same hold figures and +648 ps of setup at the top. The
+top's TNS is 0 at every corner; its power on the workload is 207.3 mW and its
+IR drop 1.14% (VDD) and 1.08% (VSS).
+
+Flat timing passes setup in both modes (func +4.6 ps, shift +648.3 ps at the
+slow corner) and misses hold at the fast corner:
+
+.. code-block:: text
+
+   OPEN flat_timing/func/fast/hold: WNS -5.9 ps, TNS -20.1 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -7.6 ps, TNS -38.1 ps, extracted parasitics
+
+Three endpoints miss in func mode, all from ``out_ready`` into the output
+buffer's counters (``prefetch_count[1]`` -5.9 ps, ``total_count[1]`` -5.7 ps,
+``prefetch_count[2]`` -2.3 ps). Shift mode adds ``ring_rst_n`` into the first
+stage of its core-side synchronizer (-1.2 ps). The port budgets are taken
+against the register whose clock arrives nearest the mean of all the
+registers (``at_mean_arrival`` of the sign-off's SDC helpers). In the flat
+netlist that mean includes the partitions' 47,516 registers, and the register
+chosen for it is clocked at 419.4 ps at FF, 35 ps before the mean of the
+top's own registers (454.9 ps), which the top's sign-off uses. An input that
+the top's sign-off holds with +0.25 ps thus starts 35 ps earlier in flat
+timing, and the ECO's hold margin on ``out_ready`` is smaller than that. Top-14 met flat hold only because its ECO gave these ports
+wider margins on another route. The misses stand in ``signoff/pending``;
+an ECO pass that repairs these ports against the flat reference has not been
+run.
+
+.. list-table:: Stage wall times of clean-4 (s)
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree
+     - global route
+     - detailed route
+     - fill, extraction and ECO
+     - final, GDS, views
+     - sign-off
+   * - ``rbf_part``
+     - 837
+     - 442
+     - 390
+     - 3,042
+     - 3,104
+     - 267
+     - 1,155 (beside the top's build)
+   * - ``kahayan_rbf``
+     - 313
+     - 199
+     - 458
+     - 1,320
+     - 2,682 (with the slew patch)
+     - 178
+     - 2,447
+
+Our own checks after the two sign-off runs took 836 s.

@@ -60,5 +60,9 @@ The ten bench runs pass at both levels (14 of 14 items at the top, 13 of 13
 at the partition). Only ``minimum_gap`` changed in simulated cycles, from
 52,691 to 52,855. The ten runs took 26.2 s before and 29.9 s after on the
 top, with the machine shared by a flow run. ``make coverage-top`` gives the
-same lines (976 of 976) and branches (460 of 469) as before. Gate-level
-simulation of the new check has not been run.
+same lines (976 of 976) and branches (460 of 469) as before. In the clean
+rebuild clean-4 (run record "Clean rebuilds"), the top's sign-off ran the
+``minimum_gap`` run with the new check on the synthesized and the final
+netlists (gatesim, from three random starts and from ones) and it passed; the
+mutant draws there repeated 29 of 30 and 20 of 20 at the top, and 30 of 30
+and 19 of 20 at the partition.

@@ -345,3 +345,48 @@ partition views of that run, at 8 threads like ``make signoff``:
 The ECO routed with no violation, and the patch stage added four hold
 buffers. The final stage read +13.4 ps of setup at SS and +3.0 ps of hold at
 FF.
+
+The sign-off command on top-17, with ``signoff/pending`` holding none of the
+top's rows, passed every check that it reached: slack (45 of 45 items), clock
+checks with port skew (16 of 16), gate-level simulation (20 of 20), bench (14
+of 14), IR drop and mutants. The machine was replaced while the run was in
+its DRC step, so top-17 has no verdict of its own, and its flat timing was
+not run. Its scripts were committed, and the fourth clean rebuild (clean-4,
+run record "Clean rebuilds") built the same top line for line and read
+SIGNOFF PASS for it, with +15.9 ps of setup at SS and +0.25 ps of hold at FF.
+Flat timing on that top misses hold at the fast corner by 5.9 ps (func) and
+7.6 ps (shift) on ``out_ready`` and ``ring_rst_n``.
+
+.. list-table:: ECO variants on the rebuilt route
+   :header-rows: 1
+
+   * - run
+     - port register clocks
+     - hold repair setup margin
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - taken
+   * - clean-3
+     - unchanged
+     - none
+     - -7.8 (final stage), -9.4 (sign-off)
+     - +1.2 (sign-off)
+     - no (SIGNOFF OPEN)
+   * - top-15
+     - whole early leaves delayed, late leaves raised
+     - none
+     - +15.9
+     - -11.1
+     - no
+   * - top-16
+     - port register pins of early leaves delayed
+     - 12 ps
+     - not reached
+     - -5.4 on the routed database
+     - lost
+   * - top-17
+     - as top-16, second pass, hold repair at FF in the patch stage
+     - 12 ps
+     - +13.4 (final stage), +15.9 (sign-off of clean-4)
+     - +3.0 (final stage), +0.25 (sign-off of clean-4)
+     - yes

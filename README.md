@@ -4,7 +4,9 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-Both levels are signed off by the `signoff` command: the partition `rbf_part` on its routed database after its timing ECO (run part-11e) and the top `kahayan_rbf` around four placements of it after its own timing ECO and slew patch (run top-14), each with SIGNOFF PASS. Flat timing across the hierarchy meets setup and hold in both modes on their sign-off netlists. The block is **not signed off as a whole**. `make signoff` from a clean checkout reached a verdict at both levels: SIGNOFF PASS for the partition, which it repeated exactly, and SIGNOFF FAIL for the top, whose rebuilt route left the ECO 9.4 ps short of setup and 10.5 ps over the port skew limit, with flat timing missing too (run record "Clean rebuilds"). Those misses stand in `signoff/pending`. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+The routed top of run clean-4, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
+
+Both levels are signed off by the `signoff` command in one `make signoff` from a clean checkout (run clean-4, commit 8e08725): SIGNOFF PASS for the partition `rbf_part` on its routed database after its timing ECO, and SIGNOFF PASS for the top `kahayan_rbf` around four placements of it after its own timing ECO, which moves the port registers' clock leaves toward the mean arrival, and its slew and hold patch. The block is **not signed off as a whole**: flat timing across the hierarchy meets setup in both modes but misses hold at the fast corner by 5.9 ps (func) and 7.6 ps (shift) on `out_ready` and `ring_rst_n`, which stand in `signoff/pending` (run record "Clean rebuilds"). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -12,39 +14,40 @@ Figures come from the runs named in the last column, which are described in `run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | sign-off run of `rbf_part` with `--record` on part-11e (part-11 after its timing ECO); part-11 before the ECO read FAIL, with slack open and a stale pending row |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run of `kahayan_rbf` with `--record` on top-14 (top-8 after its timing ECO and slew patch); top-12 also read SIGNOFF PASS, top-10 before the patch SIGNOFF OPEN on one slew pin, top-8 FAIL; the top rebuilt by `make signoff` from a clean checkout read SIGNOFF FAIL (slack, port skew) |
-| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS (-22.1 ps before the ECO) | part-11e, sign-off |
-| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-6.9 and -5.3 ps before the ECO) | part-11e, sign-off |
-| setup at 1.1 GHz, top | 0 ps | +5.4 ps at SS, on an output budget (+18.6 ps at the registers; -33.9 ps on top-8, before the ECO) | top-14, sign-off |
-| hold, top | 0 ps | +5.0 ps at SS, +3.2 ps at FF (-13.8 ps at SS and -5.6 ps at FF on top-8) | top-14, sign-off |
-| port skew at the top's port registers | 45 ps | pass | top-14, sign-off |
-| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), +2.5 ps hold (fast); shift: +674.7 ps setup, +1.0 ps hold (fast) | `make flat-timing` on the sign-off netlists and SPEF of part-11e and top-14; on top-12 hold missed by 2.5 ps (func) and 4.1 ps (shift) |
-| output interval at the full input rate | at most 40 cycles | 40 cycles | sign-off bench check of `kahayan_rbf` |
-| latency beyond the focusing delay | at most 192 cycles | 123 cycles | sign-off bench check of `kahayan_rbf` |
-| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition) | sign-off bench checks of top-14 and of the partition (`--only bench,mutants`, with the `long_lines` run) |
-| coverage | 90% of lines and of branches | lines 100% (976 of 976), branches 98.1% (460 of 469) | sign-off coverage check of `kahayan_rbf` on top-14 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 29 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off mutants checks (`--only mutants`) of both levels on the bench with the coefficient write cut (run record "Mutant survivors") |
-| SLVT share | at most 25% of cells | 6.9% partition, 20.5% top, 8.1% block | `make cells-check` on the routed netlists of part-11e and top-14 |
-| cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` on the routed netlists |
-| partition utilization | 52% at RTL freeze | 51.9% placed, 54.9% routed | part-11 |
-| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off goals check passes |
-| block aspect ratio | at most 1.5 | 1.36 | top-8 floorplan (top-14 keeps it) |
-| channels between partitions | at most 12 um | 5.2 um | top-8 floorplan |
-| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer | top-8 floorplan |
-| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.26% VDD, 1.22% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | sign-off ir checks of part-11e and top-14 |
-| power on the workload | not limited | 46.4 mW a partition, 207.7 mW the block (TT) | sign-off power checks of part-11e and top-14 |
-| DRC, LVS, routing | no violation | pass at both levels; no router marker | sign-off drc, lvs and routing checks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels (one pin 1.6 ps over on top-10, before the slew patch) | sign-off electrical checks of part-11e and top-14 |
-| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on part-11e and top-14 |
-| control outputs known after reset | every one | 22 signals known | `make reset-known` |
-| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,168 top; 336,332 in the block (routed) | part-11e, top-14 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | clean-4 (`make signoff` from a clean checkout); part-11e and clean-3 gave the same figures |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | clean-4, with the ECO of top-17; clean-3, with the earlier ECO, read SIGNOFF OPEN (setup -9.4 ps, port skew 56.0 ps); top-14, routed stage by stage, read SIGNOFF PASS |
+| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 (-22.1 ps before the ECO) | clean-4, sign-off |
+| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-5.3 ps at FF before the ECO) | clean-4, sign-off |
+| setup at 1.1 GHz, top | 0 ps | +15.9 ps at SS on an output budget (+19.9 ps at the registers), TNS 0 | clean-4, sign-off |
+| hold, top | 0 ps | +14.0 ps at SS, +0.25 ps at FF (`out_ready` into the output buffer's counters) | clean-4, sign-off |
+| port skew at the top's port registers | 45.5 ps | 33.6 ps at SS, 35.6 ps at FF, 0 of 401 over | clean-4, sign-off |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), **-5.9 ps hold** (fast, TNS -20.1 ps); shift: +648.3 ps setup, **-7.6 ps hold** (fast, TNS -38.1 ps) | `make flat-timing` in clean-4; top-14 met all four (+4.6, +2.5, +674.7, +1.0 ps) |
+| output interval at the full input rate | at most 40 cycles | 40 cycles | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
+| latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
+| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); the same runs pass on the synthesized and final netlists (gatesim 20 of 20 at each level) | clean-4, sign-off bench and gatesim checks |
+| coverage | 90% of lines and of branches | top: lines 100% (976 of 976), branches 98.1% (460 of 469); partition: 100% (351 of 351), 96.3% (155 of 161) | clean-4, sign-off coverage checks |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 29 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | clean-4, sign-off mutants checks (run record "Mutant survivors") |
+| SLVT share | at most 25% of cells | 6.9% partition, 21.2% top, 8.2% block | `make cells-check` in clean-4 |
+| cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` in clean-4 |
+| partition utilization | 52% at RTL freeze | 51.9% placed (part-11), 54.9% routed | routed figure from `make floorplan-check` in clean-4 |
+| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off size check of clean-4 |
+| block aspect ratio | at most 1.5 | 1.36 (457.1 x 337.0 um) | `make floorplan-check` in clean-4 |
+| channels between partitions | at most 12 um | 5.2 um | `make floorplan-check` in clean-4 |
+| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer, clear | `make floorplan-check` in clean-4 |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.14% VDD, 1.08% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | clean-4, sign-off ir checks |
+| power on the workload | not limited | 46.4 mW a partition, 207.3 mW the block (TT) | clean-4, sign-off power checks |
+| DRC, LVS, routing | no violation | pass at both levels; no router marker | clean-4, sign-off drc, lvs and routing checks |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels | clean-4, sign-off electrical checks |
+| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` in clean-4 |
+| control outputs known after reset | every one | 22 signals known | `make reset-known` in clean-4 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,427 top; 336,591 in the block (routed) | clean-4 |
 
 What is open:
 
-- The top as `make signoff` rebuilds it from a clean checkout misses setup by 9.4 ps (`out_ready` into the output buffer's counters), port skew by 10.5 ps at 6 of 401 port registers, and flat timing in both modes (func -19.0 ps setup and -4.8 ps hold, shift -7.7 ps hold). Run top-14, routed stage by stage from the database of top-8, passes all of them. The rebuilt top needs its own ECO pass, which has not been run. That run also gave no verdict for the top's floorplan check (run record "Clean rebuilds").
-- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section). Neither has a formal proof.
-- The block holds 336,332 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
+- Flat timing across the hierarchy misses hold at the fast corner on the top of clean-4: func -5.9 ps (TNS -20.1 ps) at three endpoints, all from `out_ready` into the output buffer's counters, and shift -7.6 ps (TNS -38.1 ps) on the same endpoints and on `ring_rst_n` into its core-side synchronizer. The port budgets are taken against the register clocked nearest the mean arrival; in the flat netlist that mean includes the partitions' registers, and the register that stands for it is clocked 35 ps earlier at FF than the top's own mean, while the top's sign-off holds these paths with +0.25 ps. An ECO pass that repairs these ports against the flat reference has not been run. Top-14, on another route, met all four flat figures.
+- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section). Neither has a formal proof, and the sign-off mutant check proved neither equivalent.
+- The block holds 336,591 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
+- The kit-update ECO has not been started.
 
 ## Tools
 
@@ -56,7 +59,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
-| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded partition stage for stage (run record "Clean rebuilds") |
+| `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded runs stage for stage at both levels (run record "Clean rebuilds") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
