@@ -48,8 +48,13 @@ report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format 
 # 12.6 ps on the lanes of the outer partitions and by up to 9.8 ps on the
 # partitions' scan inputs, where this level met it. After a 15 ps margin
 # (run top-12) the lanes still missed by 3.0 ps and the ring reset by 0.8 ps,
-# so the lanes take 20 ps, the scan inputs 15, the core reset 10 and the
-# ring reset 6. out_ready has its own fix below.
+# so the lanes take 20 ps, the scan inputs 15 and the core reset 10. On the
+# top that make signoff rebuilt from a clean checkout (run clean-4), this
+# level met hold with 0.3 ps from out_ready into the output buffer's counters
+# and 6.7 ps from ring_rst_n into its core-side synchronizer, and flat timing
+# missed them by up to 7.6 ps and 1.2 ps. Flat timing placed their external
+# delay 6.2 ps (func) and 7.9 ps (shift) earlier at FF, so both ports take
+# 14 ps.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
@@ -67,7 +72,7 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   set_input_delay {*}$core -min -20 [get_ports $outer_lanes]
   set_input_delay {*}$core -min -15 $partition_scan
   set_input_delay {*}$core -min -10 [get_ports rst_n]
-  set_input_delay {*}$core -min -6 [get_ports ring_rst_n]
+  set_input_delay {*}$core -min -14 [get_ports {out_ready ring_rst_n}]
 
   # The outer partitions' clock pins end the tree's longest branches, and a
   # path from the top's registers into u_part3 missed hold in flat timing by
