@@ -50,11 +50,10 @@ report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format 
 # (run top-12) the lanes still missed by 3.0 ps and the ring reset by 0.8 ps,
 # so the lanes take 20 ps, the scan inputs 15 and the core reset 10. On the
 # top that make signoff rebuilt from a clean checkout (run clean-4), this
-# level met hold with 0.3 ps from out_ready into the output buffer's counters
-# and 6.7 ps from ring_rst_n into its core-side synchronizer, and flat timing
-# missed them by up to 7.6 ps and 1.2 ps. Flat timing placed their external
-# delay 6.2 ps (func) and 7.9 ps (shift) earlier at FF, so both ports take
-# 14 ps.
+# level met hold with 6.7 ps from ring_rst_n into its core-side synchronizer
+# and flat timing missed it by 1.2 ps, since flat timing placed the external
+# delay 7.9 ps earlier at FF in shift mode. The ring reset takes 14 ps.
+# out_ready has its own fix below.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
@@ -72,7 +71,7 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   set_input_delay {*}$core -min -20 [get_ports $outer_lanes]
   set_input_delay {*}$core -min -15 $partition_scan
   set_input_delay {*}$core -min -10 [get_ports rst_n]
-  set_input_delay {*}$core -min -14 [get_ports {out_ready ring_rst_n}]
+  set_input_delay {*}$core -min -14 [get_ports ring_rst_n]
 
   # The outer partitions' clock pins end the tree's longest branches, and a
   # path from the top's registers into u_part3 missed hold in flat timing by
@@ -275,6 +274,36 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
       -buffer_name ready_hold_$index -net_name ready_hold_net_$index
     incr index
   }
+
+  # The same top met hold from out_ready with 0.3 ps at prefetch_count[1], and
+  # flat timing missed it by 7.6 ps. A port margin of 14 ps in the hold repair
+  # (run top-18) put buffers after the shared fanout point again, and the
+  # counters then missed setup by 17.3 ps. Each D pin that out_ready reaches
+  # gets up to three buffers of its own instead, while it is short of the
+  # margin at FF and keeps 45 ps of setup at SS.
+  set_input_delay {*}$core -min -14 [get_ports out_ready]
+  set delayed_pins 0
+  set ready_buffers 0
+  foreach pin [get_fanout -from [get_ports out_ready] -flat -endpoints_only] {
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    for {set step 0} {$step < 3} {incr step} {
+      if {[get_property $pin slack_min] >= 3 || [get_property $pin slack_max] < 45} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name ready_delay_$ready_buffers -net_name ready_delay_net_$ready_buffers
+      incr ready_buffers
+    }
+    if {$step > 0} {
+      incr delayed_pins
+    }
+    utl::info FLW 90 [format "%s: %d buffers, hold %.1f ps with the margin, setup %.1f ps" \
+      [get_full_name $pin] $step [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  set_input_delay {*}$core -min 0 [get_ports out_ready]
+  utl::info FLW 91 "output ready hold: $ready_buffers buffers on $delayed_pins pins"
 }
 
 set changed {}

@@ -261,15 +261,15 @@ buffer's counters (``prefetch_count[1]`` -5.9 ps, ``total_count[1]`` -5.7 ps,
 ``prefetch_count[2]`` -2.3 ps). Shift mode adds ``ring_rst_n`` into the first
 stage of its core-side synchronizer (-1.2 ps). The port budgets are taken
 against the register whose clock arrives nearest the mean of all the
-registers (``at_mean_arrival`` of the sign-off's SDC helpers). In the flat
-netlist that mean includes the partitions' 47,516 registers, and the register
-chosen for it is clocked at 419.4 ps at FF, 35 ps before the mean of the
-top's own registers (454.9 ps), which the top's sign-off uses. An input that
-the top's sign-off holds with +0.25 ps thus starts 35 ps earlier in flat
-timing, and the ECO's hold margin on ``out_ready`` is smaller than that. Top-14 met flat hold only because its ECO gave these ports
-wider margins on another route. The misses stand in ``signoff/pending``;
-an ECO pass that repairs these ports against the flat reference has not been
-run.
+registers (``at_mean_arrival`` of the sign-off's SDC helpers). The top's
+sign-off takes ``u_depth_gain.queue_gain[57]``, clocked at 425.6 ps at FF. In
+the flat netlist the mean includes the partitions' 47,516 registers, and the
+register chosen is one of ``u_part3``, clocked at 419.4 ps in func mode and
+417.7 ps in shift mode. The inputs thus start 6.2 ps and 7.9 ps earlier in
+flat timing, while the top's sign-off holds ``out_ready`` into
+``prefetch_count[1]`` with +0.3 ps and ``ring_rst_n`` into its synchronizer
+with +6.7 ps. Top-14 met flat hold only because its ECO gave these ports
+wider margins on another route. The misses stand in ``signoff/pending``.
 
 .. list-table:: Stage wall times of clean-4 (s)
    :header-rows: 1
