@@ -278,21 +278,53 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   # The same top met hold from out_ready with 0.3 ps at prefetch_count[1], and
   # flat timing missed it by 7.6 ps. A port margin of 14 ps in the hold repair
   # (run top-18) put buffers after the shared fanout point again, and the
-  # counters then missed setup by 17.3 ps. Each D pin that out_ready reaches
-  # gets up to three buffers of its own instead, while it is short of the
-  # margin at FF and keeps 45 ps of setup at SS.
+  # counters then missed setup by 17.3 ps. Buffers at the D pins alone (run
+  # top-19) left total_count[2] with no room for one. Each D pin that
+  # out_ready reaches and that is short of the margin at FF now gets up to
+  # three buffers of its own, each on the pin nearest the register, along its
+  # worst hold path, that keeps 45 ps of setup at SS.
   set_input_delay {*}$core -min -14 [get_ports out_ready]
   set delayed_pins 0
   set ready_buffers 0
-  foreach pin [get_fanout -from [get_ports out_ready] -flat -endpoints_only] {
-    if {[get_property $pin lib_pin_name] ne "D"} {
+  foreach endpoint [get_fanout -from [get_ports out_ready] -flat -endpoints_only] {
+    if {[get_property $endpoint lib_pin_name] ne "D"} {
       continue
     }
     for {set step 0} {$step < 3} {incr step} {
-      if {[get_property $pin slack_min] >= 3 || [get_property $pin slack_max] < 45} {
+      if {[get_property $endpoint slack_min] >= 3} {
         break
       }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+
+      # Walk back along the inputs with the least hold slack
+      set pin $endpoint
+      set target {}
+      for {set depth 0} {$depth < 12} {incr depth} {
+        if {[get_property $pin slack_max] >= 45} {
+          set target $pin
+          break
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1 ||
+            ![regexp {^(AND|OR|NAND|NOR|XOR|XNOR|INV|BUF|AO|OA|AOI|OAI|MAJ)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+          break
+        }
+        set pin {}
+        set worst 1e9
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          set slack [get_property $input slack_min]
+          if {[string is double -strict $slack] && $slack < $worst} {
+            set pin $input
+            set worst $slack
+          }
+        }
+        if {$pin eq ""} {
+          break
+        }
+      }
+      if {$target eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $target] -load_pins $target \
         -buffer_name ready_delay_$ready_buffers -net_name ready_delay_net_$ready_buffers
       incr ready_buffers
     }
@@ -300,7 +332,7 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
       incr delayed_pins
     }
     utl::info FLW 90 [format "%s: %d buffers, hold %.1f ps with the margin, setup %.1f ps" \
-      [get_full_name $pin] $step [get_property $pin slack_min] [get_property $pin slack_max]]
+      [get_full_name $endpoint] $step [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
   }
   set_input_delay {*}$core -min 0 [get_ports out_ready]
   utl::info FLW 91 "output ready hold: $ready_buffers buffers on $delayed_pins pins"
