@@ -77,6 +77,14 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   # path from the top's registers into u_part3 missed hold in flat timing by
   # 3.6 ps. Their checks take 5 ps more hold uncertainty.
   set_clock_uncertainty -hold 13 [get_pins {u_part0/clk u_part3/clk}]
+
+  # The partition's fast view gives its clock-to-output arcs more delay than
+  # the flat netlist's own paths. On run top-19 the arc to psum_data[27] read
+  # 242.3 ps here and 229.8 ps in flat timing, and the beam summer's input
+  # registers, which this level held with +12.2 ps, missed hold in flat
+  # timing by 2.1 ps. The hold repair takes the partitions' arcs with an early
+  # derate of 0.89 in place of 0.95.
+  set_timing_derate -early 0.89 -cell_delay [get_cells u_part*]
 }
 
 # CORE RESET LAUNCH
