@@ -494,6 +494,61 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,427
      - 4,188
      - ``clean_rebuild.rst``
+   * - top-18
+     - kahayan_rbf
+     - timing ECO on clean-4's route with a 14 ps hold margin on out_ready and ring_rst_n, final stage (sign-off stopped)
+     - -17.3
+     - -35.7
+     - +1.8
+     - 0
+     - 0 router violations
+     - 30,439
+     - 4,189
+     - ``top_timing_eco.rst``
+   * - top-19
+     - kahayan_rbf
+     - timing ECO on clean-4's route with out_ready buffers at the D pins, sign-off (SIGNOFF PASS); flat hold misses at the partition outputs (-2.1)
+     - +22.2
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations
+     - 30,436
+     - 4,189
+     - ``top_timing_eco.rst``
+   * - top-20
+     - kahayan_rbf
+     - timing ECO on clean-4's route with out_ready buffers on the first pin that keeps setup, sign-off (SIGNOFF PASS); flat hold misses at the partition outputs (-2.1)
+     - +20.3
+     - 0
+     - +2.9
+     - 0
+     - 0 router violations
+     - 30,435
+     - 4,189
+     - ``top_timing_eco.rst``
+   * - top-21
+     - kahayan_rbf
+     - as top-20 with a derate on the partitions' arcs in the hold repair, sign-off (SIGNOFF PASS); flat hold misses at three outer lanes (-0.0 func, -1.3 shift)
+     - +21.1
+     - 0
+     - +1.6
+     - 0
+     - 0 router violations
+     - 30,471
+     - 4,192
+     - ``top_timing_eco.rst``
+   * - clean-5
+     - both
+     - make signoff from a clean checkout; the partition's ECO was killed when the machine ran out of memory, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_rebuild.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

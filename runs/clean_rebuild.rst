@@ -300,3 +300,24 @@ wider margins on another route. The misses stand in ``signoff/pending``.
      - 2,447
 
 Our own checks after the two sign-off runs took 836 s.
+
+Fifth clean rebuild, stopped (clean-5)
+--------------------------------------
+
+We started ``make signoff THREADS=8`` in a fresh clone of commit 5c7600a,
+whose top ECO gave ``out_ready`` a 14 ps port margin (run record "Top timing
+ECO", section "Flat hold at the output ready port and the partition
+outputs"). While the partition's ECO routed at 28 GB, the sign-off of top-19
+and two timing sessions of ours shared the 48 GB machine, and the kernel
+killed the router:
+
+.. code-block:: text
+
+   Out of memory: Killed process 1538 (openroad.bin) total-vm:29305848kB, anon-rss:28207800kB
+   make[1]: *** [flow/flow.mk:116: build/flow/rbf_part/5_4_eco.odb] Error 1
+   FAIL build rbf_part: see build/checks/signoff/build_rbf_part.log
+
+The partition's sign-off then failed on the missing layout, and we stopped
+the run. Nothing in the repository changed for this. A partition run of
+``make signoff`` needs about 28 GB of its own, so it now runs beside at most
+one top trial.

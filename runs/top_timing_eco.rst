@@ -390,3 +390,141 @@ Flat timing on that top misses hold at the fast corner by 5.9 ps (func) and
      - +13.4 (final stage), +15.9 (sign-off of clean-4)
      - +3.0 (final stage), +0.25 (sign-off of clean-4)
      - yes
+
+Flat hold at the output ready port and the partition outputs
+-------------------------------------------------------------
+
+Flat timing on the top of clean-4 missed hold at FF from ``out_ready`` into
+the output buffer's counters (-5.9 ps func, -7.6 ps shift) and from
+``ring_rst_n`` into its core-side synchronizer (-1.2 ps shift), where the
+top's own sign-off held them with +0.3 ps and +6.7 ps. The port budgets count
+from the register nearest the mean clock arrival. The top's sign-off takes
+``u_depth_gain.queue_gain[57]``, clocked at 425.6 ps at FF, and flat timing
+takes a register of ``u_part3`` clocked at 419.4 ps (func) or 417.7 ps
+(shift), so the external delay starts 6.2 ps and 7.9 ps earlier there. Every
+trial below starts from clean-4's filled route and its partition views, with
+8 threads.
+
+Top-18 gave ``out_ready`` and ``ring_rst_n`` a 14 ps port margin in the ECO's
+hold repair. The repair met the margin, but its buffers sat after the shared
+fanout point of ``out_ready``, and once routed they drove their loads slowly:
+
+.. code-block:: text
+
+   0.0 1213.0 v input external delay
+  25.4 1294.2 v place4519/Y (BUFx6f_ASAP7_75t_SL)
+  48.9 1344.0 v hold9903/Y (BUFx2_ASAP7_75t_R)
+  49.6 1396.0 v hold10171/Y (BUFx2_ASAP7_75t_R)
+       1555.5   data arrival time
+        -17.3   slack (VIOLATED)
+
+The final stage read -17.3 ps of setup at SS (TNS -35.7 ps, three counter
+bits), so its sign-off was stopped.
+
+Top-19 kept the 14 ps margin for ``ring_rst_n`` only. After the hold repair,
+each D pin that ``out_ready`` reaches got up to three buffers of its own while
+it was short of the margin at FF and kept 45 ps of setup at SS (``FLW-0090``,
+6 buffers on 4 pins). The final stage read +24.3 ps of setup and +2.5 ps of
+hold, and the sign-off command read SIGNOFF PASS (30 checks): setup +22.2 ps
+at SS, hold +2.5 ps at FF, port skew 34.5 ps at SS and 36.4 ps at FF, IR drop
+1.14%. Flat timing met hold at every ``out_ready`` and ``ring_rst_n``
+endpoint (``ring_rst_n`` +7.6 ps in shift mode) but now missed it by 2.1 ps
+in both modes at the beam summer's input registers, from the partitions'
+accumulators:
+
+.. code-block:: text
+
+   OPEN flat_timing/func/fast/hold: WNS -2.1 ps, TNS -11.2 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -2.1 ps, TNS -12.4 ps, extracted parasitics
+
+   u_part1/u_accumulator.psum_data[27]  ->  u_beam_summer.input_data[111]   -2.1
+   u_part1/u_accumulator.psum_data[66]  ->  u_beam_summer.input_data[150]   -1.4
+   u_part1/u_accumulator.psum_data[19]  ->  u_beam_summer.input_data[103]   -1.3
+
+The top's sign-off held the same path with +12.2 ps. Its partition arc from
+``u_part1/clk`` to ``psum_data[27]`` reads 242.3 ps in the fast view, while
+flat timing adds up 229.8 ps from the same pin through the partition's clock
+tree, the register and its output buffer, and the top's clock reaches
+``u_part1/clk`` 2.1 ps later in the view. Clean-4 had the same offset on
+these paths, with more hold slack at the top. Two more changes followed:
+
+- Buffers at the D pin alone left ``total_count[2]`` without a buffer, since
+  it has only 33 ps of setup at SS. The loop now walks back from each short
+  D pin along the inputs with the least hold slack, and puts the buffer on
+  the first pin that keeps 45 ps of setup. On top-19's final database this
+  took ``total_count[2]`` from -1.6 to +1.8 ps against the 14 ps margin, by a
+  buffer on a side input of its carry logic (top-20 runs this version).
+- The hold repair reads the partitions' arcs with an early derate of 0.89 in
+  place of 0.95, which brings the view's 242.3 ps to 227.0 ps. On top-19's
+  final database 58 partition output paths then read under 3 ps, the worst
+  at -3.1 ps (``input_data[111]``), against -2.1 ps in flat timing (top-21
+  runs this version).
+
+Top-20 ran the walking loop (8 buffers on 6 pins, ``total_count[2]`` and
+``total_count[3]`` on side inputs) and read SIGNOFF PASS with +20.3 ps of
+setup and +2.9 ps of hold at the final stage (+20.3 ps and +2.9 ps at
+sign-off). Its flat timing repeated top-19's miss at the partition outputs
+(-2.1 ps in both modes), which it does not address.
+
+Top-21 added the early derate on the partitions' arcs. The hold repair
+inserted 675 buffers against top-20's 636, and the ECO changed 770 cells. The
+sign-off command read SIGNOFF PASS (30 checks): setup +21.1 ps at SS, hold
++1.6 ps at FF, port skew 34.1 ps at SS and 35.9 ps at FF. Flat timing now met
+hold at every partition output and at ``out_ready``, but three outer lane
+inputs of ``u_part0`` came out just short:
+
+.. code-block:: text
+
+   OPEN flat_timing/func/fast/hold: WNS -0.0 ps, TNS -0.1 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -1.3 ps, TNS -10.9 ps, extracted parasitics
+
+   lane_data[132]  ->  u_part0/lane_data_q[132]    -1.3 (shift)
+   lane_valid[14]  ->  u_part0/lane_valid_q[14]    -1.3
+   lane_data[149]  ->  u_part0/lane_data_q[149]    -1.3
+
+The top's sign-off holds these paths with +22.5 ps in shift mode (+23.4 ps on
+top-20, where flat timing met them), so flat timing reads them 23.8 ps worse
+than this level. The ECO gives the outer lanes 20 ps of port margin and the
+hold repair 3 ps more, which leaves them at the edge in every run, and the
+reroute of top-21 moved them 0.9 ps. A wider lane margin has not been run, so
+the miss stands in ``signoff/pending``.
+
+.. list-table:: Flat hold at FF (ps) on clean-4's route
+   :header-rows: 1
+
+   * - run
+     - top ECO change
+     - top setup / hold at sign-off
+     - flat func
+     - flat shift
+     - worst flat endpoints
+   * - clean-4
+     - none
+     - +15.9 / +0.25
+     - -5.9
+     - -7.6
+     - ``out_ready``, ``ring_rst_n``
+   * - top-18
+     - 14 ps margin on ``out_ready`` and ``ring_rst_n`` in the hold repair
+     - -17.3 / +1.8 (final stage)
+     - not run
+     - not run
+     -
+   * - top-19
+     - ``ring_rst_n`` margin, ``out_ready`` buffers at the D pins
+     - +22.2 / +2.5
+     - -2.1
+     - -2.1
+     - partition outputs to the beam summer
+   * - top-20
+     - ``out_ready`` buffers on the first pin with 45 ps of setup
+     - +20.3 / +2.9
+     - -2.1
+     - -2.1
+     - partition outputs to the beam summer
+   * - top-21
+     - as top-20, with an early derate of 0.89 on the partitions' arcs
+     - +21.1 / +1.6
+     - -0.0 (TNS -0.1)
+     - -1.3 (TNS -10.9)
+     - outer lanes into ``u_part0``

@@ -6,7 +6,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 The routed top of run clean-4, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
 
-Both levels are signed off by the `signoff` command in one `make signoff` from a clean checkout (run clean-4, commit 8e08725): SIGNOFF PASS for the partition `rbf_part` on its routed database after its timing ECO, and SIGNOFF PASS for the top `kahayan_rbf` around four placements of it after its own timing ECO, which moves the port registers' clock leaves toward the mean arrival, and its slew and hold patch. The block is **not signed off as a whole**: flat timing across the hierarchy meets setup in both modes but misses hold at the fast corner by 5.9 ps (func) and 7.6 ps (shift) on `out_ready` and `ring_rst_n`, which stand in `signoff/pending` (run record "Clean rebuilds"). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+Both levels are signed off by the `signoff` command in one `make signoff` from a clean checkout (run clean-4, commit 8e08725): SIGNOFF PASS for the partition `rbf_part` on its routed database after its timing ECO, and SIGNOFF PASS for the top `kahayan_rbf` around four placements of it after its own timing ECO, which moves the port registers' clock leaves toward the mean arrival, and its slew and hold patch. Since then the top ECO also holds `out_ready`, `ring_rst_n` and the partition outputs against flat timing. Run from clean-4's route with the committed scripts (run top-21), it gives SIGNOFF PASS for the top again, but a whole `make signoff` of the current commit has not been run (clean-5 stopped when the machine ran out of memory). The block is **not signed off as a whole**: flat timing across the hierarchy meets setup in both modes but misses hold at the fast corner by 0.03 ps (func) and 1.3 ps (shift) at three outer lane inputs, which stand in `signoff/pending` (run record "Top timing ECO"). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -15,13 +15,13 @@ Figures come from the runs named in the last column, which are described in `run
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | clean-4 (`make signoff` from a clean checkout); part-11e and clean-3 gave the same figures |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | clean-4, with the ECO of top-17; clean-3, with the earlier ECO, read SIGNOFF OPEN (setup -9.4 ps, port skew 56.0 ps); top-14, routed stage by stage, read SIGNOFF PASS |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | top-21, the committed ECO on clean-4's route; clean-4 (`make signoff` from a clean checkout, with the ECO of top-17) read SIGNOFF PASS too |
 | setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 (-22.1 ps before the ECO) | clean-4, sign-off |
 | hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-5.3 ps at FF before the ECO) | clean-4, sign-off |
-| setup at 1.1 GHz, top | 0 ps | +15.9 ps at SS on an output budget (+19.9 ps at the registers), TNS 0 | clean-4, sign-off |
-| hold, top | 0 ps | +14.0 ps at SS, +0.25 ps at FF (`out_ready` into the output buffer's counters) | clean-4, sign-off |
-| port skew at the top's port registers | 45.5 ps | 33.6 ps at SS, 35.6 ps at FF, 0 of 401 over | clean-4, sign-off |
-| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), **-5.9 ps hold** (fast, TNS -20.1 ps); shift: +648.3 ps setup, **-7.6 ps hold** (fast, TNS -38.1 ps) | `make flat-timing` in clean-4; top-14 met all four (+4.6, +2.5, +674.7, +1.0 ps) |
+| setup at 1.1 GHz, top | 0 ps | +21.1 ps at SS, TNS 0 (clean-4: +15.9 ps) | top-21, sign-off |
+| hold, top | 0 ps | +15.1 ps at SS, +1.6 ps at FF (clean-4: +0.25 ps at FF) | top-21, sign-off |
+| port skew at the top's port registers | 45.5 ps | 34.1 ps at SS, 35.9 ps at FF, 0 of 401 over | top-21, sign-off |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), **-0.03 ps hold** (fast, TNS -0.1 ps); shift: +647.6 ps setup, **-1.3 ps hold** (fast, TNS -10.9 ps) | `make flat-timing` on top-21 and clean-4's partition; clean-4 read -5.9 and -7.6 ps, top-14 met all four (+4.6, +2.5, +674.7, +1.0 ps) |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
 | bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); the same runs pass on the synthesized and final netlists (gatesim 20 of 20 at each level) | clean-4, sign-off bench and gatesim checks |
@@ -44,7 +44,8 @@ Figures come from the runs named in the last column, which are described in `run
 
 What is open:
 
-- Flat timing across the hierarchy misses hold at the fast corner on the top of clean-4: func -5.9 ps (TNS -20.1 ps) at three endpoints, all from `out_ready` into the output buffer's counters, and shift -7.6 ps (TNS -38.1 ps) on the same endpoints and on `ring_rst_n` into its core-side synchronizer. The port budgets are taken against the register clocked nearest the mean arrival; in the flat netlist that mean includes the partitions' registers, and the register that stands for it is clocked 35 ps earlier at FF than the top's own mean, while the top's sign-off holds these paths with +0.25 ps. An ECO pass that repairs these ports against the flat reference has not been run. Top-14, on another route, met all four flat figures.
+- Flat timing across the hierarchy misses hold at the fast corner on the top of top-21: func -0.03 ps (TNS -0.1 ps) and shift -1.3 ps (TNS -10.9 ps), at three outer lane inputs of `u_part0`. Flat timing reads these lanes 23.8 ps worse than the top's sign-off, while the top ECO gives them 20 ps of port margin and 3 ps of repair margin. A wider lane margin has not been run. The earlier misses at `out_ready`, `ring_rst_n` and the partition outputs are met on top-21.
+- The current commit has not been through a whole `make signoff` from a clean checkout. Its partition scripts equal those of clean-4, and its top ECO was run on clean-4's route (top-21). The attempt (clean-5) stopped when the partition's router was killed for lack of memory.
 - Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section). Neither has a formal proof, and the sign-off mutant check proved neither equivalent.
 - The block holds 336,591 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 - The kit-update ECO has not been started.
