@@ -62,3 +62,7 @@ max = 40.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 192.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 154010.0

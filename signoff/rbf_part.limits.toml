@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.027]
 [power]
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_32x46 = 0.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 26200.2
