@@ -10,6 +10,8 @@ PART_ABSTRACT_SDC ?= constraints/rbf_part/views.sdc
 
 PART_DIR = $(FLOW_BUILD)/rbf_part
 TOP_DIR = $(FLOW_BUILD)/kahayan_rbf
+PART_STAMPS = $(PART_DIR)/.stamps
+TOP_STAMPS = $(TOP_DIR)/.stamps
 ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 
 # Partition outline, frozen with the RTL. Run part-9 placed 10,285 um2 of
@@ -40,6 +42,38 @@ define timed
 	  echo "$(2) $$(( $$(date +%s) - start ))" >> $(dir $@)times.txt
 endef
 
+# CONTENT STAMPS
+# $(call content_stamp,STAMP,INPUTS,SETTINGS) writes the hashes of the inputs
+# and the settings into STAMP, but only when they differ from what it holds.
+# A stage takes its stamp in place of its scripts, so new file dates alone
+# rebuild nothing.
+define content_stamp_rule
+FLOW_STAMPS += $(1)
+$(1): private STAMP_SETTINGS = $(strip $(3))
+$(1): $(2) FORCE
+	+@$$(stamp_update)
+endef
+
+content_stamp = $(eval $(call content_stamp_rule,$(1),$(2),$(3)))
+
+# The stamp is written while make expands the recipe, which leaves an empty
+# line, or false when hashing failed. The + makes -n and -q expand it too and
+# then read the stamp's real date, so that they judge the stages as make does.
+# A stamp that -n or -q replace is kept as STAMP.dry and put back with its
+# date when the inputs return to it before the next build, so that a trial
+# such as make -n PART_ROUTED=5_3_fill costs no rerun.
+stamp_dry = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+stamp_update = $(if $(filter 0,$(shell mkdir -p $(@D) && \
+  { printf '%s\n' '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; \
+  elif cmp -s $@.new $@.dry; then mv $@.dry $@ && rm $@.new; \
+  else { [ -z '$(stamp_dry)' ] || [ -f $@.dry ] || [ ! -f $@ ] || mv $@ $@.dry; } && mv $@.new $@; fi && \
+  { [ -n '$(stamp_dry)' ] || rm -f $@.dry; }; echo $$?)),,false)
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: part-synth part-floorplan part-global-place part-place part-ci part-abstract
 .PHONY: top-synth top-floorplan top-place flow-images flow-clean
 
@@ -59,7 +93,10 @@ part-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 
 .PHONY: part-cts part-global-route part-route part-eco part-final
 
-$(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/1_synth.sha,$(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC) \
+  flow/cell_counts.awk,DONT_USE=$(FLOW_DONT_USE))
+
+$(PART_DIR)/1_synth.v: $(PART_STAMPS)/1_synth.sha
 	$(call timed,$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rbf_part/config.mk \
 	  PART_SDC=$(CURDIR)/$(PART_SDC) clean_synth $(ORFS_WORK)/results/asap7/rbf_part/base/1_2_yosys.v > $(PART_DIR)/logs/1_synth.log 2>&1,synth)
 	cp $(ORFS_WORK)/results/asap7/rbf_part/base/1_2_yosys.v $@
@@ -69,49 +106,72 @@ $(PART_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/rbf_part/config.mk $(PART_SDC)
 PART_STAGE = PART_ROUTED=$(PART_ROUTED) SYNTH_NETLIST=$(PART_DIR)/1_synth.v PART_SDC=$(PART_SDC) STAGE_DIR=$(PART_DIR) \
   PART_WIDTH=$(PART_WIDTH) PART_HEIGHT=$(PART_HEIGHT) PART_NORTH_BAND=$(PART_NORTH_BAND)
 
-$(PART_DIR)/2_2_scan.odb: $(PART_DIR)/1_synth.v flow/part_floorplan.tcl flow/part_pdn.tcl \
-  flow/scan_swap.tcl flow/kit.tcl flow/util.tcl flow/checks.tcl
+$(call content_stamp,$(PART_STAMPS)/2_2_scan.sha,$(PART_STAMPS)/1_synth.sha flow/part_floorplan.tcl \
+  flow/part_pdn.tcl flow/scan_swap.tcl flow/kit.tcl flow/util.tcl flow/checks.tcl $(PART_SDC), \
+  PART_WIDTH=$(PART_WIDTH) PART_HEIGHT=$(PART_HEIGHT) PART_NORTH_BAND=$(PART_NORTH_BAND))
+
+$(PART_DIR)/2_2_scan.odb: $(PART_DIR)/1_synth.v $(PART_STAMPS)/2_2_scan.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_floorplan.tcl > $(PART_DIR)/logs/2_floorplan.log 2>&1,floorplan)
 
 FLOW_COMMON = flow/kit.tcl flow/util.tcl flow/checks.tcl flow/report.tcl
 
-$(PART_DIR)/3_1_global_place.odb: $(PART_DIR)/2_2_scan.odb flow/part_global_place.tcl \
-  flow/scan_stitch.tcl $(FLOW_COMMON) $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/3_1_global_place.sha,$(PART_STAMPS)/2_2_scan.sha \
+  flow/part_global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/3_1_global_place.odb: $(PART_DIR)/2_2_scan.odb $(PART_STAMPS)/3_1_global_place.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_global_place.tcl > $(PART_DIR)/logs/3_1_global_place.log 2>&1,global_place)
 
-$(PART_DIR)/3_2_place.odb: $(PART_DIR)/3_1_global_place.odb flow/part_place.tcl $(FLOW_COMMON) \
-  $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/3_2_place.sha,$(PART_STAMPS)/3_1_global_place.sha flow/part_place.tcl \
+  $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/3_2_place.odb: $(PART_DIR)/3_1_global_place.odb $(PART_STAMPS)/3_2_place.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_place.tcl > $(PART_DIR)/logs/3_2_detailed_place.log 2>&1,detailed_place)
 
-$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_2_place.odb flow/part_cts.tcl $(FLOW_COMMON) $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/4_1_tree.sha,$(PART_STAMPS)/3_2_place.sha flow/part_cts.tcl \
+  $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_2_place.odb $(PART_STAMPS)/4_1_tree.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_cts.tcl > $(PART_DIR)/logs/4_1_cts.log 2>&1,cts)
 
-$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/4_1_tree.odb flow/part_cts_repair.tcl $(FLOW_COMMON) $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/4_1_cts.sha,$(PART_STAMPS)/4_1_tree.sha flow/part_cts_repair.tcl \
+  $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/4_1_tree.odb $(PART_STAMPS)/4_1_cts.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_cts_repair.tcl > $(PART_DIR)/logs/4_2_cts_repair.log 2>&1,cts_repair)
 
-$(PART_DIR)/5_1_global_route.odb: $(PART_DIR)/4_1_cts.odb flow/part_global_route.tcl $(FLOW_COMMON) \
-  $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/5_1_global_route.sha,$(PART_STAMPS)/4_1_cts.sha \
+  flow/part_global_route.tcl $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/5_1_global_route.odb: $(PART_DIR)/4_1_cts.odb $(PART_STAMPS)/5_1_global_route.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_global_route.tcl > $(PART_DIR)/logs/5_1_global_route.log 2>&1,global_route)
 
-$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_global_route.odb flow/part_detailed_route.tcl flow/kit.tcl \
-  flow/util.tcl
+$(call content_stamp,$(PART_STAMPS)/5_2_route.sha,$(PART_STAMPS)/5_1_global_route.sha \
+  flow/part_detailed_route.tcl flow/kit.tcl flow/util.tcl)
+
+$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_global_route.odb $(PART_STAMPS)/5_2_route.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_detailed_route.tcl > $(PART_DIR)/logs/5_2_detailed_route.log 2>&1,detailed_route)
 
-$(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb flow/part_fill.tcl flow/kit.tcl
+$(call content_stamp,$(PART_STAMPS)/5_3_fill.sha,$(PART_STAMPS)/5_2_route.sha flow/part_fill.tcl \
+  flow/kit.tcl flow/checks.tcl)
+
+$(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb $(PART_STAMPS)/5_3_fill.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_fill.tcl > $(PART_DIR)/logs/5_3_fill.log 2>&1,fill)
 
 # TIMING ECO
 # The last misses are repaired on the routed database with extracted wires,
 # and every signal wire is routed again.
-$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/5_4_eco.sha,$(PART_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
+  $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb $(PART_STAMPS)/5_4_eco.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
 	$(call timed,ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
@@ -124,7 +184,10 @@ PART_ROUTED ?= 5_4_eco
 PART_FINAL = $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v \
   $(PART_DIR)/rbf_part_slow.spef $(PART_DIR)/rbf_part_typical.spef $(PART_DIR)/rbf_part_fast.spef
 
-$(PART_FINAL) &: $(PART_DIR)/$(PART_ROUTED).odb flow/part_final.tcl $(FLOW_COMMON) $(PART_SDC)
+$(call content_stamp,$(PART_STAMPS)/6_final.sha,$(PART_STAMPS)/$(PART_ROUTED).sha flow/part_final.tcl \
+  $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_FINAL) &: $(PART_DIR)/$(PART_ROUTED).odb $(PART_STAMPS)/6_final.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_final.tcl > $(PART_DIR)/logs/6_1_final_report.log 2>&1,final_report)
 
@@ -138,7 +201,9 @@ PART_LEFS = $(PART_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PART_PLATFORM_DIR)/lef/fakeram_256x64.lef $(PART_PLATFORM_DIR)/lef/fakeram_32x46.lef
 PART_CELL_GDS = $(foreach vt,L R SL,$(PART_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.def
+$(call content_stamp,$(PART_STAMPS)/6_final_gds.sha,$(PART_STAMPS)/6_final.sha)
+
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.def $(PART_STAMPS)/6_final_gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PART_DIR)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART_DIR)
 	$(call timed,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rbf_part \
@@ -149,7 +214,10 @@ $(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.def
 # One session for each corner, from constraints without a driving cell
 PART_VIEWS = $(PART_DIR)/rbf_part.lef $(foreach corner,slow typical fast,$(PART_DIR)/rbf_part_$(corner).lib)
 
-$(PART_VIEWS) &: $(PART_FINAL) flow/part_abstract.tcl $(PART_ABSTRACT_SDC)
+$(call content_stamp,$(PART_STAMPS)/7_abstract.sha,$(PART_STAMPS)/6_final.sha flow/part_abstract.tcl \
+  flow/kit.tcl flow/util.tcl $(PART_ABSTRACT_SDC))
+
+$(PART_VIEWS) &: $(PART_FINAL) $(PART_STAMPS)/7_abstract.sha
 	$(call timed,for corner in slow typical fast; do \
 	  $(PART_STAGE) PART_SDC=$(PART_ABSTRACT_SDC) FLOW_ABSTRACT=1 ABSTRACT_CORNER=$$corner $(OPENROAD_RUN) \
 	  flow/part_abstract.tcl > $(PART_DIR)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
@@ -177,44 +245,67 @@ top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 .PHONY: top-cts top-global-route top-route top-final
 
-$(TOP_DIR)/1_synth.v: $(FLOW_RTL_FILES) flow/kahayan_rbf/config.mk $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/1_synth.sha,$(FLOW_RTL_FILES) flow/kahayan_rbf/config.mk $(TOP_SDC) \
+  flow/cell_counts.awk,DONT_USE=$(FLOW_DONT_USE))
+
+$(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/1_synth.sha
 	$(call timed,$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/kahayan_rbf/config.mk \
 	  TOP_SDC=$(CURDIR)/$(TOP_SDC) clean_synth $(ORFS_WORK)/results/asap7/kahayan_rbf/base/1_2_yosys.v > $(TOP_DIR)/logs/1_synth.log 2>&1,synth)
 	cp $(ORFS_WORK)/results/asap7/kahayan_rbf/base/1_2_yosys.v $@
 	awk -f flow/cell_counts.awk $(ORFS_WORK)/reports/asap7/kahayan_rbf/base/synth_stat.txt \
 	  | tee $(TOP_DIR)/reports/synth_cells.txt
 
+$(call content_stamp,$(TOP_STAMPS)/2_2_scan.sha,$(TOP_STAMPS)/1_synth.sha flow/top_floorplan.tcl \
+  flow/top_pdn.tcl flow/scan_swap.tcl flow/kit.tcl flow/util.tcl flow/checks.tcl $(TOP_SDC))
+
 $(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/1_synth.v $(PART_DIR)/rbf_part.lef $(PART_DIR)/rbf_part_slow.lib \
-  flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_swap.tcl flow/kit.tcl flow/util.tcl flow/checks.tcl
+  $(TOP_STAMPS)/2_2_scan.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1,floorplan)
 
-$(TOP_DIR)/3_2_place.odb: $(TOP_DIR)/2_2_scan.odb flow/top_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) \
-  $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/3_2_place.sha,$(TOP_STAMPS)/2_2_scan.sha flow/top_place.tcl \
+  flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/3_2_place.odb: $(TOP_DIR)/2_2_scan.odb $(TOP_STAMPS)/3_2_place.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1,place)
 
 TOP_VIEWS = $(PART_DIR)/rbf_part_slow.lib $(PART_DIR)/rbf_part_fast.lib
 
-$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_2_place.odb flow/top_cts.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_VIEWS)
+$(call content_stamp,$(TOP_STAMPS)/4_1_cts.sha,$(TOP_STAMPS)/3_2_place.sha flow/top_cts.tcl \
+  $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_2_place.odb $(TOP_VIEWS) $(TOP_STAMPS)/4_1_cts.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_cts.tcl > $(TOP_DIR)/logs/4_1_cts.log 2>&1,cts)
 
-$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_1_cts.odb flow/top_global_route.tcl $(FLOW_COMMON) $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/5_1_global_route.sha,$(TOP_STAMPS)/4_1_cts.sha \
+  flow/top_global_route.tcl $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_1_cts.odb $(TOP_STAMPS)/5_1_global_route.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_global_route.tcl > $(TOP_DIR)/logs/5_1_global_route.log 2>&1,global_route)
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/top_detailed_route.tcl flow/kit.tcl flow/util.tcl
+$(call content_stamp,$(TOP_STAMPS)/5_2_route.sha,$(TOP_STAMPS)/5_1_global_route.sha \
+  flow/top_detailed_route.tcl flow/kit.tcl flow/util.tcl)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb $(TOP_STAMPS)/5_2_route.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_detailed_route.tcl > $(TOP_DIR)/logs/5_2_detailed_route.log 2>&1,detailed_route)
 
-$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb flow/top_fill.tcl flow/kit.tcl flow/checks.tcl
+$(call content_stamp,$(TOP_STAMPS)/5_3_fill.sha,$(TOP_STAMPS)/5_2_route.sha flow/top_fill.tcl \
+  flow/kit.tcl flow/checks.tcl)
+
+$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/5_3_fill.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_fill.tcl > $(TOP_DIR)/logs/5_3_fill.log 2>&1,fill)
 
 # TIMING ECO
 # As for the partition, with the top's port hold margins and a slew repair.
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/5_4_eco.sha,$(TOP_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
+  $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_STAMPS)/5_4_eco.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(TOP_DIR)/logs/5_4_extract.log 2>&1,extract)
 	$(call timed,ECO_LEVEL=kahayan_rbf $(TOP_STAGE) $(OPENROAD_RUN) \
@@ -226,7 +317,10 @@ top-eco: $(TOP_DIR)/5_4_eco.odb
 # SLEW PATCH
 # Load pins that the routes of the ECO left over the slew limit get a buffer
 # each, and only the nets that they split are routed again.
-$(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb flow/extract.tcl flow/slew_patch.tcl $(FLOW_COMMON) $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/5_5_patch.sha,$(TOP_STAMPS)/5_4_eco.sha flow/extract.tcl \
+  flow/slew_patch.tcl $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb $(TOP_STAMPS)/5_5_patch.sha
 	$(call timed,EXTRACT_SOURCE=5_4_eco EXTRACT_SPEF=5_5_patch_before $(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(TOP_DIR)/logs/5_5_extract.log 2>&1,extract)
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
@@ -242,7 +336,10 @@ TOP_ROUTED ?= 5_5_patch
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef
 
-$(TOP_FINAL) &: $(TOP_DIR)/$(TOP_ROUTED).odb flow/top_final.tcl $(FLOW_COMMON) $(TOP_SDC)
+$(call content_stamp,$(TOP_STAMPS)/6_final.sha,$(TOP_STAMPS)/$(TOP_ROUTED).sha flow/top_final.tcl \
+  $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_FINAL) &: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_STAMPS)/6_final.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
 	  flow/top_final.tcl > $(TOP_DIR)/logs/6_1_final_report.log 2>&1,final_report)
 
@@ -257,7 +354,9 @@ TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PART_DIR)/rbf_part.lef
 TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
+$(call content_stamp,$(TOP_STAMPS)/6_final_gds.sha,$(TOP_STAMPS)/6_final.sha)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/6_final_gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
 	$(call timed,if [ -f $(TOP_PART_GDS) ]; then gds="$(TOP_CELL_GDS) $(TOP_PART_GDS)"; empty='fakeram.*'; \
@@ -281,6 +380,19 @@ flow-images:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/rbf_part $(FLOW_BUILD)/kahayan_rbf $(FLOW_BUILD)/orfs
+
+# STAMPS
+# Dating every stamp to 1970 takes the databases in the build folder as built
+# from the checkout. Use it once on a folder from before the stamps, and only
+# when its databases are known to match.
+.PHONY: flow-stamps-adopt stamps-check
+
+flow-stamps-adopt:
+	$(MAKE) --no-print-directory -s $(FLOW_STAMPS)
+	touch -d @0 $(FLOW_STAMPS)
+
+stamps-check:
+	sh tests/stamps/run.sh build/stamps_check
 
 # IR SOURCES
 # Prints the [power] sources of signoff/kahayan_rbf.toml for the current top floorplan
