@@ -263,7 +263,7 @@ signoff:
 # Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's
 # flow and the top's. The steps of a lane run in order, every one of them, and the last line
 # counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap checks-fails reset-known stamps-check
+CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap checks-fails reset-known stamps-check release-kit-fails
 CI_MUTANT_STEPS = mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early
