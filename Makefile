@@ -127,7 +127,7 @@ scan-shift: $(CELL_MODELS)
 reset-known: $(CELL_MODELS)
 	CHECK_WORK=$(CHECKS_BUILD)/reset_known CHECK_MODELS=$(CELL_MODELS) $(CHECK_RUN) tclsh scripts/reset_known.tcl
 
-# One session for each mode and corner. Setup is judged at the slow corner, hold at the fast one.
+# One session for each mode and corner, each judging setup and hold.
 # A session is cut at 30 minutes and 16 GB. With parasitics on the placed netlists, whose clock
 # nets have no tree yet, one session grew to 24 GB in 36 minutes without a result.
 FLAT_TIMING_LIMIT = 1800

@@ -44,47 +44,27 @@ report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format 
 # TOP PORT HOLD MARGINS
 # Flat timing counts the port budgets from the mean clock arrival of every
 # register in the block, the partitions' included, and this level sees only
-# its own. On the routed top of run top-8, flat timing missed hold by up to
-# 12.6 ps on the lanes of the outer partitions and by up to 9.8 ps on the
-# partitions' scan inputs, where this level met it. After a 15 ps margin
-# (run top-12) the lanes still missed by 3.0 ps and the ring reset by 0.8 ps,
-# so the lanes take 20 ps, the scan inputs 15 and the core reset 10. On the
-# top that make signoff rebuilt from a clean checkout (run clean-4), this
-# level met hold with 6.7 ps from ring_rst_n into its core-side synchronizer
-# and flat timing missed it by 1.2 ps, since flat timing placed the external
-# delay 7.9 ps earlier at FF in shift mode. The ring reset takes 14 ps.
-# out_ready has its own fix below.
+# its own. On the top of run top-21 the flat reference came 8.7 ps (func) and
+# 10.7 ps (shift) earlier at FF. With the views of run views-2 the lanes read
+# up to 7.5 ps and the partitions' scan inputs up to 5.7 ps better here than
+# in flat timing, so they take 8 and 6 ps of margin. The core reset and the
+# ring reset reach top registers only and keep the 10 and 14 ps that runs
+# top-12 and clean-4 showed they need. out_ready has its own fix below.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
-  set outer_lanes {}
-  for {set lane 0} {$lane < 64} {incr lane} {
-    if {$lane >= 16 && $lane < 48} {
-      continue
-    }
-    lappend outer_lanes "lane_valid\[$lane\]"
-    for {set bit 0} {$bit < 10} {incr bit} {
-      lappend outer_lanes "lane_data\[[expr {10 * $lane + $bit}]\]"
-    }
-  }
   set partition_scan [get_ports {scan_in[*]} -filter "name != scan_in[16] && name != scan_in[17] && name != scan_in[18]"]
-  set_input_delay {*}$core -min -20 [get_ports $outer_lanes]
-  set_input_delay {*}$core -min -15 $partition_scan
+  set_input_delay {*}$core -min -8 [get_ports {lane_valid[*] lane_data[*]}]
+  set_input_delay {*}$core -min -6 $partition_scan
   set_input_delay {*}$core -min -10 [get_ports rst_n]
   set_input_delay {*}$core -min -14 [get_ports ring_rst_n]
 
-  # The outer partitions' clock pins end the tree's longest branches, and a
-  # path from the top's registers into u_part3 missed hold in flat timing by
-  # 3.6 ps. Their checks take 5 ps more hold uncertainty.
-  set_clock_uncertainty -hold 13 [get_pins {u_part0/clk u_part3/clk}]
-
-  # The partition's fast view gives its clock-to-output arcs more delay than
-  # the flat netlist's own paths. On run top-19 the arc to psum_data[27] read
-  # 242.3 ps here and 229.8 ps in flat timing, and the beam summer's input
-  # registers, which this level held with +12.2 ps, missed hold in flat
-  # timing by 2.1 ps. The hold repair takes the partitions' arcs with an early
-  # derate of 0.89 in place of 0.95.
-  set_timing_derate -early 0.89 -cell_delay [get_cells u_part*]
+  # The fast view's clock-to-output arcs are the partition's early arrivals,
+  # read at a lumped load, and at the partitions' outputs this level read hold
+  # up to 5.4 ps better than flat timing (views-2 on top-21). Over the
+  # shortest arcs of about 240 ps that is 2.3%, so the hold repair takes them
+  # with an early derate of 0.925 in place of 0.95.
+  set_timing_derate -early 0.925 -cell_delay [get_cells u_part*]
 }
 
 # CORE RESET LAUNCH

@@ -105,16 +105,20 @@ if {$top_spef ne ""} {
 }
 
 # SLACK
-# Setup is judged at the slow corner and hold at the fast one.
-set check [dict get {slow setup fast hold} $corner]
-set side [dict get {setup max hold min} $check]
-set worst [worst_slack -$side]
-set total [total_negative_slack -$side]
-if {$worst eq "" || ![string is double -strict $worst]} {
-  give_up $key/$check "no $check slack found"
+# Both checks at both corners, since the partition's views give each arc one delay, which at the
+# top serves setup and hold alike.
+set paths [open [expr {[info exists ::env(CHECK_PATHS)] ? $::env(CHECK_PATHS) : "/dev/null"}] w]
+foreach check {setup hold} {
+  set side [dict get {setup max hold min} $check]
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {$worst eq "" || ![string is double -strict $worst]} {
+    give_up $key/$check "no $check slack found"
+  }
+  puts $paths [sta::redirect_string_begin; report_checks -path_delay $side -group_path_count 3 \
+    -format full_clock_expanded -digits 1; sta::redirect_string_end]
+  result $key/$check [expr {$worst >= 0}] [format "WNS %.1f ps, TNS %.1f ps, %s" $worst $total $parasitics]
 }
-report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 \
-  > [expr {[info exists ::env(CHECK_PATHS)] ? $::env(CHECK_PATHS) : "/dev/null"}]
-result $key/$check [expr {$worst >= 0}] [format "WNS %.1f ps, TNS %.1f ps, %s" $worst $total $parasitics]
+close $paths
 
 verdict

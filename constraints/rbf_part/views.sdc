@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_load 4 [all_outputs]   ;# about 20 um of top wire and one register input
 
 # DERATES
-# The 5% derate is left to the top, which applies it to the partition's arcs. The history and
+# The top derates the views' delay arcs by 5% as its own cells, and the view session adds 5% to
+# the setup and hold arcs of the inputs, which no derate at the top reaches. The history and
 # coefficient SRAMs have typical views only, so their delays take 10% each way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
