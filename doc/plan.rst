@@ -906,6 +906,62 @@ delay at the block edge, which leaves about 260 ps for the top's port buffer
 and the few microns to the partition pin.
 
 
+Partition timing views
+======================
+
+The top times each placement of ``rbf_part`` by a Liberty view per corner,
+written from the routed partition in a session of its own. The stock writer
+gives each output one clock-to-output table over load and each input scalar
+setup and hold arcs. Against flat timing (both netlists with their extracted
+parasitics) this made the top read the partitions too kindly in three ways
+(run record "Partition views against flat timing"):
+
+* A derate at the top scales delay arcs only. The inputs' setup and hold arcs
+  left out the partition's own 5%, about 15 ps on a lane input at FF.
+* The input arcs are read at sharp edges, while the top brought 140 to 960 ps
+  of slew at SS to the coefficient and frame inputs, whose pins had no limit.
+* Each output's arc is the late arrival. At FF the early arrival at
+  ``psum_data[27]`` comes 11 ps sooner, because the kit gives pin
+  capacitance as a range.
+
+The view session therefore computes the inputs' arcs again from the
+partition's own timing with the 5% derate. Hold is read with sharp edges, which
+is the safe side, and setup at a slew budget of 40 ps on the lanes and 100 ps
+on every other input. The budget goes into the view as each input's
+``max_transition``, so that the top's repair holds its wires to it. The fast
+view's outputs take their early arrivals, and every arc is read at the slew
+that the top's tree brings to the clock pins (25 ps at FF, 32 ps at SS). The
+slow view keeps the late outputs for setup, so that hold at SS reads up to
+31 ps too well at the partitions' outputs at the top. Flat timing judges hold
+at SS as well, and found its worst SS hold inside a partition (+3.1 ps, run
+top-21).
+
+What remains is sized into the top's timing ECO. Flat timing takes the port
+budgets from the mean clock arrival of every register in the block, and the
+top from its own registers only, which at FF puts the flat reference 8.7 ps
+(``func``) and 10.7 ps (``shift``) earlier. The worst residual, the top's slack
+less the flat one, with the new views on the routed top of run top-21 is:
+
+.. list-table:: Hold at FF, view against flat timing
+   :header-rows: 1
+
+   * - ports
+     - residual
+     - top ECO
+   * - lanes
+     - 7.5 ps (``shift``)
+     - 8 ps hold margin
+   * - partition scan inputs
+     - 5.7 ps (``shift``)
+     - 6 ps hold margin
+   * - ``psum_`` and ``stat_`` outputs
+     - 5.4 ps
+     - early derate 0.925 on the partitions' arcs (0.95 less 5.4 ps over 240 ps)
+   * - frame, state-load and coefficient inputs
+     - none (the view reads 0.1 ps or more worse)
+     - none
+
+
 Floorplan
 =========
 
