@@ -227,7 +227,8 @@ fi > $(SIGNOFF_LOGS)/build_$(1).verdicts
 endef
 
 define signoff_level
-$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+/usr/bin/time -a -o $(SIGNOFF_LOGS)/memory.txt -f "signoff $(1) %e s %M kB" \
+  $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
 case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *) word=FAIL;; esac; \
 echo "$$word signoff $(1): $$verdict" > $(SIGNOFF_LOGS)/$(1).verdicts
@@ -235,8 +236,11 @@ endef
 
 .PHONY: signoff
 
+# The machine's used memory is sampled every 30 s while the run lasts.
 signoff:
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && date +%s > $(SIGNOFF_LOGS)/start
+	@{ while sleep 30; do free -m | awk '/^Mem:/ {print $$3}'; done > $(SIGNOFF_LOGS)/used_mb.txt & \
+	  echo $$! > $(SIGNOFF_LOGS)/sampler.pid; }
 	@$(call signoff_build,rbf_part,$(SIGNOFF_PART_TARGETS))
 	@{ $(call signoff_level,rbf_part); } & \
 	{ $(call signoff_build,kahayan_rbf,$(SIGNOFF_TOP_TARGETS)); } & \
@@ -254,6 +258,9 @@ signoff:
 	  fi; \
 	  cat $(SIGNOFF_LOGS)/$$step.verdicts >> $(SIGNOFF_LOGS)/verdicts; \
 	done
+	@kill $$(cat $(SIGNOFF_LOGS)/sampler.pid)
+	@echo "make signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start)) / 60 )) min, peak used memory \
+	  $$(sort -n $(SIGNOFF_LOGS)/used_mb.txt | tail -n 1) MB" | tee $(SIGNOFF_LOGS)/wall.txt
 	@cat $(SIGNOFF_LOGS)/verdicts
 	@awk '{count[$$1]++} END {word = count["FAIL"] ? "FAIL" : count["OPEN"] ? "OPEN" : "PASS"; \
 	  printf "MAKE SIGNOFF %s: %d items, %d failed, %d open\n", word, NR, count["FAIL"], count["OPEN"]; \

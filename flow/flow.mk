@@ -32,7 +32,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *x2p*_ASAP7* *x5p*_ASAP7* *x6p*_ASAP7* 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(FLOW_THREADS) RTL_DIR=$(CURDIR)/$(FLOW_RTL) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# Each tool run appends its wall time and peak memory to its level's memory.txt
 OPENROAD_RUN = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+  /usr/bin/time -a -o $(if $(filter $(FLOW_BUILD)/%,$@),$(dir $@),$(FLOW_BUILD)/)memory.txt -f "$(notdir $@) %e s %M kB" \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # Appends the stage's wall time in seconds to its level's times.txt
