@@ -746,6 +746,12 @@ No frame of a line is therefore later than the first, and the first frame's
 column bounds the latency, with 68 cycles of margin. At a line change the
 minimum start keeps the state load out of this budget.
 
+The bench found one frame that this argument does not cover. In ``wraps``
+(seed 1) output 142 (line 1, ``m`` 146) starts its frame 80 cycles after its
+trigger sample, a latency of 129 cycles, which is 5 over the first frame's
+column and within the 192-cycle bound. The frames of that line come 45 to 48
+cycles apart, each on its own condition, and the cause has not been traced.
+
 In the sign-off run of ``kahayan_rbf`` the bench measures a largest latency
 of 123 cycles (``bench_latency_cycles``), one under the budget, and a mean output interval of 40
 cycles (``bench_output_interval_cycles``, limit 40).
@@ -1198,7 +1204,11 @@ Verification
 The bit-exact model comes first, and the bench checks every output word of
 ``kahayan_rbf`` against the model's expected words. A word that the model marks
 as don't care, because one of its taps reads a lane position that was never
-written, is skipped and counted. The bench has ten runs.
+written, is skipped and counted. Every word that is offered into an empty
+output buffer (``out_valid`` low in the cycle before) must come at least 40
+cycles after the word of the frame before, when that word was offered the same
+way, and is held to the latency bound in every run except ``realign``. The
+bench has ten runs.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1284,11 +1294,13 @@ written first, and the write rules above leave that choice free. Each lane
 writes its own addresses and its written count follows its own writes, so the
 order changes no history word and no count, only the cycle in which a count
 advances. The 40-cycle write wait of the latency budget holds from any
-pointer. With the mutant applied by hand to a copy of the RTL, ``wraps`` (seed
-1) moved frames 61 to 86 by 3 to 11 cycles, and every other run gave the same
-``frame_start`` cycles, with every word and its order unchanged. No bench
-check can see this, because the specification fixes no output cycle, and we
-have no formal proof.
+pointer. With the mutant applied by hand to a copy of the RTL (seed 1),
+``workload`` moved the 150 frames of line 0 by one cycle and ``wraps`` moved
+154 of its 332 frames by -10 to +23 cycles, with every word and its order
+unchanged (run record "Mutant survivors", Output timing). The bench holds
+every word that it can time to the latency bound and the 40-cycle frame
+spacing, and the mutant's words meet both, so no check that this
+specification supports can see it, and we have no formal proof.
 
 .. list-table:: Results
    :header-rows: 1

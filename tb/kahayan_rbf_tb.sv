@@ -11,6 +11,7 @@ module kahayan_rbf_tb;
   localparam int MAX_LINES = 32;
   localparam int LATENCY_LIMIT = 192;
   localparam real INTERVAL_LIMIT = 40.0;
+  localparam int FRAME_SPACING = 40;      // least distance of two frames of a line
   localparam int FIFO_WORDS = 256;
   localparam int CASE_FORMAT = 2;
   localparam int PARAM_SLOTS = 16;
@@ -1089,7 +1090,20 @@ module kahayan_rbf_tb;
   int last_trigger_edge = 0;
   int latency_max = -1;
   int latency_checked = 0;
+  int spacing_checked = 0;
   int ready_low_run = 0;
+
+  // OUTPUT TIMING
+  // A word offered while out_valid was low found the output buffer empty, so
+  // its offer is timed like a transfer with out_ready high, in every run
+  // (specification, Verification). The zero-word writes after an overflow can
+  // empty the prefetch while the macro still holds words, so that phase is left out.
+  bit valid_before = 1'b0;
+  bit offer_timed = 1'b0;
+  longint offer_edge = 0;
+  int timed_index = -1;
+  int timed_line = -1;
+  longint timed_edge = 0;
 
   // After an overflow the 256 held words come out, then one zero word for each dropped one
   localparam int RUN_NONE = 0;
@@ -1108,6 +1122,9 @@ module kahayan_rbf_tb;
     monitor_line = 0;
     last_transfer_line = -1;
     hold_pending = 1'b0;
+    offer_timed = 1'b0;
+    timed_index = -1;
+    timed_line = -1;
   endtask
 
   function automatic bit ready_pattern(input longint at_edge);
@@ -1139,6 +1156,10 @@ module kahayan_rbf_tb;
       if (hold_pending && (!out_valid || out_data !== hold_data)) begin
         fail($sformatf("output changed while held: valid %0b data %024h, held %024h", out_valid, out_data, hold_data));
       end
+      if (out_valid && !hold_pending) begin
+        offer_edge = longint'(cycle) + 1;
+        offer_timed = !valid_before && !overflow_armed && zero_run_state != RUN_OPEN;
+      end
       if (out_valid && ready) begin
         output_transfer(out_data, longint'(cycle) + 1);
       end
@@ -1148,6 +1169,7 @@ module kahayan_rbf_tb;
     else begin
       hold_pending = 1'b0;
     end
+    valid_before = out_valid;
   end
 
   task automatic output_transfer(input logic [95:0] word, input longint at_edge);
@@ -1206,14 +1228,27 @@ module kahayan_rbf_tb;
         fail($sformatf("output %0d (line %0d, m %0d) left before every lane delivered sample %0d", index, monitor_line, m, position));
       end
       else begin
-        latency = int'(at_edge) - trigger_edge[position];
-        if (line_timed[monitor_line] && !zero_owed) begin
+        latency = int'(offer_edge) - trigger_edge[position];
+        if (line_timed[monitor_line] && !zero_owed && offer_timed) begin
           latency_checked = latency_checked + 1;
           if (latency > latency_max) latency_max = latency;
           if (latency > LATENCY_LIMIT) begin
             fail($sformatf("output %0d (line %0d, m %0d) latency %0d cycles", index, monitor_line, m, latency));
           end
         end
+      end
+
+      if (!zero_owed && offer_timed) begin
+        if (timed_index == index - 1 && timed_line == monitor_line) begin
+          spacing_checked = spacing_checked + 1;
+          if (offer_edge - timed_edge < FRAME_SPACING) begin
+            fail($sformatf("output %0d (line %0d, m %0d) offered %0d cycles after the previous frame's word, frames of a line are at least %0d cycles apart",
+                           index, monitor_line, m, offer_edge - timed_edge, FRAME_SPACING));
+          end
+        end
+        timed_index = index;
+        timed_line = monitor_line;
+        timed_edge = offer_edge;
       end
       if (last_transfer_line == monitor_line) begin
         interval_sum = interval_sum + (at_edge - last_transfer_edge);
@@ -1264,10 +1299,11 @@ module kahayan_rbf_tb;
   task automatic report_figures();
     real interval;
     real trigger_interval;
+    $display("output timing: %0d words timed for latency, %0d pairs for frame spacing", latency_checked, spacing_checked);
     if (latency_checked > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
     end
-    else if (test_name != "wraps" && test_name != "realign") begin
+    else if (test_name != "realign") begin
       fail("no output was timed for latency");
     end
     if (interval_figure) begin
@@ -1394,7 +1430,6 @@ module kahayan_rbf_tb;
       end
       "wraps": begin
         ready_mode = 1;
-        latency_check = 1'b0;
         window_on = 1'b1;
       end
       "errors": ring_resets_on = 1'b1;
