@@ -109,6 +109,8 @@ set replaced 0
 foreach line $lines {
   if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
+  } elseif {[regexp {^    bus\(} $line]} {
+    set pin ""
   } elseif {[regexp {^(\s+)capacitance : } $line -> indent] && [dict exists $slew_budget $pin]} {
     lappend view $line
     set line "${indent}max_transition : [dict get $slew_budget $pin];"
