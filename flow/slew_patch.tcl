@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
-      if {[string match {slew_patch_*} $name]} {
+      if {[string match {slew_patch_*} $name] && [$iterm isOutputSignal]} {
         dict set slew_nets [$net getName] 1
       }
     }
@@ -112,8 +112,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-if {[dict size $slew_nets] != 2 * [llength $pins]} {
-  utl::error FLW 94 "slew patch: [dict size $slew_nets] nets on the new buffers, expected [expr {2 * [llength $pins]}]"
+# Loads of one net share the input net of their buffers, so only the outputs are counted
+if {[dict size $slew_nets] != [llength $pins]} {
+  utl::error FLW 94 "slew patch: [dict size $slew_nets] nets driven by the new buffers, expected [llength $pins]"
 }
 utl::info FLW 96 "[llength $changed] new or resized cells, [dict size $nets] nets to route again"
 set_placement_padding -global -left 1 -right 1
