@@ -156,8 +156,14 @@ $(PART_DIR)/5_1_global_route.odb: $(PART_DIR)/4_1_cts.odb $(PART_STAMPS)/5_1_glo
 $(call content_stamp,$(PART_STAMPS)/5_2_route.sha,$(PART_STAMPS)/5_1_global_route.sha \
   flow/part_detailed_route.tcl flow/kit.tcl flow/util.tcl)
 
+# The router keeps the workers of a whole batch, a quarter of the
+# partition, until it commits them, and glibc then holds on to the freed
+# pages. The route runs on jemalloc, which returns them (run mem-7: 22.1 GB
+# peak in place of 24.7 GB, same wires).
+PART_ROUTE_PRELOAD ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_global_route.odb $(PART_STAMPS)/5_2_route.sha
-	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
+	$(call timed,LD_PRELOAD=$(PART_ROUTE_PRELOAD) $(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/part_detailed_route.tcl > $(PART_DIR)/logs/5_2_detailed_route.log 2>&1,detailed_route)
 
 $(call content_stamp,$(PART_STAMPS)/5_3_fill.sha,$(PART_STAMPS)/5_2_route.sha flow/part_fill.tcl \
