@@ -42,29 +42,10 @@ set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 report_figure $::env(STAGE_DIR)/reports/5_4_eco_before.txt hold_fast_ps [format %.1f [expr {$hold * 1e12}]]
 
 # TOP PORT HOLD MARGINS
-# Flat timing counts the port budgets from the mean clock arrival of every
-# register in the block, the partitions' included, and this level sees only
-# its own. On the top of run top-21 the flat reference came 8.7 ps (func) and
-# 10.7 ps (shift) earlier at FF. With the views of run views-2 the lanes read
-# up to 7.5 ps and the partitions' scan inputs up to 5.7 ps better here than
-# in flat timing, so they take 8 and 6 ps of margin. The core reset and the
-# ring reset reach top registers only and keep the 10 and 14 ps that runs
-# top-12 and clean-4 showed they need. out_ready has its own fix below.
+# The top's margins stand in a file of their own, which only the top's ECO
+# stage takes as an input.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
-  source /opt/signoff/sdc.tcl
-  set core [at_mean_arrival clk]
-  set partition_scan [get_ports {scan_in[*]} -filter "name != scan_in[16] && name != scan_in[17] && name != scan_in[18]"]
-  set_input_delay {*}$core -min -8 [get_ports {lane_valid[*] lane_data[*]}]
-  set_input_delay {*}$core -min -6 $partition_scan
-  set_input_delay {*}$core -min -10 [get_ports rst_n]
-  set_input_delay {*}$core -min -14 [get_ports ring_rst_n]
-
-  # The fast view's clock-to-output arcs are the partition's early arrivals,
-  # read at a lumped load, and at the partitions' outputs this level read hold
-  # up to 5.4 ps better than flat timing (views-2 on top-21). Over the
-  # shortest arcs of about 240 ps that is 2.3%, so the hold repair takes them
-  # with an early derate of 0.925 in place of 0.95.
-  set_timing_derate -early 0.925 -cell_delay [get_cells u_part*]
+  source $::env(FLOW_DIR)/top_eco_margins.tcl
 }
 
 # CORE RESET LAUNCH
@@ -232,10 +213,8 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 }
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
-# At the top the hold repair keeps 12 ps of setup slack. Without it, buffers
-# at a fanout point of out_ready cost the rebuilt top 9.4 ps of setup.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
-  repair_timing -hold -hold_margin 3 -setup_margin 12 -verbose
+  repair_timing -hold -hold_margin $top_hold_margin -setup_margin $top_hold_setup_margin -verbose
 } else {
   repair_timing -hold -hold_margin 3 -verbose
 }

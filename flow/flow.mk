@@ -311,7 +311,7 @@ $(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/5_3_fill.sha
 # TIMING ECO
 # As for the partition, with the top's port hold margins and a slew repair.
 $(call content_stamp,$(TOP_STAMPS)/5_4_eco.sha,$(TOP_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
-  $(FLOW_COMMON) $(TOP_SDC))
+  flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
 
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_STAMPS)/5_4_eco.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
