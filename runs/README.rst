@@ -549,6 +549,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      -
      -
      - ``clean_rebuild.rst``
+   * - top-22
+     - kahayan_rbf
+     - timing ECO on clean-4's route with the views of views-2 and the margins derived from them; stopped at the slew patch, whose views had put a 100 ps limit on partition outputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``part_views.rst``
+   * - top-23
+     - kahayan_rbf
+     - as top-22 with the corrected views, sign-off (SIGNOFF FAIL: slack, electrical, record); flat hold misses (-1.9 func, -4.2 shift)
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+     -
+     - ``part_views.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.
