@@ -326,7 +326,7 @@ top-eco: $(TOP_DIR)/5_4_eco.odb
 # Load pins that the routes of the ECO left over the slew limit get a buffer
 # each, and only the nets that they split are routed again.
 $(call content_stamp,$(TOP_STAMPS)/5_5_patch.sha,$(TOP_STAMPS)/5_4_eco.sha flow/extract.tcl \
-  flow/slew_patch.tcl $(FLOW_COMMON) $(TOP_SDC))
+  flow/slew_patch.tcl flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
 
 $(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb $(TOP_STAMPS)/5_5_patch.sha
 	$(call timed,EXTRACT_SOURCE=5_4_eco EXTRACT_SPEF=5_5_patch_before $(TOP_STAGE) $(OPENROAD_RUN) \

@@ -6,8 +6,9 @@ source $::env(FLOW_DIR)/report.tcl
 # The ECO stage repairs slew and hold on estimates for the nets it changes,
 # and after every wire has been routed again a few pins can stand just over a
 # limit. This stage mends them on the extracted routes: each load pin over the
-# slew limit gets a buffer of its own, hold is repaired again where it misses
-# at FF, and only the nets of new and resized cells are routed again.
+# slew limit gets a buffer of its own, setup is repaired by sizing where it
+# misses at SS, hold where it misses at FF, and only the nets of new and
+# resized cells are routed again.
 read_db $::env(STAGE_DIR)/5_4_eco.odb
 set srams {fakeram7_2048x39 fakeram_256x128}
 set slow_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_DIR)/rbf_part_slow.lib]]
@@ -22,6 +23,16 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# PORT HOLD MARGINS
+# The ECO's margins, and wider ones on the lanes and out_ready. On the top of
+# run clean-6 flat timing still missed hold at FF at two lanes of u_part0
+# (-0.4 ps in shift) and at prefetch_read[1] from out_ready (-2.8 ps), which
+# the ECO had left with 3.1 ps over its 14 ps margin, so flat timing reads
+# that path 19.9 ps worse than this level.
+source $::env(FLOW_DIR)/top_eco_margins.tcl
+set_input_delay {*}$core -min -10 [get_ports {lane_valid[*] lane_data[*]}]
+set_input_delay {*}$core -min -18 [get_ports out_ready]
 
 # PINS OVER THE LIMIT
 sta::redirect_string_begin
@@ -53,8 +64,15 @@ set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 set hold_short [expr {$hold < 0}]
 utl::info FLW 95 [format "hold at FF %.1f ps on the routed database" [expr {$hold * 1e12}]]
 
+# SETUP AT SS
+# Every signal wire is routed again after the ECO's repair, and on clean-6
+# that cost a multiplier path of the depth gain 5.9 ps
+set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set setup_short [expr {$setup < 0}]
+utl::info FLW 97 [format "setup at SS %.1f ps on the routed database" [expr {$setup * 1e12}]]
+
 # Nothing to mend: the database passes on as it is
-if {![llength $pins] && !$hold_short} {
+if {![llength $pins] && !$hold_short && !$setup_short} {
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt router_violations 0
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt patched_pins 0
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt changed_cells 0
@@ -80,6 +98,14 @@ foreach name $pins {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -buffer_name slew_patch_$index -net_name slew_patch_net_$index
   incr index
+}
+
+# SETUP REPAIR
+# Sizes and Vt only, so that no net changes its pins but those of the resized
+# cells, which are routed again
+if {$setup_short} {
+  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
 }
 
 # HOLD REPAIR
