@@ -57,6 +57,20 @@ foreach name $pins {
 }
 utl::info FLW 92 "[llength $pins] load pins over the slew limit: [join $pins {, }]"
 
+# CONSTANT LOADS
+# Synthesis hangs every constant input of the top, the partitions' unread
+# frame_samples[1:0] among them, on one tie cell, whose net runs across the
+# die. Its wire alone gave 4.9 ns of slew at SS (run clean-6), which a buffer
+# can't mend, so each such load gets a tie cell of its own.
+set tie_pins {}
+foreach name $pins {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match {TIE*} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    dict set tie_pins $name [get_property [get_cells -of_objects $driver] ref_name]
+  }
+}
+utl::info FLW 98 "[dict size $tie_pins] of them on a tie cell's net"
+
 # HOLD AT FF
 # The ECO times the clock nets that it changes without their wires, and on
 # the rebuilt top their routes left hold short at FF (0.7 ps in run top-17)
@@ -93,8 +107,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set index 0
+set tie_nets {}
 foreach name $pins {
   set pin [get_pins $name]
+  if {[dict exists $tie_pins $name]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tie_pins $name]] slew_patch_tie_$index]
+    set net [odb::dbNet_create $block slew_patch_net_$index]
+    set outputs 0
+    foreach tie_pin [$tie getITerms] {
+      if {[$tie_pin isOutputSignal]} {
+        $tie_pin connect $net
+        incr outputs
+      }
+    }
+    if {$outputs != 1} {
+      utl::error FLW 99 "slew patch: [dict get $tie_pins $name] has $outputs outputs"
+    }
+    dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    incr index
+    continue
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -buffer_name slew_patch_$index -net_name slew_patch_net_$index
   incr index
@@ -138,6 +176,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# The tie cells' old net keeps wires to the loads that it lost
+set nets [dict merge $nets $tie_nets]
 # Loads of one net share the input net of their buffers, so only the outputs are counted
 if {[dict size $slew_nets] != [llength $pins]} {
   utl::error FLW 94 "slew patch: [dict size $slew_nets] nets driven by the new buffers, expected [llength $pins]"
