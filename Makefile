@@ -109,7 +109,7 @@ TOP_SPEF ?=
 CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(THREADS)
 
 .PHONY: scan-shift reset-known flat-timing cells-check checks-fails scan-shift-fails reset-known-fails \
-  flat-timing-fails cells-check-fails
+  flat-timing-fails cells-check-fails handoff-fails
 
 # Cell models from the kit's Liberty, generated at run time
 $(CELL_MODELS): scripts/cell_models.tcl
@@ -160,7 +160,7 @@ cells-check:
 
 # PLANTED FAULTS
 # Each check runs on a bad input under tests/cases/checks and must fail on it, naming the fault.
-checks-fails: scan-shift-fails reset-known-fails flat-timing-fails cells-check-fails floorplan-check-fails
+checks-fails: scan-shift-fails reset-known-fails flat-timing-fails cells-check-fails floorplan-check-fails handoff-fails
 
 # Chain 2 of the bad netlist takes its second link from chain 3, so its pattern never comes out.
 scan-shift-fails: $(CELL_MODELS)
@@ -199,6 +199,34 @@ cells-check-fails:
 	grep -q 'FAIL cells/rbf_part/slvt_share: 3 of 4 cells' $(CHECKS_BUILD)/cells_bad.log
 	grep -q 'FAIL cells/rbf_part/withdrawn: 2 cells .*1 fractional drive, 1 SLVT sequential' $(CHECKS_BUILD)/cells_bad.log
 	@echo "cell check failed on the withdrawn cells and the SLVT share"
+
+# The hand-off runs on planted results whose top lacks its fast SPEF, and its manifest on planted
+# views without the top's typical Liberty. Both must stop before any tool runs. With that view
+# put back, the manifest must pass and check out with sha256sum.
+HANDOFF_BAD = $(CHECKS_BUILD)/handoff_bad
+HANDOFF_BAD_SOURCES = $(HANDOFF_BAD)/top/6_final.odb $(HANDOFF_BAD)/part/6_final.odb \
+  $(foreach copy,$(HANDOFF_TOP_COPIES),$(HANDOFF_BAD)/top/$(call handoff_source,$(copy))) \
+  $(foreach copy,$(HANDOFF_PART_COPIES),$(HANDOFF_BAD)/part/$(call handoff_source,$(copy)))
+HANDOFF_BAD_VIEWS = $(patsubst $(HANDOFF_OUT)/%,$(HANDOFF_BAD)/out/planted/%,$(HANDOFF_VIEWS))
+
+handoff-fails:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/top $(HANDOFF_BAD)/part $(HANDOFF_BAD)/out/planted/kahayan_rbf \
+	  $(HANDOFF_BAD)/out/planted/rbf_part
+	for file in $(filter-out %/top/6_final_fast.spef,$(HANDOFF_BAD_SOURCES)); do echo planted > $$file; done
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=planted HANDOFF_BUILD=$(HANDOFF_BAD)/out \
+	  HANDOFF_PART=$(HANDOFF_BAD)/part HANDOFF_TOP=$(HANDOFF_BAD)/top > $(HANDOFF_BAD)/sources.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL handoff/planted/source: no $(HANDOFF_BAD)/top/6_final_fast.spef' $(HANDOFF_BAD)/sources.log
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/sources.log) -eq 1
+	! grep -q openroad $(HANDOFF_BAD)/sources.log
+	for file in $(filter-out %/kahayan_rbf_typical.lib,$(HANDOFF_BAD_VIEWS)); do echo planted > $$file; done
+	$(MAKE) --no-print-directory handoff-manifest HANDOFF_LEVEL=planted HANDOFF_BUILD=$(HANDOFF_BAD)/out \
+	  > $(HANDOFF_BAD)/views.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL handoff/planted/view: no kahayan_rbf/kahayan_rbf_typical.lib' $(HANDOFF_BAD)/views.log
+	test ! -f $(HANDOFF_BAD)/out/planted/MANIFEST
+	echo planted > $(HANDOFF_BAD)/out/planted/kahayan_rbf/kahayan_rbf_typical.lib
+	$(MAKE) --no-print-directory handoff-manifest HANDOFF_LEVEL=planted HANDOFF_BUILD=$(HANDOFF_BAD)/out
+	cd $(HANDOFF_BAD)/out/planted && sha256sum --strict --quiet -c MANIFEST
+	@echo "hand-off failed on the missing SPEF and the missing Liberty view"
 
 # SIGNOFF
 # Builds every level to GDS, runs the sign-off command on each level into its own folder and then
