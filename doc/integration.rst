@@ -1,0 +1,433 @@
+=============================
+Kahayan-RBF integration notes
+=============================
+
+``kahayan_rbf`` is the subaperture receive beamformer of the matrix-array
+ultrasound front end, a hardened block on ASAP7 at 1.1 GHz. It takes 64
+subaperture channels from the adjacent link PHY on its north edge and delivers
+four receive beams as a valid/ready stream on its south edge, with an 8-bit
+register ring for control. The ASIC carries two of them. Inside, four
+placements of one hardened partition, ``rbf_part`` (``u_part0`` to
+``u_part3`` from west to east), each serve 16 channels, and the top adds the
+partial beams, applies the depth gain and buffers the output. Function,
+ports and registers are given in the interface specification, and the
+floorplan and clocking in the design plan, which is the specification.
+
+These notes give what the chip needs to place, power, clock and time the
+block. Each figure names the run that made it, as listed in the run table.
+
+Sign-off state
+==============
+
+Both levels read SIGNOFF PASS in one ``make signoff`` from a clean checkout
+(run clean-4), and the current top ECO on that route reads SIGNOFF PASS again
+(run top-21). The block is not signed off as a whole, because flat timing
+across the hierarchy misses hold at FF by 0.03 ps (``func``) and 1.3 ps
+(``shift``) at three outer lane inputs of ``u_part0`` (run top-21). The open
+items are listed in the README and in ``signoff/pending``.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views from the flow's final results into
+``build/handoff/frozen``. It builds nothing of the flow. A missing result, a
+view that fails to build or an empty view stops it with a ``FAIL`` line and
+leaves no manifest. ``MANIFEST`` lists every view with its SHA-256 and the
+commit of the checkout that wrote it, and ``sha256sum -c MANIFEST`` in the
+level's folder checks a copy. With ``HANDOFF_RELEASE_PART_DIR`` and
+``HANDOFF_RELEASE_TOP_DIR`` pointing at the kit-update ECO's folders, the same
+views are also built from those into ``build/handoff/release`` (see Kit
+release).
+
+.. list-table:: Views of ``kahayan_rbf`` (folder ``kahayan_rbf``)
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``kahayan_rbf.gds``
+     - layout with both levels merged
+     - the top's final stage
+   * - ``kahayan_rbf.lef``
+     - abstract: outline, pins, obstructions
+     - ``write_abstract_lef`` on the final database
+   * - ``kahayan_rbf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model per corner, ``func`` mode
+     - ``write_timing_model``, one corner a session
+   * - ``kahayan_rbf.v``
+     - final netlist, without fillers and taps
+     - the top's final stage
+   * - ``kahayan_rbf_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the top's own nets
+     - the top's final stage
+   * - ``kahayan_rbf_func.sdc``, ``kahayan_rbf_shift.sdc``
+     - constraints by mode
+     - the sign-off SDC of the mode, read on the final database
+
+The folder ``rbf_part`` holds the partition's GDS, LEF, Liberty, netlist and
+SPEF at the three corners, and its SDC by mode, under the same pattern of
+names. The top uses them for its four placements, and the chip needs the
+partition's netlist and SPEF only to time across the hierarchy. The top's
+netlist instantiates ``rbf_part`` and the two top SRAMs as cells.
+
+Notes on the views:
+
+* The SRAM macros (``fakeram_256x64``, ``fakeram_32x46``,
+  ``fakeram7_2048x39``, ``fakeram_256x128``) have no layout in the kit and
+  are empty cells in the GDS. Their Liberty is the kit's typical view, which
+  serves every corner, so timing through them takes a 10% derate each way in
+  the SDC, and figures that rest on them are estimates.
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction.
+* The LEF obstructs M1 to M8 and the threshold layers over the whole outline
+  except the PLL keep-out, which is left free on every layer. M9 carries only
+  the supply straps, which are the block's power pins. The kit's technology
+  LEF has no overlap layer, so the outline stays the full rectangle, and the
+  chip's placement check must let the PLL overlap the block in that square.
+* The top's Liberty is written as the partition's (the specification's
+  Partition timing views section). It is read from the functional hand-off
+  SDC without driving cells or the 5% derates. The inputs' setup and hold arcs
+  carry the block's own 5%, hold is read with sharp input edges and setup at a
+  40 ps input slew, which the view gives every input as ``max_transition``.
+  The fast view's clock-to-output arcs are the early arrivals. Every arc is
+  read at a clock slew of 32 ps (slow), 28 ps (typical) and 25 ps (fast) at
+  ``clk`` and ``ring_clk``, the slews that the block's own tree brings to the
+  partitions' clock pins, and the chip's clocks should arrive near them. ``shift`` has no Liberty view and is timed from
+  the netlists and SPEF with ``kahayan_rbf_shift.sdc``.
+* The hand-off SDC is the sign-off SDC of its mode with three changes. The
+  register from whose clock arrival the port budgets count is named with
+  ``-reference_pin``, where sign-off finds it as the SDC is read. The driving
+  cells and the 5% derates are left to the chip, which applies its own to the
+  block as to its other cells. Every exception keeps its written reason.
+
+Outline and pins
+================
+
+.. list-table:: Outline (frozen with the RTL, the specification's Floorplan section)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - block
+     - 457.056 x 336.96 um, 154,010 um2, aspect 1.36
+   * - partitions
+     - 87.264 x 300.24 um each, R0, lower left at x 0.864, 93.312, 185.76 and
+       278.208 um, y 30.24 um
+   * - PLL keep-out
+     - 91.412 um square at the north-east corner, lower left at 365.644,
+       245.548 um, no cells and no metal on any layer
+   * - signal layers
+     - M2 to M7 (partitions M2 to M6, crossed by the top on M7 only)
+   * - supply layers
+     - M8 and M9, over the whole block but the keep-out
+
+Every signal pin is on M5, 0.024 um wide and 0.2 um deep at the die edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - place
+   * - ``lane_valid``, ``lane_data``
+     - 704
+     - north
+     - in lane order, each straight above the partition pin it feeds, so
+       lanes 16p to 16p + 15 lie over ``u_partp``, west of the keep-out
+   * - ``out_data``, ``out_valid``, ``out_ready``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_in``, ``ring_out``
+     - 116
+     - south
+     - evenly from x 366.5 to 456.1 um, under the keep-out, in that order
+   * - ``scan_in`` and ``scan_out`` of chains 4p to 4p + 3
+     - 8 per partition
+     - south
+     - from 2 to 12 um east of the west edge of ``u_partp``
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[18:16]``, ``clk``,
+       ``scan_out[18:16]``
+     - 10
+     - south
+     - evenly from x 175.2 to 191.2 um, under the middle of the partition row
+
+The 862 pins are all the ports of the interface specification's Block ports
+section.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The grid
+runs from M1 and M2 rails through M5 and M6 straps inside the partitions and
+in the top's own area to straps over the whole block.
+
+.. list-table:: Straps over the whole block
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M7
+     - north-south
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - east-west
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - north-south
+     - 1.6 um, the block's ``VDD`` and ``VSS`` pins
+     - 10.8 um
+
+The straps stop at the keep-out. The chip must feed the M9 straps of both
+nets from its own grid at points on a grid of about 50 um, each joining about
+16 um of its strap, because the drop analysis places its sources so (the
+specification's Layers and power section). The M8 straps spread the current
+to the M9 straps between the feed points.
+
+The specification's static drop limit of 2% per rail is shared between the
+levels, 0.5% inside a partition and 1.5% at the top, because the drops add.
+The analysis holds the feed points at the nominal supply, so the chip's own
+drop down to the M9 straps is not part of these 2%.
+
+.. list-table:: Static drop and power
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - drop inside a partition
+     - 0.5% per rail
+     - 0.45% ``VDD``, 0.33% ``VSS``
+     - clean-4
+   * - drop at the top
+     - 1.5% per rail
+     - 1.14% ``VDD``, 1.08% ``VSS``
+     - clean-4
+   * - power on the workload (TT)
+     - not limited
+     - 46.4 mW a partition, 207.3 mW the block
+     - clean-4
+
+The drop figures are estimates, since the SRAM power is the specification's
+figure (1.5 mW per 256x64, 0.6 mW per 32x46, 2.5 mW for the 2048x39 and
+2.0 mW for the 256x128).
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - the partitions and every top unit but the ring interface
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ring interface
+
+Both clocks enter on the south edge. The block was closed with 27 ps of setup
+and 8 ps of hold uncertainty on both clocks in both modes, the
+specification's figures, which must cover the jitter that the chip brings to
+the pins. The Liberty views are read at the clock slews given above.
+
+The block's own tree takes ``clk`` from its pin to the top's registers in
+about 690 ps at SS (run top-7, record "Top clock tree on the frozen
+outline"), and the partitions' clock pins are balanced to the same
+registers. The Liberty views give the insertion delay of the final tree at
+each corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk``, and the chip's tree must balance the block's clock pin by them. That
+figure has not been measured on the final database in a recorded run.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin, which is why the hand-off SDC names a
+reference register. The port registers stand within the specification's
+skew of that mean.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - skew at the top's port registers
+     - 45.5 ps
+     - 34.1 ps at SS, 35.9 ps at FF, 0 of 401 over
+     - top-21
+   * - insertion delay of ``clk`` to the top's registers
+     - none
+     - about 690 ps at SS on the tree of top-7; not measured on the final
+       tree
+     - top-7
+
+I/O budgets
+===========
+
+The chip's neighbours must meet these external delays, counted from the
+clock at the reference register. A minimum of 0 means that the neighbour's
+data must not change before that clock edge. Outputs are timed into 10 fF,
+about 50 um of wire and one buffer input. Inputs must arrive within the
+40 ps slew that the Liberty view gives as ``max_transition``.
+
+.. list-table:: External delays in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max
+     - min
+     - neighbour
+   * - ``lane_valid``, ``lane_data``
+     - ``clk``
+     - 320 ps input
+     - 0
+     - the link PHY beside the north edge, launching on ``clk`` with its
+       clock-to-output and wire within 320 ps
+   * - ``out_data``, ``out_valid``
+     - ``clk``
+     - 500 ps output
+     - 0
+     - the stream receiver, wire and setup within 500 ps
+   * - ``out_ready``
+     - ``clk``
+     - 450 ps input
+     - 0
+     - the stream receiver
+   * - ``ring_in``, ``scan_in[18]``
+     - ``ring_clk``
+     - 4 ns input
+     - 0
+     - ``ring_out`` of the previous block in the ring
+   * - ``ring_out``, ``scan_out[18]``
+     - ``ring_clk``
+     - 4 ns output
+     - 0
+     - ``ring_in`` of the next block in the ring
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - ``clk``
+     - 364 ps input and output
+     - 0
+     - the scan path, 40% of the period at each end
+
+In ``shift`` every input and output but ``scan_en`` and ``scan_mode`` has
+4 ns of external delay on its clock, 40% of the 10 ns period, and 0 ns
+minimum.
+
+Between two blocks of the ring, the sender's clock-to-output, the wire and
+the ``ring_clk`` skew between the blocks must fit in the receiver's 4 ns.
+``ring_out`` leaves from the one register stage between ``ring_in`` and
+``ring_out`` (the interface specification, Register ring), and its arc is in
+the Liberty view.
+
+The hand-off SDC keeps these exceptions, each with its reason:
+
+* ``rst_n`` and ``ring_rst_n`` are bounded to one core period (909 ps) to
+  their synchronizers, and their hold is not checked in ``func``.
+* The ring-to-core request words, the handshake reset and the core-to-ring
+  response words are bounded to one core period, and their hold between the
+  unrelated clocks is not checked. Each crossing is a held word behind a
+  two-flop synchronizer.
+* ``scan_en`` and ``scan_mode`` are 0 in ``func`` and 1 in ``shift`` by case
+  analysis.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. ``rst_n`` passes a
+two-flop synchronizer on ``clk`` with asynchronous assertion and synchronous
+release, and ``ring_rst_n`` one of its own on ``ring_clk``. ``scan_mode``
+bypasses both, and must be held low in operation. Either reset may come
+alone, at any time and in mid-traffic, and the chip needs no order between
+them. What each reset clears, and the first access after each, is given in
+the interface specification (Resets, and First access after a reset). In
+short, lane words count from the third rising ``clk`` edge with ``rst_n``
+high, and a ring header from the second rising ``ring_clk`` edge with
+``ring_rst_n`` high.
+
+Scan
+====
+
+The block brings out 19 chains, all on the south edge.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - ``4p + c``, partition ``p`` chain ``c`` (0 to 15)
+     - ``clk``
+     - partition
+   * - 16 and 17
+     - ``clk``
+     - top
+   * - 18
+     - ``ring_clk``
+     - top, ring interface
+
+To shift, the tester holds ``scan_en`` and ``scan_mode`` high and runs both
+clocks at 100 MHz. The kit's scan flops have only a ``QN`` output, so every
+link inverts, and a bit comes out inverted once for each flop it passed. The
+clock gates take their test enable from ``scan_en``. The flops of the reset
+synchronizers are on no chain. The chain lengths are not given in a run
+record. The project's scan shift check passed through every chain of the
+routed netlists (4 partition chains and 19 top chains, run clean-4).
+
+Timing views against flat timing
+================================
+
+The top times the partitions by their Liberty views, and flat timing with both
+netlists and their SPEF finds what the views miss. The specification's
+Partition timing views section gives the residual, the top's hold slack less
+the flat one at FF, on the routed top of run top-21.
+
+.. list-table:: Hold at FF, view against flat timing (run top-21)
+   :header-rows: 1
+
+   * - ports
+     - residual
+     - held by the top ECO with
+   * - lanes
+     - 7.5 ps (``shift``)
+     - 8 ps hold margin
+   * - partition scan inputs
+     - 5.7 ps (``shift``)
+     - 6 ps hold margin
+   * - ``psum_`` and ``stat_`` outputs
+     - 5.4 ps
+     - early derate 0.925 on the partitions' arcs
+   * - frame, state-load and coefficient inputs
+     - none
+     - none
+
+Flat timing also takes its reference from every register in the block, which
+at FF puts it 8.7 ps (``func``) and 10.7 ps (``shift``) earlier than the top's
+own. The outer lanes of ``u_part0`` still miss by up to 1.3 ps (see Sign-off
+state), so the chip should judge hold at the lanes from the netlists and SPEF
+of both levels, not from the Liberty view alone. How the top's own Liberty
+view compares with the block's sign-off timing has not been measured.
+
+Kit release
+===========
+
+The frozen views are built with ASAP7 as installed, the kit's Liberty at SS
+(0.63 V, 100 C), TT and FF (0.77 V, 25 C) and its extraction rules. The kit release withdraws
+every fractional-drive cell and every SLVT sequential cell, 237 cells of the
+kit's Liberty (204 and 33, run release-tech-1, record "Kit release technology
+setup"), and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
+Neither level of the frozen netlists uses a withdrawn cell (run clean-4).
+
+The release level is built from the kit-update ECO's final results with the
+release's Liberty, which ``make release-kit`` writes, so a withdrawn cell left
+in a netlist stops the view sessions. Its SPEF comes from the ECO's extraction
+with the release's rules. The ECO has not been run, so no release views exist
+yet.

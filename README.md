@@ -1,6 +1,6 @@
 # Kahayan-RBF
 
-Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound front end, on ASAP7 at 1.1 GHz. One block takes 64 subaperture channels from the link PHY and forms four receive beams by delay-and-sum with dynamic receive focusing. It is built as four placements of one hardened partition, `rbf_part`, under the top level `kahayan_rbf`, with 26 SRAM macros in all. The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound front end, on ASAP7 at 1.1 GHz. One block takes 64 subaperture channels from the link PHY and forms four receive beams by delay-and-sum with dynamic receive focusing. It is built as four placements of one hardened partition, `rbf_part`, under the top level `kahayan_rbf`, with 26 SRAM macros in all. The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`.
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
@@ -60,6 +60,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest into `build/handoff/frozen`, from the final results, which it does not build; `doc/integration.rst` describes them |
 | `make signoff THREADS=8` | every level from a clean checkout to GDS, the sign-off command at each level (the partition's while the top is built), then our own checks; 8 threads repeat the recorded runs stage for stage at both levels (run record "Clean rebuilds") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
@@ -79,5 +80,5 @@ Build results go to `build/`, which is not kept in the repository.
 | `flow/` | synthesis settings and the Tcl stages of the physical flow |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | our own checks (scan shift, reset, flat timing, cells, floorplan targets) and the IR source list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
