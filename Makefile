@@ -200,9 +200,10 @@ cells-check-fails:
 	grep -q 'FAIL cells/rbf_part/withdrawn: 2 cells .*1 fractional drive, 1 SLVT sequential' $(CHECKS_BUILD)/cells_bad.log
 	@echo "cell check failed on the withdrawn cells and the SLVT share"
 
-# The hand-off runs on planted results whose top lacks its fast SPEF, and its manifest on planted
-# views without the top's typical Liberty. Both must stop before any tool runs. With that view
-# put back, the manifest must pass and check out with sha256sum.
+# The hand-off runs on planted results whose top lacks its fast SPEF, which must stop it before
+# any tool runs. Its manifest runs on planted views without the top's typical Liberty and with a
+# top GDS whose partition cell is empty. With that view put back and the partition's layout in
+# the top GDS, the manifest must pass and check out with sha256sum.
 HANDOFF_BAD = $(CHECKS_BUILD)/handoff_bad
 HANDOFF_BAD_SOURCES = $(HANDOFF_BAD)/top/6_final.odb $(HANDOFF_BAD)/part/6_final.odb \
   $(foreach copy,$(HANDOFF_TOP_COPIES),$(HANDOFF_BAD)/top/$(call handoff_source,$(copy))) \
@@ -219,14 +220,19 @@ handoff-fails:
 	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/sources.log) -eq 1
 	! grep -q openroad $(HANDOFF_BAD)/sources.log
 	for file in $(filter-out %/kahayan_rbf_typical.lib,$(HANDOFF_BAD_VIEWS)); do echo planted > $$file; done
+	klayout -zz -rd out_dir=$(HANDOFF_BAD) -r tests/cases/checks/planted_gds.py
+	cp $(HANDOFF_BAD)/top_empty.gds $(HANDOFF_BAD)/out/planted/kahayan_rbf/kahayan_rbf.gds
+	cp $(HANDOFF_BAD)/part.gds $(HANDOFF_BAD)/out/planted/rbf_part/rbf_part.gds
 	$(MAKE) --no-print-directory handoff-manifest HANDOFF_LEVEL=planted HANDOFF_BUILD=$(HANDOFF_BAD)/out \
 	  > $(HANDOFF_BAD)/views.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL handoff/planted/view: no kahayan_rbf/kahayan_rbf_typical.lib' $(HANDOFF_BAD)/views.log
+	grep -q 'FAIL handoff/gds: kahayan_rbf.gds: rbf_part is an empty cell' $(HANDOFF_BAD)/views.log
 	test ! -f $(HANDOFF_BAD)/out/planted/MANIFEST
 	echo planted > $(HANDOFF_BAD)/out/planted/kahayan_rbf/kahayan_rbf_typical.lib
+	cp $(HANDOFF_BAD)/top_merged.gds $(HANDOFF_BAD)/out/planted/kahayan_rbf/kahayan_rbf.gds
 	$(MAKE) --no-print-directory handoff-manifest HANDOFF_LEVEL=planted HANDOFF_BUILD=$(HANDOFF_BAD)/out
 	cd $(HANDOFF_BAD)/out/planted && sha256sum --strict --quiet -c MANIFEST
-	@echo "hand-off failed on the missing SPEF and the missing Liberty view"
+	@echo "hand-off failed on the missing SPEF, the missing Liberty view and the empty partition cell"
 
 # SIGNOFF
 # Builds every level to GDS, runs the sign-off command on each level into its own folder and then

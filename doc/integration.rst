@@ -31,8 +31,8 @@ Hand-off views
 
 ``make handoff`` collects the views from the flow's final results into
 ``build/handoff/frozen``. It builds nothing of the flow. A missing result, a
-view that fails to build or an empty view stops it with a ``FAIL`` line and
-leaves no manifest. ``MANIFEST`` lists every view with its SHA-256 and the
+view that fails to build, an empty view or a top GDS whose ``rbf_part`` cell
+is empty stops it with a ``FAIL`` line and leaves no manifest. ``MANIFEST`` lists every view with its SHA-256 and the
 commit of the checkout that wrote it, and ``sha256sum -c MANIFEST`` in the
 level's folder checks a copy. With ``HANDOFF_RELEASE_PART_DIR`` and
 ``HANDOFF_RELEASE_TOP_DIR`` pointing at the kit-update ECO's folders, the same

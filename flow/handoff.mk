@@ -116,13 +116,20 @@ handoff-level:
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # MANIFEST
-# Every view must be there and not empty. The manifest reads with sha256sum -c
-# in the level's folder.
+# Every view must be there and not empty, and the top's GDS must hold the
+# partition's layout. The manifest reads with sha256sum -c in the level's
+# folder.
+HANDOFF_GDS_CHECK = klayout -zz -r flow/handoff_gds.py
+
 handoff-manifest:
 	@rm -f $(HANDOFF_OUT)/MANIFEST
 	@status=0; for view in $(patsubst $(HANDOFF_OUT)/%,%,$(HANDOFF_VIEWS)); do \
 	  test -s $(HANDOFF_OUT)/$$view || { echo "FAIL handoff/$(HANDOFF_LEVEL)/view: no $$view"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF_OUT)/kahayan_rbf/kahayan_rbf.gds -rd design=kahayan_rbf -rd merged=rbf_part \
+	  || status=1; \
+	$(HANDOFF_GDS_CHECK) -rd gds=$(HANDOFF_OUT)/rbf_part/rbf_part.gds -rd design=rbf_part -rd merged= || status=1; \
+	exit $$status
 	@{ echo "# level $(HANDOFF_LEVEL), from $(HANDOFF_PART) and $(HANDOFF_TOP)"; \
 	  echo "# commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  cd $(HANDOFF_OUT) && sha256sum $(patsubst $(HANDOFF_OUT)/%,%,$(HANDOFF_VIEWS)); } > $(HANDOFF_OUT)/MANIFEST.new
