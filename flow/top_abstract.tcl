@@ -40,12 +40,21 @@ close $stream
 regexp {index_1\("([^"]+)"\)} [lsearch -inline -regexp $lines {^\s+index_1}] -> loads
 set loads [lmap load [split $loads ,] {string trim $load}]
 
-# Each port's clock, from the writer's arcs
+# Each port's clock pins, from the writer's arcs. A port with arcs to both
+# clocks keeps the writer's arcs, since its slack can't be told apart by clock.
 set related {}
 foreach line $lines {
   if {[regexp {^\s+pin\("([^"]+)"\)} $line -> pin]} {
-  } elseif {[regexp {related_pin : "([^"]+)"} $line -> clock_pin]} {
-    dict set related $pin [dict get $clock_of $clock_pin]
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related_pin] && [dict exists $clock_of $related_pin]} {
+    dict set related $pin $related_pin 1
+  }
+}
+set clock_pin_of {}
+dict for {port clock_pins} $related {
+  if {[dict size $clock_pins] == 1} {
+    dict set clock_pin_of $port [dict keys $clock_pins]
+  } else {
+    utl::info FLW 130 "$port keeps the writer's arcs, related to [dict keys $clock_pins]"
   }
 }
 
@@ -54,7 +63,8 @@ foreach line $lines {
 # edge at the port, so that a slack is the arc itself.
 set inputs {}
 set outputs {}
-dict for {port clock} $related {
+dict for {port clock_pin} $clock_pin_of {
+  set clock [dict get $clock_of $clock_pin]
   set object [get_ports $port]
   if {[get_property $object direction] eq "input"} {
     set_input_delay 0 -clock $clock $object
@@ -77,7 +87,8 @@ if {$corner eq "fast"} {
     set_load $load $outputs
     foreach port $outputs {
       foreach edge {rise fall} {
-        dict lappend early [get_full_name $port]/$edge [format %.5f [get_property $port slack_min_$edge]]
+        set name [get_full_name $port]
+        dict lappend early $name/[dict get $clock_pin_of $name]/$edge [format %.5f [get_property $port slack_min_$edge]]
       }
     }
   }
@@ -95,20 +106,23 @@ set_timing_derate -late 1.05 -net_delay
 set slew_budget 40
 set checks {}
 foreach port $inputs {
+  set name [get_full_name $port]
   foreach edge {rise fall} {
     set hold [get_property $port slack_min_$edge]
     if {abs($hold) < 1e6} {
-      dict set checks [get_full_name $port]/hold_rising/$edge [format %.5f [expr {-$hold}]]
+      dict set checks $name/[dict get $clock_pin_of $name]/hold_rising/$edge [format %.5f [expr {-$hold}]]
     }
   }
 }
 set_input_transition $slew_budget $inputs
 foreach port $inputs {
-  set period [get_property [get_clocks [dict get $related [get_full_name $port]]] period]
+  set name [get_full_name $port]
+  set clock_pin [dict get $clock_pin_of $name]
+  set period [get_property [get_clocks [dict get $clock_of $clock_pin]] period]
   foreach edge {rise fall} {
     set setup [get_property $port slack_max_$edge]
     if {abs($setup) < 1e6} {
-      dict set checks [get_full_name $port]/setup_rising/$edge [format %.5f [expr {$period - $setup}]]
+      dict set checks $name/$clock_pin/setup_rising/$edge [format %.5f [expr {$period - $setup}]]
     }
   }
 }
@@ -118,19 +132,22 @@ set input_names [lmap port $inputs {get_full_name $port}]
 set view {}
 set replaced 0
 set pin ""
+set related_pin ""
 foreach line $lines {
   if {[regexp {^\s+pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
+    set related_pin ""
   } elseif {[regexp {^\s+bus\(} $line]} {
     set pin ""
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related_pin]} {
   } elseif {[regexp {^(\s+)capacitance : } $line -> indent] && $pin in $input_names} {
     lappend view $line
     set line "${indent}max_transition : $slew_budget;"
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s+(rise|fall)_constraint\(} $line -> edge]} {
-    set table $pin/$type/$edge
+    set table $pin/$related_pin/$type/$edge
   } elseif {[regexp {^\s+cell_(rise|fall)\(} $line -> edge]} {
-    set table $pin/$edge
+    set table $pin/$related_pin/$edge
   } elseif {[regexp {^(\s+values\(")[^"]+("\);)$} $line -> head tail]} {
     if {[dict exists $checks $table]} {
       set line $head[dict get $checks $table]$tail
@@ -152,58 +169,57 @@ utl::info FLW 126 "${design}_$corner.lib: $replaced tables taken from the block'
 # The writer obstructs every occupied layer over the whole outline. The
 # keep-out is left free on every layer for the PLL that the chip places there,
 # and M9 holds nothing but the supply straps, which are the block's pins.
-if {$corner ne "slow"} {
-  return
-}
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set keep_out ""
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set keep_out $box
-  }
-}
-if {$keep_out eq ""} {
-  utl::error FLW 127 "no keep-out blockage at the north-east corner of [file tail $::env(HANDOFF_DB)]"
-}
-set x [ord::dbu_to_microns [$keep_out xMin]]
-set y [ord::dbu_to_microns [$keep_out yMin]]
-set width [ord::dbu_to_microns [$die xMax]]
-set height [ord::dbu_to_microns [$die yMax]]
-set raw_lef $work_dir/${design}_raw.lef
-write_abstract_lef -bloat_occupied_layers $raw_lef
-set stream [open $raw_lef]
-set lines [split [read -nonewline $stream] "\n"]
-close $stream
-set outline [format "RECT  0 0 %g %g ;" $width $height]
-set lef {}
-set layer ""
-set obstruction 0
-set carved 0
-foreach line $lines {
-  if {[string trim $line] eq "OBS"} {
-    set obstruction 1
-  } elseif {$obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    if {$layer eq "M9"} {
-      continue
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set keep_out ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set keep_out $box
     }
-  } elseif {$obstruction && $layer eq "M9" && [string match *RECT* $line]} {
-    continue
-  } elseif {$obstruction && [string trim $line] eq $outline} {
-    set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
-    lappend lef [format "%sRECT  0 0 %g %g ;" $indent $width $y]
-    set line [format "%sRECT  0 %g %g %g ;" $indent $y $x $height]
-    incr carved
-  } elseif {[string trim $line] eq "END"} {
-    set obstruction 0
   }
-  lappend lef $line
+  if {$keep_out eq ""} {
+    utl::error FLW 127 "no keep-out blockage at the north-east corner of [file tail $::env(HANDOFF_DB)]"
+  }
+  set x [ord::dbu_to_microns [$keep_out xMin]]
+  set y [ord::dbu_to_microns [$keep_out yMin]]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set raw_lef $work_dir/${design}_raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set stream [open $raw_lef]
+  set lines [split [read -nonewline $stream] "\n"]
+  close $stream
+  set outline [format "RECT  0 0 %g %g ;" $width $height]
+  set lef {}
+  set layer ""
+  set obstruction 0
+  set carved 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      if {$layer eq "M9"} {
+        continue
+      }
+    } elseif {$obstruction && $layer eq "M9" && [string match *RECT* $line]} {
+      continue
+    } elseif {$obstruction && [string trim $line] eq $outline} {
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      lappend lef [format "%sRECT  0 0 %g %g ;" $indent $width $y]
+      set line [format "%sRECT  0 %g %g %g ;" $indent $y $x $height]
+      incr carved
+    } elseif {[string trim $line] eq "END"} {
+      set obstruction 0
+    }
+    lappend lef $line
+  }
+  if {$carved == 0} {
+    utl::error FLW 128 "no obstruction over the whole outline in $raw_lef"
+  }
+  set stream [open $out_dir/$design.lef w]
+  puts $stream [join $lef "\n"]
+  close $stream
+  utl::info FLW 129 "$design.lef: keep-out at $x $y left free on $carved layers"
 }
-if {$carved == 0} {
-  utl::error FLW 128 "no obstruction over the whole outline in $raw_lef"
-}
-set stream [open $out_dir/$design.lef w]
-puts $stream [join $lef "\n"]
-close $stream
-utl::info FLW 129 "$design.lef: keep-out at $x $y left free on $carved layers"
