@@ -17,8 +17,9 @@ read_sdc $sdc
 
 # REFERENCE REGISTERS
 # The port budgets count from the register whose clock arrival is nearest the
-# mean, which the sign-off SDC finds as it is read. The hand-off SDC names
-# that register, so that it reads without the sign-off's helper.
+# mean, which the sign-off SDC finds as it is read, and the helper that finds
+# it also propagates the clocks. The hand-off SDC names that register and
+# propagates the clocks itself, so that it reads without the helper.
 set references {}
 foreach key [array names ::clock_arrival::chosen] {
   lassign [split $key ,] clock label
@@ -48,6 +49,9 @@ foreach line $lines {
     set label [dict get $references $clock]
     if {[llength [get_pins -quiet $label]] != 1} {
       utl::error FLW 122 "reference pin $label of $clock is not one pin"
+    }
+    if {![llength $replaced]} {
+      lappend handoff "set_propagated_clock \[all_clocks\]"
     }
     set line "set $name \[list -clock $clock -reference_pin \[get_pins {$label}\]\]"
     lappend replaced $clock

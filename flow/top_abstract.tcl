@@ -14,11 +14,10 @@ read_handoff_libs $views $corner
 check_handoff_masters
 read_spef [string map [list CORNER [expr {$corner eq "typical" ? "slow" : $corner}]] $::env(HANDOFF_SPEF)]
 
-# The hand-off SDC names its reference registers. The sign-off helper is
-# sourced only for its guard, since OpenSTA crashes some time after an input
-# delay with a reference pin is replaced.
+# The hand-off SDC names its reference registers and propagates the clocks.
+# The sign-off helper is sourced only for its guard, since OpenSTA crashes
+# some time after an input delay with a reference pin is replaced.
 source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
 # CLOCK SLEW
