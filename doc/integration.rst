@@ -20,8 +20,8 @@ Sign-off state
 ==============
 
 Both levels read SIGNOFF PASS in one ``make signoff`` from a clean checkout
-(run clean-4), and the current top ECO on that route reads SIGNOFF PASS again
-(run top-21). The block is not signed off as a whole, because flat timing
+(run clean-4), and the committed top ECO on that route reads SIGNOFF PASS
+again (run top-21). The block is not signed off as a whole, because flat timing
 across the hierarchy misses hold at FF by 0.03 ps (``func``) and 1.3 ps
 (``shift``) at three outer lane inputs of ``u_part0`` (run top-21). The open
 items are listed in the README and in ``signoff/pending``.
@@ -32,9 +32,9 @@ Hand-off views
 ``make handoff`` collects the views from the flow's final results into
 ``build/handoff/frozen``. It builds nothing of the flow. A missing result, a
 view that fails to build, an empty view or a top GDS whose ``rbf_part`` cell
-is empty stops it with a ``FAIL`` line and leaves no manifest. ``MANIFEST`` lists every view with its SHA-256 and the
-commit of the checkout that wrote it, and ``sha256sum -c MANIFEST`` in the
-level's folder checks a copy. With ``HANDOFF_RELEASE_PART_DIR`` and
+is empty stops it with a ``FAIL`` line and leaves no manifest. ``MANIFEST``
+lists every view with its SHA-256 and the commit of the checkout that wrote
+it, and ``sha256sum -c MANIFEST`` in the level's folder checks a copy. With ``HANDOFF_RELEASE_PART_DIR`` and
 ``HANDOFF_RELEASE_TOP_DIR`` pointing at the kit-update ECO's folders, the same
 views are also built from those into ``build/handoff/release`` (see Kit
 release).
@@ -92,13 +92,15 @@ Notes on the views:
   The fast view's clock-to-output arcs are the early arrivals. Every arc is
   read at a clock slew of 32 ps (slow), 28 ps (typical) and 25 ps (fast) at
   ``clk`` and ``ring_clk``, the slews that the block's own tree brings to the
-  partitions' clock pins, and the chip's clocks should arrive near them. ``shift`` has no Liberty view and is timed from
-  the netlists and SPEF with ``kahayan_rbf_shift.sdc``.
-* The hand-off SDC is the sign-off SDC of its mode with three changes. The
-  register from whose clock arrival the port budgets count is named with
-  ``-reference_pin``, where sign-off finds it as the SDC is read. The driving
-  cells and the 5% derates are left to the chip, which applies its own to the
-  block as to its other cells. Every exception keeps its written reason.
+  partitions' clock pins, and the chip's clocks should arrive near them.
+  ``shift`` has no Liberty view and is timed from the netlists and SPEF with
+  ``kahayan_rbf_shift.sdc``.
+* The hand-off SDC is the sign-off SDC of its mode, read on the final
+  database. It names with ``-reference_pin`` the register from whose clock
+  arrival the port budgets count, which sign-off finds as the SDC is read,
+  and it propagates the clocks. The driving cells and the 5% derates are left
+  to the chip, which applies its own to the block as to its other cells.
+  Every exception keeps its written reason.
 
 Outline and pins
 ================
@@ -273,8 +275,9 @@ I/O budgets
 ===========
 
 The chip's neighbours must meet these external delays, counted from the
-clock at the reference register. A minimum of 0 means that the neighbour's
-data must not change before that clock edge. Outputs are timed into 10 fF,
+clock at the reference register. A minimum of 0 means that an input must not
+change before that clock edge, and that the receiver of an output needs no
+hold time after it. Outputs are timed into 10 fF,
 about 50 um of wire and one buffer input. Inputs must arrive within the
 40 ps slew that the Liberty view gives as ``max_transition``.
 
@@ -346,8 +349,7 @@ Both resets are active low and asynchronous at the pins. ``rst_n`` passes a
 two-flop synchronizer on ``clk`` with asynchronous assertion and synchronous
 release, and ``ring_rst_n`` one of its own on ``ring_clk``. ``scan_mode``
 bypasses both, and must be held low in operation. Either reset may come
-alone, at any time and in mid-traffic, and the chip needs no order between
-them. What each reset clears, and the first access after each, is given in
+alone, at any time and in mid-traffic. What each reset clears, and the first access after each, is given in
 the interface specification (Resets, and First access after a reset). In
 short, lane words count from the third rising ``clk`` edge with ``rst_n``
 high, and a ring header from the second rising ``ring_clk`` edge with
@@ -363,7 +365,7 @@ The block brings out 19 chains, all on the south edge.
 
    * - chains
      - clock
-     - flops
+     - flops of
    * - ``4p + c``, partition ``p`` chain ``c`` (0 to 15)
      - ``clk``
      - partition
