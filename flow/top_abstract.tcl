@@ -127,7 +127,13 @@ foreach port $inputs {
 }
 
 # VIEW
-set input_names [lmap port $inputs {get_full_name $port}]
+# Every input but the clocks carries the slew budget, also those without arcs
+set budgeted {}
+foreach port [all_inputs] {
+  if {![dict exists $clock_of [get_full_name $port]]} {
+    lappend budgeted [get_full_name $port]
+  }
+}
 set view {}
 set replaced 0
 set pin ""
@@ -139,7 +145,7 @@ foreach line $lines {
   } elseif {[regexp {^\s+bus\(} $line]} {
     set pin ""
   } elseif {[regexp {related_pin : "([^"]+)"} $line -> related_pin]} {
-  } elseif {[regexp {^(\s+)capacitance : } $line -> indent] && $pin in $input_names} {
+  } elseif {[regexp {^(\s+)capacitance : } $line -> indent] && $pin in $budgeted} {
     lappend view $line
     set line "${indent}max_transition : $slew_budget;"
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
