@@ -429,7 +429,7 @@ setup"), and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
 Neither level of the frozen netlists uses a withdrawn cell (run clean-4).
 
 The release level is built from the kit-update ECO's final results with the
-release's Liberty, which ``make release-kit`` writes, so a withdrawn cell left
-in a netlist stops the view sessions. Its SPEF comes from the ECO's extraction
+release's Liberty, which ``make release-kit`` must have written first, so a
+withdrawn cell left in a netlist stops the view sessions. Its SPEF comes from the ECO's extraction
 with the release's rules. The ECO has not been run, so no release views exist
 yet.
