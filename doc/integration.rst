@@ -79,9 +79,10 @@ Notes on the views:
   the SDC, and figures that rest on them are estimates.
 * The kit has one set of extraction rules, so the three SPEF files of a level
   hold the same extraction.
-* The LEF obstructs M1 to M8 and the threshold layers over the whole outline
-  except the PLL keep-out, which is left free on every layer. M9 carries only
-  the supply straps, which are the block's power pins. The kit's technology
+* The LEF obstructs M1 to M8 and the threshold layers over the block, as far
+  as its shapes reach (from x 0.864 um), except the PLL keep-out, which is
+  left free on every layer. M9 carries only the supply straps, which are the
+  block's power pins, and the pad layer has no obstruction. The kit's technology
   LEF has no overlap layer, so the outline stays the full rectangle, and the
   chip's placement check must let the PLL overlap the block in that square.
 * The top's Liberty is written as the partition's (the specification's
@@ -89,7 +90,9 @@ Notes on the views:
   SDC without driving cells or the 5% derates. The inputs' setup and hold arcs
   carry the block's own 5%, hold is read with sharp input edges and setup at a
   40 ps input slew, which the view gives every input as ``max_transition``.
-  The fast view's clock-to-output arcs are the early arrivals. Every arc is
+  The fast view's clock-to-output arcs are the early arrivals. ``rst_n`` and
+  ``ring_rst_n`` reach registers of both clocks, so their arcs stay as the
+  writer gives them. Every arc is
   read at a clock slew of 32 ps (slow), 28 ps (typical) and 25 ps (fast) at
   ``clk`` and ``ring_clk``, the slews that the block's own tree brings to the
   partitions' clock pins, and the chip's clocks should arrive near them.

@@ -171,9 +171,11 @@ close $stream
 utl::info FLW 126 "${design}_$corner.lib: $replaced tables taken from the block's own timing"
 
 # LEF
-# The writer obstructs every occupied layer over the whole outline. The
-# keep-out is left free on every layer for the PLL that the chip places there,
-# and M9 holds nothing but the supply straps, which are the block's pins.
+# The writer obstructs every occupied layer over the extent of its shapes,
+# the keep-out included. The keep-out is left free on every layer for the PLL
+# that the chip places there. M9 holds nothing but the supply straps, which
+# are the block's pins, and the pad layer above it only the keep-out, so the
+# chip's feeds reach the straps.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -196,7 +198,6 @@ if {$corner eq "slow"} {
   set stream [open $raw_lef]
   set lines [split [read -nonewline $stream] "\n"]
   close $stream
-  set outline [format "RECT  0 0 %g %g ;" $width $height]
   set lef {}
   set layer ""
   set obstruction 0
@@ -205,15 +206,15 @@ if {$corner eq "slow"} {
     if {[string trim $line] eq "OBS"} {
       set obstruction 1
     } elseif {$obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-      if {$layer eq "M9"} {
+      if {$layer in {M9 Pad}} {
         continue
       }
-    } elseif {$obstruction && $layer eq "M9" && [string match *RECT* $line]} {
+    } elseif {$obstruction && $layer in {M9 Pad} && [string match *RECT* $line]} {
       continue
-    } elseif {$obstruction && [string trim $line] eq $outline} {
-      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
-      lappend lef [format "%sRECT  0 0 %g %g ;" $indent $width $y]
-      set line [format "%sRECT  0 %g %g %g ;" $indent $y $x $height]
+    } elseif {$obstruction && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]
+              && $x1 <= $x && $y1 <= $y && $x2 >= $width && $y2 >= $height} {
+      lappend lef [format "%sRECT  %s %s %s %s ;" $indent $x1 $y1 $x2 $y]
+      set line [format "%sRECT  %s %s %s %s ;" $indent $x1 $y $x $y2]
       incr carved
     } elseif {[string trim $line] eq "END"} {
       set obstruction 0
@@ -221,7 +222,7 @@ if {$corner eq "slow"} {
     lappend lef $line
   }
   if {$carved == 0} {
-    utl::error FLW 128 "no obstruction over the whole outline in $raw_lef"
+    utl::error FLW 128 "no obstruction over the keep-out in $raw_lef"
   }
   set stream [open $out_dir/$design.lef w]
   puts $stream [join $lef "\n"]
