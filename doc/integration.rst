@@ -144,7 +144,7 @@ Every signal pin is on M5, 0.024 um wide and 0.2 um deep at the die edge.
        ``ring_rst_n``, ``ring_in``, ``ring_out``
      - 116
      - south
-     - evenly from x 366.5 to 456.1 um, under the keep-out, in that order
+     - evenly from x 366.5 to 456.0 um, under the keep-out, in that order
    * - ``scan_in`` and ``scan_out`` of chains 4p to 4p + 3
      - 8 per partition
      - south
