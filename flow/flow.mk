@@ -175,14 +175,16 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb $(PART_STAMPS)/5_3_fill.sha
 
 # TIMING ECO
 # The last misses are repaired on the routed database with extracted wires,
-# and every signal wire is routed again.
+# and every signal wire is routed again. The route takes the most memory of
+# the build (28.4 GB on glibc in run clean-6), so it runs on jemalloc as the
+# detailed route does.
 $(call content_stamp,$(PART_STAMPS)/5_4_eco.sha,$(PART_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
   $(FLOW_COMMON) $(PART_SDC))
 
 $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb $(PART_STAMPS)/5_4_eco.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/extract.tcl > $(PART_DIR)/logs/5_4_extract.log 2>&1,extract)
-	$(call timed,ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
+	$(call timed,LD_PRELOAD=$(PART_ROUTE_PRELOAD) ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
 
 # The routed database that the final stage takes: the ECO stage's, or the
