@@ -25,14 +25,31 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # PORT HOLD MARGINS
-# The ECO's margins, and wider ones on the lanes and out_ready. On the top of
-# run clean-6 flat timing still missed hold at FF at two lanes of u_part0
-# (-0.4 ps in shift) and at prefetch_read[1] from out_ready (-2.8 ps), which
-# the ECO had left with 3.1 ps over its 14 ps margin, so flat timing reads
-# that path 19.9 ps worse than this level.
+# The ECO's margins, and a wider one on the lanes, which flat timing on the
+# top of run clean-6 still read 0.4 ps short at FF in shift
 source $::env(FLOW_DIR)/top_eco_margins.tcl
 set_input_delay {*}$core -min -10 [get_ports {lane_valid[*] lane_data[*]}]
+
+# OUTPUT READY HOLD
+# On the same top flat timing missed hold at prefetch_read[1] from out_ready
+# by 2.8 ps, which the ECO had left with 3.1 ps over its 14 ps margin, so
+# flat timing reads that path 19.9 ps worse than this level. With an 18 ps
+# margin in the hold repair the buffers went to shared fanout points and cost
+# 27.4 ps of setup (run top-26), so each short D pin with 45 ps of setup gets
+# buffers of its own.
+proc ready_pins_short {} {
+  set short {}
+  foreach endpoint [get_fanout -from [get_ports out_ready] -flat -endpoints_only] {
+    if {[get_property $endpoint lib_pin_name] eq "D" && [get_property $endpoint slack_min] < 3} {
+      lappend short $endpoint
+    }
+  }
+  return $short
+}
 set_input_delay {*}$core -min -18 [get_ports out_ready]
+set ready_short [llength [ready_pins_short]]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+utl::info FLW 100 "$ready_short D pins from out_ready short of the 18 ps margin"
 
 # PINS OVER THE LIMIT
 sta::redirect_string_begin
@@ -86,7 +103,7 @@ set setup_short [expr {$setup < 0}]
 utl::info FLW 97 [format "setup at SS %.1f ps on the routed database" [expr {$setup * 1e12}]]
 
 # Nothing to mend: the database passes on as it is
-if {![llength $pins] && !$hold_short && !$setup_short} {
+if {![llength $pins] && !$hold_short && !$setup_short && !$ready_short} {
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt router_violations 0
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt patched_pins 0
   report_figure $::env(STAGE_DIR)/reports/5_5_patch.txt changed_cells 0
@@ -137,6 +154,22 @@ foreach name $pins {
     -buffer_name slew_patch_$index -net_name slew_patch_net_$index
   incr index
 }
+
+set_input_delay {*}$core -min -18 [get_ports out_ready]
+set ready_buffers 0
+foreach endpoint [ready_pins_short] {
+  for {set step 0} {$step < 3} {incr step} {
+    if {[get_property $endpoint slack_min] >= 3 || [get_property $endpoint slack_max] < 45} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $endpoint] -load_pins $endpoint \
+      -buffer_name ready_patch_$ready_buffers -net_name ready_patch_net_$ready_buffers
+    incr ready_buffers
+  }
+  utl::info FLW 101 [format "%s: %d buffers, hold %.1f ps with the margin, setup %.1f ps" \
+    [get_full_name $endpoint] $step [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+}
+set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # SETUP REPAIR
 # Sizes and Vt only, so that no net changes its pins but those of the resized
