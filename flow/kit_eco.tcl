@@ -1,0 +1,352 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/util.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/kit_eco_report.tcl
+source $::env(RELEASE_DIR)/release.tcl
+
+# LEVEL
+# The top reads the partition's views from its own ECO beside its SRAMs, and
+# routes one layer higher
+read_db $::env(FROZEN_DIR)/6_final.odb
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set srams {fakeram7_2048x39 fakeram_256x128}
+  set slow_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_ECO_DIR)/rbf_part_slow.lib]]
+  set fast_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_ECO_DIR)/rbf_part_fast.lib]]
+  set sdc $::env(TOP_SDC)
+  set top_layer M7
+} else {
+  set srams {fakeram_256x64 fakeram_32x46}
+  set slow_libs [lmap sram $srams {macro_lib $sram}]
+  set fast_libs $slow_libs
+  set sdc $::env(PART_SDC)
+  set top_layer M6
+}
+read_release_libs $slow_libs $fast_libs
+source $::env(RELEASE_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $dont_use_patterns
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_margin 5
+set hold_margin 3
+
+# ROUTED PARASITICS
+# The SPEF comes from the release's rules. The SDC measures the mean clock
+# arrival as it is read, so it comes after the SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/reports/kit_eco_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# BEFORE
+set withdrawn [release_withdrawn]
+report_release_figures kit_eco_before $withdrawn
+
+# FROZEN STATE
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical [concat TAPCELL_ASAP7_75t_L $fillers]
+
+proc cell_states {} {
+  global block physical
+  set states {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $physical} {
+      dict set states [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
+proc net_pins {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return $pins
+}
+
+# Signal nets with two pins or more and no wire
+proc unwired_nets {} {
+  set names {}
+  dict for {name pins} [net_pins] {
+    if {[llength $pins] >= 2 && [[$::block findNet $name] getWire] eq "NULL"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set frozen_cells [cell_states]
+set frozen_unwired [unwired_nets]
+utl::info FLW 121 "[dict size $frozen_cells] cells in the frozen database, [llength $frozen_unwired] nets of two pins or more without a wire"
+
+# WITHDRAWN CELLS
+# Each is replaced by the permitted cell of the same function, footprint
+# family and pins that is nearest to it in Vt, then in drive. A cell of another
+# Vt has the same pin shapes and keeps its wires, and any other replacement
+# waits for the incremental route below.
+set cell_name {^(.+?)x(\d*)(p\d+)?([A-Za-z]*)_ASAP7_75t_(SL|L|R)$}
+proc drive_strength {whole fraction} {
+  expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}
+}
+proc signal_pins {master} {
+  lsort [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}}]
+}
+set vt_rank {SL 0 L 1 R 2}
+
+# swapMaster stops the session on a cell that has no Liberty view, so a
+# withdrawn cell is destroyed and made again under its name
+proc replace_instance {inst master} {
+  global block
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+set permitted {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![dict exists $withdrawn $name] && [regexp $cell_name $name -> root whole fraction tail vt]
+        && [llength [get_lib_cells -quiet */$name]] > 0} {
+      dict lappend permitted $root$tail $master
+    }
+  }
+}
+
+set found [withdrawn_instances $withdrawn]
+set deferred {}
+set replaced_in_place 0
+foreach inst $found {
+  set master [$inst getMaster]
+  if {![regexp $cell_name [$master getName] -> root whole fraction tail vt]} {
+    utl::error FLW 122 "withdrawn cell [$master getName] of [$inst getName] has no drive in its name"
+  }
+  set drive [drive_strength $whole $fraction]
+  set choices {}
+  foreach candidate [expr {[dict exists $permitted $root$tail] ? [dict get $permitted $root$tail] : {}}] {
+    if {[signal_pins $candidate] ne [signal_pins $master]} {
+      continue
+    }
+    regexp $cell_name [$candidate getName] -> - candidate_whole candidate_fraction - candidate_vt
+    set candidate_drive [drive_strength $candidate_whole $candidate_fraction]
+    lappend choices [list [expr {abs([dict get $vt_rank $candidate_vt] - [dict get $vt_rank $vt])}] \
+      [expr {abs($candidate_drive - $drive)}] [expr {-$candidate_drive}] $candidate]
+  }
+  if {[llength $choices] == 0} {
+    utl::error FLW 123 "no permitted cell with the function and pins of [$master getName] ([$inst getName])"
+  }
+  set choices [lsort -real -index 2 $choices]
+  set choices [lsort -real -index 1 $choices]
+  set choices [lsort -integer -index 0 $choices]
+  set replacement [lindex $choices 0 3]
+  utl::info FLW 124 "[$inst getName]: [$master getName] replaced by [$replacement getName]"
+  if {[pin_shapes $master] eq [pin_shapes $replacement]} {
+    replace_instance $inst $replacement
+    incr replaced_in_place
+  } else {
+    dict set deferred [$inst getName] $replacement
+  }
+}
+utl::info FLW 125 "[llength $found] withdrawn cells: $replaced_in_place replaced in place, [dict size $deferred] with new routes"
+
+# VT SWAPS
+# Setup is repaired at SS by Vt swaps alone first. They keep the footprint
+# and the pin shapes, so the wires stay. They are made before the incremental
+# route starts, since inside it the router takes every net of a swapped cell
+# as changed though its wires are kept.
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+dict for {name state} $frozen_cells {
+  set inst [$block findInst $name]
+  set old_master [$db findMaster [lindex $state 0]]
+  if {$inst eq "NULL" || [$inst getLocation] ne [lindex $state 1] ||
+      ([[$inst getMaster] getName] ne [lindex $state 0] && [pin_shapes [$inst getMaster]] ne [pin_shapes $old_master])} {
+    utl::error FLW 126 "Vt swaps: $name was removed, moved or given other pins"
+  }
+}
+
+# REPAIR ON NEW ROUTES
+# Whatever Vt swaps leave is repaired by upsizing, then by buffers, and hold at
+# FF by buffers. Only the nets whose pins change are routed again.
+set setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
+set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+utl::info FLW 127 [format "after Vt swaps: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew_misses $capacitance_misses]
+
+set rerouted {}
+set violations 0
+if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size $deferred]} {
+  set start_cells [cell_states]
+  set start_pins [net_pins]
+  global_route -start_incremental
+  remove_fillers
+
+  dict for {name replacement} $deferred {
+    replace_instance [$block findInst $name] $replacement
+  }
+  if {$slew_misses || $capacitance_misses} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,sizeup_match -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  # At the top the hold repair keeps 12 ps of setup, as in the frozen ECO
+  if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 12 -verbose
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+
+  # Cells that kept their master and pins stay where they are
+  set movable {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {[[$inst getMaster] getName] ni $physical} {
+      lappend movable $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new, resized and moved cells, and nets whose pins changed
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] in $physical} {
+      continue
+    }
+    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+      dict set nets $name 1
+    }
+  }
+  set rerouted [dict keys $nets]
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 128 "[llength $movable] new or resized cells, [llength $rerouted] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/kit_eco_congestion.rpt
+
+  # ROUTE
+  detailed_route -output_drc $::env(STAGE_DIR)/reports/kit_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+
+  # FILL
+  filler_placement $fillers
+}
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+# LOST WIRES
+set unwired [unwired_nets]
+set lost [lmap name $unwired {expr {$name in $frozen_unwired ? [continue] : $name}}]
+if {[llength $lost] > 0} {
+  utl::error FLW 129 "[llength $lost] nets of two pins or more lost their wires, first [lrange $lost 0 9]"
+}
+
+# CHANGES
+set added 0
+set resized 0
+set vt_swapped 0
+set moved 0
+set after [cell_states]
+dict for {name state} $after {
+  if {![dict exists $frozen_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $frozen_cells $name] master location orient
+  if {[lindex $state 0] ne $master} {
+    incr resized
+    if {[pin_shapes [$db findMaster $master]] eq [pin_shapes [$db findMaster [lindex $state 0]]]} {
+      incr vt_swapped
+    }
+  }
+  if {[lrange $state 1 2] ne [list $location $orient]} {
+    incr moved
+  }
+}
+set removed [llength [lmap name [dict keys $frozen_cells] {expr {[dict exists $after $name] ? [continue] : $name}}]]
+set file $::env(STAGE_DIR)/reports/kit_eco.txt
+file delete $file
+report_figure $file withdrawn_found [llength $found]
+report_figure $file cells_added $added
+report_figure $file cells_removed $removed
+report_figure $file cells_resized $resized
+report_figure $file cells_vt_swapped $vt_swapped
+report_figure $file cells_moved $moved
+report_figure $file nets_rerouted [llength $rerouted]
+report_figure $file router_violations $violations
+report_figure $file unwired_nets [llength $unwired]
+write_db $::env(STAGE_DIR)/5_kit_eco.odb
