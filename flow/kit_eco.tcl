@@ -42,6 +42,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # BEFORE
+# Fill goes first, as in the frozen final stage's figures, and comes back at
+# the end
+remove_fillers
 set withdrawn [release_withdrawn]
 report_release_figures kit_eco_before $withdrawn
 
@@ -194,12 +197,143 @@ foreach inst $found {
 utl::info FLW 125 "[llength $found] withdrawn cells: $replaced_in_place replaced in place, [dict size $deferred] with new routes"
 
 # VT SWAPS
-# Setup is repaired at SS by Vt swaps alone first. They keep the footprint
-# and the pin shapes, so the wires stay. They are made before the incremental
-# route starts, since inside it the router takes every net of a swapped cell
-# as changed though its wires are kept.
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+# Setup is repaired at SS by Vt swaps alone first, each cell on the worst path
+# of a late endpoint taking its next faster Vt while that helps the endpoint
+# and leaves hold at FF no worse than the margin. The swaps keep the
+# footprint, the pin shapes and the wires, and so the extracted parasitics
+# too. They are made with swapMaster before the incremental route starts,
+# since inside it the router takes every net of a swapped cell as changed,
+# and repair_timing outside it stopped the session in the router's callback.
+proc faster_twin {master} {
+  global db withdrawn dont_use_patterns
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set name $base[dict get {R L L SL} $vt]
+  foreach pattern $dont_use_patterns {
+    if {[string match $pattern $name]} {
+      return NULL
+    }
+  }
+  if {[dict exists $withdrawn $name] || [llength [get_lib_cells -quiet */$name]] == 0} {
+    return NULL
+  }
+  return [$db findMaster $name]
+}
+
+# Cells that drive the path's data pins, from the endpoint back to the
+# launching register or input
+proc path_cells {path} {
+  set cells {}
+  foreach pin [$path pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      if {[llength $cells] > 0} {
+        break
+      }
+      continue
+    }
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lappend cells $inst
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc hold_fast {} {
+  sta::worst_slack_scene [sta::find_scene fast] min
+}
+
+set vt_swaps {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set progress 0
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
+                 -slack_max $setup_margin] {
+    set endpoint [$end pin]
+    foreach inst [path_cells [$end path]] {
+      set slack [get_property $endpoint slack_max]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set master [$inst getMaster]
+      set twin [faster_twin $master]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set hold [hold_fast]
+      $inst swapMaster $twin
+      if {[get_property $endpoint slack_max] > $slack + 0.05 && [hold_fast] >= min($hold, $hold_margin * 1e-12)} {
+        dict set vt_swaps [$inst getName] [$twin getName]
+        set progress 1
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+utl::info FLW 131 [format "Vt swaps: %d cells, setup %.1f ps at SS" [dict size $vt_swaps] \
+  [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+# The drivers of pins over their slew or capacitance limit take their next
+# faster Vt too, where that lowers the count of misses and costs neither
+# setup nor hold
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+proc miss_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm ne "NULL"} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+set misses [electrical_misses]
+foreach inst [miss_drivers] {
+  set master [$inst getMaster]
+  set twin [faster_twin $master]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [hold_fast]
+  $inst swapMaster $twin
+  if {[electrical_misses] < $misses && [sta::worst_slack_scene [sta::find_scene slow] max] >= min($setup, $setup_margin * 1e-12)
+      && [hold_fast] >= min($hold, $hold_margin * 1e-12)} {
+    dict set vt_swaps [$inst getName] [$twin getName]
+    set misses [electrical_misses]
+  } else {
+    $inst swapMaster $master
+  }
+}
+utl::info FLW 132 "Vt swaps: [dict size $vt_swaps] cells in all, $misses slew and capacitance misses left"
+
 dict for {name state} $frozen_cells {
   set inst [$block findInst $name]
   set old_master [$db findMaster [lindex $state 0]]
@@ -225,7 +359,6 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
   set start_cells [cell_states]
   set start_pins [net_pins]
   global_route -start_incremental
-  remove_fillers
 
   dict for {name replacement} $deferred {
     replace_instance [$block findInst $name] $replacement
@@ -233,13 +366,20 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
   if {$slew_misses || $capacitance_misses} {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,sizeup_match -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  # The nets that change here are timed on estimates until the final
+  # extraction, so these repairs keep twice the margin. Each runs only where
+  # the slack that it repairs is still negative, to change as little as can
+  # be.
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+    repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -sequence sizeup,sizeup_match -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -skip_gate_cloning -skip_buffer_removal -verbose
+  }
   # At the top the hold repair keeps 12 ps of setup, as in the frozen ECO
-  if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  set hold [expr {min([hold_fast], [sta::worst_slack_scene [sta::find_scene slow] min])}]
+  if {$hold < 0 && $::env(ECO_LEVEL) eq "kahayan_rbf"} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 12 -verbose
-  } else {
+  } elseif {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
 
@@ -257,8 +397,11 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
       lappend movable $inst
     }
   }
+  # New and resized cells keep a site to each side. The padding is cleared
+  # again, since the check after fill would hold the locked cells to it too.
   set_placement_padding -global -left 1 -right 1
   detailed_placement
+  set_placement_padding -global -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -299,10 +442,10 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
   # ROUTE
   detailed_route -output_drc $::env(STAGE_DIR)/reports/kit_eco_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
-
-  # FILL
-  filler_placement $fillers
 }
+
+# FILL
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_macros
