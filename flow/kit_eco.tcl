@@ -249,30 +249,47 @@ proc hold_fast {} {
   sta::worst_slack_scene [sta::find_scene fast] min
 }
 
+# Each late endpoint takes, one at a time, the swap on its worst path that
+# helps it most, until it has the margin
 set vt_swaps {}
+set refused {}
 for {set pass 1} {$pass <= 10} {incr pass} {
   set progress 0
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
-                 -slack_max $setup_margin] {
+                 -slack_max 0] {
     set endpoint [$end pin]
-    foreach inst [path_cells [$end path]] {
-      set slack [get_property $endpoint slack_max]
-      if {$slack >= $setup_margin} {
+    while {[set slack [get_property $endpoint slack_max]] < $setup_margin} {
+      set best {}
+      set best_slack [expr {$slack + 0.05}]
+      set path [[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path]
+      foreach inst [path_cells $path] {
+        set master [$inst getMaster]
+        set twin [faster_twin $master]
+        if {$twin eq "NULL" || [dict exists $refused [$inst getName]]} {
+          continue
+        }
+        $inst swapMaster $twin
+        set trial [get_property $endpoint slack_max]
+        $inst swapMaster $master
+        if {$trial > $best_slack} {
+          set best [list $inst $twin]
+          set best_slack $trial
+        }
+      }
+      if {$best eq ""} {
         break
       }
+      lassign $best inst twin
       set master [$inst getMaster]
-      set twin [faster_twin $master]
-      if {$twin eq "NULL"} {
-        continue
-      }
       set hold [hold_fast]
       $inst swapMaster $twin
-      if {[get_property $endpoint slack_max] > $slack + 0.05 && [hold_fast] >= min($hold, $hold_margin * 1e-12)} {
-        dict set vt_swaps [$inst getName] [$twin getName]
-        set progress 1
-      } else {
+      if {[hold_fast] < min($hold, $hold_margin * 1e-12)} {
         $inst swapMaster $master
+        dict set refused [$inst getName] 1
+        continue
       }
+      dict set vt_swaps [$inst getName] [$twin getName]
+      set progress 1
     }
   }
   if {!$progress} {
