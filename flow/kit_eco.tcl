@@ -222,24 +222,23 @@ proc faster_twin {master} {
 }
 
 # Cells that drive the path's data pins, from the endpoint back to the
-# launching register or input
+# launching register, macro or input, where the clock network begins
 proc path_cells {path} {
   set cells {}
   foreach pin [$path pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    # A port ends the path at its start. Its is_clock property would stop the session.
     if {$iterm eq "NULL"} {
       if {[llength $cells] > 0} {
         break
       }
       continue
     }
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    lappend cells $inst
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+    if {[get_property $pin is_clock]} {
       break
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend cells [$iterm getInst]
     }
   }
   return $cells
@@ -255,9 +254,10 @@ set vt_swaps {}
 set refused {}
 for {set pass 1} {$pass <= 10} {incr pass} {
   set progress 0
-  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
-                 -slack_max 0] {
-    set endpoint [$end pin]
+  # Path ends do not outlive a timing update, so only their pins are kept
+  set endpoints [lmap end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+                             -endpoint_path_count 1 -slack_max 0] {$end pin}]
+  foreach endpoint $endpoints {
     while {[set slack [get_property $endpoint slack_max]] < $setup_margin} {
       set best {}
       set best_slack [expr {$slack + 0.05}]
