@@ -34,7 +34,7 @@ rcx = "$release/rcx_patterns.rules"
 # of its instances
 [frozen]
 start = "$frozen/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 
 [[goal]]
 figure = "changed_cells_pct"
