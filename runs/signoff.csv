@@ -30,3 +30,19 @@ rbf_part,setup_slack_ns,0.004631
 rbf_part,synth_cells,77977
 rbf_part,timed_endpoints,48604
 rbf_part,wire_length_um,461155
+rbf_part_eco,bench_latency_cycles,123
+rbf_part_eco,bench_output_interval_cycles,40
+rbf_part_eco,bench_traffic_start_ns,25545.6
+rbf_part_eco,cell_area_um2,10940.4
+rbf_part_eco,changed_cells_pct,0.00653245
+rbf_part_eco,core_area_um2,25496.6
+rbf_part_eco,die_area_um2,26200.1
+rbf_part_eco,excepted_endpoints,0
+rbf_part_eco,exceptions,2
+rbf_part_eco,hold_slack_ns,0.003627
+rbf_part_eco,period_ns,0.909
+rbf_part_eco,power_mw,46.5503
+rbf_part_eco,setup_slack_ns,0.000561
+rbf_part_eco,synth_cells,77977
+rbf_part_eco,timed_endpoints,48604
+rbf_part_eco,wire_length_um,461155
