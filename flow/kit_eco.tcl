@@ -305,19 +305,25 @@ proc electrical_misses {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-proc miss_drivers {} {
+proc miss_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
-  set drivers {}
+  set pins {}
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      continue
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        dict set pins $name $pin
+      }
     }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      continue
-    }
+  }
+  return [dict values $pins]
+}
+
+proc miss_drivers {} {
+  set drivers {}
+  foreach pin [miss_pins] {
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
@@ -380,8 +386,32 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
   dict for {name replacement} $deferred {
     replace_instance [$block findInst $name] $replacement
   }
-  if {$slew_misses || $capacitance_misses} {
-    repair_design -slew_margin 10 -cap_margin 10
+  # TIE NETS
+  # A tie cell that reaches loads across the block leaves them with slews of
+  # nanoseconds, which buffers on the estimates did not mend (run kit-2).
+  # Each such load gets a tie cell of its own beside it.
+  set ties 0
+  foreach pin [miss_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] kit_tie_$ties]
+    set net [odb::dbNet_create $block kit_tie_net_$ties]
+    $tie setLocation {*}[[$iterm getInst] getLocation]
+    $tie setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+    [$tie findITerm [[$driver getMTerm] getName]] connect $net
+    incr ties
+  }
+  utl::info FLW 133 "$ties loads of tie nets given a tie cell of their own"
+  if {[electrical_misses]} {
+    repair_design -slew_margin 20 -cap_margin 20
   }
   # The nets that change here are timed on estimates until the final
   # extraction, so these repairs keep twice the margin. Each runs only where
