@@ -571,6 +571,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      -
      -
      - ``part_views.rst``
+   * - kit-1
+     - rbf_part
+     - kit-update ECO on clean-6's final database under the release: 5 Vt swaps, no wire touched, sign-off (SIGNOFF PASS)
+     - +0.6
+     - 0
+     - +3.6
+     - 0
+     - 0 router violations
+     - 76,541
+     - 11,046
+     - ``kit_update.rst``
+   * - kit-2
+     - kahayan_rbf
+     - kit-update ECO on clean-6's final database with kit-1's views: 20 Vt swaps, then 6 buffers and 31 resized cells on 79 rerouted nets, final stage; 15 slew misses left on the tie net, not signed off
+     - +6.6
+     - 0
+     - +0.6
+     - 0
+     - 0 router violations
+     - 30,964
+     - 4,238
+     - ``kit_update.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.
