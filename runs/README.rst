@@ -593,6 +593,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,964
      - 4,238
      - ``kit_update.rst``
+   * - kit-3
+     - kahayan_rbf
+     - as kit-2 with a tie cell of its own for each of the 8 tie-net loads over the slew limit; routed clean, then killed for want of memory after fill, no figures
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - ``kit_update.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

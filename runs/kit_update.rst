@@ -173,8 +173,15 @@ so the slew repair did not run:
    [INFO FLW-0128] 39 new or resized cells, 76 nets to route again
 
 The detailed route left 299 violations after its first pass and none after
-its last. At the time of writing the stage was still writing its database,
-so kit-3 has no final figures, count or sign-off yet.
+its last (25 min 51 s, 12.0 GB at most). Right after fill the kernel killed
+the session for want of memory, while other runs shared the machine:
+
+.. code-block:: text
+
+   Out of memory: Killed process 2034 (openroad.bin) total-vm:12163160kB, anon-rss:11831896kB
+   5_kit_eco.odb 1729.59 s 12328844 kB
+
+Kit-3 therefore has no database, final figures, count or sign-off.
 
 Before and after
 ----------------
@@ -288,8 +295,8 @@ partition's sign-off was not run on them.
 Not checked
 -----------
 
-* The top has no sign-off run. kit-2 was not signed off because of its slew
-  misses, and kit-3 had not reached its final stage.
+* The top has no sign-off run. Kit-2 was not signed off because of its slew
+  misses, and kit-3 was killed before it wrote its database.
 * Flat timing across the hierarchy (``make flat-timing``) was not run on the
   ECO netlists, and neither were the scan shift, reset and floorplan checks.
 * ``make signoff`` does not build the ECO stages yet.
