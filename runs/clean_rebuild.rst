@@ -321,3 +321,97 @@ The partition's sign-off then failed on the missing layout, and we stopped
 the run. Nothing in the repository changed for this. A partition run of
 ``make signoff`` needs about 28 GB of its own, so it now runs beside at most
 one top trial.
+
+Sixth clean rebuild, with the new partition views (clean-6)
+-----------------------------------------------------------
+
+We ran ``make signoff THREADS=8`` in a fresh clone of commit 8703520, with an
+empty ``build/`` and an empty HOME. Before the partition's ECO began, the
+clone was brought forward to commit 88512b2, which moves the top's port
+margins into ``flow/top_eco_margins.tcl`` and leaves the partition's commands
+as they were. The machine was not idle: a kit-update ECO trial and the
+hand-off views ran beside it, and from the top's ECO on two top trials
+(top-24, top-25) as well. The run took 291 min, and the machine's used memory
+peaked at 43.2 GB with all of that counted.
+
+.. code-block:: text
+
+   PASS build rbf_part: part-final part-abstract
+   PASS build kahayan_rbf: top-final
+   PASS signoff rbf_part: SIGNOFF PASS rbf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL signoff kahayan_rbf: SIGNOFF FAIL kahayan_rbf (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+   PASS SCAN rbf_part: 0 failed, 0 open
+   PASS SCAN kahayan_rbf: 0 failed, 0 open
+   PASS RESET_KNOWN kahayan_rbf: 0 failed, 0 open
+   OPEN FLAT_TIMING func/slow: 0 failed, 1 open
+   OPEN FLAT_TIMING func/fast: 0 failed, 1 open
+   PASS FLAT_TIMING shift/slow: 0 failed, 0 open
+   OPEN FLAT_TIMING shift/fast: 0 failed, 1 open
+   PASS CELLS rbf_part: 0 failed, 0 open
+   PASS CELLS kahayan_rbf: 0 failed, 0 open
+   PASS FLOORPLAN rbf_part: 0 failed, 0 open
+   PASS FLOORPLAN kahayan_rbf: 0 failed, 0 open
+   MAKE SIGNOFF FAIL: 15 items, 1 failed, 3 open
+
+The partition repeated clean-4 figure for figure (+4.6 ps setup at SS, +2.7 ps
+hold at FF, 78 cells changed by its ECO). The top was built with the new
+partition views from the floorplan on, so its placement met the views' input
+slew budgets, and its ECO needed 88 slew buffers and 71 hold buffers, where
+top-23 on clean-4's route had needed 636 and 648. Its misses:
+
+.. code-block:: text
+
+   fail slew/func/SS: 14 pins over; worst slew_patch_012167/A 4.884 ns (at most 0.32)
+   fail setup/func/SS: -0.005869 ns (at least 0), u_depth_gain.gain_operand[50]$_SDFFE_PN0P_/QN to u_depth_gain.product_sum_row[89]$_DFF_P_/D
+   OPEN flat_timing/func/slow/setup: WNS -5.9 ps, TNS -5.9 ps, extracted parasitics
+   OPEN flat_timing/func/fast/hold: WNS -2.0 ps, TNS -2.0 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -2.8 ps, TNS -4.8 ps, extracted parasitics
+
+* The slew patch had put a buffer at each of the partitions'
+  ``frame_samples[1:0]``, which the views now give a 100 ps budget. Those
+  inputs are constant, and synthesis hangs them with every other constant of
+  the top on one tie cell, whose net crosses the die. Its wire gave the
+  buffers' inputs 4.9 ns of slew.
+* The depth gain's multiplier path lost its 5 ps of setup margin when the
+  ECO routed every wire again.
+* Flat hold missed at ``prefetch_read[1]`` from ``out_ready`` (-2.8 ps, which
+  the ECO had left with 3.1 ps over its 14 ps margin) and at two lanes of
+  ``u_part0`` in ``shift`` (-0.4 ps).
+
+The slew patch now takes all three (run record "Top timing ECO on the
+signed-off partition").
+
+.. list-table:: Stage wall times and peak memory (clean-6)
+   :header-rows: 1
+
+   * - stage
+     - ``rbf_part``
+     - ``kahayan_rbf``
+   * - synthesis to placement
+     - 693 s
+     - 374 s
+   * - clock tree
+     - 398 s
+     - 243 s
+   * - global route
+     - 333 s
+     - 778 s
+   * - detailed route
+     - 2,737 s, 22.6 GB
+     - 1,430 s, 12.2 GB
+   * - fill, extraction, ECO
+     - 3,178 s, 28.4 GB
+     - 1,962 s, 14.2 GB
+   * - slew patch
+     -
+     - 1,095 s, 15.0 GB
+   * - final, GDS, views
+     - 356 s
+     - 205 s
+   * - sign-off
+     - 1,310 s, 13.3 GB (beside the top's build)
+     - about 48 min
+
+The partition's detailed route ran on jemalloc and peaked at 22.6 GB. Its
+ECO, which routes every signal wire again, ran on glibc and peaked at
+28.4 GB; it now runs on jemalloc too, which has not yet been measured.

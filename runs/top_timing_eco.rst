@@ -528,3 +528,42 @@ the miss stands in ``signoff/pending``.
      - -0.0 (TNS -0.1)
      - -1.3 (TNS -10.9)
      - outer lanes into ``u_part0``
+
+The slew patch on the top of clean-6 (top-24 to top-27)
+-------------------------------------------------------
+
+Run clean-6 built the top with the corrected partition views from its
+floorplan on and failed its sign-off on one setup path (-5.9 ps, inside the
+depth gain) and on the slew of the eight buffers that its slew patch had put
+at the partitions' constant ``frame_samples[1:0]`` inputs (4.9 ns at SS).
+Flat timing missed hold at FF at ``prefetch_read[1]`` from ``out_ready``
+(-2.0 ps ``func``, -2.8 ps ``shift``) and at two lanes of ``u_part0``
+(-0.4 ps ``shift``). Each trial below starts from a copy of clean-6's top
+with its partition, and runs the make targets of its commit from the stage
+that the commit changes.
+
+* Top-24 ran the ECO again with 5 ps more margin on the lanes and the
+  partitions' scan inputs and an early derate of 0.905, from top-23's flat
+  miss of 4.2 ps. Its hold repair took 242 buffers in place of 71, and its
+  slew patch stopped in the router on a scan enable pin beside the new cells
+  (``DRT-1231``). We did not take it further, since clean-6 showed where the
+  misses were.
+* Top-25 kept clean-6's ECO and gave the slew patch a setup repair by size
+  and Vt alone, and hold repair with 10 ps on the lanes and 18 ps on
+  ``out_ready``. It was stopped after a clean route, once the tie net had
+  been found.
+* Top-26 gave each constant load over the limit a tie cell of its own. Its
+  route was clean, but the 18 ps on ``out_ready`` in the hold repair put the
+  buffers at shared fanout points of the output buffer's counters, and setup
+  fell to -27.4 ps (``out_ready`` to ``prefetch_count[1]``), as in top-13.
+* Top-27 mends ``out_ready`` as the ECO does: each D pin that is short of the
+  18 ps margin and keeps 45 ps of setup at SS gets up to three buffers of its
+  own.
+
+.. code-block:: text
+
+   [INFO FLW-0100] 7 D pins from out_ready short of the 18 ps margin
+   [INFO FLW-0101] u_output_buffer.prefetch_read[1]$_SDFFE_PN0P_/D: 2 buffers, hold 11.3 ps with the margin, setup 62.7 ps
+   [INFO FLW-0101] u_output_buffer.prefetch_count[0]$_SDFF_PN0_/D: 0 buffers, hold 0.6 ps with the margin, setup 35.8 ps
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO FLW-0096] 22 new or resized cells, 42 nets to route again
