@@ -604,6 +604,61 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      -
      -
      - ``kit_update.rst``
+   * - clean-6
+     - both
+     - make signoff from a clean checkout with the new partition views; partition SIGNOFF PASS, top SIGNOFF FAIL (setup, slew on a tie net), flat misses
+     - -5.9 (top)
+     - -5.9 (top)
+     - +0.5 (top)
+     - 0
+     - 0 router violations
+     - 30,958 (top)
+     - 4,133 (top)
+     - ``clean_rebuild.rst``
+   * - top-24
+     - kahayan_rbf
+     - ECO on clean-6 with 5 ps more port margin; slew patch stopped on DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_timing_eco.rst``
+   * - top-25
+     - kahayan_rbf
+     - slew patch with setup sizing and wider hold margins on clean-6; stopped after a clean route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+     - -
+     - ``top_timing_eco.rst``
+   * - top-26
+     - kahayan_rbf
+     - as top-25 with a tie cell for each constant load; 18 ps out_ready margin cost setup
+     - -27.4
+     - -52.9
+     - +3.0
+     - 0
+     - 0 router violations
+     - -
+     - -
+     - ``top_timing_eco.rst``
+   * - top-27
+     - kahayan_rbf
+     - as top-26 with out_ready buffers at the D pins; sign-off (SIGNOFF PASS); flat hold misses in shift (-0.7)
+     - +6.2
+     - 0
+     - +0.5
+     - 0
+     - 0 router violations
+     - 30,963
+     - 4,133
+     - ``top_timing_eco.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

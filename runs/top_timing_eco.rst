@@ -567,3 +567,26 @@ that the commit changes.
    [INFO FLW-0101] u_output_buffer.prefetch_count[0]$_SDFF_PN0_/D: 0 buffers, hold 0.6 ps with the margin, setup 35.8 ps
    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
    [INFO FLW-0096] 22 new or resized cells, 42 nets to route again
+
+Top-27 read SIGNOFF PASS (30 checks: setup +6.2 ps at SS, hold +4.0 ps at SS
+and +0.5 ps at FF, IR 1.27%, 207.1 mW), and scan shift, the cell check and
+both floorplan checks passed on its netlists. Flat timing, run on its final
+netlists with the flow's SPEF:
+
+.. code-block:: text
+
+   PASS flat_timing/func/slow/setup: WNS 4.6 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/slow/hold: WNS 3.2 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/fast/setup: WNS 137.2 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/fast/hold: WNS 0.5 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/slow/setup: WNS 677.4 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/slow/hold: WNS 11.7 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/fast/setup: WNS 790.8 ps, TNS 0.0 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -0.7 ps, TNS -4.8 ps, extracted parasitics
+
+The misses are ``lane_valid[0]`` and ``lane_data[86]`` into ``u_part0`` and
+``scan_in[2]`` into ``u_part0/stat_settled``. The patch had read the worst
+hold with its margins at +0.5 ps and repairs hold only below zero, so the
+10 ps lane margin never reached the 3 ps repair target. Flat timing on
+clean-6 with the sign-off's SPEF gave the same figures as with the flow's
+SPEF, so the flow's figures stand for the sign-off's here.

@@ -4,9 +4,9 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 ![Routed top level](runs/kahayan_rbf_route.png)
 
-The routed top of run clean-4, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
+The routed top of run top-27, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
 
-Both levels are signed off by the `signoff` command in one `make signoff` from a clean checkout (run clean-4, commit 8e08725): SIGNOFF PASS for the partition `rbf_part` on its routed database after its timing ECO, and SIGNOFF PASS for the top `kahayan_rbf` around four placements of it after its own timing ECO, which moves the port registers' clock leaves toward the mean arrival, and its slew and hold patch. Since then the top ECO also holds `out_ready`, `ring_rst_n` and the partition outputs against flat timing. Run from clean-4's route with the committed scripts (run top-21), it gives SIGNOFF PASS for the top again, but a whole `make signoff` of the current commit has not been run (clean-5 stopped when the machine ran out of memory). The block is **not signed off as a whole**: flat timing across the hierarchy meets setup in both modes but misses hold at the fast corner by 0.03 ps (func) and 1.3 ps (shift) at three outer lane inputs, which stand in `signoff/pending` (run record "Top timing ECO"). The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+The partition `rbf_part` is signed off: SIGNOFF PASS in one `make signoff` from a clean checkout (run clean-6). The top `kahayan_rbf` reads SIGNOFF PASS on the database of run top-27, which is clean-6's top with the current slew patch (setup by size and Vt, a tie cell for each constant load over the slew limit, buffers of their own at the D pins that `out_ready` reaches too early). The block is **not signed off as a whole**: flat timing across the hierarchy misses hold at the fast corner in `shift` by 0.7 ps (TNS -4.8 ps) at two lanes and one scan input of `u_part0`, which stands in `signoff/pending`. The current commit has not had a whole `make signoff` from an empty build folder: clean-6 ran the same scripts up to the top's ECO, and top-27 ran the rest. The kit-update ECO is signed off at the partition (SIGNOFF PASS for `rbf_part_eco`, run kit-1) and not yet at the top. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -14,41 +14,42 @@ Figures come from the runs named in the last column, which are described in `run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | clean-4 (`make signoff` from a clean checkout); part-11e and clean-3 gave the same figures |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | top-21, the committed ECO on clean-4's route; clean-4 (`make signoff` from a clean checkout, with the ECO of top-17) read SIGNOFF PASS too |
-| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 (-22.1 ps before the ECO) | clean-4, sign-off |
-| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF (-5.3 ps at FF before the ECO) | clean-4, sign-off |
-| setup at 1.1 GHz, top | 0 ps | +21.1 ps at SS, TNS 0 (clean-4: +15.9 ps) | top-21, sign-off |
-| hold, top | 0 ps | +15.1 ps at SS, +1.6 ps at FF (clean-4: +0.25 ps at FF) | top-21, sign-off |
-| port skew at the top's port registers | 45.5 ps | 34.1 ps at SS, 35.9 ps at FF, 0 of 401 over | top-21, sign-off |
-| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), **-0.03 ps hold** (fast, TNS -0.1 ps); shift: +647.6 ps setup, **-1.3 ps hold** (fast, TNS -10.9 ps) | `make flat-timing` on top-21 and clean-4's partition; clean-4 read -5.9 and -7.6 ps, top-14 met all four (+4.6, +2.5, +674.7, +1.0 ps) |
-| output interval at the full input rate | at most 40 cycles | 40 cycles | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
-| latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | clean-4, sign-off bench and goals checks of `kahayan_rbf` |
-| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); the same runs pass on the synthesized and final netlists (gatesim 20 of 20 at each level) | clean-4, sign-off bench and gatesim checks |
-| coverage | 90% of lines and of branches | top: lines 100% (976 of 976), branches 98.1% (460 of 469); partition: 100% (351 of 351), 96.3% (155 of 161) | clean-4, sign-off coverage checks |
-| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 29 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | clean-4, sign-off mutants checks (run record "Mutant survivors") |
-| SLVT share | at most 25% of cells | 6.9% partition, 21.2% top, 8.2% block | `make cells-check` in clean-4 |
-| cells that the kit update withdraws | none wanted | 0 at both levels | `make cells-check` in clean-4 |
-| partition utilization | 52% at RTL freeze | 51.9% placed (part-11), 54.9% routed | routed figure from `make floorplan-check` in clean-4 |
-| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off size check of clean-4 |
-| block aspect ratio | at most 1.5 | 1.36 (457.1 x 337.0 um) | `make floorplan-check` in clean-4 |
-| channels between partitions | at most 12 um | 5.2 um | `make floorplan-check` in clean-4 |
-| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer, clear | `make floorplan-check` in clean-4 |
-| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45% VDD, 0.33% VSS; top 1.14% VDD, 1.08% VSS with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | clean-4, sign-off ir checks |
-| power on the workload | not limited | 46.4 mW a partition, 207.3 mW the block (TT) | clean-4, sign-off power checks |
-| DRC, LVS, routing | no violation | pass at both levels; no router marker | clean-4, sign-off drc, lvs and routing checks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels | clean-4, sign-off electrical checks |
-| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` in clean-4 |
-| control outputs known after reset | every one | 22 signals known | `make reset-known` in clean-4 |
-| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,427 top; 336,591 in the block (routed) | clean-4 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | clean-6 (`make signoff` from a clean checkout); clean-4 gave the same figures |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | top-27, the current slew patch on clean-6's top; clean-6 itself read SIGNOFF FAIL (setup -5.9 ps, slew on a tie net) |
+| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 | clean-6, sign-off |
+| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF | clean-6, sign-off |
+| setup at 1.1 GHz, top | 0 ps | +6.2 ps at SS, TNS 0 (clean-6: -5.9 ps) | top-27, sign-off |
+| hold, top | 0 ps | +4.0 ps at SS, +0.5 ps at FF | top-27, sign-off |
+| port skew at the top's port registers | 45.5 ps | clocks check passes, 16 of 16 items | top-27, sign-off |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), +0.5 ps hold (fast); shift: +677.4 ps setup, **-0.7 ps hold** (fast, TNS -4.8 ps) | flat timing on top-27 and clean-6's partition with the flow's SPEF; clean-6 read -5.9 ps setup, -2.0 and -2.8 ps hold |
+| output interval at the full input rate | at most 40 cycles | 40 cycles | top-27, sign-off bench and goals checks of `kahayan_rbf` |
+| latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | top-27, sign-off bench and goals checks of `kahayan_rbf` |
+| bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); the same runs pass on the synthesized and final netlists (gatesim 20 of 20 at each level) | clean-6 and top-27, sign-off bench and gatesim checks |
+| coverage | 90% of lines and of branches | top: lines 100% (976 of 976), branches 98.1% (460 of 469); partition: 100% (351 of 351), 96.3% (155 of 161) | clean-6 and top-27, sign-off coverage checks |
+| mutants | 26 of 30, 14 of 20 in control logic | pass at both levels: 29 of 30 and 20 of 20 (top), 30 of 30 and 19 of 20 (partition) | clean-6 and top-27, sign-off mutants checks (run record "Mutant survivors") |
+| SLVT share | at most 25% of cells | 6.9% partition, 19.9% top, 8.1% block | `make cells-check` on top-27 |
+| cells that the kit update withdraws | none | 0 at both levels, frozen and after the partition's kit-update ECO | `make cells-check` on top-27; kit-1 |
+| partition utilization | 52% at RTL freeze | 51.9% placed (part-11), 54.9% routed | routed figure from `make floorplan-check` on clean-6 |
+| die area | goal at RTL freeze | 26,200 um2 partition (87.264 x 300.24 um), 154,010 um2 block (457.056 x 336.96 um) | frozen outline; sign-off size checks of clean-6 and top-27 |
+| block aspect ratio | at most 1.5 | 1.36 (457.1 x 337.0 um) | `make floorplan-check` on top-27 |
+| channels between partitions | at most 12 um | 5.2 um | `make floorplan-check` on top-27 |
+| PLL keep-out | square of one fifth of the width, no cells or metal | 91.4 um square, placement and routing blockage on every layer, clear | `make floorplan-check` on top-27 |
+| IR drop | 0.5% partition, 1.5% top, per rail | partition 0.45%, top 1.27%, with each partition at its own 46.4 mW; all estimates, since SRAM power is the specification's figure | clean-6 and top-27, sign-off ir checks |
+| power on the workload | not limited | 46.4 mW a partition, 207.1 mW the block (TT) | clean-6 and top-27, sign-off power checks |
+| DRC, LVS, routing | no violation | pass at both levels; no router marker | clean-6 and top-27, sign-off drc, lvs and routing checks |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass at both levels | clean-6 and top-27, sign-off electrical checks |
+| scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on top-27 |
+| control outputs known after reset | every one | 22 signals known | `make reset-known` in clean-6 |
+| cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,963 top; 337,127 in the block (routed) | top-27 |
+| kit-update ECO | SIGNOFF PASS at each level, under 6% of instances changed, no withdrawn cell | partition: SIGNOFF PASS for `rbf_part_eco`, 5 of 76,541 instances changed (Vt swaps), setup -9.9 to +0.56 ps under the release; top: not finished (kit-2 left 15 slew misses, kit-3 killed for memory) | kit-1 to kit-3 (run record "Kit update") |
 
 What is open:
 
-- Flat timing across the hierarchy misses hold at the fast corner on the top of top-21: func -0.03 ps (TNS -0.1 ps) and shift -1.3 ps (TNS -10.9 ps), at three outer lane inputs of `u_part0`. Flat timing reads these lanes 23.8 ps worse than the top's sign-off, while the top ECO gives them 20 ps of port margin and 3 ps of repair margin. A wider lane margin has not been run. The earlier misses at `out_ready`, `ring_rst_n` and the partition outputs are met on top-21.
-- The current commit has not been through a whole `make signoff` from a clean checkout. Its partition scripts equal those of clean-4, and its top ECO was run on clean-4's route (top-21). The attempt (clean-5) stopped when the partition's router was killed for lack of memory.
-- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which no bench check can see (the specification's Verification section). Neither has a formal proof, and the sign-off mutant check proved neither equivalent.
-- The block holds 336,591 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
-- The kit-update ECO has not been started.
+- Flat timing across the hierarchy misses hold at the fast corner in `shift` on the top of top-27: -0.7 ps (TNS -4.8 ps) at `lane_valid[0]` and `lane_data[86]` of `u_part0` and at `scan_in[2]`. The slew patch repairs hold only when the worst hold with its port margins is below zero, and it read +0.5 ps, so the 10 ps lane margin was never taken to the 3 ps repair target. Repairing up to the target is the next step and has not been run.
+- The current commit has not been through a whole `make signoff` from an empty build folder. Clean-6 ran its scripts up to the top's ECO (the partition's timing ECO then still ran on glibc's allocator), and top-27 ran the top's slew patch, final stage, sign-off and our own checks from clean-6's ECO database.
+- The kit-update ECO is signed off at the partition only. The top's ECO has no final database, and it must be run again on the top of top-27. `make signoff` does not build the ECO levels yet, and flat timing, scan shift and the floorplan check have not been run on the ECO netlists.
+- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which the bench's output timing check does not catch either (the specification's Verification section). Neither has a formal proof.
+- The block holds 337,127 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
 ## Tools
 
