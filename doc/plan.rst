@@ -967,6 +967,13 @@ less the flat one, with the new views on the routed top of run top-21 is:
      - none (the view reads 0.1 ps or more worse)
      - none
 
+After every wire has been routed again, the slew patch repairs hold once more
+on the extracted routes, with 10 ps on the lanes, because flat timing still
+read two lanes 0.4 ps short on the top of run clean-6. The same top read the
+path from ``out_ready`` to ``prefetch_read[1]`` 19.9 ps worse in flat timing
+than at the top, so the patch gives each D pin that ``out_ready`` reaches
+buffers of its own until it has 3 ps over an 18 ps margin (run top-27).
+
 
 Floorplan
 =========
