@@ -90,9 +90,14 @@ utl::info FLW 98 "[dict size $tie_pins] of them on a tie cell's net"
 
 # HOLD AT FF
 # The ECO times the clock nets that it changes without their wires, and on
-# the rebuilt top their routes left hold short at FF (0.7 ps in run top-17)
+# the rebuilt top their routes left hold short at FF (0.7 ps in run top-17).
+# The repair runs whenever the worst hold with the port margins is below its
+# own 3 ps target: on the top of run top-27 it read +0.5 ps, the repair was
+# skipped, and flat timing missed hold in shift by 0.7 ps at the lanes and
+# scan_in[2] of u_part0, which the lanes' 10 ps margin exists to cover.
+set hold_target 3e-12
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
-set hold_short [expr {$hold < 0}]
+set hold_short [expr {$hold < $hold_target}]
 utl::info FLW 95 [format "hold at FF %.1f ps on the routed database" [expr {$hold * 1e12}]]
 
 # SETUP AT SS
