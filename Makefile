@@ -106,6 +106,7 @@ PART_NETLIST ?= $(FLOW_BUILD)/rbf_part/3_2_place.v
 TOP_NETLIST ?= $(FLOW_BUILD)/kahayan_rbf/3_2_place.v
 PART_SPEF ?=
 TOP_SPEF ?=
+FLAT_LIBRARY_DIR ?=
 CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(THREADS)
 
 .PHONY: scan-shift reset-known flat-timing cells-check checks-fails scan-shift-fails reset-known-fails \
@@ -140,7 +141,7 @@ flat-timing:
 	  for corner in slow fast; do \
 	    kit=$$(test $$corner = slow && echo SS || echo FF); \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/kahayan_rbf/$$mode.sdc \
-	      CHECK_NETLIST=$(TOP_NETLIST) CHECK_PARTITION_NETLIST=$(PART_NETLIST) \
+	      $(if $(FLAT_LIBRARY_DIR),CHECK_LIBRARY_DIR=$(FLAT_LIBRARY_DIR)) CHECK_NETLIST=$(TOP_NETLIST) CHECK_PARTITION_NETLIST=$(PART_NETLIST) \
 	      CHECK_SPEF=$(subst CORNER,$$kit,$(TOP_SPEF)) CHECK_PARTITION_SPEF=$(subst CORNER,$$kit,$(PART_SPEF)) \
 	      CHECK_PATHS=$(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}_paths.txt $(CHECK_RUN) \
 	      sh -c "ulimit -v $(FLAT_TIMING_MEMORY); timeout $(FLAT_TIMING_LIMIT) sta -no_init -no_splash -exit scripts/flat_timing.tcl" \
@@ -184,13 +185,20 @@ reset-known-fails: $(CELL_MODELS)
 	@echo "reset check failed on out_valid without reset"
 
 # Each partition's psum_valid leaves through 80 buffers, which takes longer than a core period.
+# A second run takes the release's Liberty from a folder that holds none.
 flat-timing-fails:
 	@mkdir -p $(CHECKS_BUILD)
 	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/cases/checks/late_path.sdc CHECK_NETLIST=tests/cases/checks/late_path_top.v \
 	  CHECK_PARTITION_NETLIST=tests/cases/checks/late_path_part.v CHECK_PENDING=/dev/null $(CHECK_RUN) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; test $$? -ne 0
 	grep -q 'FAIL flat_timing/func/slow/setup: WNS -' $(CHECKS_BUILD)/flat_timing_bad.log
-	@echo "flat timing check failed on the late partition output"
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/cases/checks/late_path.sdc CHECK_NETLIST=tests/cases/checks/late_path_top.v \
+	  CHECK_PARTITION_NETLIST=tests/cases/checks/late_path_part.v CHECK_LIBRARY_DIR=tests/cases/checks \
+	  CHECK_PENDING=/dev/null $(CHECK_RUN) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad_release.log 2>&1; test $$? -ne 0
+	grep -q 'FAIL flat_timing_release/func/slow: no release library tests/cases/checks/asap7sc7p5t_AO_LVT_SS' \
+	  $(CHECKS_BUILD)/flat_timing_bad_release.log
+	@echo "flat timing check failed on the late partition output and on a folder without the release's Liberty"
 
 cells-check-fails:
 	@mkdir -p $(CHECKS_BUILD)
@@ -235,13 +243,17 @@ handoff-fails:
 	@echo "hand-off failed on the missing SPEF, the missing Liberty view and the empty partition cell"
 
 # SIGNOFF
-# Builds every level to GDS, runs the sign-off command on each level into its own folder and then
-# the project's checks on the routed views. The partition's sign-off runs while the top is built,
-# and the top's after both, since the top's power and levels checks read the partition's run.
-# Every step runs even after a failed one, and the last lines give one verdict for each item and
-# one for the whole.
+# Builds every level to GDS, the frozen levels and then the kit-update ECO on them, runs the
+# sign-off command on each level into its own folder and then the project's checks on the routed
+# views. The partition's two sign-offs run while the top is built, the top's frozen sign-off while
+# its ECO runs, and each top after its partition, since the top's power and levels checks read
+# the partition's run. The frozen level's checks run beside the ECO'd top's sign-off, and the
+# ECO's checks (flat timing with the release's Liberty and its SPEF) last. Every step runs even
+# after a failed one, and the last lines give one verdict for each item and one for the whole.
 SIGNOFF_PART_TARGETS ?= part-final part-abstract
 SIGNOFF_TOP_TARGETS ?= top-final
+SIGNOFF_PART_ECO_TARGETS ?= part-kit-eco
+SIGNOFF_TOP_ECO_TARGETS ?= top-kit-eco
 SIGNOFF_OUT = build/signoff
 SIGNOFF_LOGS = $(CHECKS_BUILD)/signoff
 SIGNOFF_CHECKS = scan-shift reset-known flat-timing cells-check floorplan-check floorplan-check-top
@@ -250,6 +262,14 @@ SIGNOFF_VIEWS = PART_NETLIST=$(SIGNOFF_OUT)/rbf_part/layout/final.v \
   PART_SPEF=$(SIGNOFF_OUT)/rbf_part/parasitics/CORNER.spef \
   TOP_SPEF=$(SIGNOFF_OUT)/kahayan_rbf/parasitics/CORNER.spef \
   PART_PLACED=$(FLOW_BUILD)/rbf_part/6_final.odb TOP_PLACED=$(FLOW_BUILD)/kahayan_rbf/6_final.odb
+# The ECO keeps the RTL, so the reset check, which reads the RTL, runs once.
+SIGNOFF_ECO_CHECKS = scan-shift flat-timing cells-check floorplan-check floorplan-check-top
+SIGNOFF_ECO_VIEWS = PART_NETLIST=$(SIGNOFF_OUT)/rbf_part_eco/layout/final.v \
+  TOP_NETLIST=$(SIGNOFF_OUT)/kahayan_rbf_eco/layout/final.v \
+  PART_SPEF=$(SIGNOFF_OUT)/rbf_part_eco/parasitics/CORNER.spef \
+  TOP_SPEF=$(SIGNOFF_OUT)/kahayan_rbf_eco/parasitics/CORNER.spef \
+  PART_PLACED=$(FLOW_BUILD)/rbf_part_eco/6_final.odb TOP_PLACED=$(FLOW_BUILD)/kahayan_rbf_eco/6_final.odb \
+  FLAT_LIBRARY_DIR=$(RELEASE_DIR)/lib CHECKS_BUILD=$(CHECKS_BUILD)/eco
 
 # One build step or one level's sign-off, with its verdict in a file of its own
 define signoff_build
@@ -268,7 +288,20 @@ case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *)
 echo "$$word signoff $(1): $$verdict" > $(SIGNOFF_LOGS)/$(1).verdicts
 endef
 
-.PHONY: signoff
+# The project's checks on one set of views: a name for the set, the steps and the views. A step
+# that gives no verdict line, or fails without a FAIL line, fails.
+define signoff_checks
+for step in $(2); do \
+  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_LOGS)/$(1)_$$step.log 2>&1; \
+  status=$$?; \
+  grep -E '^[A-Z_]+ (PASS|OPEN|FAIL) ' $(SIGNOFF_LOGS)/$(1)_$$step.log \
+    | sed -E 's/^([A-Z_]+) (PASS|OPEN|FAIL) /\2 \1 $(1) /' > $(SIGNOFF_LOGS)/$(1)_$$step.verdicts; \
+  if [ ! -s $(SIGNOFF_LOGS)/$(1)_$$step.verdicts ] || \
+     { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(SIGNOFF_LOGS)/$(1)_$$step.verdicts; }; then \
+    echo "FAIL $$step $(1): exit $$status, see $(SIGNOFF_LOGS)/$(1)_$$step.log" >> $(SIGNOFF_LOGS)/$(1)_$$step.verdicts; \
+  fi; \
+done
+endef
 
 # The machine's used memory is sampled every 30 s while the run lasts.
 signoff:
@@ -276,22 +309,21 @@ signoff:
 	@{ while sleep 30; do free -m | awk '/^Mem:/ {print $$3}'; done > $(SIGNOFF_LOGS)/used_mb.txt & \
 	  echo $$! > $(SIGNOFF_LOGS)/sampler.pid; }
 	@$(call signoff_build,rbf_part,$(SIGNOFF_PART_TARGETS))
-	@{ $(call signoff_level,rbf_part); } & \
+	@$(call signoff_build,rbf_part_eco,$(SIGNOFF_PART_ECO_TARGETS))
+	@{ $(call signoff_level,rbf_part); $(call signoff_level,rbf_part_eco); } & \
 	{ $(call signoff_build,kahayan_rbf,$(SIGNOFF_TOP_TARGETS)); } & \
 	wait
-	@$(call signoff_level,kahayan_rbf)
-	@cat $(SIGNOFF_LOGS)/build_rbf_part.verdicts $(SIGNOFF_LOGS)/build_kahayan_rbf.verdicts \
-	  $(SIGNOFF_LOGS)/rbf_part.verdicts $(SIGNOFF_LOGS)/kahayan_rbf.verdicts > $(SIGNOFF_LOGS)/verdicts
-	@for step in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_VIEWS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^[A-Z_]+ (PASS|OPEN|FAIL) ' $(SIGNOFF_LOGS)/$$step.log \
-	    | sed -E 's/^([A-Z_]+) (PASS|OPEN|FAIL) /\2 \1 /' > $(SIGNOFF_LOGS)/$$step.verdicts; \
-	  if [ ! -s $(SIGNOFF_LOGS)/$$step.verdicts ] || { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(SIGNOFF_LOGS)/$$step.verdicts; }; then \
-	    echo "FAIL $$step: exit $$status, see $(SIGNOFF_LOGS)/$$step.log" >> $(SIGNOFF_LOGS)/$$step.verdicts; \
-	  fi; \
-	  cat $(SIGNOFF_LOGS)/$$step.verdicts >> $(SIGNOFF_LOGS)/verdicts; \
-	done
+	@{ $(call signoff_level,kahayan_rbf); } & \
+	{ $(call signoff_build,kahayan_rbf_eco,$(SIGNOFF_TOP_ECO_TARGETS)); } & \
+	wait
+	@{ $(call signoff_level,kahayan_rbf_eco); } & \
+	{ $(call signoff_checks,frozen,$(SIGNOFF_CHECKS),$(SIGNOFF_VIEWS)); } & \
+	wait
+	@$(call signoff_checks,release,$(SIGNOFF_ECO_CHECKS),$(SIGNOFF_ECO_VIEWS))
+	@cd $(SIGNOFF_LOGS) && cat build_rbf_part.verdicts build_rbf_part_eco.verdicts build_kahayan_rbf.verdicts \
+	  build_kahayan_rbf_eco.verdicts rbf_part.verdicts rbf_part_eco.verdicts kahayan_rbf.verdicts \
+	  kahayan_rbf_eco.verdicts $(foreach step,$(SIGNOFF_CHECKS),frozen_$(step).verdicts) \
+	  $(foreach step,$(SIGNOFF_ECO_CHECKS),release_$(step).verdicts) > verdicts
 	@kill $$(cat $(SIGNOFF_LOGS)/sampler.pid)
 	@echo "make signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start)) / 60 )) min, peak used memory \
 	  $$(sort -n $(SIGNOFF_LOGS)/used_mb.txt | tail -n 1) MB" | tee $(SIGNOFF_LOGS)/wall.txt
@@ -299,6 +331,8 @@ signoff:
 	@awk '{count[$$1]++} END {word = count["FAIL"] ? "FAIL" : count["OPEN"] ? "OPEN" : "PASS"; \
 	  printf "MAKE SIGNOFF %s: %d items, %d failed, %d open\n", word, NR, count["FAIL"], count["OPEN"]; \
 	  exit count["FAIL"] ? 1 : 0}' $(SIGNOFF_LOGS)/verdicts
+
+.PHONY: signoff
 
 # CONTINUOUS INTEGRATION
 # Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's

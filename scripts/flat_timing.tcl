@@ -10,7 +10,16 @@ set top_netlist $::env(CHECK_NETLIST)
 set partition_netlist $::env(CHECK_PARTITION_NETLIST)
 set top_spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set partition_spef [expr {[info exists ::env(CHECK_PARTITION_SPEF)] ? $::env(CHECK_PARTITION_SPEF) : ""}]
-set key flat_timing/$mode/$corner
+# With CHECK_LIBRARY_DIR set, the standard cells come from the kit release's
+# Liberty in that folder (build/release/lib), which has no withdrawn cell, so
+# a netlist that still holds one can't be linked. Its items are named apart.
+set release_dir [expr {[info exists ::env(CHECK_LIBRARY_DIR)] ? $::env(CHECK_LIBRARY_DIR) : ""}]
+if {$release_dir ne ""} {
+  set key flat_timing_release/$mode/$corner
+  set verdict_subject "$mode/$corner release"
+} else {
+  set key flat_timing/$mode/$corner
+}
 sta::set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
 
 foreach file [list $sdc $top_netlist $partition_netlist $top_spef $partition_spef] {
@@ -31,7 +40,14 @@ suppress_msg 1111 1212 198
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $library_dir/asap7sc7p5t_[format $group $vt $kit_corner]
+    set library $library_dir/asap7sc7p5t_[format $group $vt $kit_corner]
+    if {$release_dir ne ""} {
+      set library $release_dir/[file tail [regsub {\.gz$} $library {}]]
+      if {![file exists $library]} {
+        give_up $key "no release library $library"
+      }
+    }
+    read_liberty $library
   }
 }
 foreach macro {fakeram_256x64 fakeram_32x46 fakeram7_2048x39 fakeram_256x128} {
