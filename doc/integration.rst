@@ -29,15 +29,16 @@ items are listed in the README and in ``signoff/pending``.
 Hand-off views
 ==============
 
-``make handoff`` collects the views from the flow's final results into
-``build/handoff/frozen``. It builds nothing of the flow. A missing result, a
-view that fails to build, an empty view or a top GDS whose ``rbf_part`` cell
-is empty stops it with a ``FAIL`` line and leaves no manifest. ``MANIFEST``
-lists every view with its SHA-256 and the commit of the checkout that wrote
-it, and ``sha256sum -c MANIFEST`` in the level's folder checks a copy. With ``HANDOFF_RELEASE_PART_DIR`` and
-``HANDOFF_RELEASE_TOP_DIR`` pointing at the kit-update ECO's folders, the same
-views are also built from those into ``build/handoff/release`` (see Kit
-release).
+``make handoff`` collects the views of release 1.0 from the kit-update ECO's
+final results into ``build/handoff/release`` (see Kit release), and the same
+views of the frozen level into ``build/handoff/frozen``. It builds nothing of
+the flow: ``make signoff`` builds both. A missing result, a view that fails to
+build, an empty view or a top GDS whose ``rbf_part`` cell is empty stops it
+with a ``FAIL`` line and leaves no manifest. ``MANIFEST`` lists every view
+with its SHA-256 and the commit of the checkout that wrote it, and
+``sha256sum -c MANIFEST`` in the level's folder checks a copy.
+``HANDOFF_RELEASE_PART_DIR`` and ``HANDOFF_RELEASE_TOP_DIR`` name other ECO
+folders.
 
 .. list-table:: Views of ``kahayan_rbf`` (folder ``kahayan_rbf``)
    :header-rows: 1

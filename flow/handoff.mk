@@ -1,11 +1,12 @@
 # HAND-OFF
-# The views for chip integration go to build/handoff/frozen from the flow's
-# final results. With HANDOFF_RELEASE_PART_DIR and HANDOFF_RELEASE_TOP_DIR set
-# to the kit-update ECO's folders, which hold the same file names, the release
-# views go to build/handoff/release as well, timed with the release's Liberty.
+# The views for chip integration go to build/handoff/release from the
+# kit-update ECO's final results, timed with the release's Liberty: these are
+# the views of release 1.0. The frozen level's views go to
+# build/handoff/frozen beside them. The ECO's folders hold the same file
+# names as the frozen ones.
 HANDOFF_BUILD ?= build/handoff
-HANDOFF_RELEASE_PART_DIR ?=
-HANDOFF_RELEASE_TOP_DIR ?=
+HANDOFF_RELEASE_PART_DIR ?= $(FLOW_BUILD)/rbf_part_eco
+HANDOFF_RELEASE_TOP_DIR ?= $(FLOW_BUILD)/kahayan_rbf_eco
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
@@ -22,12 +23,8 @@ HANDOFF_WORK = $(HANDOFF_OUT)/work
 handoff:
 	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=frozen HANDOFF_PART=$(PART_DIR) HANDOFF_TOP=$(TOP_DIR) \
 	  HANDOFF_LIBS=kit
-ifneq ($(HANDOFF_RELEASE_PART_DIR)$(HANDOFF_RELEASE_TOP_DIR),)
-	@test -n "$(HANDOFF_RELEASE_PART_DIR)" -a -n "$(HANDOFF_RELEASE_TOP_DIR)" \
-	  || { echo "FAIL handoff/release: set both HANDOFF_RELEASE_PART_DIR and HANDOFF_RELEASE_TOP_DIR"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=release HANDOFF_PART=$(HANDOFF_RELEASE_PART_DIR) \
 	  HANDOFF_TOP=$(HANDOFF_RELEASE_TOP_DIR) HANDOFF_LIBS=release
-endif
 
 # COPIES
 # Files taken as they are, each as SOURCE:VIEW. The kit has one set of

@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest into `build/handoff/frozen`, from the final results, which it does not build; `doc/integration.rst` describes them |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
 | `make signoff THREADS=8` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (the partition's two while the top is built, the frozen top's while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); 8 threads repeat the recorded runs stage for stage at both levels (run record "Clean rebuilds") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
