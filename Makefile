@@ -271,6 +271,10 @@ SIGNOFF_ECO_VIEWS = PART_NETLIST=$(SIGNOFF_OUT)/rbf_part_eco/layout/final.v \
   PART_PLACED=$(FLOW_BUILD)/rbf_part_eco/6_final.odb TOP_PLACED=$(FLOW_BUILD)/kahayan_rbf_eco/6_final.odb \
   FLAT_LIBRARY_DIR=$(RELEASE_DIR)/lib CHECKS_BUILD=$(CHECKS_BUILD)/eco
 
+# SIGNOFF_FLAGS = --release applies the release bars at every level, under which an open item
+# fails.
+SIGNOFF_FLAGS ?=
+
 # One build step or one level's sign-off, with its verdict in a file of its own
 define signoff_build
 if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/build_$(1).log 2>&1; then \
@@ -282,7 +286,7 @@ endef
 
 define signoff_level
 /usr/bin/time -a -o $(SIGNOFF_LOGS)/memory.txt -f "signoff $(1) %e s %M kB" \
-  $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
 case "$$verdict" in "SIGNOFF PASS"*) word=PASS;; "SIGNOFF OPEN"*) word=OPEN;; *) word=FAIL;; esac; \
 echo "$$word signoff $(1): $$verdict" > $(SIGNOFF_LOGS)/$(1).verdicts
