@@ -25,10 +25,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # PORT HOLD MARGINS
-# The ECO's margins, and a wider one on the lanes, which flat timing on the
-# top of run clean-6 still read 0.4 ps short at FF in shift
+# The ECO's margins, and wider ones on the lanes, which flat timing on the
+# top of run clean-6 still read 0.4 ps short at FF in shift, and on the
+# partitions' scan inputs. On the top of run top-28 flat timing read
+# scan_in[2] and scan_in[0] of u_part0 at -0.6 and -0.2 ps at FF in shift,
+# where this level read +4.3 and +4.8 ps with their 6 ps margin: 10.9 and
+# 11.0 ps apart. With 12 ps and the repair's 3 ps target, flat timing keeps
+# about 4 ps.
 source $::env(FLOW_DIR)/top_eco_margins.tcl
 set_input_delay {*}$core -min -10 [get_ports {lane_valid[*] lane_data[*]}]
+set_input_delay {*}$core -min -12 $partition_scan
 
 # OUTPUT READY HOLD
 # On the same top flat timing missed hold at prefetch_read[1] from out_ready
