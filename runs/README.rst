@@ -659,6 +659,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 30,963
      - 4,133
      - ``top_timing_eco.rst``
+   * - top-28
+     - kahayan_rbf
+     - as top-27 with the patch's hold repair run below its 3 ps target (50 buffers); sign-off (SIGNOFF PASS); flat hold misses in shift at two scan inputs of u_part0 (-0.6)
+     - +6.2
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations
+     - 31,013
+     - 4,136
+     - ``top_timing_eco.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -590,3 +590,52 @@ hold with its margins at +0.5 ps and repairs hold only below zero, so the
 10 ps lane margin never reached the 3 ps repair target. Flat timing on
 clean-6 with the sign-off's SPEF gave the same figures as with the flow's
 SPEF, so the flow's figures stand for the sign-off's here.
+
+Hold repair below its target (top-28)
+-------------------------------------
+
+Top-28 runs the slew patch of commit b22dd08 on clean-6's ECO database, at
+8 threads, with the sign-off at ``-j 4``. The patch now repairs hold whenever
+the worst hold with the port margins is below the repair's own 3 ps target.
+It read +0.5 ps, as in top-27, and the repair placed 50 buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0095] hold at FF 0.5 ps on the routed database
+   [INFO FLW-0097] setup at SS -5.7 ps on the routed database
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0046] Found 50 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   [INFO FLW-0096] 72 new or resized cells, 142 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final stage read +3.6 ps of setup at SS and +3.0 ps of hold at FF, with
+31,013 cells. The sign-off command read SIGNOFF PASS (30 checks, 2 h 14 min
+at ``-j 4``, 75 min of it in DRC): setup +6.2 ps at SS, hold +3.0 ps at FF,
+4,136.2 um2 of cells, 207.1 mW. Scan shift, the reset check, the cell check
+and both floorplan checks passed on its netlists. Flat timing on the
+sign-off's netlists and SPEF:
+
+.. code-block:: text
+
+   PASS flat_timing/func/slow/setup: WNS 4.6 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/slow/hold: WNS 3.2 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/fast/setup: WNS 137.2 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/func/fast/hold: WNS 1.6 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/slow/setup: WNS 677.4 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/slow/hold: WNS 13.0 ps, TNS 0.0 ps, extracted parasitics
+   PASS flat_timing/shift/fast/setup: WNS 790.8 ps, TNS 0.0 ps, extracted parasitics
+   OPEN flat_timing/shift/fast/hold: WNS -0.6 ps, TNS -0.8 ps, extracted parasitics
+
+The lanes now pass. The two misses are the scan inputs of ``u_part0``:
+``scan_in[2]`` into ``stat_settled`` (-0.6 ps) and ``scan_in[0]`` into
+``frame_words_q[12]`` (-0.2 ps), both through eight hold buffers. A timing
+session on top-28's final database with the flow's SDC and the ECO's port
+margins read these pins at +4.3 and +4.8 ps with their 6 ps margin, so this
+level reads them 10.9 and 11.0 ps better than flat timing does, about twice
+the 5.7 ps that views-2 measured on top-21's tree (run record "Partition
+views"). The slew patch now gives the partitions' scan inputs 12 ps of
+margin (commit 46c4a9c), which at the 3 ps target leaves about 4 ps in flat
+timing. The scan inputs' paths have over 600 ps of setup slack in
+``shift``, and the repair keeps 10 ps of setup margin with the flow's SDC,
+which leaves the scan enable free.
