@@ -378,7 +378,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/6_final_gds.sha
 
 # PICTURES
 flow-images:
-	for level in rbf_part kahayan_rbf; do \
+	for level in rbf_part kahayan_rbf rbf_part_eco kahayan_rbf_eco; do \
 	  for stage in 2_2_scan 3_2_place 6_final; do \
 	    if [ -f $(FLOW_BUILD)/$$level/$$stage.odb ]; then \
 	      IMAGE_DB=$(FLOW_BUILD)/$$level/$$stage.odb IMAGE_PREFIX=$(CURDIR)/$(FLOW_BUILD)/$$level/$$stage \
