@@ -15,6 +15,23 @@ kahayan_rbf,setup_slack_ns,0.005449
 kahayan_rbf,synth_cells,25677
 kahayan_rbf,timed_endpoints,15904
 kahayan_rbf,wire_length_um,318686
+kahayan_rbf_eco,bench_latency_cycles,123
+kahayan_rbf_eco,bench_output_interval_cycles,40
+kahayan_rbf_eco,bench_traffic_start_ns,25545.6
+kahayan_rbf_eco,cell_area_um2,4136.59
+kahayan_rbf_eco,changed_cells_pct,0.174121
+kahayan_rbf_eco,core_area_um2,152444
+kahayan_rbf_eco,die_area_um2,154010
+kahayan_rbf_eco,excepted_endpoints,166
+kahayan_rbf_eco,exceptions,16
+kahayan_rbf_eco,hold_slack_ns,0.003445
+kahayan_rbf_eco,max_delays_ns,0.909
+kahayan_rbf_eco,period_ns,0.909
+kahayan_rbf_eco,power_mw,207.833
+kahayan_rbf_eco,setup_slack_ns,0.008259
+kahayan_rbf_eco,synth_cells,25677
+kahayan_rbf_eco,timed_endpoints,15904
+kahayan_rbf_eco,wire_length_um,321521
 rbf_part,bench_latency_cycles,123
 rbf_part,bench_output_interval_cycles,40
 rbf_part,bench_traffic_start_ns,25545.6
