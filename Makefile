@@ -245,8 +245,8 @@ handoff-fails:
 # SIGNOFF
 # Builds every level to GDS, the frozen levels and then the kit-update ECO on them, runs the
 # sign-off command on each level into its own folder and then the project's checks on the routed
-# views. The partition's two sign-offs run while the top is built, the top's frozen sign-off while
-# its ECO runs, and each top after its partition, since the top's power and levels checks read
+# views. While the top is built, the partition is signed off, takes its ECO and is signed off
+# again (the ECO needs only the frozen partition), the top's frozen sign-off runs while its ECO runs, and each top after its partition, since the top's power and levels checks read
 # the partition's run. The frozen level's checks run beside the ECO'd top's sign-off, and the
 # ECO's checks (flat timing with the release's Liberty and its SPEF) last. Every step runs even
 # after a failed one, and the last lines give one verdict for each item and one for the whole.
@@ -313,8 +313,8 @@ signoff:
 	@{ while sleep 30; do free -m | awk '/^Mem:/ {print $$3}'; done > $(SIGNOFF_LOGS)/used_mb.txt & \
 	  echo $$! > $(SIGNOFF_LOGS)/sampler.pid; }
 	@$(call signoff_build,rbf_part,$(SIGNOFF_PART_TARGETS))
-	@$(call signoff_build,rbf_part_eco,$(SIGNOFF_PART_ECO_TARGETS))
-	@{ $(call signoff_level,rbf_part); $(call signoff_level,rbf_part_eco); } & \
+	@{ $(call signoff_level,rbf_part); $(call signoff_build,rbf_part_eco,$(SIGNOFF_PART_ECO_TARGETS)); \
+	  $(call signoff_level,rbf_part_eco); } & \
 	{ $(call signoff_build,kahayan_rbf,$(SIGNOFF_TOP_TARGETS)); } & \
 	wait
 	@{ $(call signoff_level,kahayan_rbf); } & \
