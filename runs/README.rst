@@ -670,6 +670,28 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 31,013
      - 4,136
      - ``top_timing_eco.rst``
+   * - clean-7
+     - both
+     - make signoff from a clean checkout of b22dd08, brought to 46c4a9c before the top's slew patch; SIGNOFF PASS at both levels, flat timing and every own check pass (MAKE SIGNOFF PASS, 15 items)
+     - +6.2 (top), +4.6 (partition)
+     - 0
+     - +3.0 (top), +2.7 (partition)
+     - 0
+     - 0 router violations
+     - 31,020 (top, final stage)
+     - 4,137 (top)
+     - ``clean_rebuild.rst``
+   * - kit-4
+     - both
+     - kit-update ECO of the top on top-28's final database with kit-3's partition: 12 Vt swaps, 40 resized, 77 nets rerouted; sign-off of rbf_part_eco and kahayan_rbf_eco (SIGNOFF PASS); flat hold under the release misses in shift at three scan inputs of u_part0 (-1.2)
+     - +8.3 (top), +0.6 (partition)
+     - 0
+     - +3.4 (top), +3.6 (partition)
+     - 0
+     - 0 router violations
+     - 31,019 (top)
+     -
+     - ``kit_update.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -415,3 +415,85 @@ signed-off partition").
 The partition's detailed route ran on jemalloc and peaked at 22.6 GB. Its
 ECO, which routes every signal wire again, ran on glibc and peaked at
 28.4 GB; it now runs on jemalloc too, which has not yet been measured.
+
+Seventh clean rebuild (clean-7)
+-------------------------------
+
+We ran ``make signoff THREADS=8`` in a fresh clone of commit b22dd08, with an
+empty ``build/`` and an empty HOME. After the partition's ECO, and before the
+top's slew patch began, the clone was brought forward to commit 46c4a9c,
+which gives the partitions' scan inputs 12 ps of hold margin in the slew
+patch in place of 6 and adds the kit-update ECO to the make recipe. The make
+that was running had already read its recipe, so this run built and signed
+off the frozen levels only, with b22dd08's order of steps and 46c4a9c's slew
+patch. Top trials (the sign-off of top-28) and the kit-update ECO of kit-4
+shared the machine. The run took 276 min, and the machine's used memory
+peaked at 36.7 GB with all of that counted. Every item passed:
+``MAKE SIGNOFF PASS: 15 items, 0 failed, 0 open``.
+
+.. list-table:: Verdicts of clean-7
+   :header-rows: 1
+
+   * - item
+     - verdict and figures
+   * - build ``rbf_part``, build ``kahayan_rbf``
+     - PASS, both to GDS and views
+   * - sign-off ``rbf_part``
+     - SIGNOFF PASS, 29 checks; setup +4.631 ps at SS, hold +2.742 ps at FF (clean-6 read the same)
+   * - sign-off ``kahayan_rbf``
+     - SIGNOFF PASS, 30 checks; setup +6.234 ps at SS, hold +3.013 ps at FF, cell area 4,136.7 um2, 207.1 mW on the workload
+   * - scan shift, both levels
+     - PASS
+   * - reset check
+     - PASS
+   * - flat timing, ``func``
+     - PASS: setup +4.6 ps at SS; hold +3.2 ps at SS, +2.5 ps at FF
+   * - flat timing, ``shift``
+     - PASS: setup +677.4 ps at SS, +790.8 ps at FF; hold +13.0 ps at SS, +1.1 ps at FF
+   * - cells, both levels
+     - PASS, no withdrawn cell
+   * - floorplan, both levels
+     - PASS
+
+Flat timing ran on the sign-off command's netlists and SPEF of both levels.
+Its hold at FF in ``shift`` (+1.1 ps) stands where top-28, with 6 ps of
+margin at the scan inputs, read -0.6 ps: the 12 ps margin of 46c4a9c took
+it. The top's final stage read +3.6 ps of setup and +3.0 ps of hold with
+31,020 cells. Its slew patch found -1.8 ps of hold at FF on the routed
+database with the port margins, put in 57 hold buffers, changed 79 cells in
+all and routed 156 nets again with no router violation left.
+
+The partition's ECO routed all 76,992 signal nets again after 68 hold
+buffers and 11 resized cells, on jemalloc, and peaked at 25.4 GB (28.4 GB on
+glibc in clean-6). Its detailed route peaked at 22.6 GB, as in clean-6.
+
+.. list-table:: Stage wall times and peak memory (clean-7)
+   :header-rows: 1
+
+   * - stage
+     - ``rbf_part``
+     - ``kahayan_rbf``
+   * - synthesis to placement
+     - 838 s
+     - 437 s
+   * - clock tree
+     - 406 s
+     - 288 s
+   * - global route
+     - 336 s
+     - 722 s
+   * - detailed route
+     - 2,536 s, 22.6 GB
+     - 1,453 s, 12.2 GB
+   * - fill, extraction, ECO
+     - 2,887 s, 25.4 GB
+     - 1,730 s, 14.3 GB
+   * - slew patch
+     -
+     - 1,124 s, 14.4 GB
+   * - final, GDS, views
+     - 385 s
+     - 214 s
+   * - sign-off
+     - 1,331 s, 13.3 GB (beside the top's build)
+     - 2,500 s, 13.8 GB

@@ -183,6 +183,63 @@ the session for want of memory, while other runs shared the machine:
 
 Kit-3 therefore has no database, final figures, count or sign-off.
 
+Top on top-28 (kit-4)
+---------------------
+
+Kit-4 ran ``make top-kit-eco`` at commit 46c4a9c on the final database of
+top-28, whose slew patch had mended the tie net and the ``frame_samples``
+inputs (run record "Top timing ECO on the signed-off partition"), with the
+partition's ECO of kit-3, which had repeated kit-1 figure for figure. Under
+the release the frozen top missed setup at SS by 11.3 ps (TNS -23.7 ps), held
++3.5 ps at FF and had 2 slew misses and no withdrawn cell.
+
+Twelve Vt swaps took setup to -5.4 ps. The repair inside the incremental
+route then resized 40 cells (20 up, 20 by Vt), and 37 new or resized cells
+left 77 nets to route again. The router's first pass over the block left 260
+violations and its last none. The stage took 1,771 s and 12.5 GB at most.
+The final stage read +7.6 ps of setup at SS, +7.3 ps of hold at SS and +3.4
+ps at FF, with no slew or capacitance miss. The count passed: 49 of 31,019
+instances changed (0.158%), 0 added, 0 removed, 49 resized (31 by Vt), 5 of
+them moved as well.
+
+The partition's sign-off on kit-3's files read SIGNOFF PASS with 30 checks
+(``record`` compared this time): setup +0.561 ps at SS, hold +3.627 ps at
+FF, 0.0065% of the cells changed, in 2,416 s at ``-j 4`` with 13.3 GB. The
+top's sign-off, with ``--record`` since ``runs/signoff.csv`` had no row for
+``kahayan_rbf_eco``, read SIGNOFF PASS with 30 checks: setup +8.259 ps at
+SS, hold +3.445 ps at FF, 0.174% of the cells changed by the command's own
+count, 207.8 mW on the workload, in 2,810 s at ``-j 8`` with 16.0 GB.
+
+Our own checks on kit-4's netlists: scan shift passed at both levels, the
+cells check found no withdrawn cell at either level, and the floorplan check
+passed at both. Flat timing with the release's Liberty and the sign-off
+command's SPEF of both ECO levels:
+
+.. list-table:: Flat timing of kit-4 under the release (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - setup at FF
+     - hold at SS
+     - hold at FF
+   * - ``func``
+     - +0.6
+     -
+     - +5.0
+     - +0.6
+   * - ``shift``
+     - +675.4
+     - +789.9
+     - +17.1
+     - **-1.2** (TNS -2.6)
+
+The hold misses are at ``scan_in[0]``, ``scan_in[2]`` and ``scan_in[1]`` of
+``u_part0``, the same inputs as top-28's frozen miss (-0.6 ps): top-28's
+slew patch gave them 6 ps of margin, and the ECO's wire capacitance takes
+another 0.6 ps. The frozen top of clean-7, whose patch gives them 12 ps,
+passed flat timing there by +1.1 ps; the ECO has not yet run on that top.
+
 Before and after
 ----------------
 
@@ -192,75 +249,87 @@ Before and after
    * - figure
      - rbf_part frozen
      - rbf_part kit-1
-     - kahayan_rbf frozen
+     - kahayan_rbf frozen (clean-6)
      - kahayan_rbf kit-2
-     - kahayan_rbf kit-3
+     - kahayan_rbf frozen (top-28)
+     - kahayan_rbf kit-4
    * - setup WNS at SS
      - -9.9
      - +0.6 (sign-off +0.56)
      - -20.0
      - +6.6
-     - not yet
+     - -11.3
+     - +7.6 (sign-off +8.26)
    * - setup TNS at SS
      - -15.4
      - 0
      - -76.4
      - 0
-     - not yet
+     - -23.7
+     - 0
    * - hold at SS
      - +2.7
      - +2.7 (sign-off +4.0)
      - +7.3
      - +7.9
-     - not yet
+     - not recorded
+     - +7.3
    * - hold at FF
      - +3.6
      - +3.6 (sign-off +3.6)
      - +0.6
      - +0.6
-     - not yet
+     - +3.5
+     - +3.4 (sign-off +3.45)
    * - slew misses
      - 20
      - 0
      - 16
      - 15
-     - not yet
+     - 2
+     - 0
    * - capacitance misses
      - 0
      - 0
      - 0
      - 0
-     - not yet
+     - 0
+     - 0
    * - withdrawn cells
      - 0
      - 0
      - 0
      - 0
-     - not yet
+     - 0
+     - 0
    * - cells added
      -
      - 0
      -
      - 6
-     - not yet
+     -
+     - 0
    * - cells resized (of which Vt swaps)
      -
      - 5 (5)
      -
      - 51 (34)
-     - not yet
+     -
+     - 49 (31)
    * - cells moved or removed
      -
      - 0
      -
      - 4 moved
-     - not yet
+     -
+     - 5 moved (also resized), 0 removed
    * - share of the frozen instances
      -
      - 0.007% of 76,547
      -
      - 0.184% of 30,964
-     - not yet
+     -
+     - 0.158% of 31,019
 
 The frozen columns are the ECO sessions' figures before any change. The
 instance counts take every cell but fill and taps, with each macro and each
@@ -289,17 +358,22 @@ The first sign-off of kit-1 failed only ``record``, for want of a row, and
 the rerun with ``--record`` passed. Kit-2 left 15 slew misses after the real
 routes, as above. Since ``flow/kit_eco.tcl`` is an input of both levels'
 stages, the change for kit-3 also ran the partition's stages again. They
-repeated kit-1 figure for figure, but their files are new, and the
-partition's sign-off was not run on them.
+repeated kit-1 figure for figure, but their files are new; kit-4 signed them
+off. Kit-4's flat timing under the release missed hold in ``shift`` at FF by
+1.2 ps, on a top whose slew patch gave the scan inputs half the margin that
+the current patch gives.
 
 Not checked
 -----------
 
-* The top has no sign-off run. Kit-2 was not signed off because of its slew
-  misses, and kit-3 was killed before it wrote its database.
-* Flat timing across the hierarchy (``make flat-timing``) was not run on the
-  ECO netlists, and neither were the scan shift, reset and floorplan checks.
-* ``make signoff`` does not build the ECO stages yet.
+* The top's ECO has been signed off only on top-28's top (kit-4), not on
+  the top that the current scripts build (clean-7), and flat timing under
+  the release misses hold there (-1.2 ps).
+* The reset check reads the RTL, which the ECO keeps, so it was not run on
+  the ECO netlists.
+* ``make signoff`` builds the ECO stages at both levels and signs them off
+  (commit d0ca43a), but no whole run of it has been made from a clean
+  checkout with the ECO levels.
 * No withdrawn cell was found at either level, so the replacement was only
   exercised on ``tests/cases/checks/withdrawn_cells.v`` in a scratch session,
   where ``NAND2xp33_ASAP7_75t_R`` became ``NAND2x1_ASAP7_75t_R`` (new routes)

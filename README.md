@@ -2,11 +2,11 @@
 
 Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound front end, on ASAP7 at 1.1 GHz. One block takes 64 subaperture channels from the link PHY and forms four receive beams by delay-and-sum with dynamic receive focusing. It is built as four placements of one hardened partition, `rbf_part`, under the top level `kahayan_rbf`, with 26 SRAM macros in all. The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`.
 
-![Routed top level](runs/kahayan_rbf_route.png)
+![Routed top level of the kit-update ECO](runs/kahayan_rbf_eco_route.png)
 
-The routed top of run top-27, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
+The routed top of the kit-update ECO (run kit-4), drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
 
-The partition `rbf_part` is signed off: SIGNOFF PASS in one `make signoff` from a clean checkout (run clean-6). The top `kahayan_rbf` reads SIGNOFF PASS on the database of run top-27, which is clean-6's top with the current slew patch (setup by size and Vt, a tie cell for each constant load over the slew limit, buffers of their own at the D pins that `out_ready` reaches too early). The block is **not signed off as a whole**: flat timing across the hierarchy misses hold at the fast corner in `shift` by 0.7 ps (TNS -4.8 ps) at two lanes and one scan input of `u_part0`, which stands in `signoff/pending`. The current commit has not had a whole `make signoff` from an empty build folder: clean-6 ran the same scripts up to the top's ECO, and top-27 ran the rest. The kit-update ECO is signed off at the partition (SIGNOFF PASS for `rbf_part_eco`, run kit-1) and not yet at the top. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
+The frozen design is signed off: one `make signoff` from a clean checkout (run clean-7) gave SIGNOFF PASS at `rbf_part` and `kahayan_rbf`, flat timing across the hierarchy passed in `func` and `shift` at both corners, and every own check passed (MAKE SIGNOFF PASS, 15 items). Clean-7 began at commit b22dd08 and was brought to 46c4a9c before the top's slew patch, which that commit changed. The kit-update ECO reads SIGNOFF PASS at both levels (`rbf_part_eco` and `kahayan_rbf_eco`, run kit-4), but on the top of an earlier trial (top-28), on which flat timing with the release's Liberty misses hold in `shift` at the fast corner by 1.2 ps. **Release 1.0 is not cut**: `make signoff` with the ECO levels has not yet run from a clean checkout. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -14,14 +14,14 @@ Figures come from the runs named in the last column, which are described in `run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | clean-6 (`make signoff` from a clean checkout); clean-4 gave the same figures |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | top-27, the current slew patch on clean-6's top; clean-6 itself read SIGNOFF FAIL (setup -5.9 ps, slew on a tie net) |
-| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 | clean-6, sign-off |
-| hold, partition | 0 ps | +3.0 ps at SS, +2.7 ps at FF | clean-6, sign-off |
-| setup at 1.1 GHz, top | 0 ps | +6.2 ps at SS, TNS 0 (clean-6: -5.9 ps) | top-27, sign-off |
-| hold, top | 0 ps | +4.0 ps at SS, +0.5 ps at FF | top-27, sign-off |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | clean-7 (`make signoff` from a clean checkout); clean-6 gave the same figures |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | clean-7 |
+| setup at 1.1 GHz, partition | 0 ps | +4.6 ps at SS, TNS 0 | clean-7, sign-off |
+| hold, partition | 0 ps | +2.7 ps at FF | clean-7, sign-off |
+| setup at 1.1 GHz, top | 0 ps | +6.2 ps at SS, TNS 0 | clean-7, sign-off |
+| hold, top | 0 ps | +3.0 ps at FF | clean-7, sign-off |
 | port skew at the top's port registers | 45.5 ps | clocks check passes, 16 of 16 items | top-27, sign-off |
-| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (slow), +0.5 ps hold (fast); shift: +677.4 ps setup, **-0.7 ps hold** (fast, TNS -4.8 ps) | flat timing on top-27 and clean-6's partition with the flow's SPEF; clean-6 read -5.9 ps setup, -2.0 and -2.8 ps hold |
+| flat timing across the hierarchy | 0 ps | func: +4.6 ps setup (SS), +3.2 ps hold (SS), +2.5 ps hold (FF); shift: +677.4 ps setup (SS), +13.0 ps hold (SS), +1.1 ps hold (FF) | clean-7, `make flat-timing` on the sign-off command's netlists and SPEF |
 | output interval at the full input rate | at most 40 cycles | 40 cycles | top-27, sign-off bench and goals checks of `kahayan_rbf` |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | top-27, sign-off bench and goals checks of `kahayan_rbf` |
 | bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); the same runs pass on the synthesized and final netlists (gatesim 20 of 20 at each level) | clean-6 and top-27, sign-off bench and gatesim checks |
@@ -41,13 +41,12 @@ Figures come from the runs named in the last column, which are described in `run
 | scan shift through every chain | every chain | 4 partition chains and 19 top chains pass on the routed netlists | `make scan-shift` on top-27 |
 | control outputs known after reset | every one | 22 signals known | `make reset-known` in clean-6 |
 | cells | 28,000 a partition, 16,000 top (estimates) | 76,541 a partition after the ECO, 30,963 top; 337,127 in the block (routed) | top-27 |
-| kit-update ECO | SIGNOFF PASS at each level, under 6% of instances changed, no withdrawn cell | partition: SIGNOFF PASS for `rbf_part_eco`, 5 of 76,541 instances changed (Vt swaps), setup -9.9 to +0.56 ps under the release; top: not finished (kit-2 left 15 slew misses, kit-3 killed for memory) | kit-1 to kit-3 (run record "Kit update") |
+| kit-update ECO | SIGNOFF PASS at each level, under 6% of instances changed, no withdrawn cell | partition: SIGNOFF PASS for `rbf_part_eco`, 5 of 76,547 instances changed (0.007%, Vt swaps), setup -9.9 to +0.56 ps under the release; top: SIGNOFF PASS for `kahayan_rbf_eco`, 49 of 31,019 instances changed (0.158%), setup -11.3 to +8.3 ps, hold +3.4 ps at FF; flat hold under the release **-1.2 ps** in `shift` (FF) | kit-1, kit-4 on top-28's top (run record "Kit update") |
 
 What is open:
 
-- Flat timing across the hierarchy misses hold at the fast corner in `shift` on the top of top-27: -0.7 ps (TNS -4.8 ps) at `lane_valid[0]` and `lane_data[86]` of `u_part0` and at `scan_in[2]`. The slew patch repairs hold only when the worst hold with its port margins is below zero, and it read +0.5 ps, so the 10 ps lane margin was never taken to the 3 ps repair target. Repairing up to the target is the next step and has not been run.
-- The current commit has not been through a whole `make signoff` from an empty build folder. Clean-6 ran its scripts up to the top's ECO (the partition's timing ECO then still ran on glibc's allocator), and top-27 ran the top's slew patch, final stage, sign-off and our own checks from clean-6's ECO database.
-- The kit-update ECO is signed off at the partition only. The top's ECO has no final database, and it must be run again on the top of top-27. `make signoff` does not build the ECO levels yet, and flat timing, scan shift and the floorplan check have not been run on the ECO netlists.
+- Release 1.0: `make signoff` with the kit-update ECO at both levels has not yet run from a clean checkout, so the ECO has not been signed off on the frozen top that the scripts build (clean-7's), and `make handoff` has not written the release's views from such a run.
+- Flat timing with the release's Liberty and SPEF misses hold at the fast corner in `shift` on kit-4 by 1.2 ps (TNS -2.6 ps) at `scan_in[0]`, `scan_in[2]` and `scan_in[1]` of `u_part0`. Kit-4's top is top-28's, whose slew patch gave those inputs 6 ps of margin; the scripts now give 12 ps, with which clean-7's frozen flat timing passes (+1.1 ps).
 - Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw changes only the cycle of frames and outputs, which the bench's output timing check does not catch either (the specification's Verification section). Neither has a formal proof.
 - The block holds 337,127 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 
