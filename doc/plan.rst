@@ -974,6 +974,16 @@ path from ``out_ready`` to ``prefetch_read[1]`` 19.9 ps worse in flat timing
 than at the top, so the patch gives each D pin that ``out_ready`` reaches
 buffers of its own until it has 3 ps over an 18 ps margin (run top-27).
 
+The patch gives the partitions' scan inputs 12 ps in place of the ECO's 6 ps.
+On the top of run top-28, whose tree and hold buffers differ from top-21's,
+flat timing read ``scan_in[2]`` and ``scan_in[0]`` of ``u_part0`` at -0.6
+and -0.2 ps at FF in ``shift``, where the top read +4.3 and +4.8 ps with
+6 ps of margin: a residual of 10.9 and 11.0 ps. The 12 ps and the repair's
+3 ps target were sized to leave flat timing about 4 ps there. Flat hold at
+FF in ``shift`` on the top of run clean-7 read +1.1 ps at its worst; which
+endpoint that is, and so whether the residual is larger on that top, was
+not read from the run.
+
 
 Floorplan
 =========
