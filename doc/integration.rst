@@ -19,12 +19,15 @@ block. Each figure names the run that made it, as listed in the run table.
 Sign-off state
 ==============
 
-Both levels read SIGNOFF PASS in one ``make signoff`` from a clean checkout
-(run clean-4), and the committed top ECO on that route reads SIGNOFF PASS
-again (run top-21). The block is not signed off as a whole, because flat timing
-across the hierarchy misses hold at FF by 0.03 ps (``func``) and 1.3 ps
-(``shift``) at three outer lane inputs of ``u_part0`` (run top-21). The open
-items are listed in the README and in ``signoff/pending``.
+Release 1.0 is commit 5a2b95c. One ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of it (run clean-8, run
+record "Release 1.0 run") read SIGNOFF PASS under the release bars for the
+frozen levels (``rbf_part``, ``kahayan_rbf``) and for the kit-update ECO
+(``rbf_part_eco``, ``kahayan_rbf_eco``). Flat timing across the hierarchy
+passed in ``func`` and ``shift`` at SS and FF on both, and every own check
+passed. The views of release 1.0 are those of the ECO. Flat hold at FF in
+``shift`` under the release has 0.3 ps left at the lanes (see Timing views
+against flat timing); the README lists it with the other open items.
 
 Hand-off views
 ==============
@@ -206,16 +209,16 @@ drop down to the M9 straps is not part of these 2%.
      - run
    * - drop inside a partition
      - 0.5% per rail
-     - 0.45% ``VDD``, 0.33% ``VSS``
-     - clean-4
+     - 0.452% ``VDD``, 0.331% ``VSS`` (frozen: 0.449%, 0.331%)
+     - clean-8
    * - drop at the top
      - 1.5% per rail
-     - 1.14% ``VDD``, 1.08% ``VSS``
-     - clean-4
+     - 1.279% ``VDD``, 1.055% ``VSS`` (frozen: 1.266%, 1.041%)
+     - clean-8
    * - power on the workload (TT)
      - not limited
-     - 46.4 mW a partition, 207.3 mW the block
-     - clean-4
+     - 46.6 mW a partition, 207.8 mW the block (frozen: 46.4 mW, 207.1 mW)
+     - clean-8
 
 The drop figures are estimates, since the SRAM power is the specification's
 figure (1.5 mW per 256x64, 0.6 mW per 32x46, 2.5 mW for the 2048x39 and
@@ -246,12 +249,13 @@ specification's figures, which must cover the jitter that the chip brings to
 the pins. The Liberty views are read at the clock slews given above.
 
 The block's own tree takes ``clk`` from its pin to the top's registers in
-about 690 ps at SS (run top-7, record "Top clock tree on the frozen
-outline"), and the partitions' clock pins are balanced to the same
-registers. The Liberty views give the insertion delay of the final tree at
-each corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk``, and the chip's tree must balance the block's clock pin by them. That
-figure has not been measured on the final database in a recorded run.
+725 ps at SS, 556 ps at TT and 461 ps at FF on release 1.0, the mean
+arrival at its registers that the sign-off command reads (718, 550 and
+456 ps on the frozen top, run clean-8), and the partitions' clock pins are
+balanced to the same registers. The Liberty views give the insertion delay
+of the final tree at each corner as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``, and the chip's tree must balance the
+block's clock pin by them.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin, which is why the hand-off SDC names a
@@ -267,13 +271,12 @@ skew of that mean.
      - run
    * - skew at the top's port registers
      - 45.5 ps
-     - 34.1 ps at SS, 35.9 ps at FF, 0 of 401 over
-     - top-21
-   * - insertion delay of ``clk`` to the top's registers
+     - 30.1 ps at SS, 34.8 ps at FF, 0 of 401 over
+     - clean-8
+   * - mean clock arrival at the top's registers
      - none
-     - about 690 ps at SS on the tree of top-7; not measured on the final
-       tree
-     - top-7
+     - 725 ps at SS, 461 ps at FF
+     - clean-8
 
 I/O budgets
 ===========
@@ -384,9 +387,11 @@ To shift, the tester holds ``scan_en`` and ``scan_mode`` high and runs both
 clocks at 100 MHz. The kit's scan flops have only a ``QN`` output, so every
 link inverts, and a bit comes out inverted once for each flop it passed. The
 clock gates take their test enable from ``scan_en``. The flops of the reset
-synchronizers are on no chain. The chain lengths are not given in a run
-record. The project's scan shift check passed through every chain of the
-routed netlists (4 partition chains and 19 top chains, run clean-4).
+synchronizers are on no chain. Each partition chain holds 2,969 or 2,970
+flops (11,879 a partition), and the top's own chains 16, 17 and 18 hold
+1,591, 1,592 and 63. The project's scan shift check passed through every
+chain of the routed netlists of the frozen design and of release 1.0 (run
+clean-8).
 
 Timing views against flat timing
 ================================
@@ -394,32 +399,43 @@ Timing views against flat timing
 The top times the partitions by their Liberty views, and flat timing with both
 netlists and their SPEF finds what the views miss. The specification's
 Partition timing views section gives the residual, the top's hold slack less
-the flat one at FF, on the routed top of run top-21.
+the flat one at FF, and the hold margins that the top's ECO and slew patch
+take at the partitions' ports because of it.
 
-.. list-table:: Hold at FF, view against flat timing (run top-21)
+.. list-table:: Hold at FF, view against flat timing, and the top's margins
    :header-rows: 1
 
    * - ports
      - residual
-     - held by the top ECO with
+     - run
+     - held by
    * - lanes
      - 7.5 ps (``shift``)
-     - 8 ps hold margin
+     - top-21
+     - 8 ps hold margin in the ECO, 10 ps in the slew patch
    * - partition scan inputs
-     - 5.7 ps (``shift``)
-     - 6 ps hold margin
+     - 5.7 ps on top-21, 10.9 and 11.0 ps on top-28 (``shift``)
+     - top-21, top-28
+     - 6 ps in the ECO, 12 ps in the slew patch
    * - ``psum_`` and ``stat_`` outputs
      - 5.4 ps
+     - top-21
      - early derate 0.925 on the partitions' arcs
    * - frame, state-load and coefficient inputs
      - none
+     - top-21
      - none
 
 Flat timing also takes its reference from every register in the block, which
 at FF puts it 8.7 ps (``func``) and 10.7 ps (``shift``) earlier than the top's
-own. The outer lanes of ``u_part0`` still miss by up to 1.3 ps (see Sign-off
-state), so the chip should judge hold at the lanes from the netlists and SPEF
-of both levels, not from the Liberty view alone. How the top's own Liberty
+own. The residual at the scan inputs moved by 5 ps between two tops, so the
+chip should judge hold at the partitions' inputs from the netlists and SPEF
+of both levels, not from the Liberty view alone. On release 1.0, flat hold at
+FF has 0.3 ps left in ``shift`` at ``lane_data[29]`` of ``u_part0``, and
+0.4 ps at ``lane_data[601]`` (``u_part3``) and ``lane_valid[12]``
+(``u_part0``); in ``func`` the same lanes keep 2.0 ps (run clean-8). The
+lanes' minimum input delay is therefore the budget with the least room at
+the block's edge. How the top's own Liberty
 view compares with the block's sign-off timing has not been measured.
 
 Kit release
@@ -430,10 +446,17 @@ The frozen views are built with ASAP7 as installed, the kit's Liberty at SS
 every fractional-drive cell and every SLVT sequential cell, 237 cells of the
 kit's Liberty (204 and 33, run release-tech-1, record "Kit release technology
 setup"), and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7.
-Neither level of the frozen netlists uses a withdrawn cell (run clean-4).
+Neither level of the frozen netlists uses a withdrawn cell, nor does either
+level of release 1.0 (run clean-8).
 
-The release level is built from the kit-update ECO's final results with the
-release's Liberty, which ``make release-kit`` must have written first, so a
-withdrawn cell left in a netlist stops the view sessions. Its SPEF comes from the ECO's extraction
-with the release's rules. The ECO has not been run, so no release views exist
-yet.
+Release 1.0 is the kit-update ECO on the frozen routed databases: the pins,
+the outline, the ports and the logic are those of the frozen level (the
+sign-off command's frozen check reads 0 changes in each), and only cell
+sizes and Vt changed, with 5 of 76,547 instances of the partition (0.007%)
+and 49 of the top's 31,026 (0.158%, each partition placement counted once)
+changed; 5 of the top's resized cells also moved (run clean-8, run record
+"Release 1.0 run"). Its views are built from the ECO's final results with
+the release's Liberty, which ``make release-kit`` writes first, so a
+withdrawn cell left in a netlist stops the view sessions. Its SPEF comes from
+the ECO's extraction with the release's rules. The chip should time the block
+with the release's Liberty and capacitance, as these views were made.

@@ -979,10 +979,12 @@ On the top of run top-28, whose tree and hold buffers differ from top-21's,
 flat timing read ``scan_in[2]`` and ``scan_in[0]`` of ``u_part0`` at -0.6
 and -0.2 ps at FF in ``shift``, where the top read +4.3 and +4.8 ps with
 6 ps of margin: a residual of 10.9 and 11.0 ps. The 12 ps and the repair's
-3 ps target were sized to leave flat timing about 4 ps there. Flat hold at
-FF in ``shift`` on the top of run clean-7 read +1.1 ps at its worst; which
-endpoint that is, and so whether the residual is larger on that top, was
-not read from the run.
+3 ps target were sized to leave flat timing about 4 ps there. On the top of
+run clean-8, which repeated clean-7, no scan input is among the worst flat
+hold paths at FF in ``shift``: the worst is +1.1 ps at ``lane_data[601]``
+into ``u_part3``, under the lanes' 10 ps margin. Under the kit release the
+same lanes keep +0.3 to +0.4 ps (``lane_data[29]`` and ``lane_valid[12]`` of
+``u_part0``, ``lane_data[601]``), the thinnest flat figure of release 1.0.
 
 
 Floorplan

@@ -692,6 +692,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 31,019 (top)
      -
      - ``kit_update.rst``
+   * - clean-8
+     - all four
+     - release 1.0: make signoff with --release from a clean checkout of 5a2b95c; SIGNOFF PASS for rbf_part, rbf_part_eco, kahayan_rbf and kahayan_rbf_eco, flat timing and every own check pass (MAKE SIGNOFF PASS, 29 items, 322 min)
+     - +6.2 (top), +8.3 (top ECO), +4.6 and +0.56 (partition, ECO)
+     - 0
+     - +3.0 (top), +3.4 (top ECO), +2.7 and +3.6 (partition, ECO)
+     - 0
+     - 0 router violations
+     - 31,020 (top), 76,541 (partition)
+     - 4,137 (top)
+     - ``release.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

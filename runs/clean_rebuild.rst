@@ -497,3 +497,13 @@ glibc in clean-6). Its detailed route peaked at 22.6 GB, as in clean-6.
    * - sign-off
      - 1,331 s, 13.3 GB (beside the top's build)
      - 2,500 s, 13.8 GB
+
+Eighth clean rebuild, the release run (clean-8)
+-----------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 5a2b95c, with an empty ``build/`` and an empty HOME, on an otherwise
+idle machine: MAKE SIGNOFF PASS, 29 items, in 322 min, with the frozen levels,
+the kit-update ECO at both levels and our own checks on both sets of views.
+The frozen levels repeated clean-7's sign-off figures. Its verdicts, figures
+and stage times are in the run record "Release 1.0 run".

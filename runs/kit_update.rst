@@ -240,6 +240,20 @@ slew patch gave them 6 ps of margin, and the ECO's wire capacitance takes
 another 0.6 ps. The frozen top of clean-7, whose patch gives them 12 ps,
 passed flat timing there by +1.1 ps; the ECO has not yet run on that top.
 
+Release run (clean-8)
+---------------------
+
+The release run built the ECO at both levels from a clean checkout on the
+frozen databases that it had just built, signed off all four configurations
+with ``--release`` and ran our own checks on the ECO's views, all of which
+passed (run record "Release 1.0 run"). The partition's ECO repeated kit-1.
+The top's ECO began from a frozen top whose slew patch gives the scan inputs
+12 ps, and needed 11 Vt swaps, 41 resized cells and 79 rerouted nets; 49 of
+31,026 instances changed (0.158%). Its sign-off read +8.263 ps of setup and
++3.446 ps of hold at FF, and flat timing under the release +0.3 ps of hold at
+FF in ``shift``, at the lanes. The before and after figures of that run are
+in the run record "Release 1.0 run"; the table below gives the trials.
+
 Before and after
 ----------------
 
@@ -366,14 +380,8 @@ the current patch gives.
 Not checked
 -----------
 
-* The top's ECO has been signed off only on top-28's top (kit-4), not on
-  the top that the current scripts build (clean-7), and flat timing under
-  the release misses hold there (-1.2 ps).
 * The reset check reads the RTL, which the ECO keeps, so it was not run on
   the ECO netlists.
-* ``make signoff`` builds the ECO stages at both levels and signs them off
-  (commit d0ca43a), but no whole run of it has been made from a clean
-  checkout with the ECO levels.
 * No withdrawn cell was found at either level, so the replacement was only
   exercised on ``tests/cases/checks/withdrawn_cells.v`` in a scratch session,
   where ``NAND2xp33_ASAP7_75t_R`` became ``NAND2x1_ASAP7_75t_R`` (new routes)
