@@ -12,8 +12,10 @@ proc read_handoff_libs {extra corners} {
   }
   set extra [concat $srams $extra]
   set release [expr {$::env(HANDOFF_LIBS) eq "release"}]
+  # The release's script sets release_dir at global level for its procedure,
+  # so it is sourced there and not inside this procedure.
   if {$release} {
-    source $::env(RELEASE_DIR)/release.tcl
+    uplevel #0 [list source $::env(RELEASE_DIR)/release.tcl]
   }
   if {$corners ne "typical"} {
     if {$release} {
