@@ -19,9 +19,10 @@ block. Each figure names the run that made it, as listed in the run table.
 Sign-off state
 ==============
 
-Release 1.0 is commit 5a2b95c. One ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` from a clean checkout of it (run clean-8, run
-record "Release 1.0 run") read SIGNOFF PASS under the release bars for the
+Release 1.0 is commit 2f762a1. One ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 5a2b95c, which
+differs from it only in the hand-off script, the records and the documents
+(run clean-8, run record "Release 1.0 run"), read SIGNOFF PASS under the release bars for the
 frozen levels (``rbf_part``, ``kahayan_rbf``) and for the kit-update ECO
 (``rbf_part_eco``, ``kahayan_rbf_eco``). Flat timing across the hierarchy
 passed in ``func`` and ``shift`` at SS and FF on both, and every own check

@@ -359,3 +359,37 @@ The longest chain is the partition's build (130 min), the top's build
 the ECO's sign-off (40 min) and the ECO's own checks (about 17 min). The
 partition's ECO, which routes every signal wire again, is the largest single
 stage (57 min, 25.5 GB).
+
+Hand-off and the release commit
+-------------------------------
+
+``make handoff`` at commit 5a2b95c on this build wrote the frozen views and
+then stopped on the release's first SDC session:
+
+.. code-block:: text
+
+   Error: handoff_sdc.tcl, 7 can't read "release_dir": no such variable
+   FAIL handoff/release/build: see the logs in build/handoff/release/work
+
+The release's Liberty script sets ``release_dir`` for its procedure, and
+``read_handoff_libs`` sourced it inside itself, so the variable stayed
+local. Commit 2f762a1 sources it at global level. In a checkout of 2f762a1
+on this build, ``make -q part-final part-abstract top-final part-kit-eco
+top-kit-eco`` exits 0 and ``make -n`` has nothing to do for any of them, since
+the change touches no input of those stages. ``make handoff`` of 2f762a1 then
+wrote both levels:
+
+.. code-block:: text
+
+   PASS handoff/gds: kahayan_rbf.gds: kahayan_rbf with rbf_part
+   PASS handoff/gds: rbf_part.gds: rbf_part
+   PASS handoff/frozen: 22 views in build/handoff/frozen, listed in MANIFEST
+   PASS handoff/gds: kahayan_rbf.gds: kahayan_rbf with rbf_part
+   PASS handoff/gds: rbf_part.gds: rbf_part
+   PASS handoff/release: 22 views in build/handoff/release, listed in MANIFEST
+
+``sha256sum -c MANIFEST`` passes in ``build/handoff/release``, whose
+manifest names ``build/flow/rbf_part_eco``, ``build/flow/kahayan_rbf_eco``
+and commit 2f762a1. Release 1.0 is commit 2f762a1: its ``make signoff``
+inputs are those of 5a2b95c, which clean-8 ran from a clean checkout, and
+``make signoff`` has not been run from a clean checkout of 2f762a1 itself.

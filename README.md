@@ -6,7 +6,7 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
 
-**Release 1.0 is commit 5a2b95c.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of it, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. `make handoff` wrote the views of both levels from that build. The commits after 5a2b95c change only run records and documents, and empty `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
+**Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
 
 ## Targets and results
 
