@@ -44,7 +44,7 @@ All ports are synchronous to ``clk`` unless stated.
      -
      - south
      -
-     - ring clock
+     - ring clock, 100 MHz at most
    * - ``ring_rst_n``
      - in
      - 1
@@ -166,7 +166,10 @@ line. A line with an output count of 0 gives none.
 The buffer holds 256 words. When it overflows, each dropped word sets
 ``STATUS`` bit 4, counts in ``ERR_OVERFLOW`` and is owed. As soon as the buffer
 has room, a zero word (all 96 bits 0) is queued for each owed word, oldest
-first and ahead of any newer word, one a cycle. Every line therefore delivers
+first and ahead of any newer word, at most one a cycle. While words are owed,
+the zero-word writes and the reads share the single port of the buffer memory,
+and the buffer delivers about one word in two cycles until the owed count
+is 0. Every line therefore delivers
 exactly its output count, with a zero word in place of each dropped word, and
 the number of zero words that replace dropped ones equals ``ERR_OVERFLOW``
 while it has not saturated. Words already held are not disturbed. A core reset
@@ -240,7 +243,8 @@ While the ring side sees the core in reset a fetch returns 0x00 and 0x02
 (busy), whatever the flag. A fetch also returns 0x00 and 0x02 when no read
 request has been accepted since the last reset of either domain, so a read
 that was lost in a reset is answered busy and the host asks again. A write
-leaves the read data and the flag alone.
+leaves the read data and the flag alone. The data byte and the status byte of
+a fetch both reflect the state at the ``ring_clk`` edge that samples its byte 2.
 
 The block never sends a packet of its own. A write or read request is
 answered in bytes 2 and 3 of the request's own packet as it passes, and read
@@ -250,9 +254,9 @@ packet for another block is forwarded with its hop less one, also while a
 read request of this block waits for the core.
 
 Ring requests are performed one at a time in the order accepted, so two ring
-requests never meet. A request is performed a few ``clk`` cycles after it is
-accepted, except that a line table access can wait for the loader, up to
-1,024 ``clk`` cycles.
+requests never meet. A request is performed within 8 ``clk`` cycles of the
+``ring_clk`` edge that samples its status byte, except that a line table
+access can wait for the loader, up to 1,024 ``clk`` cycles.
 
 
 Register map
@@ -287,7 +291,8 @@ value shown on a core reset.
      - R
      - 0x00
      - [0] line running, [1] loading, [2] line queued, [3] record of the
-       running line, [4] output buffer not empty
+       running line, or of the last line loaded while none runs, [4] output
+       buffer not empty
    * - 0x03
      - ``LINE_COUNT``
      - R
@@ -324,7 +329,9 @@ value shown on a core reset.
      - 0
      - ``N``, line length in samples (16 bits, a multiple of 4 from 64).
        Bits 1:0 read 0 and ignore writes. While ``N`` is 0 the lanes do
-       not start
+       not start. The lanes take ``N`` as it stands at their start marker,
+       which comes at least 1,280 ``clk`` cycles after ``rst_n`` rises. The
+       host writes both bytes of a value of 256 or more within that time
    * - 0x12
      - ``LINE_GO``
      - W
@@ -655,12 +662,16 @@ the south edge.
      - out
      - 1
      - every one of the 16 lanes has seen a marker and 32 sample words since
-       its latest one
+       its latest one. It changes 3 cycles after the ``clk`` edge that
+       samples the lane word that decides it
    * - ``stat_error``
      - out
      - 3
      - one-cycle pulses, [0] bad lane word, [1] marker error, [2] recursion
-       out of range
+       out of range. A pulse comes 3 cycles after the ``clk`` edge that
+       samples its lane word at the pin, or, for a range error, 3 cycles
+       after the edge that ends the S0 cycle of its slot (design plan,
+       Partition pipeline)
    * - ``scan_en``
      - in
      - 1
@@ -679,6 +690,9 @@ the south edge.
 holds one coefficient write until a cycle with no coefficient read, which
 comes within 40 cycles. A partition gathers words 0 to 2 of a state and
 writes the whole state when word 3 arrives, so a state load that stops before
-word 3 leaves the state unchanged. While its registered reset is low a partition takes no
-lane word, holds ``psum_valid``, ``stat_settled`` and ``stat_error`` low and
-reports a ready count of 0.
+word 3 leaves the state unchanged. A partition takes lane words from the
+first rising ``clk`` edge at which it samples ``rst_n`` high. From the first
+rising edge at which it samples ``rst_n`` low it takes no lane word, and from
+the edge after that one until its registered reset rises it holds
+``psum_valid``, ``stat_settled`` and ``stat_error`` low and reports a ready
+count of 0.

@@ -355,11 +355,12 @@ position. No select lies between the stored state and the update. With ``W = U +
 * ``E' = T + 2cW + c^2``
 * ``G' = G + 2cU + 2(K + c)^2 - 2048``
 * ``Q' = Q + 2cK + c^2``
-* ``W' = W + K + 2c``
+* ``W' = U' + K'``
 
 These follow from expanding ``(U + K + c)^2 - S(m) - D(m)`` and
 ``2K'U' - D(m+1)``. Where ``K + c`` leaves the 7 bits of ``K``, ``K'`` wraps
-and ``Q'`` is the square of the wrapped value. The five candidate states are
+and ``Q'`` is the square of the wrapped value, while ``G'`` takes the
+unwrapped ``K + c``. The five candidate states are
 formed in parallel with the comparisons, and the correction selects one.
 
 ``U'`` is the nearest integer to ``sqrt(S(m+1))`` exactly when
@@ -424,13 +425,15 @@ word ``w``.
    * - ``w``
      - contents
    * - 0
-     - bits 17:0 ``U``, bits 24:18 ``K``, the rest 0
+     - bits 17:0 ``U``, bits 24:18 ``K``
    * - 1
      - bits 18:0 ``E``
    * - 2
      - bits 20:0 ``G``
    * - 3
      - not used, loaded and ignored
+
+Bits above a word's fields are ignored.
 
 The loader sends word ``j`` to partition ``j[9:8]`` with ``prm_addr = j[7:0]``,
 one word a cycle, with ``prm_valid`` high only at that partition. The four
@@ -599,6 +602,11 @@ Host rules
      - every lane starts on the same marker
    * - ``N`` written after a core reset, before the lanes start
      - no lane starts while ``N`` is 0, and realignment uses ``N``
+   * - an ``N`` of 256 or more written, both bytes, within 1,280 ``clk``
+       cycles after ``rst_n`` rises
+     - the lanes take ``N`` as it stands at their start marker, which can
+       follow the first byte that makes ``N`` non-zero and comes at least
+       one line of 64 sample words after their first marker
    * - a record's gain segments written only while no line of that record is
        queued or running
      - otherwise the line's outputs depend on when the write lands
@@ -690,8 +698,8 @@ Latency
 
 The block must offer output ``m`` on ``out_valid`` within 192 cycles of the
 cycle in which the last lane delivers sample ``2m + L``, with ``out_ready``
-high, at every lane rate up to the maximum and at the end of a line followed by
-a pause.
+high since the output buffer was last empty, at every lane rate up to the
+maximum and at the end of a line followed by a pause.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -809,7 +817,7 @@ Clocks, resets and modes
      - 1.1 GHz (period 0.909 ns)
      - partitions and every top unit except the ring interface
    * - ``ring_clk``
-     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz at most, asynchronous to ``clk``
      - ring interface
 
 ``clk`` enters on the south edge under the partition row. The top's tree
