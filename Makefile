@@ -12,7 +12,7 @@ FLOW_THREADS = $(THREADS)
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: ci ci-lane lock bench-part bench-top coverage-top mutants-top model-test ready-wrap part-early top-early floorplan-check floorplan-check-top \
+.PHONY: ci ci-lane lock bench-part bench-top coverage-top mutants-top model-test ready-wrap reset-phase part-early top-early floorplan-check floorplan-check-top \
   floorplan-check-fails
 
 # SIGN-OFF CONFIGURATION
@@ -45,6 +45,13 @@ model-test:
 # count and the frame condition runs across it.
 ready-wrap:
 	sh tb/run_ready_wrap.sh $(CFG_BUILD)/ready_wrap
+
+# A plain RTL simulation takes every reset at one edge, so a unit bench of the reset synchronizers
+# and the ring crossing drops the raw resets at phases across the clk period, checks that each
+# synchronized reset changes only at its own clock edge, and lets request_seen take the core
+# side's handshake reset 700 ps late, as the reset tree can at SS.
+reset-phase:
+	sh tb/run_reset_phase.sh $(CFG_BUILD)/reset_phase
 
 # EARLY CONSTRAINT CHECKS
 PART_PLACED = $(FLOW_BUILD)/rbf_part/3_1_global_place.odb
@@ -342,7 +349,7 @@ signoff:
 # Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's
 # flow and the top's. The steps of a lane run in order, every one of them, and the last line
 # counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap checks-fails reset-known stamps-check release-kit-fails
+CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap reset-phase checks-fails reset-known stamps-check release-kit-fails
 CI_MUTANT_STEPS = mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early

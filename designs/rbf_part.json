@@ -61,11 +61,13 @@
       "+test=minimum_gap",
       "+test=slow_lanes",
       "+test=skew",
+      "+test=skew_interval",
       "+test=full_scale",
       "+test=wraps",
       "+test=errors",
       "+test=realign",
       "+test=long_lines",
+      "+test=lane_start",
       "+test=ring_registers"
     ]
   },

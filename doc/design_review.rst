@@ -172,10 +172,11 @@ made.
        For a line that starts at 65,500 the frame whose trigger is 35 samples
        into the line would then run before the slowest lane has written it.
      - serious, already handled
-     - None needed. The partition compares lanes by their signed 16-bit
-       difference, and the top subtracts the line start from each
-       partition's count and compares each one signed before combining them
-       (plan, Sample history and Line sequencing).
+     - None needed at the partition, which compares lanes by their signed
+       16-bit difference. The top extends each partition's count to a 24-bit
+       position by counting its wraps and compares it with the line start
+       and trigger as 24-bit positions (plan, Sample history and Line
+       sequencing).
      - Model ready-count test across the wrap. Unit bench ``ready_wrap`` of
        ``rbf_ready_count`` and the top's frame condition with counts that
        straddle 65,535 and 0. The block bench can't reach a wrap, which takes
@@ -215,16 +216,22 @@ made.
        request pending at a core reset is never answered, and its fetches
        return not ready for good.
      - serious
-     - Each side holds its handshake in reset until the other confirms
-       through a synchronizer that it has left reset. The ring side takes
-       the core reset through a synchronizer with asynchronous assertion, so
-       a short pulse is caught. A fetch with no read request accepted since
+     - The ring side takes the core reset through a synchronizer whose
+       catch flop the pin clears asynchronously, so a short pulse is caught.
+       The core side holds its handshake in reset until it has seen, through
+       a synchronizer, the ring side enter its handshake reset and leave it.
+       Every synchronizer asserts and releases its output on its own clock,
+       so the flops of a handshake take a reset at the same edge, and no
+       access starts at the edge at which the handshake reset begins. A
+       fetch with no read request accepted since
        the last reset of either domain is answered busy, and the host asks
        again.
      - Bench run ``ring_registers``: a 5-cycle core reset between two
        ``ring_clk`` edges after an odd number of requests with no request
        replayed, reads pending at a core reset and at a ring reset answered
-       busy, and an access in the first cycle after each reset.
+       busy, and an access in the first cycle after each reset. The unit
+       bench of the reset phase sweeps each reset across the ``clk`` period
+       with the handshake's flops taking it up to 700 ps apart.
    * - R16
      - The receiver holds ``out_ready`` low through an overflow. The dropped
        words leave no trace in the stream, so the receiver can't tell which

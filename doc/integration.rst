@@ -353,15 +353,19 @@ The hand-off SDC keeps these exceptions, each with its reason:
 Resets
 ======
 
-Both resets are active low and asynchronous at the pins. ``rst_n`` passes a
-two-flop synchronizer on ``clk`` with asynchronous assertion and synchronous
-release, and ``ring_rst_n`` one of its own on ``ring_clk``. ``scan_mode``
-bypasses both, and must be held low in operation. Either reset may come
-alone, at any time and in mid-traffic. What each reset clears, and the first access after each, is given in
-the interface specification (Resets, and First access after a reset). In
-short, lane words count from the third rising ``clk`` edge with ``rst_n``
-high, and a ring header from the second rising ``ring_clk`` edge with
-``ring_rst_n`` high.
+Both resets are active low and asynchronous at the pins. Each synchronizer
+has a catch flop that the pin clears asynchronously, so a pulse shorter than
+a clock period is still taken, and two plain flops behind it on the clock of
+the domain, so every register takes assertion and release at the same edge.
+``rst_n`` has one on ``clk``, ``ring_rst_n`` one on ``clk`` and one on
+``ring_clk``, and the two together one on ``ring_clk`` for the ring
+handshake. ``scan_mode`` bypasses them all, and must be held low in
+operation. Either reset may come alone, at any time and in mid-traffic. What
+each reset clears, and the first access after each, is given in the
+interface specification (Resets, and First access after a reset). In short,
+lane words count from the fourth rising ``clk`` edge with ``rst_n`` high,
+and a ring header from the third rising ``ring_clk`` edge with ``ring_rst_n``
+high.
 
 Scan
 ====
@@ -387,12 +391,14 @@ The block brings out 19 chains, all on the south edge.
 To shift, the tester holds ``scan_en`` and ``scan_mode`` high and runs both
 clocks at 100 MHz. The kit's scan flops have only a ``QN`` output, so every
 link inverts, and a bit comes out inverted once for each flop it passed. The
-clock gates take their test enable from ``scan_en``. The flops of the reset
-synchronizers are on no chain. Each partition chain holds 2,969 or 2,970
-flops (11,879 a partition), and the top's own chains 16, 17 and 18 hold
-1,591, 1,592 and 63. The project's scan shift check passed through every
-chain of the routed netlists of the frozen design and of release 1.0 (run
-clean-8).
+clock gates take their test enable from ``scan_en``. The catch flops of the
+reset synchronizers are on no chain, and their plain flops are. In release
+1.0 each partition chain holds 2,969 or 2,970 flops (11,879 a partition), and
+the top's own chains 16, 17 and 18 hold 1,591, 1,592 and 63. Release 1.0's
+reset synchronizers had no plain flops, so the top's chains grow by those
+flops and the handshake's new flop at the next layout. The project's scan
+shift check passed through every chain of the routed netlists of the frozen
+design and of release 1.0 (run clean-8).
 
 Timing views against flat timing
 ================================

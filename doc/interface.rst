@@ -146,10 +146,14 @@ these rules, and the block does not check them:
 * lane skew of at most 16 samples, counted as the difference of the lanes'
   sample positions at any time
 
-After a core reset the lanes start together on the first marker that follows
-a point at which every lane has seen a marker and 32 sample words since its
-latest one, and only once ``LINE_SAMPLES`` is not 0. Until then no word has
-an effect. How the lanes start and how markers realign them is given in the
+After a core reset the lanes start together on the first line start that
+follows a point at which every lane has seen a marker and 32 sample words
+since its latest line start, and only once ``LINE_SAMPLES`` is not 0. A line
+start is a marker, or, while ``LINE_SAMPLES`` is at least 64 and that marker
+is missing, the sample ``N`` after the previous line start. Words before the
+start are neither written nor reported. A lane that misses its start marker
+starts at the sample that would have followed it, and the missing marker is
+reported. How the lanes start and how markers realign them is given in the
 design plan. Bad words and marker errors are reported in ``STATUS`` and the
 error counters.
 
@@ -336,7 +340,9 @@ value shown on a core reset.
      - ``LINE_GO``
      - W
      - reads 0x00
-     - bit 0 record, queues a line
+     - bit 0 record, queues a line. A queued line loads once no line runs
+       and its start lies at most 65,536 samples ahead of every lane, so
+       after many skipped lines it can stay queued for a while
    * - 0x14, 0x15
      - ``M0_0``
      - R/W
@@ -428,7 +434,13 @@ Table and coefficient contents are not cleared by any reset.
 Resets
 ======
 
-A reset of either domain may come alone, at any time, in mid-traffic.
+A reset of either domain may come alone, at any time, in mid-traffic. Each
+reset pin is asynchronous. The block samples it at the rising edges of the
+clock that it resets, and every register of that domain takes the reset, and
+its end, at the same edge. Edges below are counted from the first edge that
+samples the new level. A pin that changes close to an edge may be counted from
+that edge or from the next one. A pulse shorter than a clock period is still
+taken.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -445,33 +457,40 @@ A reset of either domain may come alone, at any time, in mid-traffic.
      - the ring side holds its handshake state and read data flag in reset
        while it sees the core in reset, forwards every packet and answers
        this block's packets with busy. The core side holds its own until
-       the ring side has left reset
+       it has seen the ring side enter that reset and leave it
    * - ring (``ring_rst_n`` low)
      - packet parser (it expects a header), ring handshake state, read data
        and its flag. ``ring_out`` is held at 0x00
      - every core register and all core traffic
      - the core holds its own handshake state in reset while it sees the ring
-       in reset, and until the ring side has left reset
+       in reset, and until it has seen the ring side enter its handshake
+       reset and leave it
 
-Neither reset replays or invents a request. Each side leaves its handshake
-reset only after the other side confirms, through a synchronizer, that it has
-left its own. The ring side sees the core reset through a synchronizer with
-asynchronous assertion, so even a core reset of a few ``clk`` cycles between
-two ``ring_clk`` edges resets both sides. A request accepted before a core
-reset and not yet performed is lost. A request accepted before a ring reset is
-performed once if the core saw its toggle before it saw the reset, and is lost
-otherwise. Read data waiting for a fetch are lost with either reset, and a
-fetch is then answered busy until a new read request is accepted.
+Neither reset replays or invents a request. The ring side takes both reset
+pins into one synchronizer for its handshake, so even a core reset of a few
+``clk`` cycles between two ``ring_clk`` edges resets both sides. The core
+side leaves its handshake reset only after it has seen, through a
+synchronizer, the ring side enter its handshake reset and leave it again, by
+which time the ring side has cleared its request toggle. No access starts at
+the ``clk`` edge at which the core side's handshake reset begins. A request
+accepted before a core reset and not yet performed is lost. A request
+accepted before a ring reset is performed once if the core saw its toggle
+before it saw the reset, and is lost otherwise. Read data waiting for a fetch
+are lost with either reset, and a fetch is then answered busy until a new read
+request is accepted.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* ``out_valid`` is low after the first rising ``clk`` edge at which ``rst_n``
-  is low. A transfer at that edge itself is an ordinary transfer.
-* A lane word taken at or after the first rising ``clk`` edge at which
+* ``out_valid`` is low after the third rising ``clk`` edge at which ``rst_n``
+  is low. A transfer at that edge or an earlier one is an ordinary transfer.
+* A lane word taken at or after the third rising ``clk`` edge at which
   ``rst_n`` is low has no effect.
 * While the ring side sees the core in reset, this block's packets are
-  answered busy. While ``ring_rst_n`` is low no packet is handled or
-  forwarded.
+  answered busy.
+* ``ring_out`` is 0x00 from the second rising ``ring_clk`` edge at which
+  ``ring_rst_n`` is low. The byte sampled at the first such edge is handled
+  and forwarded as usual, the byte sampled at the second is handled but not
+  forwarded, and from the third edge on no byte is handled.
 
 First access after a reset
 --------------------------
@@ -482,20 +501,19 @@ First access after a reset
    * - reset
      - first access taken
    * - core
-     - the lane word sampled at the third rising ``clk`` edge at which
-       ``rst_n`` is high. Words at the first two such edges are ignored. The
-       lanes then settle and start as given under Lanes.
+     - the lane word sampled at the fourth rising ``clk`` edge at which
+       ``rst_n`` is high. Words at the first three such edges are ignored.
+       The lanes then settle and start as given under Lanes.
    * - core, seen from the ring
      - the first request after the reset is accepted if its header is
        sampled at the fifth rising ``ring_clk`` edge after ``rst_n`` rises,
        or later. One sampled at the fourth edge or earlier may be answered
        busy.
    * - ring
-     - the header sampled at the second rising ``ring_clk`` edge at which
-       ``ring_rst_n`` is high. The byte sampled at the first such edge is
-       neither handled nor forwarded. ``ring_out`` is 0x00 while
-       ``ring_rst_n`` is low and until the second such edge, after which it
-       carries the byte sampled there.
+     - the header sampled at the third rising ``ring_clk`` edge at which
+       ``ring_rst_n`` is high. Bytes sampled at the first two such edges are
+       neither handled nor forwarded. ``ring_out`` stays 0x00 until the third
+       such edge, after which it carries the byte sampled there.
 
 After a core reset the line sequence starts again. The first line accepted
 afterwards runs line 0, the acquisition line that begins at the lanes' start
@@ -555,6 +573,12 @@ Where requests meet
        value in force when line ``k``'s load starts. The lanes are not
        realigned by the write. The host writes ``N`` after a core reset and
        before the lanes start
+   * - write that makes ``LINE_SAMPLES`` non-zero while every lane is
+       settled, near a marker
+     - every lane starts on its first marker that the pins sample no earlier
+       than 3 cycles before the write is performed. If the leading lane's
+       marker came before that, the lanes are armed only once that lane has
+       settled again, and every lane starts on the next marker
    * - write to a record's gain segments while a line of that record is
        queued or running
      - outputs whose gain is computed after the write use the new byte. The

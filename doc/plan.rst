@@ -148,38 +148,86 @@ a multiple of 4, so every line starts on a history word. Sample ``i`` of line
 ``k`` has running position ``S_k + i`` and history slot ``(S_k + i) mod 256``.
 Lane skew therefore only delays the frame trigger.
 
-Several bad words or marker errors in one cycle of a partition give one pulse.
+A bad word or marker error is reported in the cycle of the word that shows
+it, whatever its kind. For a missing marker that is the sample that would get
+the expected line start. Several errors in one cycle of a partition give one
+pulse.
 
 Lane start
 ----------
 
-After a core reset a lane decodes nothing until its start marker, so it keeps
-no sample and reports no error. It still watches its words:
+After a core reset a lane keeps no sample and reports no error until it
+starts. It decodes its words from the reset on all the same, and follows its
+own line starts:
 
-* ``seen`` is set by its first marker
+* every marker opens a line, with position 0 and a previous sample of 0
+* while ``N`` is at least 64, a sample that would get position ``N`` with no
+  marker before it opens a line as well, and takes position 0
+* ``seen`` is set by the first marker
 * ``since`` counts the words that would give a sample (delta, absolute low and
-  bad words) since its latest marker, saturating at 32. Absolute highs and
-  markers do not count.
+  bad words) after the word that opened the latest line, saturating at 32.
+  Absolute highs and markers do not count.
 
 A lane is settled when ``seen`` is set and ``since`` has reached 32. Each
 partition reports ``stat_settled`` when its 16 lanes are settled. The top
 raises ``frame_arm`` once all four partitions report it and ``N`` is not 0,
-and holds it until the next core reset. Each lane then starts at its first
-marker while armed. That marker sets its position to 0 and its next expected
-line start ``X`` to ``N``.
+and holds it until the next core reset. When the arm reaches a lane, the lane
+starts on its next line start:
 
-This puts every lane on the same marker. Lane skew is at most 16 samples, so
-when the slowest lane is 32 samples past a marker, every lane has passed that
-same marker, and because ``N`` is at least 64, none is near the next one. A
-core reset that ends while the lanes straddle a marker therefore cannot start
-them on different lines. The lanes that had passed the marker before the reset
-ended see their first marker one line later, and the arm waits for them.
+* A settled lane waits. Its next marker starts it, at whatever position, and
+  is not checked. When that marker is missing, the sample that would get
+  position ``N`` starts the lane with position 0, and ``stat_error[1]`` pulses
+  as for any missing marker.
+* A lane that is no longer settled has opened a line after the top saw every
+  lane settled. It starts on that line at once, with the position it has
+  reached.
 
-Line 0 after a core reset is the acquisition line that begins at the start
-marker, the first marker after every lane has settled. ``N`` is written after
-a core reset and before the lanes start. A later write takes effect at the
-next advance of each lane's ``X`` and for the next line start at the top, and
-does not realign the lanes.
+The start sets the lane's next expected line start ``X`` to ``N``. From the
+start on, samples are written and errors reported.
+
+The arm acts on an old view of the lanes. ``frame_arm`` rises at the edge
+after the top sees every partition settled, that is 5 edges after the pins
+sample the word that settles the last lane, or at the edge after a write that
+makes ``N`` non-zero is performed, whichever is later. It reflects the lanes
+as they stood after the words sampled at the pins up to 5 edges before it
+rises, and the lanes act on it 4 edges after it rises. A lane takes at most
+one word in the 8 edges between, so a lane that is no longer settled holds at
+most the sample that opened its line, which it writes as a partial word.
+Every lane therefore starts on the first of its line starts whose word the
+pins sample no earlier than 4 edges before ``frame_arm`` rises. Inside the
+partition the arm passes one register more than ``N``, so that a waiting
+lane already compares its position with a new ``N`` when the arm arrives.
+
+This puts every lane on the same line. Lane skew is at most 16 samples, so
+when the slowest lane is 32 samples into a line, every lane is inside that
+same line, and because ``N`` is at least 64, none is near the next line
+start. A core reset that ends while the lanes straddle a marker therefore
+cannot start them on different lines. The lanes that had passed the marker
+before the reset ended see their first marker one line later, and the arm
+waits for them. When ``N`` is written while every lane is settled, the arm
+follows at once. The leading lane may then have taken the next marker just
+before the arm arrives, and it starts on it like the lanes that wait for it.
+A lane that misses that marker starts on the same line, at the sample that
+would have followed the marker.
+
+Line 0 after a core reset is the acquisition line that begins at the lanes'
+start. ``N`` is written after a core reset and before the lanes start. A
+later write takes effect at the next advance of each lane's ``X`` and for the
+next line start at the top, and does not realign the lanes.
+
+A few cases stay outside these rules:
+
+* A lane that opens a line at a missing marker within the 8 edges between the
+  top's view and the arm starts on that line, but the missing marker is not
+  reported.
+* A lane that lost a marker while ``N`` was 0 can be past ``N`` when ``N`` is
+  written. It starts on its next marker, which is the start marker of the
+  other lanes, and nothing is reported.
+* A second write of ``N`` before every lane has started moves the expected
+  start of the lanes that still wait.
+* Lane skew above 16 samples or ``N`` below 64 can start lanes on different
+  lines. While ``N`` is below 64 the lanes neither open a line at a missing
+  marker nor check markers, so a low byte written first does not act alone.
 
 Marker realignment
 ------------------
@@ -242,16 +290,38 @@ A window of up to five consecutive samples therefore lies in one even and one
 odd word, read in the same cycle.
 
 Reads have priority. A bank is free for writes in the eight cycles of each
-frame that carry no read, and in every cycle with no frame running. A free
-cycle writes a complete word of any lane of its half first. Otherwise it
-writes a lane's partly gathered word that has new samples since its last
-write, with its unfilled samples as zero, and the word is written again as it
-fills. A lane's partial word is written only when that lane has no complete
-word waiting. A lane's words alternate between the banks, and its next word
-for a bank begins at least 100 cycles after the previous one there is
-complete. A bank has eight free cycles in every frame, so no lane ever has two
-words waiting for one bank, and each free window writes every lane that waits
-for it.
+frame that carry no read, and in every cycle with no frame running. Each bank
+has a writer for the eight lanes of its half. A lane asks the bank of its
+complete word when one waits. Otherwise it asks the bank of its partly
+gathered word when that word has new samples since its last write, and the
+word is written with its unfilled samples as zero and written again as it
+fills. A lane with a complete word waiting asks for nothing else, so its
+written count never passes an unwritten word.
+
+In each free cycle the writer takes the first lane that asks from these
+groups, in this order:
+
+* lanes not written since the bank was last idle or read, whose complete word
+  holds back newer samples for the other bank
+* the other lanes not written since the bank was last idle or read
+* lanes already written since then
+
+One round-robin pointer serves the three groups, and each group is searched
+from the lane after the last one written. The pointer moves only with a
+write, so the lanes of a half keep their order from one window to the next.
+
+A free window therefore writes every lane that waits for the bank when the
+window opens before it writes any lane a second time. A lane whose complete
+word holds back newer samples needs a write in each bank, the second at
+least one cycle after the first, and such a word goes first for that reason.
+When nearly every lane of a half needs two writes in the same window, the
+other bank takes the newer words one cycle behind the first, and the last of
+them can move to the next window (see Latency).
+
+A lane completes a word at most once in 80 cycles, and an early marker's zero
+completion waits until the lane's complete word is written. A complete word
+is written at the latest in the first window that opens after it completes,
+at most 47 cycles later, so no lane has two complete words waiting.
 
 A lane's written count is the position of its first sample not yet written.
 The partition reports the minimum over its 16 lanes as ``stat_ready_count``,
@@ -523,12 +593,13 @@ host skip an acquisition line.
 
 A queued line starts its load when no line is running, or when the running
 line's last frame was issued 40 cycles ago, so that the last frame has updated
-every state. The load sends the record's 1024 words over ``prm_``, and no
-frame runs during it. Frames ``m = m0`` to ``m0 + M - 1`` follow. The frame
-condition of frame ``m`` holds when, for every partition,
-``stat_ready_count - S_k`` (signed 16-bit) exceeds ``2m + L``, that is when
-sample ``2m + L`` is written in every lane. ``L`` is the line's lag in
-samples, the programmed focusing delay.
+every state. It also waits while its start lies more than 65,536 samples
+ahead of any partition's count (see Line start distance). The load sends the
+record's 1024 words over ``prm_``, and no frame runs during it. Frames
+``m = m0`` to ``m0 + M - 1`` follow. The frame condition of frame ``m``
+holds when, for every partition, the count as a running position exceeds
+``S_k + 2m + L``, that is when sample ``2m + L`` is written in every lane.
+``L`` is the line's lag in samples, the programmed focusing delay.
 
 * A line's first frame is issued 56 cycles after its condition first holds.
   The count starts in the first cycle in which the frame could be issued,
@@ -545,11 +616,43 @@ the previous line's last output leaves the gain stage about 50 cycles after
 its ``frame_start``, while the next load ends at least 1,064 cycles after it.
 
 The first frame waits because history writes happen only in the free cycles
-of running frames. Once frames run, a sample waits up to about 48 cycles for
-its write, against none before the first frame. Without the wait the later
-frames of a line would fall behind their first by that much, one frame at a
-time, and the output interval over a line would exceed 40 cycles. With it,
-frames at the full rate follow each other at exactly 40 cycles.
+of running frames. Once frames run, a sample waits up to 52 cycles for its
+write (see Latency), against as little as none before the first frame.
+Without the wait the later frames of a line would fall behind their first by
+that much, one frame at a time, and the output interval over a line would
+exceed 40 cycles. With it, frames at the full rate follow each other at
+exactly 40 cycles, with 4 cycles to spare.
+
+Line start distance
+-------------------
+
+The top compares counts and line starts as 24-bit running positions, which
+are all 0 after a core reset. It keeps each line start as a 24-bit position
+and extends each partition's 16-bit ``stat_ready_count`` by counting its
+wraps. The sign of a count's 16-bit step between two cycles tells a wrap from
+a step back, so a count must move by less than 32,768 in a cycle. Only a
+marker moves a count that far, by at most ``N/2`` and the few samples still
+unwritten in its lane. The minimum tree of a partition relies on the same
+limit between its lanes. Both hold except for an early marker that skips
+almost half of a line with ``N`` near 65,532.
+
+The difference of two positions is exact while it lies within 2^23 samples
+either way.
+
+* A line's load is held until its start lies at most 65,536 samples ahead of
+  every count. After that a late marker can move a count back by less than
+  32,768 samples, and ``2m + L`` is below 2^14, so a trigger always lies less
+  than 114,688 samples ahead of a count, however many lines are skipped.
+* In normal running each line is queued behind one whose start the lanes
+  have reached, and since ``N`` is at most 65,532 the hold does not act. It
+  delays no frame in any case. When it ends, the line's first trigger is
+  more than 65,536 samples (1.3 million cycles at the full rate) away, and
+  the load ends 1,028 cycles after it starts. Only ``STATE`` and
+  ``LINE_COUNT`` show the later load.
+* On the lane side the difference leaves the range only for a line queued
+  after the lanes have passed its start by 2^23 samples, about 0.15 s at the
+  full rate. That line is taken for one not yet reached, and its frames wait
+  up to 2^23 samples more in place of running late.
 
 Minimum start
 -------------
@@ -582,6 +685,10 @@ after the old line's last, and at the full rate a lane delivers a sample every
 full rate we require ``2*m0 + L >= 56`` (1,140 cycles, 8 cycles of margin), or
 an idle gap in the lanes that makes up the difference. A second copy of the
 6,144 state flops would remove the limit and is not used.
+
+A load that waits for its start to come within 65,536 samples of the counts
+begins more than 65,536 samples ahead of the line's first trigger, so this
+budget does not bind it.
 
 When the load ends and the first frame's condition already holds, the line is
 late. ``STATUS`` bit 3 is set and ``ERR_LINE_LATE`` counts, and the frames
@@ -712,7 +819,7 @@ maximum and at the end of a line followed by a pause.
      - 3
    * - wait for a write cycle of the bank
      - 7
-     - 47
+     - 52
    * - written count to ``stat_ready_count`` (minimum tree and port
        register)
      - 6
@@ -729,21 +836,33 @@ maximum and at the end of a line followed by a pause.
      - 7
    * - total
      - 124
-     - 108
+     - 113
 
-Eight lanes share a bank. Before a line's first frame no frame runs, so every
-cycle is free for writes, and with the lanes in step the last of the eight is
-written 7 cycles late. Once frames run, a bank has eight free cycles in each
-frame, and every lane that waits is written in the next free window, as shown
-under Sample history. The worst case is a sample decoded in the cycle after
-its lane's write in one window. It is counted as written after the last cycle
-of the next window, 47 cycles later. Because partly gathered words are
-written, the wait does not depend on the lane rate, and a line that ends part
-way through a word completes its frames.
+The wait runs from the first cycle in which a decoded sample could be written
+to the cycle of its write. Eight lanes share a bank. Before a line's first
+frame no frame runs, so every cycle is free for writes, and a lane waits at
+most 7 cycles, behind the other seven lanes of its half. Once frames run, a
+bank has eight free cycles in each frame. A sample decoded after its lane's
+write in one window is written in the next window, which writes every lane
+that waits when it opens (see Sample history), so it waits at most 46
+cycles.
 
-The top registers the four ready counts, subtracts the line start, compares
-and registers ``frame_start``, which reaches the partition pins 4 cycles after
-the count. The first frame of a line adds its 56-cycle wait, so
+The longest wait comes from the exception named under Sample history. All
+eight lanes of a half complete a word in one window, each in a cycle at or
+after its own write there, and each decodes its next sample 20 cycles later,
+at most 13 cycles before the next window. That window writes the eight
+complete words in the order of the previous one, and the other bank takes
+the next samples one cycle behind, so the last lane's sample moves to the
+window after. It is written in that window's first cycle, because the other
+bank's pointer stands at that lane, 53 cycles after its decode, a wait of 52
+cycles. Because partly gathered words are written, the wait does not depend
+on the lane rate, and a line that ends part way through a word completes its
+frames.
+
+The top registers the four ready counts, extends each to a position while it
+compares the low half with the trigger position, finishes the compare with
+the high half and registers ``frame_start``, which reaches the partition pins
+4 cycles after the count. The first frame of a line adds its 56-cycle wait, so
 it is issued 60 cycles after the count shows its condition.
 
 A later frame is issued either on its own condition, which the second column
@@ -754,15 +873,11 @@ No frame of a line is therefore later than the first, and the first frame's
 column bounds the latency, with 68 cycles of margin. At a line change the
 minimum start keeps the state load out of this budget.
 
-The bench found one frame that this argument does not cover. In ``wraps``
-(seed 1) output 142 (line 1, ``m`` 146) starts its frame 80 cycles after its
-trigger sample, a latency of 129 cycles, which is 5 over the first frame's
-column and within the 192-cycle bound. The frames of that line come 45 to 48
-cycles apart, each on its own condition, and the cause has not been traced.
-
 In the sign-off run of ``kahayan_rbf`` the bench measures a largest latency
 of 123 cycles (``bench_latency_cycles``), one under the budget, and a mean output interval of 40
-cycles (``bench_output_interval_cycles``, limit 40).
+cycles (``bench_output_interval_cycles``, limit 40). ``skew_interval``
+measures the interval with skewed lanes and finds every interval between
+frames of a line at the full rate to be exactly 40 cycles.
 
 
 Partition pipeline
@@ -832,30 +947,60 @@ and read data come back the same way. Each toggle passes a two-flop
 synchronizer. The held data carry a bounded delay of one core period, never a
 false path.
 
-Resets are active low. ``rst_n`` passes a two-flop synchronizer with
-asynchronous assertion and synchronous release, and ``scan_mode`` bypasses it.
-The partitions take the synchronized reset and register it once at the pin.
+Resets are active low. Each reset synchronizer has a catch flop, which the raw
+reset clears asynchronously, followed by two plain flops on the synchronizer's
+clock. The catch flop sees even a pulse shorter than a clock period, and the
+plain flops give it a cycle to settle when it changes close to an edge. The
+synchronized reset therefore asserts and releases only at rising edges of its
+clock, and every register behind it takes both at the same edge, however long
+its reset tree. ``scan_mode`` bypasses every synchronizer.
+
+``rst_n`` passes one synchronizer on ``clk``. The partitions take the
+synchronized reset and register it once at the pin, so each edge of a core
+reset reaches them one cycle after the top's registers.
+
+.. list-table:: Core reset from the pin
+   :header-rows: 1
+
+   * - registers
+     - cleared at
+     - running again from
+   * - top
+     - the third rising ``clk`` edge at which ``rst_n`` is low
+     - the fourth rising ``clk`` edge at which ``rst_n`` is high
+   * - partitions
+     - the fourth rising ``clk`` edge at which ``rst_n`` is low
+     - the fifth rising ``clk`` edge at which ``rst_n`` is high
+
 The synchronized reset reaches some 3,000 top registers through a buffer tree
-of about 700 ps at SS, so the synchronizer's flops are clocked from a branch
-of the register tree about 50 ps ahead of the leaves (the top's timing ECO,
-run record "Top timing ECO on the signed-off partition").
-``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``.
+of about 700 ps at SS. It is timed as an ordinary ``clk`` path from the last
+synchronizer flop, and the synchronizer's flops are clocked from a branch of
+the register tree about 50 ps ahead of the leaves (the top's timing ECO, run
+record "Top timing ECO on the signed-off partition"). ``ring_rst_n`` passes its
+own synchronizer on ``ring_clk``. ``ring_out`` is 0x00 from the second rising
+``ring_clk`` edge at which ``ring_rst_n`` is low, and the ring interface's
+registers are cleared at the third.
 
-Each side of the ring crossing holds its handshake state in reset until the
-other side confirms that it has left reset.
+Each side of the ring crossing holds its handshake state in reset while either
+domain is in reset.
 
-* The ring side holds it while ``ring_rst_n`` or the core reset is seen on
-  ``ring_clk``. The core reset reaches it through a reset synchronizer with
-  asynchronous assertion, so a core reset of a few ``clk`` cycles between two
-  ``ring_clk`` edges is still caught.
-* The core side holds it while the core or the ring is in reset, and also until
-  the end of the ring side's handshake reset has passed a two-flop synchronizer
-  to ``clk``. The ring side has then cleared its request toggle, so the core
-  can't take an old toggle for a new request.
+* The ring side holds it while ``ring_rst_n`` or ``rst_n`` is seen on
+  ``ring_clk``. Both pins reach one synchronizer through an AND, and its catch
+  flop still sees a core reset of a few ``clk`` cycles between two
+  ``ring_clk`` edges.
+* The core side holds it while the core or the ring is in reset, and then
+  until it has seen, through a two-flop synchronizer on ``clk``, the ring
+  side's handshake reset assert and release. The ring side asserts that reset
+  at the second rising ``ring_clk`` edge after a reset begins, when a short
+  core reset may already have ended, and the core would otherwise take the old
+  request toggle for a new request. By the time the ring side leaves that
+  reset, its request toggle is cleared.
+* No register access starts at the ``clk`` edge at which the core side's
+  handshake reset asserts.
 
-The kit's scan flops have no asynchronous reset, so every flop outside the
-reset synchronizers has a synchronous reset. What each reset clears is given
-in the interface specification.
+The kit's scan flops have no asynchronous reset, so every flop except the
+synchronizers' catch flops has a synchronous reset. What each reset clears is
+given in the interface specification.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -1235,7 +1380,7 @@ written, is skipped and counted. Every word that is offered into an empty
 output buffer (``out_valid`` low in the cycle before) must come at least 40
 cycles after the word of the frame before, when that word was offered the same
 way, and is held to the latency bound in every run except ``realign``. The
-bench has ten runs.
+bench has twelve runs.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1252,10 +1397,17 @@ bench has ten runs.
    * - ``slow_lanes``
      - one lane word per 100 cycles up to the last trigger sample of a line,
        which lies part way through a word, a pause, then one word per 40
-       cycles
+       cycles, and after the pause a missing and a late marker on every lane,
+       where two lanes of a partition report in one cycle (partitions 1 and
+       3) or in consecutive cycles (partition 2)
    * - ``skew``
      - lane delays at the tolerance with lines back to back, and ring writes
        to the table and coefficients that meet the loader and running frames
+   * - ``skew_interval``
+     - the first two lines of ``skew`` at the full rate, with the lanes within
+       two slots of each other and, after a core reset, at the tolerance.
+       Every interval between frames of a line whose trigger samples come 40
+       cycles apart must be exactly 40 cycles
    * - ``full_scale``
      - full-scale alternating samples, interpolator overshoot and saturation,
        gain clamping and output saturation
@@ -1281,6 +1433,10 @@ bench has ten runs.
        the table is written, every lane's marker early at the middle of the
        line, and on lane 12 a stray marker and a late marker that move the
        lane to position 4,096 and back there
+   * - ``lane_start``
+     - ``N`` written while the lanes are settled, as the leading lane's start
+       marker arrives with the others up to 15 samples behind, then after a
+       core reset a lane without its start marker
    * - ``ring_registers``
      - every register at 100 MHz ring rate, table and coefficient address
        increments and wraps, packets for other blocks while a read request
@@ -1293,16 +1449,13 @@ wrap (the bench cannot reach a wrap, which takes 65,536 samples a lane), and
 don't-care words.
 
 One mutant of the top's sign-off draw survives, and it is listed as a miss.
-It takes the reset off line control's ``ready_ahead``, which reloads in every
-cycle from ``ready_count`` and ``line_start``. Both are cleared at the first
-edge of a core reset. Outside shift mode the reset synchronizer holds every
-core reset for at least two edges, and the second one reloads the flop from
-cleared registers. A reset of one edge is possible only with ``scan_mode``
-high, which bypasses the synchronizer. ``sample_written`` can then be stale
-for one cycle, but the same edge clears ``line_running``, ``line_queued`` and
-the loader's ``finish_delay``, so ``frame_ready`` and ``load_done`` stay low in
-that cycle, and nothing else reads ``all_written``. No input changes an
-output, and the sign-off proof did not finish on the flattened top.
+It drops the direction from the wrap test of line control's count extension
+(``step_back`` stuck at 0 in ``wrap_up``), so that a count stepping back
+from 32,768 or above to below it is taken for a wrap. Only a late marker
+steps a count back, and the counts pass 32,768 only after 655,000 cycles at
+the full rate, more than a bench run can spend. The unit bench of the ready
+counts catches the mutant with a count that steps back 30,000 samples across
+32,768.
 
 A second survivor held a partition's coefficient write pending, which
 rewrites the stored word in every free cycle and so performs, after a core
@@ -1314,20 +1467,8 @@ its ``frame_start``), and resets the core before slot 32 of that frame. No
 partition has had a free cycle, so the write is lost in all four, and the
 second pass must give the old word.
 
-The partition's own draw catches 30 of 30 and 19 of 20 in control logic. The
-survivor lets history writer 0's round-robin pointer move in cycles without a
-write. The pointer only chooses which of the lanes waiting for a bank is
-written first, and the write rules above leave that choice free. Each lane
-writes its own addresses and its written count follows its own writes, so the
-order changes no history word and no count, only the cycle in which a count
-advances. The 40-cycle write wait of the latency budget holds from any
-pointer. With the mutant applied by hand to a copy of the RTL (seed 1),
-``workload`` moved the 150 frames of line 0 by one cycle and ``wraps`` moved
-154 of its 332 frames by -10 to +23 cycles, with every word and its order
-unchanged (run record "Mutant survivors", Output timing). The bench holds
-every word that it can time to the latency bound and the 40-cycle frame
-spacing, and the mutant's words meet both, so no check that this
-specification supports can see it, and we have no formal proof.
+The partition's own draw catches 28 of 30 and 19 of 20 in control logic,
+and its three survivors lie in the lane front end.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1336,7 +1477,7 @@ specification supports can see it, and we have no formal proof.
      - result
      - run
    * - bench against the model
-     - all ten runs pass (14 of 14 items top, 13 of 13 partition)
+     - all twelve runs pass (16 of 16 items top, 15 of 15 partition)
      - sign-off run of ``kahayan_rbf``, bench check
    * - output interval
      - 40 cycles (limit 40)
@@ -1345,17 +1486,23 @@ specification supports can see it, and we have no formal proof.
      - 123 cycles (limit 192)
      - same run, ``bench_latency_cycles``
    * - coverage
-     - lines 100%, branches 98.1%
+     - lines 100%, branches 97.7%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 29 of 30, 20 of 20 in control logic (top draw); 30 of 30, 19 of 20
+     - 29 of 30, 20 of 20 in control logic (top draw); 28 of 30, 19 of 20
        (partition draw, with ``long_lines``)
      - sign-off mutants checks of ``kahayan_rbf`` and ``rbf_part``
-   * - ready count across the 16-bit wrap
-     - 115 checks pass
+   * - ready count and frame condition across the 16-bit wrap, line starts
+       up to 65,536 samples ahead and the load hold beyond
+     - 181 checks pass
      - unit bench ``tb/run_ready_wrap.sh``
+   * - synchronized resets change only at their own clock edges, and no
+       request is replayed with a 700 ps reset tree spread, over 24 ring
+       resets and 24 core resets at phases across the ``clk`` period
+     - 1,039 checks pass
+     - unit bench ``tb/run_reset_phase.sh``
    * - model tests
-     - 47 pass
+     - 51 pass
      - ``python3 -m unittest discover -s model/tests -t .``
    * - recursion bound, programmed geometry
      - ``|U - sqrt(S)| <= 0.5`` unit

@@ -30,6 +30,7 @@ GAIN_BYTES = 6 * GAIN_SEGMENTS
 # BENCH COMMANDS IN A PROGRAM
 COMMAND_WAIT = 0xF0
 COMMAND_START_LANES = 0xF1
+COMMAND_TIMED_WRITE = 0xF2
 PROGRAM_END = 0xFFFF
 
 
@@ -94,6 +95,7 @@ class Program:
     lines: list
     line_samples: int
     coefficients: list
+    timed_marker: int = None   # N is written just before this marker of the leading lane
 
 
 def record_of_address(address):
@@ -117,6 +119,8 @@ def run_program(entries):
     gain_records = set()       # gain segments in use by outputs
     frozen = False
     ended = False
+    timed_marker = None
+    timed_next = False
 
     for entry in entries:
         if ended:
@@ -136,6 +140,15 @@ def run_program(entries):
             continue
         if address == COMMAND_START_LANES:
             continue
+        if address == COMMAND_TIMED_WRITE:
+            timed_marker = data
+            timed_next = True
+            continue
+        if timed_next:
+            # the lanes must not arm before this write
+            if address != LINE_SAMPLES or registers.get(LINE_SAMPLES, 2) != 0:
+                raise ProgramError("a timed write must set LINE_SAMPLES from 0: %04x" % entry)
+            timed_next = False
         if address >= 0xF0:
             raise ProgramError("unknown bench command %04x" % entry)
 
@@ -176,7 +189,7 @@ def run_program(entries):
         raise ProgramError("program has no end sentinel")
     if any(c is None for c in registers.coefficients):
         raise ProgramError("coefficient word left unwritten")
-    return Program(registers, lines, registers.get(LINE_SAMPLES, 2), list(registers.coefficients))
+    return Program(registers, lines, registers.get(LINE_SAMPLES, 2), list(registers.coefficients), timed_marker)
 
 
 # READY COUNTS
@@ -268,7 +281,7 @@ def run_case(taps, lane_entries, program_entries, strict=True, keep_phase_hits=F
     program = run_program(program_entries)
     if len(lane_entries) != LANES:
         raise ValueError("need %d lanes" % LANES)
-    arm = arm_slot(lane_entries, program.line_samples)
+    arm = arm_slot(lane_entries, program.line_samples, program.timed_marker)
     traces = [decode_lane(entries, program.line_samples, arm) for entries in lane_entries]
     coefficients = [interp.unpack_coefficients(taps, w) for w in program.coefficients]
     shift = interp.FORMATS[taps]["shift"]

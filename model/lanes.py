@@ -47,32 +47,55 @@ def bad_word(spare=0):
 
 # ARM
 
-def settle_flags(entries):
-    """Per slot, whether the lane is settled at the end of that slot."""
+def settle_flags(entries, line_samples=0):
+    """Per slot, whether the lane is settled at the end of that slot.
+
+    A lane opens a line at every marker, and at the sample line_samples after
+    its latest line start when that marker is missing.
+    """
     flags = []
     seen = False
     since = 0
+    position = 0
     for word in entries:
         if word is not None:
             kind = word_kind(word)
             if kind == MARKER:
                 seen = True
                 since = 0
+                position = 0
             elif kind != HIGH:
-                since = min(since + 1, SETTLE_WORDS)
+                if line_samples and position == line_samples:
+                    since = 0
+                    position = 1
+                else:
+                    since = min(since + 1, SETTLE_WORDS)
+                    position += 1
         flags.append(seen and since >= SETTLE_WORDS)
     return flags
 
 
-def arm_slot(lanes, line_samples):
-    """First slot at whose end every lane is settled, or None."""
+def arm_slot(lanes, line_samples, timed_marker=None):
+    """First slot at whose end every lane is settled, or None.
+
+    With timed_marker, N is written just before the earliest lane sends its
+    marker of that index (0 for the first marker of a stream), so the lanes
+    are not armed before the slot ahead of that marker.
+    """
     if line_samples == 0:
         return None
-    flags = [settle_flags(entries) for entries in lanes]
-    for slot in range(min(len(f) for f in flags)):
+    flags = [settle_flags(entries, line_samples) for entries in lanes]
+    earliest = 0
+    if timed_marker is not None:
+        earliest = min(marker_slots(entries)[timed_marker] for entries in lanes) - 1
+    for slot in range(earliest, min(len(f) for f in flags)):
         if all(f[slot] for f in flags):
             return slot
     return None
+
+
+def marker_slots(entries):
+    return [slot for slot, word in enumerate(entries) if word is not None and word_kind(word) == MARKER]
 
 
 # DECODE
@@ -81,7 +104,7 @@ def arm_slot(lanes, line_samples):
 class LaneTrace:
     samples: dict = field(default_factory=dict)       # value by running position, latest write
     sample_slots: dict = field(default_factory=dict)  # slot of the latest write by position
-    start_slot: int = None                            # slot of the marker that started the lane
+    start_slot: int = None                            # slot of the start marker, or of the sample that took a missing one
     end_position: int = 0                             # position the next sample would get
     bad_events: list = field(default_factory=list)    # slots with a bad-word pulse
     marker_events: list = field(default_factory=list) # slots with a marker-error pulse
@@ -99,10 +122,13 @@ class LaneTrace:
 
 
 def decode_lane(entries, line_samples, arm):
-    """Decode one lane that may start at its first marker after slot arm (None: never).
+    """Decode one lane that starts after slot arm (None: never).
 
-    entries holds a 10-bit word or None (no word) per slot. Positions are kept
-    without the 16-bit wrap, which the cases never reach.
+    entries holds a 10-bit word or None (no word) per slot. Until the start the
+    lane decodes from its latest line start and keeps nothing. After the arm it
+    starts on its next marker, or at the sample N after its latest line start
+    when that marker is missing. Positions are kept without the 16-bit wrap,
+    which the cases never reach.
     """
     trace = LaneTrace()
     if arm is None or line_samples == 0:
@@ -111,7 +137,7 @@ def decode_lane(entries, line_samples, arm):
     started = False
     previous = 0
     high = None
-    position = 0
+    position = None        # before the start, samples since the latest line start
     expected = 0
 
     for slot, word in enumerate(entries):
@@ -119,14 +145,35 @@ def decode_lane(entries, line_samples, arm):
             continue
         kind = word_kind(word)
 
-        # waiting for the start marker
+        # before the start
         if not started:
-            if kind == MARKER and slot > arm:
-                started = True
-                trace.start_slot = slot
+            if kind == MARKER:
+                previous = 0
+                high = None
                 position = 0
-                expected = line_samples
-            continue
+                if slot > arm:
+                    started = True
+                    trace.start_slot = slot
+                    expected = line_samples
+                continue
+            if kind == HIGH or position != line_samples or slot <= arm:
+                if kind == HIGH:
+                    high = word & 0xFF
+                    continue
+                previous = tentative_sample(word, kind, previous, high)
+                high = None
+                if position == line_samples:
+                    position = 0
+                if position is not None:
+                    position += 1
+                continue
+
+            # the start marker is missing, and this sample takes its place
+            started = True
+            trace.start_slot = slot
+            trace.marker_events.append(slot)
+            position = 0
+            expected = 0
 
         bad = False
         sample = None
@@ -174,7 +221,8 @@ def decode_lane(entries, line_samples, arm):
 
         if sample is not None:
             if position == expected:
-                trace.marker_events.append(slot)
+                if slot != trace.start_slot:
+                    trace.marker_events.append(slot)
                 expected += line_samples
             trace.samples[position] = sample
             trace.sample_slots[position] = slot
@@ -184,5 +232,17 @@ def decode_lane(entries, line_samples, arm):
         if bad:
             trace.bad_events.append(slot)
 
-    trace.end_position = position
+    trace.end_position = position if started else 0
     return trace
+
+
+def tentative_sample(word, kind, previous, high):
+    """Sample value of a word decoded before the start, where nothing is reported."""
+    if kind == DELTA:
+        delta = word & 0x1FF
+        if delta & 0x100:
+            delta -= 0x200
+        return wrap_sample(previous + delta)
+    if kind == LOW and high is not None:
+        return wrap_sample((high << 6) | (word & 0x3F))
+    return previous

@@ -5,7 +5,7 @@ import os
 import numpy as np
 
 from . import block, casefiles, interp, recursion
-from .lanes import (bad_word, delta_word, high_word, low_word, marker_word, wrap_sample)
+from .lanes import (HIGH, bad_word, delta_word, high_word, low_word, marker_word, word_kind, wrap_sample)
 
 LANES = block.LANES
 FORMAT_VERSION = 2
@@ -814,6 +814,60 @@ def case_long_lines(taps):
     return case, outcome
 
 
+def case_lane_start(taps):
+    positions = grid_positions(5.0)
+    directions = [steered(-12, -4), steered(-4, 4), steered(4, -4), steered(12, 4)]
+    m0, count = 60, 30
+    states = record_states(positions, directions, m0)
+    newest, oldest, events = trace_line(states, m0, count, taps)
+    lag = newest + (newest & 1)
+    assert oldest >= lag - block.HISTORY_REACH and events == 0
+    last = 2 * (m0 + count - 1) + lag
+    line_samples = round_line_samples(last + 1)
+    assert line_samples < 256
+    case = Case("lane_start", taps, line_samples, seed=1010)
+
+    # The lanes run and settle while N is still 0. N is then written in one byte just before the
+    # leading lane's second marker, the marker of line 0, and the lines are queued after it.
+    case.program = ProgramBuilder()
+    case.program.gain(ramp_gain(m0, count))
+    case.program.coefficients(interp.default_table(taps))
+    case.program.table(0, record_words(states))
+    case.program.record(0, m0, count, lag)
+    case.program.start_lanes()
+    case.program.entries.append((block.COMMAND_TIMED_WRITE << 8) | 1)
+    case.program.write(block.LINE_SAMPLES, line_samples)
+    case.program.line_go(0)
+    case.program.wait(0x04)
+    case.program.line_go(0)
+    case.program.end()
+
+    # Every lane begins with junk words and one whole acquisition line before line 0
+    prefixes = []
+    for _ in range(LANES):
+        words = settle_prefix(case.rng)[:PREAMBLE_SLOTS + 1]
+        words.extend(delta_word(int(d)) for d in case.rng.integers(-20, 21, line_samples))
+        prefixes.append(words)
+    samples = line_signals(case, positions, directions, lengths(line_samples, 2, last), scatterers=8)
+    outcome = case.finish(per_lane(samples), prefixes=prefixes)
+
+    # In its second pass the bench writes N before the lanes settle and drops the start marker of
+    # one lane, which must then start at the sample N after its first marker. An absolute pair
+    # follows that marker, so the outputs stay the same and one marker error is added.
+    result = outcome[-1]
+    start = len(prefixes[0])
+    assert all(trace.start_slot == start for trace in result.lanes)
+    lost_lane = next(lane for lane in [37] + list(range(LANES)) if word_kind(outcome[1][lane][start + 1]) == HIGH)
+    lanes = [list(entries) for entries in outcome[1]]
+    lanes[lost_lane][start] = None
+    early = [entry for entry in case.program.entries if entry >> 8 != block.COMMAND_TIMED_WRITE]
+    lost = block.run_case(taps, lanes, early)
+    assert lost.outputs == result.outputs and lost.lanes[lost_lane].start_slot == start + 2
+    assert lost.error_counts()["marker"] == result.error_counts()["marker"] + 1
+    case.notes.append("start marker in slot %d, lane %d without it in the second pass" % (start, lost_lane))
+    return case, outcome
+
+
 CASES = {
     "workload": case_workload,
     "minimum_gap": case_minimum_gap,
@@ -824,6 +878,7 @@ CASES = {
     "errors": case_errors,
     "realign": case_realign,
     "long_lines": case_long_lines,
+    "lane_start": case_lane_start,
 }
 
 

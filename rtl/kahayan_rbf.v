@@ -102,9 +102,9 @@ module kahayan_rbf (
 
     // RESET SYNCHRONIZERS
     // Each handshake side also takes the other domain's reset, synchronized
-    // to its own clock, so a reset of one side never replays a request. The
-    // ring side's handshake reset asserts at once on either reset and so also
-    // catches a core reset of a few clk cycles between two ring_clk edges.
+    // to its own clock, so a reset of one side never replays a request. Both
+    // raw resets reach the catch flop of the ring side's handshake reset, so
+    // a core reset of a few clk cycles between two ring_clk edges is caught.
     rbf_reset_sync u_core_reset_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),

@@ -1,4 +1,4 @@
-// Write arbiter for one history bank, complete words ahead of partial words.
+// Round-robin write arbiter for one history bank.
 module rbf_history_writer #(
     parameter PARITY = 0
 ) (
@@ -19,25 +19,27 @@ module rbf_history_writer #(
 );
 
     // REQUESTS
-    reg [7:0] complete_request;
-    reg [7:0] partial_request;
+    // A lane asks with its complete word when one waits, else with its partly
+    // gathered word. While its complete word waits for the other bank it asks
+    // for nothing here, so its written count never passes an unwritten word.
+    reg [7:0] request;
+    reg [7:0] blocking;                 // complete word with the lane's next samples behind it
     integer lane;
 
     always @* begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            complete_request[lane] = complete_valid[lane] & (complete_index[6 * lane] == PARITY[0]);
-            partial_request[lane]  = partial_dirty[lane] & ~complete_valid[lane] & (word_index[6 * lane] == PARITY[0]);
+            request[lane]  = complete_valid[lane] ? (complete_index[6 * lane] == PARITY[0]) : (partial_dirty[lane] & (word_index[6 * lane] == PARITY[0]));
+            blocking[lane] = complete_valid[lane] & (complete_index[6 * lane] == PARITY[0]) & partial_dirty[lane];
         end
     end
 
-    wire complete_first = |complete_request;
-
     // ROUND ROBIN
-    // The lanes at and above the pointer come first. Complete and partial words
-    // are arbitrated side by side, and the complete winner is taken when there is one.
+    // Lanes not yet written since the bank was last idle or read come first,
+    // so a free window writes every lane that waits when it opens before it
+    // writes any lane twice. Among those, a blocking word goes first, so that
+    // the other bank can still take the lane's next word in the same window.
     reg  [7:0] eligible;                // lanes at and above the pointer
-    wire [7:0] complete_winner;
-    wire [7:0] partial_winner;
+    reg  [7:0] served;                  // lanes written since the bank was last idle or read
 
     function [7:0] first_from;
         input [7:0] requests;
@@ -57,26 +59,35 @@ module rbf_history_writer #(
         end
     endfunction
 
-    assign complete_winner = first_from(complete_request, eligible);
-    assign partial_winner  = first_from(partial_request, eligible);
+    wire [7:0] fresh           = request & ~served;
+    wire [7:0] fresh_blocking  = blocking & ~served;
+    wire [7:0] blocking_winner = first_from(fresh_blocking, eligible);
+    wire [7:0] fresh_winner    = first_from(fresh, eligible);
+    wire [7:0] any_winner      = first_from(request, eligible);
 
-    wire [7:0] winner = complete_first ? complete_winner : partial_winner;
+    wire [7:0] winner = (|fresh_blocking) ? blocking_winner : ((|fresh) ? fresh_winner : any_winner);
     wire [2:0] winner_index;
 
     assign winner_index[0] = |(winner & 8'b1010_1010);
     assign winner_index[1] = |(winner & 8'b1100_1100);
     assign winner_index[2] = |(winner & 8'b1111_0000);
 
-    assign write_valid    = allowed & (complete_first | (|partial_request));
-    assign grant_complete = (allowed & complete_first) ? complete_winner : 8'd0;
-    assign grant_partial  = (allowed & ~complete_first) ? partial_winner : 8'd0;
+    assign write_valid    = allowed & (|request);
+    assign grant_complete = allowed ? (winner & complete_valid) : 8'd0;
+    assign grant_partial  = allowed ? (winner & ~complete_valid) : 8'd0;
 
-    // The lanes above the winner go first next time
+    // The lanes above the winner go first next time. The pointer moves only
+    // with a write, because the longest write wait relies on the lanes of a
+    // half keeping their order from one window to the next.
     always @(posedge clk) begin
         if (!rst_n) begin
             eligible <= 8'hff;
+            served   <= 8'd0;
         end else if (write_valid) begin
             eligible <= {|winner[6:0], |winner[5:0], |winner[4:0], |winner[3:0], |winner[2:0], |winner[1:0], winner[0], 1'b0};
+            served   <= served | winner;
+        end else begin
+            served   <= 8'd0;
         end
     end
 
@@ -89,8 +100,8 @@ module rbf_history_writer #(
         selected_word = 56'd0;
         selected_pair = 5'd0;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            selected_word = selected_word | ({56{winner[lane]}} & (complete_first ? complete_data[56 * lane +: 56] : partial_data[56 * lane +: 56]));
-            selected_pair = selected_pair | ({5{winner[lane]}} & (complete_first ? complete_index[6 * lane + 1 +: 5] : word_index[6 * lane + 1 +: 5]));
+            selected_word = selected_word | ({56{winner[lane]}} & (complete_valid[lane] ? complete_data[56 * lane +: 56] : partial_data[56 * lane +: 56]));
+            selected_pair = selected_pair | ({5{winner[lane]}} & (complete_valid[lane] ? complete_index[6 * lane + 1 +: 5] : word_index[6 * lane + 1 +: 5]));
         end
     end
 

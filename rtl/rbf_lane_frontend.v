@@ -5,7 +5,7 @@ module rbf_lane_frontend (
     input  wire        word_valid,
     input  wire [9:0]  word,
     input  wire [15:0] line_samples,
-    input  wire        check_on,       // line_samples is not zero
+    input  wire        check_on,       // line_samples is at least 64
     input  wire        armed,
     input  wire        grant_complete,
     input  wire        grant_partial,
@@ -30,6 +30,7 @@ module rbf_lane_frontend (
     reg [15:0] next_marker;
     reg [15:0] line_start;             // next_marker less one line
     reg [15:0] distance;               // next_marker - position
+    reg        at_marker;              // position equals next_marker
     reg        late_side;              // distance above half a line
     reg        advance;
     reg        marker_wait;
@@ -46,13 +47,9 @@ module rbf_lane_frontend (
     wire is_bad    = word[9:6] == 4'b1111;
 
     wire gives_sample = is_delta | is_low | is_bad;
-    wire accept       = word_valid & started;
     wire take_marker  = word_valid & is_marker;
-    wire take_start   = take_marker & armed & ~started;
-    wire take_sample  = accept & gives_sample;
+    wire take_sample  = word_valid & gives_sample;
     wire low_valid    = is_low & high_pending;
-    wire word_bad     = accept & (is_bad | (is_low & ~high_pending) | (high_pending & ~is_low));
-    wire word_done    = take_sample & (position[1:0] == 2'd3);
 
     // SAMPLE VALUE
     wire [13:0] delta_sample = previous + {{5{word[8]}}, word[8:0]};
@@ -60,18 +57,31 @@ module rbf_lane_frontend (
     wire [13:0] kept_sample  = low_valid ? absolute : previous;
     wire [13:0] sample       = is_delta ? delta_sample : kept_sample;
 
+    // MARKER CHECK
+    // The match with the expected marker, the distance to it and the distance's
+    // comparison with half a line are registered. Words come at most once in
+    // 20 cycles, so all are settled before the next word of the lane.
+    wire line_missed  = take_sample & check_on & at_marker;
+    wire marker_seen  = take_marker & started & check_on;
+    wire marker_miss  = line_missed & started;
+
     // SETTLING
-    // Words are watched from the reset on, before the lane starts, so that
-    // the top can tell when every lane has passed the same marker.
+    // Words are watched from the reset on. Before the start a lane opens a
+    // line at every marker, and at the sample N after its latest line start
+    // when the marker is missing, so that the top can tell when every lane
+    // is well inside the same line.
     always @(posedge clk) begin
         if (!rst_n) begin
             seen  <= 1'b0;
             since <= 6'd0;
         end else begin
             if (take_marker) begin
-                seen  <= 1'b1;
+                seen <= 1'b1;
+            end
+
+            if (take_marker | (line_missed & ~started)) begin
                 since <= 6'd0;
-            end else if (word_valid & gives_sample & ~since[5]) begin
+            end else if (take_sample & ~since[5]) begin
                 since <= since + 6'd1;
             end
         end
@@ -79,13 +89,21 @@ module rbf_lane_frontend (
 
     assign settled = seen & since[5];
 
-    // MARKER CHECK
-    // The distance to the expected marker and its comparison with half a line
-    // each take a cycle of their own. Words come at most once in 20 cycles, so
-    // both are settled before the next word of the lane.
-    wire at_marker    = distance == 16'd0;
-    wire marker_seen  = accept & is_marker & check_on;
-    wire marker_miss  = take_sample & check_on & at_marker;
+    // START
+    // A waiting lane starts on its next marker, or at the sample N after its
+    // latest line start, which then reports the marker missing. A lane that
+    // is no longer settled when the arm arrives has opened a line since the
+    // top saw every lane settled, and it starts on that line at once. The
+    // arm's path is shorter than the 20 cycles between two words of a lane,
+    // so the lane holds at most the sample that opened the line.
+    wire waiting      = armed & ~started;
+    wire start_now    = waiting & ~settled;
+    wire start_missed = line_missed & waiting;
+    wire take_start   = start_now | (waiting & take_marker) | start_missed;
+    wire decoded      = started | start_missed;
+    wire take_kept    = take_sample & decoded;
+    wire word_bad     = word_valid & decoded & (is_bad | (is_low & ~high_pending) | (high_pending & ~is_low));
+    wire word_done    = take_kept & (position[1:0] == 2'd3);
 
     // An early marker that completes the gathered word with zeros waits until
     // the lane's complete word has been taken. A complete word waits at most
@@ -108,6 +126,7 @@ module rbf_lane_frontend (
             next_marker  <= 16'd0;
             line_start   <= 16'd0;
             distance     <= 16'd0;
+            at_marker    <= 1'b0;
             late_side    <= 1'b0;
             advance      <= 1'b0;
             marker_wait  <= 1'b0;
@@ -117,9 +136,10 @@ module rbf_lane_frontend (
                 started <= 1'b1;
             end
 
-            if (take_start) begin
+            // Until the start the expected line start follows N, so the
+            // distance of a waiting lane is ready when the arm arrives.
+            if (!started) begin
                 next_marker <= line_samples;
-                line_start  <= 16'd0;
             end else if (advance | (marker_act & ~move_late)) begin
                 next_marker <= next_marker + line_samples;
                 line_start  <= next_marker;
@@ -127,6 +147,7 @@ module rbf_lane_frontend (
 
             advance   <= marker_miss;
             distance  <= next_marker - position;
+            at_marker <= next_marker == position;
             late_side <= distance > {1'b0, line_samples[15:1]};
 
             if (marker_seen) begin
@@ -135,7 +156,7 @@ module rbf_lane_frontend (
                 marker_wait <= 1'b0;
             end
 
-            if (accept) begin
+            if (word_valid) begin
                 high_pending <= is_high;
             end
 
@@ -145,8 +166,10 @@ module rbf_lane_frontend (
                 previous <= sample;
             end
 
-            if (take_start) begin
+            if (take_marker & ~started) begin
                 position <= 16'd0;
+            end else if (line_missed & ~started) begin
+                position <= 16'd1;             // the sample takes position 0
             end else if (move_early) begin
                 position <= next_marker;
             end else if (move_late) begin
@@ -158,7 +181,7 @@ module rbf_lane_frontend (
     end
 
     always @(posedge clk) begin
-        if (accept & is_high) begin
+        if (word_valid & is_high) begin
             high_bits <= word[7:0];
         end
     end
@@ -209,8 +232,10 @@ module rbf_lane_frontend (
 
             if (marker_move) begin
                 partial_dirty <= 1'b0;
-            end else if (take_sample) begin
+            end else if (take_kept) begin
                 partial_dirty <= ~word_done;
+            end else if (start_now) begin
+                partial_dirty <= position[0];
             end else if (grant_partial) begin
                 partial_dirty <= 1'b0;
             end
@@ -224,13 +249,16 @@ module rbf_lane_frontend (
     end
 
     // ERROR EVENTS
+    // Every error is reported in the cycle of its word, so errors of one cycle
+    // merge into one pulse whatever their kind. An early marker still moves
+    // the lane later, once its zero completion has been taken.
     always @(posedge clk) begin
         if (!rst_n) begin
             bad_event    <= 1'b0;
             marker_event <= 1'b0;
         end else begin
             bad_event    <= word_bad;
-            marker_event <= marker_move | marker_miss;
+            marker_event <= (marker_seen & ~at_marker) | marker_miss | start_missed;
         end
     end
 

@@ -40,6 +40,7 @@ module rbf_part #(
     reg [13:0]  lane_words;             // copy of N beside the lane front ends
     reg         frame_arm_q;
     reg         check_on;
+    reg         arm_delayed;
     reg         lanes_armed;
     reg         prm_valid_q;
     reg [7:0]   prm_addr_q;
@@ -57,8 +58,7 @@ module rbf_part #(
         frame_words_q   <= frame_samples[15:2];
         lane_words      <= frame_words_q;
         frame_arm_q     <= frame_arm;
-        check_on        <= frame_words_q != 14'd0;
-        lanes_armed     <= frame_arm_q;
+        check_on        <= frame_words_q[13:4] != 10'd0;
         prm_valid_q     <= prm_valid;
         prm_addr_q      <= prm_addr;
         prm_data_q      <= prm_data;
@@ -79,6 +79,22 @@ module rbf_part #(
     always @(posedge coef_clock) begin
         coef_addr_q <= coef_addr;
         coef_data_q <= coef_data;
+    end
+
+    // LANE ARM
+    // The arm takes one stage more than N on its way to the lanes, so that a
+    // waiting lane's distance to its expected start already uses a new N when
+    // the arm arrives. Both stages are reset, because after a core reset of a
+    // single edge an old arm would still be on its way to lanes that have
+    // just left reset.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            arm_delayed <= 1'b0;
+            lanes_armed <= 1'b0;
+        end else begin
+            arm_delayed <= frame_arm_q;
+            lanes_armed <= arm_delayed;
+        end
     end
 
     // LANE FRONT ENDS

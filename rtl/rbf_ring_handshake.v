@@ -18,30 +18,41 @@ module rbf_ring_handshake (
     input  wire [7:0] access_read_data
 );
 
-    wire ring_side_ready;
+    wire ring_side_released;
     wire handshake_rst_n;
     wire request_sync;
     wire request_event;
 
+    reg  ring_side_reset_seen;            // ring side seen in reset since the last core or ring reset
     reg  request_seen;
     reg  request_active;
     reg  access_busy;
 
     // RESET
-    // The core side leaves reset only once it has seen the ring side out of
-    // reset. A core reset shorter than a ring_clk period would otherwise end
-    // before the ring side had cleared its request toggle, and the old
-    // request would be performed again.
+    // The ring side's handshake reset asserts on ring_clk, a few ring_clk
+    // cycles after a reset begins, so a short core reset can end before it.
+    // The core side therefore leaves reset only after it has seen the ring
+    // side enter and leave its handshake reset, or the old request toggle
+    // would be taken for a new request. The synchronizer takes no reset,
+    // because the core reset would hide the ring side's state from it.
     rbf_sync_bit #(
         .STAGES (2)
     ) u_ring_side_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (ring_side_rst_n),
-        .data_out (ring_side_ready)
+        .data_out (ring_side_released)
     );
 
-    assign handshake_rst_n = rst_n & ring_rst_n & ring_side_ready;
+    always @(posedge clk) begin
+        if (!ring_side_released) begin
+            ring_side_reset_seen <= 1'b1;
+        end else if (!rst_n | !ring_rst_n) begin
+            ring_side_reset_seen <= 1'b0;
+        end
+    end
+
+    assign handshake_rst_n = rst_n & ring_rst_n & ring_side_released & ring_side_reset_seen;
 
     // REQUEST FROM THE RING
     rbf_sync_bit #(
@@ -53,7 +64,8 @@ module rbf_ring_handshake (
         .data_out (request_sync)
     );
 
-    assign request_event = (request_sync ^ request_seen) & ~access_busy;
+    // No access starts at the edge at which the handshake reset arrives
+    assign request_event = (request_sync ^ request_seen) & ~access_busy & handshake_rst_n;
 
     // HANDSHAKE STATE
     always @(posedge clk) begin

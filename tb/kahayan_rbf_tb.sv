@@ -118,15 +118,19 @@ module kahayan_rbf_tb;
   endfunction
 
   // Latest slot over the lanes that carries the sample at this position, at
-  // the nominal timing of a case without lane faults
+  // the nominal timing of a case without lane faults. A lane whose start
+  // marker is missing starts with the sample in its start slot.
   function automatic int lanes_slot_of(input int position);
     int latest;
     int count;
+    int first;
     logic [10:0] entry;
     latest = 0;
     for (int l = 0; l < LANES; l++) begin
       count = 0;
-      for (int k = int'(case_starts[l]) + 1; k < case_slots; k++) begin
+      entry = lane_slot(int'(case_starts[l]), l);
+      first = (entry[9:6] == 4'b1110) ? int'(case_starts[l]) + 1 : int'(case_starts[l]);
+      for (int k = first; k < case_slots; k++) begin
         entry = lane_slot(k, l);
         if (!entry[10] || entry[9:8] == 2'b10 || entry[9:6] == 4'b1110) continue;
         if (count == position) begin
@@ -301,9 +305,9 @@ module kahayan_rbf_tb;
     if (!ring_rst_n) ring_reset_seen <= 1'b1;
   end
 
-  // No transfer is offered after the first rising edge with rst_n low
+  // No transfer is offered after the third rising edge with rst_n low
   always @(negedge clk) begin
-    if (core_reset_seen && core_reset_history[0] == 1'b0 && out_valid) begin
+    if (core_reset_seen && core_reset_history == 3'b000 && out_valid) begin
       fail("out_valid high while the core is in reset");
     end
   end
@@ -347,12 +351,13 @@ module kahayan_rbf_tb;
   end
 
   // FORWARDING CHECK
-  // ring_out is idle while ring_rst_n is low and after the first rising edge
-  // with it high, because the byte sampled there is not handled.
+  // ring_out is idle from the second rising edge with ring_rst_n low until
+  // the third with it high, because the bytes sampled at the first two such
+  // edges are not handled.
   always @(negedge ring_clk) begin
     logic [7:0] expected;
     int role;
-    if (ring_reset_seen && (!ring_rst_n || ring_reset_history[1:0] != 2'b11)) begin
+    if (ring_reset_seen && ring_reset_history[2:1] != 2'b11) begin
       if (ring_out !== 8'h00) begin
         fail($sformatf("ring_out %02h while ring_rst_n is low or just released (rst_n at the last edges %02b)",
                        ring_out, ring_reset_history[1:0]));
@@ -737,18 +742,17 @@ module kahayan_rbf_tb;
   bit inject_track = 1'b0;
 
   // Sample positions as the specification counts them, per lane. A lane
-  // watches its words from reset, starts at its first marker once every lane
-  // is settled, and is realigned by every later marker.
+  // watches its words from reset and follows its line starts. Once every lane
+  // is settled it starts on its next marker, or at the sample N after its
+  // latest line start, and every later marker realigns it.
   localparam int SETTLE_WORDS = 32;
-  localparam int ARM_MARGIN_CYCLES = 8;   // the arm reaches the lanes a few cycles after the last settles
   bit track_seen [0:LANES-1];
   int track_since [0:LANES-1];
   bit track_started [0:LANES-1];
-  int track_position [0:LANES-1];         // position of the lane's next sample
+  int track_position [0:LANES-1];         // position of the lane's next sample, before the start from its latest line start
   int track_expected [0:LANES-1];         // next expected line start
   int track_delivered [0:LANES-1];        // highest position delivered, plus one
   bit lanes_armed = 1'b0;
-  longint arm_edge = 0;
   int trigger_edge [0:MAX_POSITIONS-1];
 
   task automatic track_reset();
@@ -782,22 +786,30 @@ module kahayan_rbf_tb;
 
     // before the start
     if (!track_started[lane]) begin
-      if (marker && lanes_armed) begin
-        if (at_edge < arm_edge + ARM_MARGIN_CYCLES) begin
-          fail_now($sformatf("bench error: lane %0d meets a marker %0d cycles after the arm", lane, at_edge - arm_edge));
-        end
-        track_started[lane] = 1'b1;
-        track_position[lane] = 0;
-        track_expected[lane] = samples;
-      end
-      else if (marker) begin
+      if (marker) begin
         track_seen[lane] = 1'b1;
         track_since[lane] = 0;
+        track_position[lane] = 0;
+        track_started[lane] = lanes_armed;
+        track_expected[lane] = samples;
+        return;
       end
-      else if (gives_sample && track_since[lane] < SETTLE_WORDS) begin
-        track_since[lane] = track_since[lane] + 1;
+      if (!gives_sample) return;
+      if (samples < 64 || track_position[lane] != samples) begin
+        track_position[lane] = track_position[lane] + 1;
+        if (track_since[lane] < SETTLE_WORDS) track_since[lane] = track_since[lane] + 1;
+        return;
       end
-      return;
+
+      // a missing marker opens the line at this sample, which starts an armed lane
+      track_since[lane] = 0;
+      track_position[lane] = 0;
+      track_expected[lane] = 0;
+      if (!lanes_armed) begin
+        track_position[lane] = 1;
+        return;
+      end
+      track_started[lane] = 1'b1;
     end
 
     // realignment
@@ -832,7 +844,6 @@ module kahayan_rbf_tb;
       if (!track_seen[l] || track_since[l] < SETTLE_WORDS) return;
     end
     lanes_armed = 1'b1;
-    arm_edge = at_edge;
   endtask
 
   function automatic int lanes_min_position();
@@ -1323,6 +1334,59 @@ module kahayan_rbf_tb;
     end
   endtask
 
+  // EXACT FRAME SPACING
+  // Once two consecutive outputs of a line have trigger samples that arrived
+  // FRAME_SPACING cycles apart, their words must also leave exactly that far
+  // apart, whatever the lane skew. The block wakes after every transfer that
+  // the output monitor has taken in, so it reads the monitor's own bookkeeping.
+  bit spacing_exact_on = 1'b0;
+  int spacing_index = -1;            // output of the previous transfer
+  int spacing_line = -1;
+  longint spacing_edge = 0;
+  int spacing_trigger = 0;
+  int spacing_pairs = 0;             // pairs checked in the current line
+  longint spacing_sum = 0;
+  longint spacing_largest = 0;
+
+  always @(transfer_count) begin
+    int index;
+    int line;
+    longint interval;
+    if (spacing_exact_on) begin
+      index = expect_next - 1;
+      line = monitor_line;
+      if (index == spacing_index + 1 && line == spacing_line && last_trigger_edge - spacing_trigger == FRAME_SPACING) begin
+        interval = last_transfer_edge - spacing_edge;
+        spacing_pairs = spacing_pairs + 1;
+        spacing_sum = spacing_sum + interval;
+        if (interval > spacing_largest) spacing_largest = interval;
+        if (interval != FRAME_SPACING) begin
+          fail($sformatf("output %0d (line %0d, m %0d) left %0d cycles after the previous word, with trigger samples %0d cycles apart",
+                         index, line, line_m0[line] + index - line_base[line], interval, FRAME_SPACING));
+        end
+      end
+
+      // line summary
+      if (line < line_count && index == line_base[line] + line_outputs[line] - 1) begin
+        if (spacing_pairs == 0) begin
+          fail($sformatf("line %0d had no pair of outputs with trigger samples %0d cycles apart", line, FRAME_SPACING));
+        end
+        else begin
+          $display("line %0d: %0d intervals at the full rate, largest %0d, mean %0.3f cycles",
+                   line, spacing_pairs, spacing_largest, real'(spacing_sum) / real'(spacing_pairs));
+        end
+        spacing_pairs = 0;
+        spacing_sum = 0;
+        spacing_largest = 0;
+      end
+
+      spacing_index = index;
+      spacing_line = line;
+      spacing_edge = last_transfer_edge;
+      spacing_trigger = last_trigger_edge;
+    end
+  end
+
   // RUN SETTINGS BY TEST
   // Runs that share a case share its programming: a later pass follows a core
   // reset and rewrites only the registers, since the memories keep their words.
@@ -1346,6 +1410,7 @@ module kahayan_rbf_tb;
   bit late_markers_on = 1'b0;
   int markers_dropped = 0;
   int words_added = 0;
+  int late_word_slot = -1;
   int highs_inserted = 0;
   int lane_high_slot [0:LANES-1];         // slot whose word follows an inserted absolute high
   logic [9:0] lane_high_word [0:LANES-1];
@@ -1377,9 +1442,18 @@ module kahayan_rbf_tb;
         // the third line of these cases repeats what the second shows
         line_limit = 2;
       end
+      "skew_interval": begin
+        // the skew case's first two lines, again after a core reset with new lane offsets
+        case_name = "skew";
+        line_limit = 2;
+        passes = 2;
+      end
       "minimum_gap": begin
         passes = 2;
         cut_pass = 0;
+      end
+      "lane_start": begin
+        passes = 2;
       end
       "ring_registers": begin
         ring_period_ns = RING_PERIOD_NS;
@@ -1428,6 +1502,13 @@ module kahayan_rbf_tb;
         delay_choice = -1;
         contention_on = 1'b1;
       end
+      "skew_interval": begin
+        // Lanes within two slots of each other often need all eight writes of
+        // a bank in one free window, which loads the writer more than a wide skew.
+        delay_choice = (pass == 0) ? 2 : -1;
+        interval_figure = 1'b1;
+        spacing_exact_on = 1'b1;
+      end
       "wraps": begin
         ready_mode = 1;
         window_on = 1'b1;
@@ -1437,6 +1518,14 @@ module kahayan_rbf_tb;
         // A late marker moves a lane back, so the trigger of a damaged line's
         // output has no single delivery edge.
         latency_check = 1'b0;
+      end
+      "lane_start": begin
+        // N is written as the leading lane's start marker arrives, with the
+        // others up to 15 samples behind. The second pass writes N before the
+        // lanes settle and loses one lane's start marker.
+        delay_choice = 15;
+        timed_writes_on = (pass == 0);
+        if (pass == 1) drop_start_marker();
       end
       default: begin
       end
@@ -1448,6 +1537,7 @@ module kahayan_rbf_tb;
     if (lane_faults_on || late_markers_on) begin
       for (int l = 0; l < LANES; l++) lane_offset[l] = 2 * (l % 16) + 40 * (l / 16);
     end
+    if (late_markers_on) pair_marker_errors();
     if (lane_faults_on) stretch_high_slots();
   endtask
 
@@ -1540,6 +1630,60 @@ module kahayan_rbf_tb;
       lane_entry[l * case_slots + pause_end] = 11'h400;
       words_added = words_added + 1;
     end
+    late_word_slot = pause_end;
+  endtask
+
+  // MERGED MARKER ERRORS
+  // The extra words give every lane a missing marker at the last sample of
+  // line 0 and a late marker right after it. Lane 16p + 1 is moved ahead of
+  // lane 16p by one slot, so its late marker reaches the pins in the cycle of
+  // lane 16p's missing-marker sample in partitions 1 and 3, and one cycle
+  // before it in partition 2. Errors whose words arrive in one cycle give one
+  // pulse, so ERR_MARKER counts two fewer than the errors.
+  int markers_merged = 0;
+
+  task automatic pair_marker_errors();
+    int marker_slot;
+    int sample_slot;
+    logic [10:0] entry;
+    longint step;
+    marker_slot = -1;
+    sample_slot = -1;
+    for (int k = int'(case_starts[16]) + 1; k < case_slots && marker_slot < 0; k++) begin
+      entry = lane_slot(k, 16);
+      if (!entry[10]) continue;
+      if (entry[9:6] == 4'b1110) begin
+        if (k > late_word_slot) marker_slot = k;
+      end
+      else if (entry[9:8] != 2'b10) begin
+        sample_slot = k;
+      end
+    end
+    if (marker_slot < 0 || sample_slot <= late_word_slot) fail_now("bench error: no late marker to pair");
+    step = slot_time[marker_slot] - slot_time[sample_slot];
+    for (int p = 1; p < 4; p++) begin
+      lane_offset[16 * p + 1] = lane_offset[16 * p] - int'(step) - ((p == 2) ? 1 : 0);
+    end
+    markers_merged = 2;
+  endtask
+
+  // LOST START MARKER
+  // Lane 37's start marker is followed by an absolute pair, so without the
+  // marker the lane must start at the sample N after its first marker, with
+  // the same values and one marker error.
+  localparam int LOST_START_LANE = 37;
+
+  task automatic drop_start_marker();
+    int start;
+    logic [10:0] marker;
+    logic [10:0] entry;
+    start = int'(case_starts[LOST_START_LANE]);
+    marker = lane_slot(start, LOST_START_LANE);
+    entry = lane_slot(start + 1, LOST_START_LANE);
+    if (!marker[10] || marker[9:6] != 4'b1110) fail_now("bench error: no start marker to drop");
+    if (entry[10:8] != 3'b110) fail_now("bench error: the start marker to drop is not followed by an absolute high");
+    lane_entry[LOST_START_LANE * case_slots + start] = 11'h000;
+    markers_dropped = 1;
   endtask
 
   // MARKER DROPS
@@ -1604,11 +1748,56 @@ module kahayan_rbf_tb;
     end
   endtask
 
+  // TIMED WRITE
+  // The packet is sent TIMED_WRITE_LEAD cycles before the leading lane's
+  // marker of the given index (0 for the first of its stream) reaches the
+  // pins. With the ring at 0.8 ns the write is performed 7 or 8 cycles after
+  // the call, so in the cycle before that marker or in its own, and every lane
+  // must start on it, the leading one included. The packet goes out alone
+  // with the handshake idle, and the bench's own lanes arm as it leaves.
+  localparam int TIMED_WRITE_LEAD = 8;
+  bit timed_writes_on = 1'b0;
+
+  task automatic timed_write(input logic [7:0] address, input logic [7:0] data, input int marker);
+    logic [7:0] byte2;
+    logic [7:0] status;
+    logic [10:0] entry;
+    longint due;
+    longint lane_marker_due;
+    int count;
+    due = -1;
+    for (int l = 0; l < LANES; l++) begin
+      count = 0;
+      for (int k = 0; k < case_slots; k++) begin
+        entry = lane_slot(k, l);
+        if (!entry[10] || entry[9:6] != 4'b1110) continue;
+        if (count == marker) begin
+          if (k < lane_slot_next[l]) fail_now($sformatf("bench error: lane %0d has sent marker %0d before its timed write", l, marker));
+          lane_marker_due = lane_due[l] + slot_time[k] - slot_time[lane_slot_next[l]];
+          if (due < 0 || lane_marker_due < due) due = lane_marker_due;
+          break;
+        end
+        count = count + 1;
+      end
+    end
+    if (due < 0) fail_now($sformatf("bench error: no lane has a marker %0d", marker));
+    wait_cycles(40);
+    if (longint'(cycle) + TIMED_WRITE_LEAD > due) fail_now("bench error: the timed write comes too late");
+    while (longint'(cycle) + TIMED_WRITE_LEAD < due) @(negedge clk);
+    shadow_write(address, data);
+    track_arm(longint'(cycle) + 1);
+    ring_single(OP_WRITE, address, data, byte2, status);
+    if (status != ST_ACCEPTED) fail_now($sformatf("bench error: the timed write was answered %02h", status));
+    $display("timed write of %02h to register %02h, leading lane's marker %0d at edge %0d", data, address, marker, due);
+  endtask
+
   // PROGRAM
   // Register writes, STATE waits and the lane start, in order. A replay after
   // a core reset leaves out the table and coefficient writes.
   task automatic run_program(input bit registers_only);
     logic [15:0] entry;
+    int timed_marker;
+    timed_marker = -1;
     for (int i = 0; i < program_count; i++) begin
       entry = program_entry[i];
       if (entry == 16'hFFFF) break;
@@ -1616,7 +1805,13 @@ module kahayan_rbf_tb;
         if (entry[15:8] == REG_LINE_GO && lines_started == lines_used) break;
         if (registers_only && entry[15:8] >= REG_TABLE_ADDR && entry[15:8] <= REG_COEF_DATA5) continue;
         if (entry[15:8] == REG_COEF_DATA5) coef_note(entry[7:0]);
-        reg_write(entry[15:8], entry[7:0]);
+        if (timed_marker >= 0 && timed_writes_on) begin
+          timed_write(entry[15:8], entry[7:0], timed_marker);
+        end
+        else begin
+          reg_write(entry[15:8], entry[7:0]);
+        end
+        timed_marker = -1;
         if (entry[15:8] == REG_LINE_SAMPLES + 1 && !registers_only && !lanes_enabled) lanes_start_early();
         if (entry[15:8] == REG_LINE_GO) begin
           lines_started = lines_started + 1;
@@ -1633,6 +1828,9 @@ module kahayan_rbf_tb;
       end
       else if (entry == 16'hF100) begin
         lanes_start();
+      end
+      else if (entry[15:8] == 8'hF2) begin
+        timed_marker = int'(entry[7:0]);
       end
       else begin
         fail_now($sformatf("program entry %0d is %04h", i, entry));
@@ -1663,7 +1861,7 @@ module kahayan_rbf_tb;
       expected = case_errors[i];
       if (i == 1 && !marker_count_known) expected = 9'h000;
       if (i == 0 && expected[8]) expected[7:0] = expected[7:0] + 8'(highs_inserted);
-      if (i == 1 && expected[8]) expected[7:0] = expected[7:0] + 8'(markers_dropped) + 8'(2 * words_added);
+      if (i == 1 && expected[8]) expected[7:0] = expected[7:0] + 8'(markers_dropped) + 8'(2 * words_added) - 8'(markers_merged);
       if (i == 4 && window_on) begin
         expected = {1'b1, (zero_words > 255) ? 8'd255 : 8'(zero_words)};
       end
@@ -1848,14 +2046,14 @@ module kahayan_rbf_tb;
     release_edge = longint'(cycle);
     monitor_on = 1'b1;
 
-    // A marker at the second edge must be ignored. At the third, lanes 32..63
+    // A marker at the third edge must be ignored. At the fourth, lanes 32..63
     // get their first marker and lanes 0..31 a delta word, which would become
     // a sample if the ignored marker had counted.
     if (last) begin
       fork
         begin
-          lanes_inject(release_edge + 2, 64'hFFFFFFFF_FFFFFFFF, {64{10'h380}}, 1'b0);
-          lanes_inject(release_edge + 3, 64'hFFFFFFFF_FFFFFFFF, first_words, 1'b1);
+          lanes_inject(release_edge + 3, 64'hFFFFFFFF_FFFFFFFF, {64{10'h380}}, 1'b0);
+          lanes_inject(release_edge + 4, 64'hFFFFFFFF_FFFFFFFF, first_words, 1'b1);
         end
       join_none
     end
@@ -1963,8 +2161,9 @@ module kahayan_rbf_tb;
 
   // RING RESET
   // The first cut comes after the data byte of a write and before its status
-  // byte, so the write was never accepted and TABLE_ADDR keeps its value. The
-  // second comes just after a write was accepted, so either value is allowed.
+  // byte, so the status byte is sampled after ring_rst_n fell, the write is
+  // never performed and TABLE_ADDR keeps its value. The second comes just
+  // after a write was accepted, so either value is allowed.
   task automatic ring_reset_cut(input bit after_accept);
     logic [7:0] byte2;
     logic [7:0] status;
@@ -1985,16 +2184,21 @@ module kahayan_rbf_tb;
     @(posedge ring_clk);
     #(ring_period_ns / 4.0);
     ring_rst_n = 1'b0;
-    repeat (6) begin
+
+    // the byte at the first edge with ring_rst_n low is handled and forwarded
+    @(negedge ring_clk);
+    if (after_accept) ring_drive(8'h00, ROLE_IDLE, 1'b0, 2'd0);
+    else ring_drive(8'h00, ROLE_STATUS, 1'b1, OP_WRITE);
+    repeat (5) begin
       @(negedge ring_clk);
       ring_drive(8'($urandom), ROLE_IDLE, 1'b0, 2'd0);
     end
 
-    // a write header in the ignored cycle, then a read request in the first handled one
+    // a write header in the two ignored cycles, then a read request in the first handled one
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_drive({1'b1, OP_WRITE, 5'd0}, ROLE_IDLE, 1'b0, 2'd0);
-    @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
     ring_idle_time = $realtime;
     ring_single(OP_READ, REG_TABLE_ADDR, 8'h00, byte2, status);
     if (status != ST_ACCEPTED) fail($sformatf("read request in the first handled ring cycle answered %02h", status));
@@ -2085,7 +2289,7 @@ module kahayan_rbf_tb;
     ring_rst_n = 1'b0;
     wait_ring_cycles(2);
     ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
     ring_idle_time = $realtime;
     reg_write(REG_TABLE_DATA4, 8'($urandom) & 8'h7F);
     reg_expect(REG_TABLE_ADDR, 8'd6, "TABLE_ADDR after a table write behind a ring reset");
@@ -2162,7 +2366,7 @@ module kahayan_rbf_tb;
       ring_rst_n = 1'b0;
       wait_ring_cycles(2);
       ring_rst_n = 1'b1;
-      @(negedge ring_clk);
+      repeat (2) @(negedge ring_clk);
       ring_idle_time = $realtime;
     end
     else begin

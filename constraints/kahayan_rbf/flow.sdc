@@ -69,11 +69,11 @@ set_max_delay -ignore_clock_latency 10000 -from $test_controls -to [all_register
 set_false_path -hold -from $test_controls
 
 # RESET INPUTS
-# Each raw reset is asynchronous in operation and reaches the two-flop synchronizers of both clock
-# domains, so its delay is bounded to one core period. Hold is checked against clk, as in shift,
-# where the bypass takes both resets straight into the registers of both clocks.
-# The bound covers the paths into registers. The ring reset also clears ring_out at once through a
-# gate after its register, a path with no clock at either end that the flow leaves untimed.
+# Each raw reset is asynchronous in operation and clears the catch flops of the synchronizers of
+# both clock domains, so its delay is bounded to one core period. Hold is checked against clk, as
+# in shift, where the bypass takes both resets straight into the registers of both clocks.
+# The bound covers the paths into registers. Through the bypass the ring reset also clears ring_out
+# by a gate after its register, a path with no clock at either end that the flow leaves untimed.
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency 909 -from $resets -to [all_registers]
 set_input_delay {*}$core -min 0 [get_ports {rst_n ring_rst_n}]
@@ -88,8 +88,9 @@ set_max_delay -ignore_clock_latency 909 -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
 
 # RING HANDSHAKE RESET TO CORE
-# The core's handshake leaves reset only after the ring side's handshake reset, from the last
-# flop of its synchronizer, has passed a two-flop synchronizer on clk. Bounded as above.
+# The core's handshake leaves reset only after it has seen the ring side's handshake reset, from
+# the last flop of its synchronizer, assert and release through a two-flop synchronizer on clk.
+# Bounded as above.
 set handshake_launch [get_cells {u_handshake_reset_sync.stage*}]
 set_max_delay -ignore_clock_latency 909 -from $handshake_launch -to [get_clocks clk]
 set_false_path -hold -from $handshake_launch -to [get_clocks clk]

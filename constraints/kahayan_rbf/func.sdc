@@ -64,9 +64,9 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[18]}]
 
 # RESET INPUTS
-# Each raw reset is asynchronous and reaches only the two-flop synchronizers that bring it into
-# the two clock domains. Its delay is bounded to one core period instead of being cut, and its
-# hold is not checked.
+# Each raw reset is asynchronous and clears only the catch flops of the synchronizers that bring
+# it into the two clock domains, each followed by two plain flops. Its delay is bounded to one core
+# period instead of being cut, and its hold is not checked.
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency 909 -from $resets
 set_false_path -hold -from $resets
@@ -81,8 +81,9 @@ set_max_delay -ignore_clock_latency 909 -from $ring_launch -to [get_clocks clk]
 set_false_path -hold -from $ring_launch -to [get_clocks clk]
 
 # RING HANDSHAKE RESET TO CORE
-# The core's handshake leaves reset only after the ring side's handshake reset, from the last
-# flop of its synchronizer, has passed a two-flop synchronizer on clk. Bounded as above.
+# The core's handshake leaves reset only after it has seen the ring side's handshake reset, from
+# the last flop of its synchronizer, assert and release through a two-flop synchronizer on clk.
+# Bounded as above.
 set handshake_launch [get_cells {u_handshake_reset_sync.stage*}]
 set_max_delay -ignore_clock_latency 909 -from $handshake_launch -to [get_clocks clk]
 set_false_path -hold -from $handshake_launch -to [get_clocks clk]

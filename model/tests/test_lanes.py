@@ -69,10 +69,10 @@ class LaneStartTest(unittest.TestCase):
     def test_arm_waits_for_every_lane(self):
         lead = [marker_word()] + ONES * 40
         trail = [None] * 5 + [marker_word()] + ONES * 35
-        self.assertEqual(arm_slot([lead, trail], LINE), 5 + SETTLE_WORDS)
-        self.assertEqual(arm_slot([lead, lead], LINE), SETTLE_WORDS)
+        self.assertEqual(arm_slot([lead, trail], 64), 5 + SETTLE_WORDS)
+        self.assertEqual(arm_slot([lead, lead], 64), SETTLE_WORDS)
         self.assertIsNone(arm_slot([lead, lead], 0))
-        self.assertIsNone(arm_slot([lead, ONES * 41], LINE))
+        self.assertIsNone(arm_slot([lead, ONES * 41], 64))
 
     def test_start_after_arm(self):
         words = [marker_word()] + ONES * 3 + [marker_word()] + ONES * 2
@@ -94,6 +94,52 @@ class LaneStartTest(unittest.TestCase):
         self.assertEqual(arm, 2 + line + 1 + SETTLE_WORDS)
         starts = [decode_lane(entries, line, arm).start_slot for entries in lanes]
         self.assertEqual(starts, [2 * line + 1, 2 * line + 4])
+
+
+    def test_missing_start_marker(self):
+        # settled on the first marker, armed, and the next marker is lost: the sample N after the
+        # first marker takes line 0's start and reports the marker missing
+        line = 64
+        words = [marker_word()] + ONES * line + [delta_word(5), delta_word(1)]
+        trace = decode_lane(words, line, SETTLE_WORDS)
+        self.assertEqual(trace.start_slot, line + 1)
+        self.assertEqual(trace.marker_events, [line + 1])
+        self.assertEqual(trace.samples, {0: line + 5, 1: line + 6})
+        self.assertEqual(trace.end_position, 2)
+
+    def test_start_marker_not_checked(self):
+        # a start marker that comes before N samples since the latest marker starts the lane silently
+        words = [marker_word()] + ONES * 40 + [marker_word(), delta_word(3)]
+        trace = decode_lane(words, 64, SETTLE_WORDS)
+        self.assertEqual(trace.start_slot, 41)
+        self.assertEqual((trace.marker_events, trace.samples), ([], {0: 3}))
+
+    def test_missing_marker_before_the_arm(self):
+        # a marker lost before the arm opens the line silently at N samples, and the lane settles
+        # again from there
+        line = 64
+        words = [marker_word()] + ONES * line + [bad_word()] + ONES * (SETTLE_WORDS + 2) + [marker_word()]
+        flags = settle_flags(words, line)
+        self.assertEqual(flags.index(True), SETTLE_WORDS)
+        self.assertFalse(flags[line + 1])
+        self.assertEqual(flags.index(True, line + 1), line + 1 + SETTLE_WORDS)
+        self.assertEqual(settle_flags(words)[line + 1], True)
+        trace = decode_lane(words, line, line + 1 + SETTLE_WORDS)
+        self.assertEqual(trace.start_slot, len(words) - 1)
+        self.assertEqual((trace.marker_events, trace.bad_events), ([], []))
+
+    def test_decoding_before_the_start(self):
+        # a missing start sample continues from the values decoded before the start, and an
+        # absolute high before it is kept
+        line = 64
+        words = [marker_word()] + [delta_word(2)] * line + [high_word(640), low_word(640)]
+        trace = decode_lane(words, line, SETTLE_WORDS)
+        self.assertEqual(trace.samples, {0: 640})
+        self.assertEqual((trace.start_slot, trace.marker_events, trace.bad_events), (line + 2, [line + 2], []))
+        trace = decode_lane(words[:-2] + [delta_word(1), delta_word(-1)], line, SETTLE_WORDS)
+        self.assertEqual(trace.samples, {0: 2 * line + 1, 1: 2 * line})
+        trace = decode_lane(words[:-1] + [delta_word(1)], line, SETTLE_WORDS)
+        self.assertEqual((trace.samples, trace.bad_events), ({0: 2 * line + 1}, [line + 2]))
 
 
 class LaneRealignTest(unittest.TestCase):
