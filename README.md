@@ -6,7 +6,9 @@ Kahayan-RBF is the subaperture receive beamformer of a matrix-array ultrasound f
 
 The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make flow-images` from its final database: four partitions under the lane pins, the output buffer and line table SRAMs and the top's logic on the east side.
 
-**Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The RTL is frozen, and with it the outline: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
+**Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The outline is frozen: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
+
+**Main is ahead of release 1.0 by six RTL mends and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. The mends change both levels, so both are laid out again from the RTL, and the kit-update ECO is applied to the new layout. Until a `make signoff` of the mended RTL lands, every layout, timing, power and hand-off figure below is release 1.0's and belongs to its RTL; the bench, coverage and mutant figures are of the current RTL where the last column says so.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ Every figure comes from run clean-8, the release run, unless the last column say
 | kit-update ECO: before, under the release | | | partition setup -9.9 ps (TNS -15.4 ps), 20 slew misses; top setup -11.3 ps (TNS -23.6 ps), 2 slew misses | the ECO stages' first timing |
 | cells that the kit update withdraws | none | 0 at both levels | 0 at both levels | `make cells-check`, sign-off with the release's Liberty |
 | SLVT share | at most 25% of cells | 6.9% partition, 19.8% top, 8.1% block | 6.9%, 19.9%, 8.1% | `make cells-check` |
-| output interval at the full input rate | at most 40 cycles | 40 cycles | 40 cycles | sign-off bench and goals |
+| output interval at the full input rate | at most 40 cycles | 40 cycles with the lanes in step; **not met** with skewed lanes, where single intervals reach 45 to 48 cycles (mended after the release, see below) | the same | sign-off bench and goals; `skew_interval` on the release's history writer |
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | the same | sign-off bench and goals |
 | bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); gatesim 20 of 20 at each level | the same | sign-off bench and gatesim |
 | coverage | 90% of lines and of branches | top: lines 100% (976 of 976), branches 98.1% (460 of 469); partition: 100% (351 of 351), 96.3% (155 of 161) | the same | sign-off coverage |
@@ -48,6 +50,7 @@ Every figure comes from run clean-8, the release run, unless the last column say
 
 What is closed and what is open:
 
+- Open: the current RTL (six mends after release 1.0) is not yet laid out or signed off. Release 1.0 keeps the six faults that the mends remove, each described in the run record "RTL mends after release 1.0": lanes that can start one line apart when `LINE_SAMPLES` is written near a marker, a lane that loses its start marker running a line late, lines queued more than 32,767 samples ahead running early, marker error pulses merged by the cycle of their report, single frame intervals of up to 48 cycles with skewed lanes, and a reset asserted across a `clk` edge that can replay the last ring request.
 - Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run. `signoff/pending` is empty.
 - Thin: flat hold at the fast corner in `shift` under the release has 0.3 ps left at the lanes of `u_part0` and `u_part3` (`lane_data[29]`, `lane_data[601]`, `lane_valid[12]`), which the slew patch holds with a 10 ps margin. The chip's own input timing at the lanes decides what is left; the integration notes give the budgets.
 - Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw (103) changes only the cycle of frames and outputs, which the bench's output timing check does not catch either (the specification's Verification section). Neither has a formal proof.
@@ -62,7 +65,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the ready-count unit bench, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
+| `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition and of the reset phase, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
 | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); `SIGNOFF_FLAGS=--release` applies the release bars; 8 threads repeat the recorded runs stage for stage at both levels (run records "Clean rebuilds" and "Release 1.0 run") |
@@ -77,7 +80,7 @@ Build results go to `build/`, which is not kept in the repository.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `rtl/models/` holds plain-write simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench of `kahayan_rbf` and the unit bench of the ready count |
+| `tb/` | the self-checking testbench of `kahayan_rbf`, the unit bench of the ready count and frame condition, and the unit bench of the reset synchronizers and ring handshake |
 | `model/` | the bit-exact Python model, its tests and the case generator |
 | `tests/cases/` | generated bench cases, and under `floorplan/` and `checks/` the bad inputs of our own checks |
 | `constraints/` | SDC by level and mode |
