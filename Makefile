@@ -41,8 +41,9 @@ mutants-top:
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -t . -v
 
-# The bench never reaches the 16-bit wrap of the sample positions, so a unit bench of the ready
-# count and the frame condition runs across it.
+# The bench never reaches the 16-bit wrap of the sample positions, nor a line that starts tens of
+# thousands of samples ahead of the lanes, so a unit bench of the ready count and the frame
+# condition runs both.
 ready-wrap:
 	sh tb/run_ready_wrap.sh $(CFG_BUILD)/ready_wrap
 
