@@ -12,7 +12,7 @@ FLOW_THREADS = $(THREADS)
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: ci ci-lane lock bench-part bench-top coverage-top mutants-top model-test ready-wrap reset-phase part-early top-early floorplan-check floorplan-check-top \
+.PHONY: ci ci-lane lock bench-part bench-top coverage-top mutants-top model-test ready-wrap reset-phase lane-frontend part-early top-early floorplan-check floorplan-check-top \
   floorplan-check-fails
 
 # SIGN-OFF CONFIGURATION
@@ -53,6 +53,13 @@ ready-wrap:
 # side's handshake reset 700 ps late, as the reset tree can at SS.
 reset-phase:
 	sh tb/run_reset_phase.sh $(CFG_BUILD)/reset_phase
+
+# A unit bench of one lane front end grants its writes at will, so it can check the settling
+# count, the partial writes in the 32 samples after a marker and an early marker's zero completion
+# while the gathered word waits. The block bench sees these only when one lane settles last or at
+# some phases of a lane against the frames.
+lane-frontend:
+	sh tb/run_lane_frontend.sh $(CFG_BUILD)/lane_frontend
 
 # EARLY CONSTRAINT CHECKS
 PART_PLACED = $(FLOW_BUILD)/rbf_part/3_1_global_place.odb
@@ -350,7 +357,7 @@ signoff:
 # Four lanes run side by side: the sources and our own checks, the mutant draw, the partition's
 # flow and the top's. The steps of a lane run in order, every one of them, and the last line
 # counts them.
-CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap reset-phase checks-fails reset-known stamps-check release-kit-fails
+CI_SOURCE_STEPS = lock bench-part bench-top coverage-top model-test ready-wrap reset-phase lane-frontend checks-fails reset-known stamps-check release-kit-fails
 CI_MUTANT_STEPS = mutants-top
 CI_PART_STEPS = part-ci part-early floorplan-check
 CI_TOP_STEPS = top-synth top-early

@@ -1379,7 +1379,9 @@ as don't care, because one of its taps reads a lane position that was never
 written, is skipped and counted. Every word that is offered into an empty
 output buffer (``out_valid`` low in the cycle before) must come at least 40
 cycles after the word of the frame before, when that word was offered the same
-way, and is held to the latency bound in every run except ``realign``. The
+way, and is held to the latency bound in every run except ``realign``. In
+every run except ``workload``, whose activity gives the power figure, a lane's
+data are random in the cycles in which its ``lane_valid`` bit is low. The
 bench has twelve runs.
 
 .. list-table:: Bench runs
@@ -1410,7 +1412,9 @@ bench has twelve runs.
        cycles apart must be exactly 40 cycles
    * - ``full_scale``
      - full-scale alternating samples, interpolator overshoot and saturation,
-       gain clamping and output saturation
+       gain clamping and output saturation, a lost marker on every lane, and
+       on every lane an absolute high before a bad word, 21 cycles after the
+       word before it
    * - ``wraps``
      - lines on records 0, 1, 0, 1 with their own lags and gain curves, a
        record's gain written while the other record's line runs, history,
@@ -1448,27 +1452,39 @@ per record and its write rule, the ready-count comparisons across the 16-bit
 wrap (the bench cannot reach a wrap, which takes 65,536 samples a lane), and
 don't-care words.
 
-One mutant of the top's sign-off draw survives, and it is listed as a miss.
-It drops the direction from the wrap test of line control's count extension
-(``step_back`` stuck at 0 in ``wrap_up``), so that a count stepping back
-from 32,768 or above to below it is taken for a wrap. Only a late marker
-steps a count back, and the counts pass 32,768 only after 655,000 cycles at
-the full rate, more than a bench run can spend. The unit bench of the ready
-counts catches the mutant with a count that steps back 30,000 samples across
-32,768.
+Some mutants of the sign-off draws survive the block bench, which cannot
+reach them (run record "Mutant survivors"). The unit benches catch most of
+them:
 
-A second survivor held a partition's coefficient write pending, which
-rewrites the stored word in every free cycle and so performs, after a core
-reset, a write that the reset should have cut. ``minimum_gap`` now catches
-it. The run sends the last byte of a coefficient write in the read slots of
-a frame, timed from the output words (frames are 40 cycles apart at the full
-lane rate, and a word offered into the empty buffer leaves 48 cycles after
-its ``frame_start``), and resets the core before slot 32 of that frame. No
-partition has had a free cycle, so the write is lost in all four, and the
-second pass must give the old word.
+* With ``step_back`` stuck at 0 in ``wrap_up``, line control takes a count
+  that steps back from 32,768 or above to below it for a wrap. Only a late
+  marker steps a count back, and the counts pass 32,768 only after 655,000
+  cycles at the full rate, more than a bench run can spend. The unit bench of
+  the ready counts steps a count back 30,000 samples across 32,768.
+* The unit bench of one lane front end grants the lane's writes at will. It
+  checks that the lane settles at the 32nd sample word after a marker,
+  however slowly the words come, and not at all before its first marker
+  after a reset. It also checks that a partly gathered word asks for a write
+  when, and only when, it holds samples not yet written, also in the 32
+  samples after a marker, and that an early marker completes the gathered
+  word with zeros while that word still waits for its write. In the block, a
+  fault of the settling logic in one lane shows only when that lane settles
+  last, and one of the zero completion only at some phases of the lane
+  against the frames.
 
-The partition's own draw catches 28 of 30 and 19 of 20 in control logic,
-and its three survivors lie in the lane front end.
+Two survivors of the top's draw change no output of the block. Neither has
+a formal proof.
+
+* With ``at_marker`` stuck at 0 in ``marker_move``, a correct marker also
+  moves the lane to ``X`` and clears ``partial_dirty``. The lane is at ``X``
+  already, and its gathered word is empty there. The mutant and the RTL
+  differ only when a sample follows the marker in the next cycle, which the
+  20-cycle word spacing rules out.
+* With ``started`` stuck at 0 in the reset of the settling count, a missing
+  marker after the start restarts the count. This changes only
+  ``stat_settled`` once every lane has started, and the top reads it only to
+  raise ``frame_arm``, which is high by then and stays high until the core
+  reset that also stops the lanes.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1489,8 +1505,8 @@ and its three survivors lie in the lane front end.
      - lines 100%, branches 97.7%
      - sign-off run of ``kahayan_rbf``, coverage check
    * - mutants
-     - 29 of 30, 20 of 20 in control logic (top draw); 28 of 30, 19 of 20
-       (partition draw, with ``long_lines``)
+     - 28 of 30, 17 of 20 in control logic (top draw); 29 of 30, 19 of 20
+       (partition draw)
      - sign-off mutants checks of ``kahayan_rbf`` and ``rbf_part``
    * - ready count and frame condition across the 16-bit wrap, line starts
        up to 65,536 samples ahead and the load hold beyond
@@ -1501,6 +1517,11 @@ and its three survivors lie in the lane front end.
        resets and 24 core resets at phases across the ``clk`` period
      - 1,039 checks pass
      - unit bench ``tb/run_reset_phase.sh``
+   * - lane settling, partial writes after a marker and an early marker's
+       zero completion, with words 20 to 23 cycles apart and random data
+       between them
+     - 247 checks pass
+     - unit bench ``tb/run_lane_frontend.sh``
    * - model tests
      - 51 pass
      - ``python3 -m unittest discover -s model/tests -t .``

@@ -725,8 +725,11 @@ module kahayan_rbf_tb;
   // LANE DRIVER
   // Words are driven at the falling edge; the rising edge after it is the
   // delivery edge used for latency. Lane l sends its slot k at
-  // t0 + lane_offset[l] + slot_time[k].
+  // t0 + lane_offset[l] + slot_time[k]. While a lane's valid bit is low its
+  // data are random, except in workload, whose activity gives the power figure.
   bit lanes_enabled = 1'b0;
+  bit idle_data_on = 1'b0;
+  logic [63:0] idle_state = 64'h9E37_79B9_7F4A_7C15;   // own generator, so $urandom draws stay as they were
   longint slot_time [0:MAX_SLOTS];
   int lane_slot_next [0:LANES-1];
   longint lane_due [0:LANES-1];
@@ -860,8 +863,17 @@ module kahayan_rbf_tb;
     logic [63:0] valid_next;
     logic [639:0] data_next;
     logic [10:0] entry;
+    longint wake;
     valid_next = '0;
     data_next = lane_data;
+    if (idle_data_on) begin
+      for (int i = 0; i < 10; i++) begin
+        idle_state = idle_state ^ (idle_state << 13);
+        idle_state = idle_state ^ (idle_state >> 7);
+        idle_state = idle_state ^ (idle_state << 17);
+        data_next[64 * i +: 64] = idle_state;
+      end
+    end
     if (inject_pending && longint'(cycle) + 1 == inject_edge) begin
       valid_next = inject_valid;
       data_next = inject_data;
@@ -901,10 +913,10 @@ module kahayan_rbf_tb;
             break;
           end
         end
-        if (lane_slot_next[l] < lanes_end_slot && lane_due[l] < lanes_next_due
-            && !(lanes_held && lane_slot_next[l] >= lanes_hold_slot)) begin
-          lanes_next_due = lane_due[l];
-          if (lane_slot_next[l] == lane_high_slot[l] && !lane_high_sent[l]) lanes_next_due = lane_due[l] - FULL_RATE_CYCLES;
+        if (lane_slot_next[l] < lanes_end_slot && !(lanes_held && lane_slot_next[l] >= lanes_hold_slot)) begin
+          wake = lane_due[l];
+          if (lane_slot_next[l] == lane_high_slot[l] && !lane_high_sent[l]) wake = lane_due[l] - FULL_RATE_CYCLES;
+          if (wake < lanes_next_due) lanes_next_due = wake;
         end
       end
       track_arm(longint'(cycle) + 1);
@@ -1420,6 +1432,7 @@ module kahayan_rbf_tb;
   // in ring_registers. At 0.8 ns about every second packet finds the handshake free.
   task automatic configure_test();
     case_name = test_name;
+    idle_data_on = (test_name != "workload");
     ring_period_ns = FAST_RING_PERIOD_NS;
     passes = 1;
     cut_pass = -1;
@@ -1545,8 +1558,9 @@ module kahayan_rbf_tb;
   // A delta word of 0 near the middle of line 0 becomes a bad word, which
   // keeps the previous sample, and an absolute high is sent 20 cycles before
   // it. That high must be dropped, so the bad word's sample stays the
-  // previous one on every lane. The slot before it is stretched by 20 cycles
-  // to make room, and no two lanes of a partition take neighbouring slots, so
+  // previous one on every lane. The slot before it is stretched by 21 cycles
+  // to make room, so the high also comes an odd number of cycles after the
+  // word before it. No two lanes of a partition take neighbouring slots, so
   // the lane offsets keep their bad-word pulses apart.
   task automatic insert_highs();
     int target;
@@ -1601,7 +1615,7 @@ module kahayan_rbf_tb;
     previous_time = slot_time[0];
     for (int k = 1; k <= case_slots; k++) begin
       original = slot_time[k];
-      if (k < case_slots && stretched[k] && original - previous_time < 2 * FULL_RATE_CYCLES) shift = shift + FULL_RATE_CYCLES;
+      if (k < case_slots && stretched[k] && original - previous_time < 2 * FULL_RATE_CYCLES) shift = shift + FULL_RATE_CYCLES + 1;
       previous_time = original;
       slot_time[k] = original + shift;
     end

@@ -33,7 +33,7 @@ Every figure comes from run clean-8, the release run, unless the last column say
 | latency beyond the focusing delay | at most 192 cycles | 123 cycles (117 to 124 over the runs) | the same | sign-off bench and goals |
 | bench against the model | every output word | 10 runs pass, 14 of 14 items (top), 13 of 13 (partition); gatesim 20 of 20 at each level | the same | sign-off bench and gatesim |
 | coverage | 90% of lines and of branches | top: lines 100% (976 of 976), branches 98.1% (460 of 469); partition: 100% (351 of 351), 96.3% (155 of 161) | the same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | the same | sign-off mutants (run record "Mutant survivors") |
+| mutants | 26 of 30, 14 of 20 in control logic | release 1.0: top 29 of 30 and 20 of 20; partition 30 of 30 and 19 of 20. Current RTL: top 28 of 30 and 17 of 20, partition 29 of 30 and 19 of 20 | the same | sign-off mutants; current RTL from the draws of run record "Mutant survivors" |
 | partition utilization | 52% at RTL freeze | 51.9% placed (part-11), 54.9% routed | 54.9% | `make floorplan-check` |
 | die area | goal at RTL freeze | 26,200 um2 partition, 154,010 um2 block | unchanged | sign-off goals and size |
 | block aspect ratio | at most 1.5 | 1.36 (457.1 x 337.0 um) | unchanged | `make floorplan-check` |
@@ -53,7 +53,7 @@ What is closed and what is open:
 - Open: the current RTL (six mends after release 1.0) is not yet laid out or signed off. Release 1.0 keeps the six faults that the mends remove, each described in the run record "RTL mends after release 1.0": lanes that can start one line apart when `LINE_SAMPLES` is written near a marker, a lane that loses its start marker running a line late, lines queued more than 32,767 samples ahead running early, marker error pulses merged by the cycle of their report, single frame intervals of up to 48 cycles with skewed lanes, and a reset asserted across a `clk` edge that can replay the last ring request.
 - Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run. `signoff/pending` is empty.
 - Thin: flat hold at the fast corner in `shift` under the release has 0.3 ps left at the lanes of `u_part0` and `u_part3` (`lane_data[29]`, `lane_data[601]`, `lane_valid[12]`), which the slew patch holds with a 10 ps margin. The chip's own input timing at the lanes decides what is left; the integration notes give the budgets.
-- Mutant survivors: one of the top's draw changes no output under any input, and one of the partition's draw (103) changes only the cycle of frames and outputs, which the bench's output timing check does not catch either (the specification's Verification section). Neither has a formal proof.
+- Mutant survivors of the current RTL's draws: five (top 8, 101, 108; partition 22, 94) are caught by the unit benches, which the sign-off draw does not run, and two (top 5 and 100) are argued to change no output of the block, without a formal proof (run record "Mutant survivors").
 - The block holds 337,184 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
 - The SRAM macros have no layout and typical-only views in the kit, so their timing, power and IR figures are estimates.
 
@@ -65,7 +65,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition and of the reset phase, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
+| `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition, of the reset phase and of the lane front end, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
 | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); `SIGNOFF_FLAGS=--release` applies the release bars; 8 threads repeat the recorded runs stage for stage at both levels (run records "Clean rebuilds" and "Release 1.0 run") |
@@ -80,7 +80,7 @@ Build results go to `build/`, which is not kept in the repository.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `rtl/models/` holds plain-write simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench of `kahayan_rbf`, the unit bench of the ready count and frame condition, and the unit bench of the reset synchronizers and ring handshake |
+| `tb/` | the self-checking testbench of `kahayan_rbf`, the unit bench of the ready count and frame condition, the unit bench of the reset synchronizers and ring handshake, and the unit bench of one lane front end |
 | `model/` | the bit-exact Python model, its tests and the case generator |
 | `tests/cases/` | generated bench cases, and under `floorplan/` and `checks/` the bad inputs of our own checks |
 | `constraints/` | SDC by level and mode |
