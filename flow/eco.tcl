@@ -211,8 +211,14 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   repair_design -slew_margin 20 -cap_margin 20
 }
-# Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+# Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped.
+# At the partition, rebuffering stopped the stage on a net whose global route reached one of its
+# two pins (RSZ-0074, run impl-1), so the partition's setup repair sizes and swaps cells only.
+if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+} else {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+}
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   repair_timing -hold -hold_margin $top_hold_margin -setup_margin $top_hold_setup_margin -verbose
 } else {
