@@ -703,6 +703,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 31,020 (top), 76,541 (partition)
      - 4,137 (top)
      - ``release.rst``
+   * - impl-1
+     - rbf_part
+     - mended RTL (commit 21ec80e): make signoff stopped in the partition's ECO (RSZ-0074 in rebuffering); ECO again without rebuffering, final, views and sign-off of the partition by hand; top not built
+     - -22.9 (-33.0 at global route)
+     - -85.3
+     - +2.9
+     - 0
+     - 0 router violations
+     - 76,969
+     - 11,087
+     - ``impl_first.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -292,8 +292,9 @@ module kahayan_rbf_tb;
   // simulations start from random state and nothing is judged before reset.
   bit core_reset_seen = 1'b0;
   bit ring_reset_seen = 1'b0;
-  logic [2:0] core_reset_history = 3'b000;   // rst_n at the last three rising edges, newest in bit 0
-  logic [3:0] ring_reset_history = 4'b0000;
+  // Edges before the first are taken as out of reset, so no check counts them as reset edges
+  logic [2:0] core_reset_history = 3'b111;   // rst_n at the last three rising edges, newest in bit 0
+  logic [3:0] ring_reset_history = 4'b1111;
 
   always @(posedge clk) begin
     core_reset_history <= {core_reset_history[1:0], rst_n};

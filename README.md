@@ -8,7 +8,7 @@ The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make
 
 **Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The outline is frozen: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
 
-**Main is ahead of release 1.0 by six RTL mends and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. The mends change both levels, so both are laid out again from the RTL, and the kit-update ECO is applied to the new layout. Until a `make signoff` of the mended RTL lands, every layout, timing, power and hand-off figure below is release 1.0's and belongs to its RTL; the bench, coverage and mutant figures are of the current RTL where the last column says so.
+**Main is ahead of release 1.0 by six RTL mends and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. The mends change both levels, so both are laid out again from the RTL, and the kit-update ECO is applied to the new layout. The first implementation of the mended RTL (run impl-1, run record "First implementation of the mended RTL") routed the partition cleanly but left it 22.9 ps short of setup on the recursion update after its ECO, and did not reach the top. Until a `make signoff` of the mended RTL lands, every layout, timing, power and hand-off figure below is release 1.0's and belongs to its RTL; the bench, coverage and mutant figures are of the current RTL where the last column says so.
 
 ## Targets and results
 
