@@ -104,6 +104,13 @@ without buffers it had no more moves on the update path, whose cells were
 already SLVT. Routing every signal wire again then cost the worst path 26 ps,
 and the final database misses setup by 22.9 ps.
 
+.. image:: impl1_rbf_part_route.png
+   :alt: Routed partition of run impl-1
+
+The routed partition of impl-1, drawn by ``flow/images.tcl`` from its final
+database, with its four history banks in the middle and the logic above and
+below them.
+
 Partition sign-off
 ------------------
 
@@ -127,7 +134,8 @@ equivalence, crossings and the mutant draw passed. The gate-level failure is
 the bench's: it counted the edges before its start as reset edges, so with
 random initial state ``out_valid`` was judged at the first edge, before the
 new reset synchronizer could clear it. The bench now counts those edges as out
-of reset. The record check compares against release 1.0's figures in
+of reset, and ``signoff run signoff/rbf_part.toml --only gatesim`` on the same
+netlists with the mended bench passed 24 of 24 items. The record check compares against release 1.0's figures in
 ``runs/signoff.csv``, which stay until a new layout signs off. The next attempt has to win those picoseconds on
 the update path before the ECO, or keep rebuffering in the ECO without the
 routes that stopped it. The top, the kit-update ECO on the new layout, flat
