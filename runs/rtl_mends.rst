@@ -132,4 +132,8 @@ tests pass.
 Not checked here: gate-level simulation and every layout figure, which come
 with the next implementation of both levels. The bound on the history write
 wait (52 cycles once frames run) rests on a search over lane phases in a cycle
-model that is not in the repository, not on a proof.
+model that is not in the repository, not on a proof. A runt reset pulse that
+clears the catch flop of one synchronizer and not that of another would leave
+the core side's handshake waiting for a ring-side reset until the next reset;
+no test makes such a pulse. The model's ``frame_ready`` helper still states the
+signed 16-bit frame condition, and only its own test calls it.
