@@ -207,17 +207,21 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 # Nine pins of the top's routed database of run top-8 were over the 320 ps
 # slew limit at SS, the worst at 444 ps on a ready-count register. With a
 # margin of 10%, the routes of run top-9 left a broadcast net to the four
-# partitions at 345 ps.
-if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
-  repair_design -slew_margin 20 -cap_margin 20
-}
+# partitions at 345 ps. At the partition of run impl-1, whose ECO had no
+# design repair, the new routes left a 101-load net behind a BUFx5 at
+# 321.9 ps. Both levels keep a fifth of the limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped.
 # At the partition, rebuffering stopped the stage on a net whose global route reached one of its
-# two pins (RSZ-0074, run impl-1), so the partition's setup repair sizes and swaps cells only.
+# two pins (RSZ-0074, run impl-1), so the partition's setup repair sizes cells only.
+# Pin swaps are left out at both levels: a swapped pin has no place in its net's extracted
+# wires, so the repair times it without them. In run impl-1 the partition's repair swapped
+# 17 pins on its worst path and read it at +3.1 ps; the same cells with new routes came to
+# -22.9 ps, against -12.9 ps extracted before the swaps.
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 } else {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -verbose
 }
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   repair_timing -hold -hold_margin $top_hold_margin -setup_margin $top_hold_setup_margin -verbose
