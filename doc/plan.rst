@@ -1026,7 +1026,9 @@ FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. We
 expect these paths to bind:
 
 * the delay update (carry-save threshold sums, six signs and a five-way select
-  from the head of a ring to its tail in one cycle)
+  from the head of a ring to its tail in one cycle). The layout clocks each
+  tail's clock gate at least 35 ps late, which the tail's one-place shift
+  into position 30 can spare.
 * the history read (218 ps plus the 10% derate, the wire to the window
   register and the bank swap)
 * the crossbar rotation, the multipliers and adder trees
