@@ -101,8 +101,10 @@ What it leaves
 
 The repair left +3.1 ps on its estimates, short of its 5 ps margin, because
 without buffers it had no more moves on the update path, whose cells were
-already SLVT. Routing every signal wire again then cost the worst path 26 ps,
-and the final database misses setup by 22.9 ps.
+already SLVT. The final database misses setup by 22.9 ps. Most of the 26 ps
+between the two figures were never there: the repair had swapped pins on the
+worst path and timed the swapped connections without their extracted wires
+(run record "Implementation and sign-off of the mended RTL").
 
 .. image:: impl1_rbf_part_route.png
    :alt: Routed partition of run impl-1
