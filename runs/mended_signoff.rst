@@ -302,4 +302,27 @@ stages were rebuilt by the ECO step, which needs the database, not the GDS),
 ``levels`` for the same reason as above, and ``record``; ``make top-final``
 then wrote the GDS in 27 s. The last runs, all four configurations with
 ``--release`` into their default folders, were started at 10:02 on the same
-build.
+build and had not ended when this record was written; the top and its ECO
+therefore have no SIGNOFF PASS yet, and ``signoff/pending`` says so.
+
+.. image:: clean9_rbf_part_route.png
+   :alt: Routed partition of run clean-9
+
+.. image:: clean9_kahayan_rbf_route.png
+   :alt: Routed top of run clean-9
+
+The routed partition and top of clean-9, drawn by ``flow/images.tcl`` from
+their final databases (the frozen levels; the kit-update ECO changed two cells
+at each level and no wire).
+
+ECO and patch scripts
+---------------------
+
+Every ECO and patch script of the flow acted on the new layout, so none is
+left over from release 1.0's databases: the partition's and the top's timing
+ECO (``flow/eco.tcl``, with the top's margins from
+``flow/top_eco_margins.tcl``), the top's slew patch (``flow/slew_patch.tcl``:
+18 load pins over the slew limit, 8 of them on the tie net, three ``out_ready``
+D pins short of their margin, two cells resized for setup, 34 hold buffers) and
+the kit-update ECO at both levels. The mended RTL was built from the RTL, not
+patched into release 1.0's routed databases, so no functional patch exists.

@@ -8,11 +8,11 @@ The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make
 
 **Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The outline is frozen: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
 
-**Main holds six RTL mends after release 1.0, laid out again and signed off at all four configurations, except the top's levels item, which waits on a run that had not ended when these figures were written.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. Both levels were built again from the RTL in run clean-9, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 0c0c7d4 with an empty build folder and HOME (run record "Implementation and sign-off of the mended RTL"). That run's own verdict is not a pass: the top's first detailed route was killed for memory by sign-off runs started beside it, the run then signed off an unbuilt top, and the partition runs met stale pending rows and release 1.0's recorded figures. The figures below come from sign-off runs on clean-9's build after the pending rows were removed and the figures recorded (`--record` in runs of their own, then `--release`):
+**Main holds six RTL mends after release 1.0, laid out again in run clean-9; the partition and its kit-update ECO are signed off, the top and its ECO are not yet.** The top's last sign-off runs on clean-9's build failed only on items of the run itself (no GDS yet, the partition's failing report in the default folder, unrecorded figures), and the runs that judge them again had not ended when this landed (`signoff/pending`). The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. Both levels were built again from the RTL in run clean-9, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 0c0c7d4 with an empty build folder and HOME (run record "Implementation and sign-off of the mended RTL"). That run's own verdict is not a pass: the top's first detailed route was killed for memory by sign-off runs started beside it, the run then signed off an unbuilt top, and the partition runs met stale pending rows and release 1.0's recorded figures. The figures below come from sign-off runs on clean-9's build after the pending rows were removed and the figures recorded (`--record` in runs of their own, then `--release`):
 
 | figure (clean-9) | `rbf_part` | `rbf_part_eco` | `kahayan_rbf` | `kahayan_rbf_eco` |
 |---|---|---|---|---|
-| verdict, `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | see the run record | see the run record |
+| verdict, `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not yet: FAIL on drc, lvs, levels, record (see the run record) | not yet: FAIL on levels only, 30 passed |
 | setup at SS | +8.96 ps, TNS 0 | +6.32 ps | +8.23 ps | +0.40 ps |
 | hold | +5.2 ps SS, +2.2 ps FF | +7.3 ps SS, +3.1 ps FF | +4.4 ps SS, +3.4 ps FF | +2.1 ps FF |
 | IR drop, worst rail | 0.472% (`VSS`) | 0.479% | | |
