@@ -299,6 +299,18 @@ else \
 fi > $(SIGNOFF_LOGS)/build_$(1).verdicts
 endef
 
+# A build step that failed is run once more, from the stage that failed, before the sign-off
+# that reads it; the verdict then says so and keeps the first attempt's log. On run clean-9 the
+# top's first detailed route was killed for memory, and the frozen top was signed off unbuilt.
+define signoff_retry
+if ! grep -q '^PASS' $(SIGNOFF_LOGS)/build_$(1).verdicts; then \
+  mv $(SIGNOFF_LOGS)/build_$(1).log $(SIGNOFF_LOGS)/build_$(1)_first.log; \
+  $(call signoff_build,$(1),$(2)); \
+  sed -i 's|$$| (second attempt; the first failed, see $(SIGNOFF_LOGS)/build_$(1)_first.log)|' \
+    $(SIGNOFF_LOGS)/build_$(1).verdicts; \
+fi
+endef
+
 define signoff_level
 /usr/bin/time -a -o $(SIGNOFF_LOGS)/memory.txt -f "signoff $(1) %e s %M kB" \
   $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
@@ -328,10 +340,12 @@ signoff:
 	@{ while sleep 30; do free -m | awk '/^Mem:/ {print $$3}'; done > $(SIGNOFF_LOGS)/used_mb.txt & \
 	  echo $$! > $(SIGNOFF_LOGS)/sampler.pid; }
 	@$(call signoff_build,rbf_part,$(SIGNOFF_PART_TARGETS))
+	@$(call signoff_retry,rbf_part,$(SIGNOFF_PART_TARGETS))
 	@{ $(call signoff_level,rbf_part); $(call signoff_build,rbf_part_eco,$(SIGNOFF_PART_ECO_TARGETS)); \
 	  $(call signoff_level,rbf_part_eco); } & \
 	{ $(call signoff_build,kahayan_rbf,$(SIGNOFF_TOP_TARGETS)); } & \
 	wait
+	@$(call signoff_retry,kahayan_rbf,$(SIGNOFF_TOP_TARGETS))
 	@{ $(call signoff_level,kahayan_rbf); } & \
 	{ $(call signoff_build,kahayan_rbf_eco,$(SIGNOFF_TOP_ECO_TARGETS)); } & \
 	wait

@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition, of the reset phase and of the lane front end, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); `SIGNOFF_FLAGS=--release` applies the release bars; 8 threads repeat the recorded runs stage for stage at both levels (run records "Clean rebuilds" and "Release 1.0 run") |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); a level's build that fails is run once more from the stage that failed before that level is signed off, and its verdict line says so; `SIGNOFF_FLAGS=--release` applies the release bars; 8 threads repeat the recorded runs stage for stage at both levels (run records "Clean rebuilds" and "Release 1.0 run") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
