@@ -716,7 +716,7 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - ``impl_first.rst``
    * - clean-9
      - both
-     - mended RTL (commit 0c0c7d4): make signoff from a fresh clone with the recursion tails' clocks delayed and ECOs without pin swaps; both levels routed and signed off again, kit-update ECO at both levels; the top's first detailed route killed for memory and rebuilt in the run
+     - mended RTL (commit 0c0c7d4): make signoff from a fresh clone with the recursion tails' clocks delayed and ECOs without pin swaps; both levels routed and signed off again, kit-update ECO at both levels; the top's first detailed route killed for memory and rebuilt in the run; make signoff's verdict FAIL, then SIGNOFF PASS at all four configurations with --release on its build, after the figures were recorded in runs of their own
      - +9.0 (partition), +8.2 (top), +6.3 and +0.4 (ECO levels)
      - 0
      - +2.2 (partition), +3.4 (top), +3.1 and +2.1 (ECO levels)

@@ -216,9 +216,9 @@ to +4.9 ps by sizing two cells. The ECO and the patch no longer swap pins.
 
 The top's first detailed route was killed by the kernel's out-of-memory
 handler 939 s in (``Out of memory: Killed process ... (openroad.bin)``, 10.6 GB
-resident), while two sign-off runs of the partition that were started by hand
+resident), while two sign-off runs of the partition that were started outside it
 beside ``make signoff`` held about 13 GB each. ``make signoff`` then signed the
-unbuilt top off (a run that was stopped by hand) and built it again in the
+unbuilt top off (a run that was then stopped) and built it again in the
 top's ECO step, from the stage that had failed; the second detailed route
 took 1,542 s and 11.4 GB.
 
@@ -268,7 +268,7 @@ at most, most of it by the sign-off runs started beside it:
 Every own check on the release views passed (scan shift, flat timing, cells,
 both floorplan checks). The frozen views' scan shift, cell and flat timing
 checks had run before the frozen top had a sign-off netlist and failed on the
-missing file; they were run again by hand on the same views once it existed,
+missing file; they were run again outside make on the same views once it existed,
 and passed, as did the reset check and both floorplan checks in the run
 itself. Flat timing, worst slack with extracted parasitics:
 
@@ -296,14 +296,84 @@ after the figures were recorded: ``rbf_part`` SIGNOFF PASS (29 checks) and
 ``rbf_part_eco`` SIGNOFF PASS (30 checks), in output folders of their own.
 ``kahayan_rbf_eco`` failed only ``levels``, which reads the partition's
 report in the default folder, where ``make signoff``'s failing partition run
-stood. ``kahayan_rbf``, signed off by hand once the top was built, failed
+stood. ``kahayan_rbf``, signed off in a run of its own once the top was built, failed
 ``drc`` and ``lvs`` because the top's GDS had not been written (the top's
 stages were rebuilt by the ECO step, which needs the database, not the GDS),
 ``levels`` for the same reason as above, and ``record``; ``make top-final``
-then wrote the GDS in 27 s. The last runs, all four configurations with
-``--release`` into their default folders, were started at 10:02 on the same
-build and had not ended when this record was written; the top and its ECO
-therefore have no SIGNOFF PASS yet, and ``signoff/pending`` says so.
+then wrote the GDS in 27 s, and the top's figures were recorded in a run of
+their own. Since commit fcd1ea7, ``make signoff`` runs a level's failed build
+once more, from the stage that failed, before it signs that level off, and
+the build's verdict line says so.
+
+The last runs judged all four configurations with ``--release`` into their
+default folders on the same build, so that each top's ``levels``, ``power``
+and ``ir`` checks read its partition's passing report. ``rbf_part`` passed
+first (29 checks, 63 min). Of the three others, started beside it, the
+partition's ECO failed ``routing`` only, whose router was killed by the
+system (exit -9) while four sign-off runs shared the machine's memory, and
+the two top runs were ended unfinished. They were run again, at most two at a
+time with 7 cores each and nothing else on the machine:
+``rbf_part_eco`` and ``kahayan_rbf`` side by side, then ``kahayan_rbf_eco``
+once the partition's ECO had passed, beside the end of ``kahayan_rbf``. At the samples
+taken with ``free`` every 10 to 20 minutes the machine used at most 28 GB.
+
+.. code-block:: text
+
+   SIGNOFF PASS rbf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbf_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kahayan_rbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kahayan_rbf_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Sign-off figures of clean-9 under ``--release``
+   :header-rows: 1
+
+   * - figure
+     - ``rbf_part``
+     - ``rbf_part_eco``
+     - ``kahayan_rbf``
+     - ``kahayan_rbf_eco``
+   * - setup at SS, ``func``
+     - +8.955 ps
+     - +6.322 ps
+     - +8.231 ps
+     - +0.400 ps
+   * - hold at SS and FF, ``func``
+     - +5.208 ps, +2.175 ps
+     - +7.251 ps, +3.141 ps
+     - +4.385 ps, +3.361 ps
+     - +11.274 ps, +2.083 ps
+   * - port skew at SS and FF, ``func`` (at most 45.45 ps)
+     - 22.7 ps, 26.3 ps
+     - 22.6 ps, 27.8 ps
+     - 18.0 ps, 19.8 ps
+     - 19.5 ps, 22.8 ps
+   * - worst IR drop (at most 0.5% and 1.5%)
+     - 0.472%
+     - 0.479%
+     - 1.284%
+     - 1.295%
+   * - power on the workload (TT)
+     - 46.57 mW
+     - 46.73 mW
+     - 208.95 mW
+     - 209.69 mW
+   * - changed cells (goal ``changed_cells_pct``)
+     -
+     - 0.0026%
+     -
+     - 0.0062%
+   * - wall time of the run
+     - 63 min
+     - 23 min
+     - 51 min
+     - 61 min
+
+The worst setup endpoint of the partition is the recursion update that the
+section "Delaying the recursion tails" describes; the top's is a register
+file output into ``u_part0/frame_samples[4]``, and the top ECO's
+``u_beam_summer.pair_west[85]``. The top's ``port_skew_ns`` figure in the
+command's report (62.9 ps, 61.8 ps at the ECO) is the ``shift`` mode's,
+where the scan flops count as port registers and the limit is 500 ps.
 
 .. image:: clean9_rbf_part_route.png
    :alt: Routed partition of run clean-9
