@@ -385,6 +385,17 @@ The routed partition and top of clean-9, drawn by ``flow/images.tcl`` from
 their final databases (the frozen levels; the kit-update ECO changed two cells
 at each level and no wire).
 
+Hand-off views
+--------------
+
+``make handoff THREADS=8`` on clean-9's build, at commit 5936fe9, wrote both
+sets of views in 843 s with 2.5 GB at most: ``PASS handoff/frozen: 22 views``
+and ``PASS handoff/release: 22 views``, each set with a ``MANIFEST`` that names
+commit 5936fe9, and ``sha256sum --strict -c MANIFEST`` passed in both
+folders. The views are the top's GDS with ``rbf_part`` merged and the
+partition's, LEF, Liberty at SS, TT and FF (one session a corner), netlists,
+SPEF a corner and the SDC of ``func`` and ``shift``, as for release 1.0.
+
 ECO and patch scripts
 ---------------------
 

@@ -64,7 +64,7 @@ Every figure comes from run clean-8, the release run, unless the last column say
 What is closed and what is open:
 
 - Release 1.0 keeps the six faults that the mends remove, each described in the run record "RTL mends after release 1.0": lanes that can start one line apart when `LINE_SAMPLES` is written near a marker, a lane that loses its start marker running a line late, lines queued more than 32,767 samples ahead running early, marker error pulses merged by the cycle of their report, single frame intervals of up to 48 cycles with skewed lanes, and a reset asserted across a `clk` edge that can replay the last ring request.
-- Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run, for release 1.0's RTL. Closed for the mended RTL: SIGNOFF PASS under the release bars at all four configurations on run clean-9's build, with flat timing and every own check passing on the frozen and the release views (above); its hand-off views have not been written.
+- Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run, for release 1.0's RTL. Closed for the mended RTL: SIGNOFF PASS under the release bars at all four configurations on run clean-9's build, with flat timing and every own check passing on the frozen and the release views (above); `make handoff` wrote both levels' views from clean-9's build at commit 5936fe9 (22 views a set, frozen and release, each with a manifest that checks).
 - Thin: flat hold at the fast corner in `shift` under the release has 0.3 ps left at the lanes of `u_part0` and `u_part3` (`lane_data[29]`, `lane_data[601]`, `lane_valid[12]`), which the slew patch holds with a 10 ps margin. The chip's own input timing at the lanes decides what is left; the integration notes give the budgets.
 - Mutant survivors of the current RTL's draws: five (top 8, 101, 108; partition 22, 94) are caught by the unit benches, which the sign-off draw does not run, and two (top 5 and 100) are argued to change no output of the block, without a formal proof (run record "Mutant survivors").
 - The block holds 337,184 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
