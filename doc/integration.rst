@@ -30,6 +30,16 @@ passed. The views of release 1.0 are those of the ECO. Flat hold at FF in
 ``shift`` under the release has 0.3 ps left at the lanes (see Timing views
 against flat timing); the README lists it with the other open items.
 
+Main after release 1.0 holds six RTL mends (run record "RTL mends after
+release 1.0"), laid out again in run clean-9 (run record "Implementation and
+sign-off of the mended RTL"). On that run's build ``signoff run --release``
+read SIGNOFF PASS at all four configurations (setup +8.96 ps partition,
++8.23 ps top; kit-update ECO +6.32 ps and +0.40 ps; hold at FF +2.2, +3.4,
++3.1 and +2.1 ps), flat timing and every own check passed on both sets of
+views, and ``make handoff`` wrote both sets of views at commit 5936fe9. The
+figures in the rest of these notes are release 1.0's unless they name
+clean-9; the block's ports and outline are unchanged.
+
 Hand-off views
 ==============
 
