@@ -31,14 +31,19 @@ passed. The views of release 1.0 are those of the ECO. Flat hold at FF in
 against flat timing); the README lists it with the other open items.
 
 Main after release 1.0 holds six RTL mends (run record "RTL mends after
-release 1.0"), laid out again in run clean-9 (run record "Implementation and
-sign-off of the mended RTL"). On that run's build ``signoff run --release``
-read SIGNOFF PASS at all four configurations (setup +8.96 ps partition,
-+8.23 ps top; kit-update ECO +6.32 ps and +0.40 ps; hold at FF +2.2, +3.4,
-+3.1 and +2.1 ps), flat timing and every own check passed on both sets of
-views, and ``make handoff`` wrote both sets of views at commit 5936fe9. The
-figures in the rest of these notes are release 1.0's unless they name
-clean-9; the block's ports and outline are unchanged.
+release 1.0") and is not signed off. One ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 4b99c9a (run
+clean-10, run record "Sign-off run of the mended RTL from a clean checkout")
+read SIGNOFF PASS for ``rbf_part``, ``rbf_part_eco`` and ``kahayan_rbf``
+(setup +8.96 ps, +6.32 ps and +1.11 ps; hold at FF +2.2, +3.1 and +2.1 ps)
+and SIGNOFF FAIL for ``kahayan_rbf_eco`` (setup -2.94 ps, hold -14.9 ps at FF,
+three slew misses at ``u_part3/coef_data``), and flat timing on the frozen
+views missed hold at FF by up to 7.7 ps at the top's inputs (``scan_in`` and
+lanes of ``u_part3``). The misses are listed in the README. The hand-off
+views that ``make handoff`` wrote for the mended RTL at commit 5936fe9 come
+from run clean-9's build, whose top differs from clean-10's. The figures in
+the rest of these notes are release 1.0's unless they name a later run; the
+block's ports and outline are unchanged.
 
 Hand-off views
 ==============

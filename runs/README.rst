@@ -725,6 +725,17 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 77,110 (partition), 32,431 (top)
      - 11,099 (partition)
      - ``mended_signoff.rst``
+   * - clean-10
+     - both
+     - mended RTL (commit 4b99c9a): make signoff from a fresh clone, nothing beside it; the partition repeated clean-9 exactly, the top diverged from its clock tree stage on; SIGNOFF PASS at rbf_part, rbf_part_eco and kahayan_rbf, SIGNOFF FAIL at kahayan_rbf_eco (its kit-update ECO repaired on wire-load estimates), flat hold at FF missed on the frozen views; make signoff's verdict FAIL
+     - +9.0 (partition), +1.1 (top), +6.3 and -2.9 (ECO levels)
+     - 0 (partition, top), -2.9 (top ECO)
+     - +2.2 (partition), +2.1 (top), +3.1 and -14.9 (ECO levels)
+     - 0
+     - 0 router violations
+     - 77,110 (partition), 31,795 (top)
+     - 11,099 (partition)
+     - ``mended_clean_run.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

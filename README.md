@@ -8,20 +8,21 @@ The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make
 
 **Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The outline is frozen: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
 
-**Main holds six RTL mends after release 1.0, laid out again in run clean-9 and signed off at all four configurations: `signoff run --release` reads SIGNOFF PASS for `rbf_part`, `rbf_part_eco`, `kahayan_rbf` and `kahayan_rbf_eco` on clean-9's build.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"). Each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. Both levels were built again from the RTL in run clean-9, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 0c0c7d4 with an empty build folder and HOME (run record "Implementation and sign-off of the mended RTL"). That run's own verdict is not a pass: the top's first detailed route was killed for memory by sign-off runs started beside it, the run then signed off an unbuilt top, and the partition runs met stale pending rows and release 1.0's recorded figures. The verdicts and figures below come from sign-off runs on clean-9's build after the pending rows were removed and the figures recorded (`--record` in runs of their own, then `--release` into the default folders, one or two at a time; run record "Implementation and sign-off of the mended RTL", section Verdicts). `signoff/pending` is empty. No `make signoff` of the mended RTL has yet given a passing verdict of its own from a clean checkout.
+**Main holds six RTL mends after release 1.0 and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"); each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 4b99c9a, with an empty build folder and an empty HOME and no other run on the machine (run clean-10, run record "Sign-off run of the mended RTL from a clean checkout"), built both levels and the kit-update ECO at both and ended MAKE SIGNOFF FAIL (29 items, 7 failed, in 376 min with 35.3 GB of the machine at most). `rbf_part`, `rbf_part_eco` and `kahayan_rbf` read SIGNOFF PASS under the release bars; `kahayan_rbf_eco` failed `slack`, `electrical` and `record` after the top's kit-update ECO repaired on wire-load estimates instead of estimated parasitics; and flat timing across the hierarchy misses hold at the fast corner on both sets of views (and setup by 3.1 ps on the release views), which the top's own timing does not see. These misses stand in `signoff/pending` with their figures.
 
-| figure (clean-9) | `rbf_part` | `rbf_part_eco` | `kahayan_rbf` | `kahayan_rbf_eco` |
+| figure (clean-10) | `rbf_part` | `rbf_part_eco` | `kahayan_rbf` | `kahayan_rbf_eco` |
 |---|---|---|---|---|
-| verdict, `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| setup at SS | +8.96 ps, TNS 0 | +6.32 ps | +8.23 ps | +0.40 ps |
-| hold | +5.2 ps SS, +2.2 ps FF | +7.3 ps SS, +3.1 ps FF | +4.4 ps SS, +3.4 ps FF | +11.3 ps SS, +2.1 ps FF |
-| port skew at the port registers, `func` (limit 45.5 ps) | 22.7 ps SS, 26.3 ps FF | 22.6 ps SS, 27.8 ps FF | 18.0 ps SS, 19.8 ps FF | 19.5 ps SS, 22.8 ps FF |
-| IR drop, worst rail (limits 0.5% and 1.5%) | 0.472% (`VSS`) | 0.479% | 1.284% | 1.295% |
-| power (TT) | 46.6 mW | 46.7 mW | 209.0 mW | 209.7 mW |
-| kit-update ECO changes | | 2 of 77,116 (Vt swaps) | | 2 of 32,437 (Vt swaps) |
-| placed cells, wire | 77,110, 450,955 um | the same | 32,431, 329,147 um | the same |
+| verdict, `signoff run --release` in `make signoff` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | **SIGNOFF FAIL**: slack, electrical, record (28 passed) |
+| setup at SS | +8.96 ps, TNS 0 | +6.32 ps | +1.11 ps | **-2.94 ps** (`out_ready` into `u_output_buffer.out_valid`) |
+| hold | +5.2 ps SS, +2.2 ps FF | +7.3 ps SS, +3.1 ps FF | +3.1 ps SS, +2.1 ps FF | +9.3 ps SS, **-14.9 ps FF** (two endpoints) |
+| slew | no miss | no miss | no miss | **3 pins over 100 ps** (worst `u_part3/coef_data[20]`, 162 ps at SS) |
+| flat timing, hold at FF in `func` (our own check) | | | **-7.7 ps** (`scan_in[16]` into `u_depth_gain.product_sum_row[88]`), TNS -59.3 ps; `shift` -0.8 ps SS, -5.2 ps FF | **-14.9 ps** FF (the sign-off's path), TNS -85.0 ps; setup **-3.1 ps** SS (`prefetch_read[0]` to `out_data[11]`); `shift` hold -14.9 ps FF |
+| IR drop, worst rail (limits 0.5% and 1.5%) | 0.472% | 0.479% | 1.284% | 1.295% |
+| power (TT) | 46.6 mW | 46.7 mW | 208.9 mW | 209.7 mW |
+| kit-update ECO changes | | 2 of 77,116 (Vt swaps) | | 130 of 31,801 (0.41%: 113 added, 17 Vt swaps) |
+| placed cells, wire | 77,110, 450,955 um | the same | 31,795, 328,570 um | 31,908, 328,586 um |
 
-The top's `port_skew_ns` figure in the command's report (62.9 ps, 61.8 ps at the ECO) is the `shift` mode's, in which the scan flops count as port registers and the limit is 500 ps; in `func` the 45.5 ps limit holds as the table shows. On clean-9's build, flat timing across the hierarchy (`make flat-timing`, frozen views) passed in `func` and `shift` at both corners, and scan shift, the reset check, the cell check and both floorplan checks passed on the frozen views. The partition's recursion tails are now clocked at least 35 ps late, and the ECOs no longer swap pins (flow notes). The table that follows is release 1.0's and belongs to its RTL, except where its last column says otherwise.
+The partition repeated run clean-9 exactly (the same final netlist and DEF); the top did not, from its clock tree stage on, and clean-9's top, built from the same inputs, had met every item above (run record "Implementation and sign-off of the mended RTL"). The partition's recursion tails are clocked at least 35 ps late, and the ECOs do not swap pins (flow notes). The table that follows is release 1.0's and belongs to its RTL, except where its last column says otherwise.
 
 ## Targets and results
 
@@ -64,7 +65,8 @@ Every figure comes from run clean-8, the release run, unless the last column say
 What is closed and what is open:
 
 - Release 1.0 keeps the six faults that the mends remove, each described in the run record "RTL mends after release 1.0": lanes that can start one line apart when `LINE_SAMPLES` is written near a marker, a lane that loses its start marker running a line late, lines queued more than 32,767 samples ahead running early, marker error pulses merged by the cycle of their report, single frame intervals of up to 48 cycles with skewed lanes, and a reset asserted across a `clk` edge that can replay the last ring request.
-- Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run, for release 1.0's RTL. Closed for the mended RTL: SIGNOFF PASS under the release bars at all four configurations on run clean-9's build, with flat timing and every own check passing on the frozen and the release views (above); `make handoff` wrote both levels' views from clean-9's build at commit 5936fe9 (22 views a set, frozen and release, each with a manifest that checks).
+- Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run, for release 1.0's RTL. The hand-off views of the mended RTL that `make handoff` has written come from run clean-9's build (commit 5936fe9), not from a signed-off run.
+- Open for the mended RTL (run clean-10, listed in `signoff/pending`): the top's kit-update ECO runs `repair_design` and its hold repair on wire-load estimates (`EST-0027`), since no parasitics are estimated after the incremental global route in `flow/kit_eco.tcl`, and left `kahayan_rbf_eco` at -2.9 ps of setup, -14.9 ps of hold at FF and 3 slew misses; flat hold at FF misses by up to 7.7 ps at the top's inputs on the frozen views, while the top's own timing, which refers the input delays to a top register's clock where flat timing refers them to a partition register's, reads +7.9 ps on the worst of those paths; and `make signoff` does not rebuild the same top at a fixed thread count (clean-10's clock tree stage mirrored one instance fewer than clean-9's), so its verdict can change without a change of input.
 - Thin: flat hold at the fast corner in `shift` under the release has 0.3 ps left at the lanes of `u_part0` and `u_part3` (`lane_data[29]`, `lane_data[601]`, `lane_valid[12]`), which the slew patch holds with a 10 ps margin. The chip's own input timing at the lanes decides what is left; the integration notes give the budgets.
 - Mutant survivors of the current RTL's draws: five (top 8, 101, 108; partition 22, 94) are caught by the unit benches, which the sign-off draw does not run, and two (top 5 and 100) are argued to change no output of the block, without a formal proof (run record "Mutant survivors").
 - The block holds 337,184 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
@@ -81,7 +83,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition, of the reset phase and of the lane front end, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); a level's build that fails is run once more from the stage that failed before that level is signed off, and its verdict line says so; `SIGNOFF_FLAGS=--release` applies the release bars; 8 threads repeat the recorded runs stage for stage at both levels (run records "Clean rebuilds" and "Release 1.0 run") |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); a level's build that fails is run once more from the stage that failed before that level is signed off, and its verdict line says so; `SIGNOFF_FLAGS=--release` applies the release bars; at 8 threads the partition repeats the recorded runs stage for stage (run records "Clean rebuilds", "Release 1.0 run" and "Sign-off run of the mended RTL from a clean checkout"), and the top does not repeat exactly from its clock tree stage on (the last of these records) |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
