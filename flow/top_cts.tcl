@@ -295,8 +295,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# No mirroring here. After the repairs in this session, optimize_mirroring
+# mirrored 12,384 to 12,387 cells in four runs from one placement, at one
+# thread and at eight, and every later stage then differed. Without it two
+# runs wrote the same DEF.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
