@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/eco_parasitics.tcl
 
 # LEVEL
 # The top reads the partition's views beside its own SRAMs and routes one
@@ -98,9 +99,24 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only new and resized cells move: the others are locked while the repair
-# is legalized.
-global_route -start_incremental
+# Every signal wire is routed again after the repair. Its wires go first, so
+# that the repair can estimate each net that it changes from a global route of
+# its own, while the others keep their extracted parasitics (from the design
+# repair on, below). With the old
+# wires in place, buffering stopped on nets whose global route reached one of
+# their two pins (RSZ-0074). Only new and resized cells move: the others are
+# locked while the repair is legalized.
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  odb::dbWire_destroy [$net getWire]
+}
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 50
 
 # PORT REGISTER CLOCKS
 # Sign-off holds every register on a port path to within 45.5 ps (5% of the
@@ -210,6 +226,9 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 # partitions at 345 ps. At the partition of run impl-1, whose ECO had no
 # design repair, the new routes left a 101-load net behind a BUFx5 at
 # 321.9 ps. Both levels keep a fifth of the limit in hand.
+# The estimates start here, after the clock pins above have changed nets in
+# the database alone, which the estimator does not follow (EST-0104).
+estimate_changed_nets
 repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped.
 # At the partition, rebuffering stopped the stage on a net whose global route reached one of its
@@ -336,20 +355,7 @@ foreach inst [$block getInsts] {
 # the nets of new, resized or moved cells, and then those of every cell
 # within 1 um of them as well, the router stopped on flops beside the new
 # cells whose scan pins had lost their access points (DRT-1231).
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set nets [$net getName] $net
-  }
-}
-set rerouted 0
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::info FLW 80 "[llength $changed] new or resized cells, $rerouted nets to route again"
+utl::info FLW 80 "[llength $changed] new or resized cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/5_4_congestion.rpt
 
 # ROUTE

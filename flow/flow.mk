@@ -179,7 +179,7 @@ $(PART_DIR)/5_3_fill.odb: $(PART_DIR)/5_2_route.odb $(PART_STAMPS)/5_3_fill.sha
 # the build (28.4 GB on glibc in run clean-6), so it runs on jemalloc as the
 # detailed route does.
 $(call content_stamp,$(PART_STAMPS)/5_4_eco.sha,$(PART_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
-  $(FLOW_COMMON) $(PART_SDC))
+  flow/eco_parasitics.tcl $(FLOW_COMMON) $(PART_SDC))
 
 $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb $(PART_STAMPS)/5_4_eco.sha
 	$(call timed,$(PART_STAGE) $(OPENROAD_RUN) \
@@ -187,9 +187,24 @@ $(PART_DIR)/5_4_eco.odb: $(PART_DIR)/5_3_fill.odb $(PART_STAMPS)/5_4_eco.sha
 	$(call timed,LD_PRELOAD=$(PART_ROUTE_PRELOAD) ECO_LEVEL=rbf_part $(PART_STAGE) $(OPENROAD_RUN) \
 	  flow/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1,eco)
 
-# The routed database that the final stage takes: the ECO stage's, or the
-# filled database with PART_ROUTED=5_3_fill
-PART_ROUTED ?= 5_4_eco
+# HOLD PATCH
+# What the ECO's new routes leave short is repaired on their extraction, and
+# only the nets that change are routed again
+$(call content_stamp,$(PART_STAMPS)/5_5_patch.sha,$(PART_STAMPS)/5_4_eco.sha flow/extract.tcl \
+  flow/part_patch.tcl flow/eco_parasitics.tcl $(FLOW_COMMON) $(PART_SDC))
+
+$(PART_DIR)/5_5_patch.odb: $(PART_DIR)/5_4_eco.odb $(PART_STAMPS)/5_5_patch.sha
+	$(call timed,EXTRACT_SOURCE=5_4_eco EXTRACT_SPEF=5_5_patch_before $(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/extract.tcl > $(PART_DIR)/logs/5_5_extract.log 2>&1,extract)
+	$(call timed,LD_PRELOAD=$(PART_ROUTE_PRELOAD) $(PART_STAGE) $(OPENROAD_RUN) \
+	  flow/part_patch.tcl > $(PART_DIR)/logs/5_5_patch.log 2>&1,patch)
+
+.PHONY: part-patch
+part-patch: $(PART_DIR)/5_5_patch.odb
+
+# The routed database that the final stage takes: the hold patch's, or
+# PART_ROUTED=5_4_eco or 5_3_fill
+PART_ROUTED ?= 5_5_patch
 
 PART_FINAL = $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v \
   $(PART_DIR)/rbf_part_slow.spef $(PART_DIR)/rbf_part_typical.spef $(PART_DIR)/rbf_part_fast.spef
@@ -313,7 +328,7 @@ $(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/5_3_fill.sha
 # TIMING ECO
 # As for the partition, with the top's port hold margins and a slew repair.
 $(call content_stamp,$(TOP_STAMPS)/5_4_eco.sha,$(TOP_STAMPS)/5_3_fill.sha flow/extract.tcl flow/eco.tcl \
-  flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
+  flow/eco_parasitics.tcl flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
 
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_STAMPS)/5_4_eco.sha
 	$(call timed,$(TOP_STAGE) $(OPENROAD_RUN) \
@@ -328,7 +343,7 @@ top-eco: $(TOP_DIR)/5_4_eco.odb
 # Load pins that the routes of the ECO left over the slew limit get a buffer
 # each, and only the nets that they split are routed again.
 $(call content_stamp,$(TOP_STAMPS)/5_5_patch.sha,$(TOP_STAMPS)/5_4_eco.sha flow/extract.tcl \
-  flow/slew_patch.tcl flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
+  flow/slew_patch.tcl flow/eco_parasitics.tcl flow/top_eco_margins.tcl $(FLOW_COMMON) $(TOP_SDC))
 
 $(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb $(TOP_STAMPS)/5_5_patch.sha
 	$(call timed,EXTRACT_SOURCE=5_4_eco EXTRACT_SPEF=5_5_patch_before $(TOP_STAGE) $(OPENROAD_RUN) \
@@ -339,9 +354,47 @@ $(TOP_DIR)/5_5_patch.odb: $(TOP_DIR)/5_4_eco.odb $(TOP_STAMPS)/5_5_patch.sha
 .PHONY: top-patch
 top-patch: $(TOP_DIR)/5_5_patch.odb
 
-# The routed database that the final stage takes: the slew patch's, or
-# TOP_ROUTED=5_4_eco or 5_3_fill
-TOP_ROUTED ?= 5_5_patch
+# FLAT TIMING PATCH
+# The top and the partition's routed views are timed flat in each mode and
+# corner, as flat timing checks them, and the top mends the paths that come
+# out short of the targets. Two sessions run at a time (about 6 GB each).
+# Arguments: level folder, source stage, new stage, partition folder,
+# extraction rules, and the release's folder or nothing.
+define flat_patch
+$(call timed,EXTRACT_SOURCE=$(2) EXTRACT_SPEF=$(2)_flat EXTRACT_NETLIST=1 EXTRACT_RULES=$(5) STAGE_DIR=$(1) \
+  $(OPENROAD_RUN) flow/extract.tcl > $(1)/logs/$(3)_extract.log 2>&1,extract)
+$(call timed,for mode in func shift; do \
+  sessions=""; \
+  for corner in slow fast; do \
+    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/kahayan_rbf/$$mode.sdc \
+    FLAT_NETLIST=$(1)/reports/$(2)_flat.v FLAT_SPEF=$(1)/reports/$(2)_flat.spef \
+    FLAT_PARTITION_NETLIST=$(4)/6_final.v FLAT_PARTITION_SPEF=$(4)/rbf_part_$$corner.spef \
+    FLAT_OUT=$(1)/reports/$(2)_flat_$${mode}_$$corner.txt $(if $(6),FLAT_LIBRARY_DIR=$(6)/lib) \
+    FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+    sta -no_init -no_splash -exit flow/flat_paths.tcl > $(1)/logs/$(3)_$${mode}_$$corner.log 2>&1 & \
+    sessions="$$sessions $$!"; \
+  done; \
+  for session in $$sessions; do wait $$session || exit 1; done; \
+done,flat)
+$(call timed,FLAT_SOURCE=$(2) FLAT_STAGE=$(3) FLAT_PART_DIR=$(4) STAGE_DIR=$(1) $(if $(6),RELEASE_DIR=$(6)) \
+  TOP_SDC=$(TOP_SDC) $(OPENROAD_RUN) flow/flat_patch.tcl > $(1)/logs/$(3).log 2>&1,flat_patch)
+endef
+
+FLAT_PATCH_INPUTS = flow/extract.tcl flow/flat_paths.tcl flow/flat_patch.tcl flow/eco_parasitics.tcl \
+  constraints/kahayan_rbf/func.sdc constraints/kahayan_rbf/shift.sdc
+
+$(call content_stamp,$(TOP_STAMPS)/5_6_flat.sha,$(TOP_STAMPS)/5_5_patch.sha $(PART_STAMPS)/6_final.sha \
+  $(FLAT_PATCH_INPUTS) $(FLOW_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/5_6_flat.odb: $(TOP_DIR)/5_5_patch.odb $(PART_FINAL) $(TOP_STAMPS)/5_6_flat.sha
+	$(call flat_patch,$(TOP_DIR),5_5_patch,5_6_flat,$(PART_DIR),$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+
+.PHONY: top-flat
+top-flat: $(TOP_DIR)/5_6_flat.odb
+
+# The routed database that the final stage takes: the flat patch's, or
+# TOP_ROUTED=5_5_patch, 5_4_eco or 5_3_fill
+TOP_ROUTED ?= 5_6_flat
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_fast.spef

@@ -21,7 +21,7 @@ TOP_FROZEN_HASH = $(firstword $(shell sha256sum $(TOP_FROZEN)))
 RELEASE_HASH = $(firstword $(shell cat $(RELEASE_DIR)/rcx_patterns.rules $(RELEASE_DIR)/setRC.tcl \
   $(RELEASE_DIR)/withdrawn.txt $(RELEASE_DIR)/lib/*.lib | sha256sum))
 
-KIT_ECO_COMMON = $(RELEASE_DIR)/release.tcl flow/kit_eco_report.tcl $(FLOW_COMMON)
+KIT_ECO_COMMON = $(RELEASE_DIR)/release.tcl flow/kit_eco_report.tcl flow/eco_parasitics.tcl $(FLOW_COMMON)
 
 # One GDS from a level's final DEF: design, folder, LEFs, cell layouts and the
 # cells that may stay empty
@@ -109,11 +109,19 @@ $(TOP_ECO_DIR)/5_kit_eco.odb: $(PART_ECO_VIEWS) $(TOP_ECO_STAMPS)/5_kit_eco.sha 
 	$(call timed,$(TOP_ECO_STAGE) $(OPENROAD_RUN) \
 	  flow/kit_eco.tcl > $(TOP_ECO_DIR)/logs/5_2_kit_eco.log 2>&1,kit_eco)
 
-$(call content_stamp,$(TOP_ECO_STAMPS)/6_final.sha,$(TOP_ECO_STAMPS)/5_kit_eco.sha flow/kit_eco_final.tcl \
+# The top's paths that flat timing on the release's views finds short are
+# mended as in the frozen flow, on the partition's ECO views.
+$(call content_stamp,$(TOP_ECO_STAMPS)/5_kit_flat.sha,$(TOP_ECO_STAMPS)/5_kit_eco.sha $(PART_ECO_STAMPS)/7_abstract.sha \
+  $(FLAT_PATCH_INPUTS) $(KIT_ECO_COMMON) $(TOP_SDC))
+
+$(TOP_ECO_DIR)/5_kit_flat.odb: $(TOP_ECO_DIR)/5_kit_eco.odb $(PART_ECO_FINAL) $(TOP_ECO_STAMPS)/5_kit_flat.sha
+	$(call flat_patch,$(TOP_ECO_DIR),5_kit_eco,5_kit_flat,$(PART_ECO_DIR),$(RELEASE_DIR)/rcx_patterns.rules,$(RELEASE_DIR))
+
+$(call content_stamp,$(TOP_ECO_STAMPS)/6_final.sha,$(TOP_ECO_STAMPS)/5_kit_flat.sha flow/kit_eco_final.tcl \
   $(KIT_ECO_COMMON) $(TOP_SDC))
 
-$(TOP_ECO_FINAL) &: $(TOP_ECO_DIR)/5_kit_eco.odb $(TOP_ECO_STAMPS)/6_final.sha
-	$(call timed,$(TOP_ECO_STAGE) $(OPENROAD_RUN) \
+$(TOP_ECO_FINAL) &: $(TOP_ECO_DIR)/5_kit_flat.odb $(TOP_ECO_STAMPS)/6_final.sha
+	$(call timed,KIT_ROUTED=5_kit_flat $(TOP_ECO_STAGE) $(OPENROAD_RUN) \
 	  flow/kit_eco_final.tcl > $(TOP_ECO_DIR)/logs/6_1_final.log 2>&1,final)
 
 # The partition's new layout is merged

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/eco_parasitics.tcl
 source $::env(FLOW_DIR)/kit_eco_report.tcl
 source $::env(RELEASE_DIR)/release.tcl
 
@@ -381,7 +382,7 @@ set violations 0
 if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size $deferred]} {
   set start_cells [cell_states]
   set start_pins [net_pins]
-  global_route -start_incremental
+  estimate_changed_nets
 
   dict for {name replacement} $deferred {
     replace_instance [$block findInst $name] $replacement
@@ -410,17 +411,34 @@ if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size
     incr ties
   }
   utl::info FLW 133 "$ties loads of tie nets given a tie cell of their own"
+
+  # SLEW AND CAPACITANCE
+  # Each load pin over its limit gets a buffer of its own, and only a driver
+  # that is still over a limit goes to the design repair. On routed nets whose
+  # wires stay, the repair's buffering stopped on nets whose global route
+  # reached one of their two pins (RSZ-0074).
+  set load_buffers 0
+  foreach pin [miss_pins] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock] == 0} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+        -buffer_name kit_slew_$load_buffers -net_name kit_slew_net_$load_buffers
+      incr load_buffers
+    }
+  }
+  utl::info FLW 134 "$load_buffers load pins over a limit given a buffer of their own, [electrical_misses] misses left"
   if {[electrical_misses]} {
     repair_design -slew_margin 20 -cap_margin 20
   }
+
   # The nets that change here are timed on estimates until the final
   # extraction, so these repairs keep twice the margin. Each runs only where
   # the slack that it repairs is still negative, to change as little as can
-  # be.
+  # be. Setup is repaired by sizing alone, for the same reason as above.
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -sequence sizeup,sizeup_match -skip_pin_swap \
       -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-    repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -skip_buffer_removal -verbose
   }
   # At the top the hold repair keeps 12 ps of setup, as in the frozen ECO
   set hold [expr {min([hold_fast], [sta::worst_slack_scene [sta::find_scene slow] min])}]

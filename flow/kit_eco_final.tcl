@@ -8,7 +8,7 @@ source $::env(RELEASE_DIR)/release.tcl
 # LEVEL
 # The partition writes a SPEF for each corner of its views, named as the
 # frozen final stage names them
-read_db $::env(STAGE_DIR)/5_kit_eco.odb
+read_db $::env(STAGE_DIR)/[expr {[info exists ::env(KIT_ROUTED)] ? $::env(KIT_ROUTED) : "5_kit_eco"}].odb
 if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   set srams {fakeram7_2048x39 fakeram_256x128}
   set slow_libs [concat [lmap sram $srams {macro_lib $sram}] [list $::env(PART_ECO_DIR)/rbf_part_slow.lib]]

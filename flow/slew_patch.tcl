@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/eco_parasitics.tcl
 
 # The ECO stage repairs slew and hold on estimates for the nets it changes,
 # and after every wire has been routed again a few pins can stand just over a
@@ -95,8 +96,8 @@ foreach name $pins {
 utl::info FLW 98 "[dict size $tie_pins] of them on a tie cell's net"
 
 # HOLD AT FF
-# The ECO times the clock nets that it changes without their wires, and on
-# the rebuilt top their routes left hold short at FF (0.7 ps in run top-17).
+# The ECO times the nets that it changes on estimates, and on the rebuilt
+# top their routes left hold short at FF (0.7 ps in run top-17).
 # The repair runs whenever the worst hold with the port margins is below its
 # own 3 ps target: on the top of run top-27 it read +0.5 ps, the repair was
 # skipped, and flat timing missed hold in shift by 0.7 ps at the lanes and
@@ -123,8 +124,8 @@ if {![llength $pins] && !$hold_short && !$setup_short && !$ready_short} {
 }
 
 # BUFFERS
-global_route -start_incremental
 remove_fillers
+estimate_changed_nets
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -191,8 +192,7 @@ if {$setup_short} {
 }
 
 # HOLD REPAIR
-# As in the ECO stage, with 10 ps of setup margin: the new nets are timed
-# without wires here, and they are short
+# As in the ECO stage, with 10 ps of setup margin
 if {$hold_short} {
   repair_timing -hold -hold_margin 3 -setup_margin 10 -verbose
 }

@@ -9,18 +9,18 @@ tree=$work/tree
 # STAGE OUTPUTS
 # Every output, in the order the flow writes them
 PART_OUTPUTS="1_synth.v 2_2_scan.odb 3_1_global_place.odb 3_2_place.odb 4_1_tree.odb 4_1_cts.odb
-  5_1_global_route.odb 5_2_route.odb 5_3_fill.odb 5_4_eco.odb 6_final.odb 6_final.def 6_final.v
+  5_1_global_route.odb 5_2_route.odb 5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 6_final.odb 6_final.def 6_final.v
   rbf_part_slow.spef rbf_part_typical.spef rbf_part_fast.spef 6_final.gds rbf_part.lef rbf_part_slow.lib
   rbf_part_typical.lib rbf_part_fast.lib"
 TOP_OUTPUTS="1_synth.v 2_2_scan.odb 3_2_place.odb 4_1_cts.odb 5_1_global_route.odb 5_2_route.odb
-  5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 6_final.odb 6_final.def 6_final.v 6_final_slow.spef
+  5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 5_6_flat.odb 6_final.odb 6_final.def 6_final.v 6_final_slow.spef
   6_final_fast.spef 6_final.gds"
 
 # The first output of each rule
 PART_STAGES="1_synth.v 2_2_scan.odb 3_1_global_place.odb 3_2_place.odb 4_1_tree.odb 4_1_cts.odb
-  5_1_global_route.odb 5_2_route.odb 5_3_fill.odb 5_4_eco.odb 6_final.odb 6_final.gds rbf_part.lef"
+  5_1_global_route.odb 5_2_route.odb 5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 6_final.odb 6_final.gds rbf_part.lef"
 TOP_STAGES="1_synth.v 2_2_scan.odb 3_2_place.odb 4_1_cts.odb 5_1_global_route.odb 5_2_route.odb
-  5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 6_final.odb 6_final.gds"
+  5_3_fill.odb 5_4_eco.odb 5_5_patch.odb 5_6_flat.odb 6_final.odb 6_final.gds"
 HELD_VIEWS="-o build/flow/rbf_part/rbf_part.lef -o build/flow/rbf_part/rbf_part_slow.lib
   -o build/flow/rbf_part/rbf_part_fast.lib"
 
@@ -121,10 +121,10 @@ scenario() {
   # unless the views are held with -o.
   echo "# stamps check" >> "$tree/flow/eco.tcl"
   top_after_synth=$(paths kahayan_rbf $TOP_STAGES | sed '/1_synth/d; s|^build/flow/||')
-  expect_stale edited "rbf_part/5_4_eco.odb rbf_part/6_final.odb rbf_part/6_final.gds rbf_part/rbf_part.lef
+  expect_stale edited "rbf_part/5_4_eco.odb rbf_part/5_5_patch.odb rbf_part/6_final.odb rbf_part/6_final.gds rbf_part/rbf_part.lef
     $top_after_synth" "$PART_STAGES" "$TOP_STAGES" || return 1
-  expect_stale edited_views_held "kahayan_rbf/5_4_eco.odb kahayan_rbf/5_5_patch.odb kahayan_rbf/6_final.odb
-    kahayan_rbf/6_final.gds" "" "$TOP_STAGES" $HELD_VIEWS || return 1
+  expect_stale edited_views_held "kahayan_rbf/5_4_eco.odb kahayan_rbf/5_5_patch.odb kahayan_rbf/5_6_flat.odb
+    kahayan_rbf/6_final.odb kahayan_rbf/6_final.gds" "" "$TOP_STAGES" $HELD_VIEWS || return 1
 
   # REVERTED BEFORE A BUILD
   cp "$repo/flow/eco.tcl" "$tree/flow/eco.tcl"
