@@ -227,8 +227,11 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
 # design repair, the new routes left a 101-load net behind a BUFx5 at
 # 321.9 ps. Both levels keep a fifth of the limit in hand.
 # The estimates start here, after the clock pins above have changed nets in
-# the database alone, which the estimator does not follow (EST-0104).
-estimate_changed_nets
+# the database alone, which the estimator does not follow (EST-0104). At the
+# top the hold repair on global-route estimates stopped the session with a
+# segmentation fault in the router's incremental update (run flat-1), so the
+# top's estimates come from placement.
+estimate_changed_nets [expr {$::env(ECO_LEVEL) eq "kahayan_rbf" ? "placement" : "global_routing"}]
 repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped.
 # At the partition, rebuffering stopped the stage on a net whose global route reached one of its

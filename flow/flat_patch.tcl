@@ -196,8 +196,8 @@ dict for {name shortfall} $setup_short {
 # HOLD BY BUFFERS
 # Each short pin gets buffers of its own, up to four, while its setup keeps
 # 25 ps here, which covers the difference between this level and flat timing.
-# The new nets are estimated from their global routes.
-estimate_changed_nets
+# The new nets are estimated from placement, as in the top's other repairs.
+estimate_changed_nets placement
 set hold_buffers 0
 dict for {name shortfall} $hold_short {
   set pin [pin_object $name]

@@ -382,7 +382,7 @@ set violations 0
 if {$setup < 0 || $hold < 0 || $slew_misses || $capacitance_misses || [dict size $deferred]} {
   set start_cells [cell_states]
   set start_pins [net_pins]
-  estimate_changed_nets
+  estimate_changed_nets [expr {$::env(ECO_LEVEL) eq "kahayan_rbf" ? "placement" : "global_routing"}]
 
   dict for {name replacement} $deferred {
     replace_instance [$block findInst $name] $replacement

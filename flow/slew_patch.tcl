@@ -125,7 +125,7 @@ if {![llength $pins] && !$hold_short && !$setup_short && !$ready_short} {
 
 # BUFFERS
 remove_fillers
-estimate_changed_nets
+estimate_changed_nets placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
