@@ -100,12 +100,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Every signal wire is routed again after the repair. Its wires go first, so
-# that the repair can estimate each net that it changes from a global route of
-# its own, while the others keep their extracted parasitics (from the design
-# repair on, below). With the old
-# wires in place, buffering stopped on nets whose global route reached one of
-# their two pins (RSZ-0074). Only new and resized cells move: the others are
-# locked while the repair is legalized.
+# that the repair can estimate each net that it changes (ESTIMATES below)
+# while the others keep their extracted parasitics. With the old wires in
+# place, buffering on global-route estimates stopped on nets whose global
+# route reached one of their two pins (RSZ-0074). Only new and resized cells
+# move: the others are locked while the repair is legalized.
 set nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -115,8 +114,6 @@ foreach net [$block getNets] {
 dict for {name net} $nets {
   odb::dbWire_destroy [$net getWire]
 }
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 50
 
 # PORT REGISTER CLOCKS
 # Sign-off holds every register on a port path to within 45.5 ps (5% of the
@@ -220,18 +217,24 @@ if {$::env(ECO_LEVEL) eq "kahayan_rbf"} {
   utl::info FLW 89 "port register clocks: $delayed leaves delayed, $raised raised"
 }
 
+# ESTIMATES
+# The block is routed globally and the estimates start here, after the clock
+# pins above have changed nets in the database alone. The estimator does not
+# follow such changes (EST-0104), and a net that the clock pins above created
+# after the global route stopped the session with a segmentation fault in the
+# router's incremental update (run flat-1). On global-route estimates the
+# top's hold repair stopped the same way, so the top's estimates come from
+# placement.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 50
+estimate_changed_nets [expr {$::env(ECO_LEVEL) eq "kahayan_rbf" ? "placement" : "global_routing"}]
+
 # Nine pins of the top's routed database of run top-8 were over the 320 ps
 # slew limit at SS, the worst at 444 ps on a ready-count register. With a
 # margin of 10%, the routes of run top-9 left a broadcast net to the four
 # partitions at 345 ps. At the partition of run impl-1, whose ECO had no
 # design repair, the new routes left a 101-load net behind a BUFx5 at
 # 321.9 ps. Both levels keep a fifth of the limit in hand.
-# The estimates start here, after the clock pins above have changed nets in
-# the database alone, which the estimator does not follow (EST-0104). At the
-# top the hold repair on global-route estimates stopped the session with a
-# segmentation fault in the router's incremental update (run flat-1), so the
-# top's estimates come from placement.
-estimate_changed_nets [expr {$::env(ECO_LEVEL) eq "kahayan_rbf" ? "placement" : "global_routing"}]
 repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal crashed on extracted wires (a segfault in the resizer), so it is skipped.
 # At the partition, rebuffering stopped the stage on a net whose global route reached one of its
