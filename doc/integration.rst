@@ -31,19 +31,23 @@ passed. The views of release 1.0 are those of the ECO. Flat hold at FF in
 against flat timing); the README lists it with the other open items.
 
 Main after release 1.0 holds six RTL mends (run record "RTL mends after
-release 1.0") and is not signed off. One ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 4b99c9a (run
-clean-10, run record "Sign-off run of the mended RTL from a clean checkout")
-read SIGNOFF PASS for ``rbf_part``, ``rbf_part_eco`` and ``kahayan_rbf``
-(setup +8.96 ps, +6.32 ps and +1.11 ps; hold at FF +2.2, +3.1 and +2.1 ps)
-and SIGNOFF FAIL for ``kahayan_rbf_eco`` (setup -2.94 ps, hold -14.9 ps at FF,
-three slew misses at ``u_part3/coef_data``), and flat timing on the frozen
-views missed hold at FF by up to 7.7 ps at the top's inputs (``scan_in`` and
-lanes of ``u_part3``). The misses are listed in the README. The hand-off
-views that ``make handoff`` wrote for the mended RTL at commit 5936fe9 come
-from run clean-9's build, whose top differs from clean-10's. The figures in
-the rest of these notes are release 1.0's unless they name a later run; the
-block's ports and outline are unchanged.
+release 1.0") and is not signed off. The last ``make signoff`` from a clean
+checkout of main, of commit 4b99c9a (run clean-10, run record "Sign-off run
+of the mended RTL from a clean checkout"), failed at ``kahayan_rbf_eco`` and
+in flat timing at the top's ports. The flow has been mended since (run record
+"Top closure against flat timing, with estimated ECO nets and a repeatable
+tree"), and run flat-1, a build in the working tree, signed off
+``rbf_part`` (setup +7.80 ps, hold +3.7 ps at FF) and ``rbf_part_eco``
+(+0.39 ps, +4.0 ps) with the mends. Its top passed the sign-off's slack check (setup +4.17 ps,
+hold +3.16 ps) and failed its electrical check (8 pins just over the slew
+limit at SS), and was not signed off in full. Flat timing across the
+hierarchy on its views passed in ``func`` and ``shift`` at both corners
+(hold +3.2 ps at FF). No clean-checkout run of
+the mended flow has been made, and the README lists what stays open. The
+hand-off views that ``make handoff`` wrote for the mended RTL at commit
+5936fe9 come from run clean-9's build. The figures in the rest of these notes
+are release 1.0's unless they name a later run; the block's ports and
+outline are unchanged.
 
 Hand-off views
 ==============

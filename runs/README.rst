@@ -736,6 +736,39 @@ at the fast corner. Overflow and DRC exist only for runs that were routed.
      - 77,110 (partition), 31,795 (top)
      - 11,099 (partition)
      - ``mended_clean_run.rst``
+   * - cts-1
+     - kahayan_rbf
+     - clock tree stage, six runs from one placement of a trial top
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flat_closure.rst``
+   * - flat-0
+     - kahayan_rbf
+     - flat timing patch on a trial top built from early partition views: 340 hold buffers, no top-level path under +0.86 ps flat in func at FF
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - ``flat_closure.rst``
+   * - flat-1
+     - both
+     - the mended flow at THREADS=8 in the working tree: partition ECO on estimates, hold patch, sign-off with --record of rbf_part and rbf_part_eco; the top's timing ECO, slew patch and flat timing patch, then sign-off slack PASS and electrical FAIL (8 pins over the slew limit at SS) with the other checks not run
+     - +7.8 (partition), +0.4 (partition ECO), +4.2 (top)
+     - 0
+     - +3.7 (partition), +4.0 (partition ECO), +3.2 (top)
+     - 0
+     - 0 router violations
+     - 77,124 (partition), 32,653 (top)
+     - 10,995 (partition)
+     - ``flat_closure.rst``
 
 Cells count the placed standard cells without taps. The bench figures and the
 other runs are in the records.

@@ -8,21 +8,20 @@ The routed top of release 1.0, the kit-update ECO of run clean-8, drawn by `make
 
 **Release 1.0 is commit 2f762a1.** One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 5a2b95c, with an empty build folder and an empty HOME (run clean-8, run record "Release 1.0 run"), built both frozen levels and the kit-update ECO at both levels, and read SIGNOFF PASS under the release bars at all four configurations (`rbf_part`, `rbf_part_eco`, `kahayan_rbf`, `kahayan_rbf_eco`). Flat timing across the hierarchy passed in `func` and `shift` at both corners, with the kit's Liberty on the frozen levels and with the release's on the ECO, and every own check passed: MAKE SIGNOFF PASS, 29 items, in 322 min with 35.5 GB of the machine's memory at most. Against 5a2b95c, release 1.0 changes one line of the hand-off script (`flow/handoff_kit.tcl`, which no step of `make signoff` reads: `make handoff` had stopped on the release's views), the run records and documents, and empties `signoff/pending`, whose two rows were the project's own and covered no item of the sign-off command. `make handoff` of release 1.0 then wrote the views of both levels from clean-8's build (22 views a level, with a manifest). No `make signoff` has been run from a clean checkout of 2f762a1 itself. The outline is frozen: the partition is 87.264 x 300.24 um (26,200 um2) and the block 457.056 x 336.96 um (154,010 um2), derived in the specification's Outline section from the placed partition at 52% utilization.
 
-**Main holds six RTL mends after release 1.0 and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"); each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit 4b99c9a, with an empty build folder and an empty HOME and no other run on the machine (run clean-10, run record "Sign-off run of the mended RTL from a clean checkout"), built both levels and the kit-update ECO at both and ended MAKE SIGNOFF FAIL (29 items, 7 failed, in 376 min with 35.3 GB of the machine at most). `rbf_part`, `rbf_part_eco` and `kahayan_rbf` read SIGNOFF PASS under the release bars; `kahayan_rbf_eco` failed `slack`, `electrical` and `record` after the top's kit-update ECO repaired on wire-load estimates instead of estimated parasitics; and flat timing across the hierarchy misses hold at the fast corner on both sets of views (and setup by 3.1 ps on the release views), which the top's own timing does not see. These misses stand in `signoff/pending` with their figures.
+**Main holds six RTL mends after release 1.0 and is not signed off.** The lane start, a lane that loses its start marker, lines queued more than 32,767 samples ahead, the merging of marker error pulses, the history write order and the assertion of the reset synchronizers were mended at commit 21ec80e (run record "RTL mends after release 1.0"); each mend has a test in the project's benches that fails on release 1.0's RTL and passes now. The last layout of main that a `make signoff` from a clean checkout finished is run clean-10's, of commit 4b99c9a (run record "Sign-off run of the mended RTL from a clean checkout"), which ended MAKE SIGNOFF FAIL with 7 of 29 items failed. Its three causes are mended in the flow since (run record "Top closure against flat timing, with estimated ECO nets and a repeatable tree"): the ECO stages estimate the nets that their repairs change instead of timing them on wire-load models, a new stage mends the top's paths that flat timing finds short, the partition has a hold patch on its ECO's routes, and the top's clock tree stage no longer mirrors cells, which had made it differ from run to run. Run flat-1 built both levels with these mends at `THREADS=8` in the working tree, not from a clean checkout, and signed off what it reached with `--record`:
 
-| figure (clean-10) | `rbf_part` | `rbf_part_eco` | `kahayan_rbf` | `kahayan_rbf_eco` |
+| figure (flat-1) | `rbf_part` | `rbf_part_eco` | `kahayan_rbf` | `kahayan_rbf_eco` |
 |---|---|---|---|---|
-| verdict, `signoff run --release` in `make signoff` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | **SIGNOFF FAIL**: slack, electrical, record (28 passed) |
-| setup at SS | +8.96 ps, TNS 0 | +6.32 ps | +1.11 ps | **-2.94 ps** (`out_ready` into `u_output_buffer.out_valid`) |
-| hold | +5.2 ps SS, +2.2 ps FF | +7.3 ps SS, +3.1 ps FF | +3.1 ps SS, +2.1 ps FF | +9.3 ps SS, **-14.9 ps FF** (two endpoints) |
-| slew | no miss | no miss | no miss | **3 pins over 100 ps** (worst `u_part3/coef_data[20]`, 162 ps at SS) |
-| flat timing, hold at FF in `func` (our own check) | | | **-7.7 ps** (`scan_in[16]` into `u_depth_gain.product_sum_row[88]`), TNS -59.3 ps; `shift` -0.8 ps SS, -5.2 ps FF | **-14.9 ps** FF (the sign-off's path), TNS -85.0 ps; setup **-3.1 ps** SS (`prefetch_read[0]` to `out_data[11]`); `shift` hold -14.9 ps FF |
-| IR drop, worst rail (limits 0.5% and 1.5%) | 0.472% | 0.479% | 1.284% | 1.295% |
-| power (TT) | 46.6 mW | 46.7 mW | 208.9 mW | 209.7 mW |
-| kit-update ECO changes | | 2 of 77,116 (Vt swaps) | | 130 of 31,801 (0.41%: 113 added, 17 Vt swaps) |
-| placed cells, wire | 77,110, 450,955 um | the same | 31,795, 328,570 um | 31,908, 328,586 um |
+| verdict, `signoff run --record` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | not signed off: `--only slack,electrical` read slack PASS and **electrical FAIL** | not built in flat-1 |
+| setup at SS | +7.80 ps | +0.39 ps | +4.17 ps | |
+| hold | +4.8 ps SS, +3.7 ps FF | +6.7 ps SS, +4.0 ps FF | +3.2 ps FF | |
+| IR drop, worst rail (limits 0.5% and 1.5%) | 0.461% | 0.466% | not run | |
+| power (TT) | 46.6 mW | 46.7 mW | not run | |
+| slew (limit 320 ps) | no miss | no miss | **8 pins over at SS, 14 at FF** (worst `slew_patch_1013172/A`, 322 ps SS, 328 ps FF) | |
+| flat timing across the hierarchy (our own check) | | | PASS: setup +4.2 ps SS; hold +4.6 ps SS, +3.2 ps FF (`func`); hold +4.7 ps SS, +3.2 ps FF (`shift`) | not run |
+| kit-update ECO changes | | 1 of 77,130 (a Vt swap) | | |
 
-The partition repeated run clean-9 exactly (the same final netlist and DEF); the top did not, from its clock tree stage on, and clean-9's top, built from the same inputs, had met every item above (run record "Implementation and sign-off of the mended RTL"). The partition's recursion tails are clocked at least 35 ps late, and the ECOs do not swap pins (flow notes). The table that follows is release 1.0's and belongs to its RTL, except where its last column says otherwise.
+The frozen top of flat-1 was not signed off in full: the sign-off command ran its `slack` and `electrical` checks only, and the slew patch's buffers leave the nets that feed them just over the slew limit, which is listed in `signoff/pending`. Flat timing across the hierarchy (`make flat-timing`, our own check) on flat-1's sign-off netlists and SPEF of `rbf_part` and of that top passed in both modes at both corners. No `make signoff` has been run from a clean checkout since these mends, and the top's kit-update ECO was not built in flat-1, so `signoff/pending` also keeps clean-10's misses with their figures and causes. `runs/signoff.csv` holds flat-1's figures for the levels above that it signed off. Release 1.0 (commit 2f762a1) remains the last signed-off layout, with the six defects listed below. The partition's recursion tails are clocked at least 35 ps late, and the ECOs do not swap pins (flow notes). The table that follows is release 1.0's and belongs to its RTL, except where its last column says otherwise.
 
 ## Targets and results
 
@@ -66,7 +65,7 @@ What is closed and what is open:
 
 - Release 1.0 keeps the six faults that the mends remove, each described in the run record "RTL mends after release 1.0": lanes that can start one line apart when `LINE_SAMPLES` is written near a marker, a lane that loses its start marker running a line late, lines queued more than 32,767 samples ahead running early, marker error pulses merged by the cycle of their report, single frame intervals of up to 48 cycles with skewed lanes, and a reset asserted across a `clk` edge that can replay the last ring request.
 - Closed: block sign-off of the frozen design (SIGNOFF PASS at both levels, flat timing clean, every own check), the kit-update ECO at both levels (SIGNOFF PASS at `rbf_part_eco` and `kahayan_rbf_eco`, 0.16% of the top's instances and 0.007% of the partition's changed, no withdrawn cell), and release 1.0's hand-off views (`make handoff`), all from the one release run, for release 1.0's RTL. The hand-off views of the mended RTL that `make handoff` has written come from run clean-9's build (commit 5936fe9), not from a signed-off run.
-- Open for the mended RTL (run clean-10, listed in `signoff/pending`): the top's kit-update ECO runs `repair_design` and its hold repair on wire-load estimates (`EST-0027`), since no parasitics are estimated after the incremental global route in `flow/kit_eco.tcl`, and left `kahayan_rbf_eco` at -2.9 ps of setup, -14.9 ps of hold at FF and 3 slew misses; flat hold at FF misses by up to 7.7 ps at the top's inputs on the frozen views, while the top's own timing, which refers the input delays to a top register's clock where flat timing refers them to a partition register's, reads +7.9 ps on the worst of those paths; and `make signoff` does not rebuild the same top at a fixed thread count (clean-10's clock tree stage mirrored one instance fewer than clean-9's), so its verdict can change without a change of input.
+- Open for the mended RTL (listed in `signoff/pending`): run clean-10's misses, whose causes are mended in the flow but whose levels have not been signed off since from a clean checkout. Run flat-1 signed off both partition configurations with the mends; the top's results are in the table above. Whether the whole top now repeats at a fixed thread count rests on two runs of its tree stage (run cts-1), not on two builds, and the partition's setup after the kit-update ECO is thin (+0.39 ps at SS).
 - Thin: flat hold at the fast corner in `shift` under the release has 0.3 ps left at the lanes of `u_part0` and `u_part3` (`lane_data[29]`, `lane_data[601]`, `lane_valid[12]`), which the slew patch holds with a 10 ps margin. The chip's own input timing at the lanes decides what is left; the integration notes give the budgets.
 - Mutant survivors of the current RTL's draws: five (top 8, 101, 108; partition 22, 94) are caught by the unit benches, which the sign-off draw does not run, and two (top 5 and 100) are argued to change no output of the block, without a formal proof (run record "Mutant survivors").
 - The block holds 337,184 cells against the plan's 128,000, because the rings of recursion states give every state flop its own select (the specification's Outline section).
@@ -83,7 +82,7 @@ The project needs the machine's `signoff` command (the sign-off: only `SIGNOFF P
 | `make ci` | the test command: lock, design, bench and coverage checks, the mutant draw, the model's tests, the unit benches of the ready count and frame condition, of the reset phase and of the lane front end, our own checks on their bad inputs and the reset check, the partition flow through global placement, the early constraint checks and the floorplan target check |
 | `make part-final`, `make part-abstract`, `make top-final` | the flow to GDS and the partition's views (`flow/README.rst`) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) with a manifest, of the release (the kit-update ECO) into `build/handoff/release` and of the frozen level into `build/handoff/frozen`, from the final results that `make signoff` builds; `doc/integration.rst` describes them |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); a level's build that fails is run once more from the stage that failed before that level is signed off, and its verdict line says so; `SIGNOFF_FLAGS=--release` applies the release bars; at 8 threads the partition repeats the recorded runs stage for stage (run records "Clean rebuilds", "Release 1.0 run" and "Sign-off run of the mended RTL from a clean checkout"), and the top does not repeat exactly from its clock tree stage on (the last of these records) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--release` | every level from a clean checkout to GDS, then the kit-update ECO at both levels (`rbf_part_eco`, `kahayan_rbf_eco`), the sign-off command at all four configurations (while the top is built, the partition is signed off, takes its ECO and is signed off again; the frozen top's sign-off runs while the top's ECO runs), then our own checks on the frozen views and on the ECO's views (flat timing with the release's Liberty and SPEF); a level's build that fails is run once more from the stage that failed before that level is signed off, and its verdict line says so; `SIGNOFF_FLAGS=--release` applies the release bars; at 8 threads the partition repeats the recorded runs stage for stage (run records "Clean rebuilds", "Release 1.0 run" and "Sign-off run of the mended RTL from a clean checkout"), and clean-10's top did not repeat clean-9's from its clock tree stage on, which the tree stage's mirroring caused and no longer does (run record "Top closure against flat timing, with estimated ECO nets and a repeatable tree") |
 | `make scan-shift`, `make reset-known`, `make flat-timing`, `make cells-check`, `make floorplan-check` | our own checks, each with a `-fails` target that runs it on a bad input |
 | `make power-sources` | prints the IR-drop sources of `signoff/kahayan_rbf.toml` from the top floorplan |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases` from the model |
